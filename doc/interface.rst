@@ -39,7 +39,8 @@ clocks running. The resets may be asserted in any cycle and in any order, alone 
 
 A core reset (``rst_n`` alone) returns every register of the core domain to its reset value: the remap
 table, ``INORDER``, the fault flags, the counters, the tracker, the queues and the tables of every
-slice. While the core domain is in reset and for the cycles until its synchronizer releases it:
+slice. From the first rising edge of ``clk`` (for the ``cfg_`` port, of ``clk_cfg``) after ``rst_n``
+falls, until the synchronizers release the reset:
 
 * every ``ini*_awready``, ``ini*_wready``, ``ini*_arready``, ``ini*_rvalid`` and ``ini*_bvalid`` is low;
 * every ``tgt*_awvalid``, ``tgt*_wvalid``, ``tgt*_arvalid``, ``tgt*_rready`` and ``tgt*_bready`` is low;
@@ -216,7 +217,9 @@ crossbar has not taken. When a counter reaches ``AGE_LIMIT``, the channel is qua
 
 Software releases a channel by writing ``RELEASE``. A release is accepted only when the slice has no
 retired entry and nothing pending at its target port. A forced release, for use after the target has
-been reset, clears the retired entries and is always accepted. Remap entries are not restored.
+been reset, clears the retired entries and is always accepted. It also withdraws a request that is
+presented at the target port and drops the rest of an unfinished write burst, because the reset target
+no longer expects them. Remap entries are not restored.
 
 **Lockstep.** The two steering copies look up every request, and the results are compared. On a
 mismatch the request is answered by the error responder with SLVERR, and ``flt_lockstep`` and

@@ -1,0 +1,116 @@
+Vanern-MIR design review
+========================
+
+The plan was reviewed against the requirements before any design work, by working concrete cases
+through it and recomputing its budgets. Each finding below has a failing case, and the plan was fixed
+before the RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 35 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - high
+     - Targets 3 and 5 interleave read data of two tags each for crossed initiators. The crossbar held
+       each initiator on one slice until RLAST while each slice's single output stage held a beat for
+       the other initiator, so both channels stalled and were later quarantined.
+     - The crossbar arbitrates R one beat at a time. ``INORDER`` means whole R bursts, and responses in
+       acceptance order.
+     - ``+test=interleave``: two interleaving target models with the crossed pattern under a watchdog,
+       every read OKAY and no quarantine
+   * - DR-2
+     - high
+     - A legal 512-byte INCR read (``araddr`` 0x1000, ``arlen`` 63, ``arsize`` 3) crosses a granule
+       and was answered with SLVERR.
+     - ``mir_split`` cuts bursts at granule boundaries. The pieces follow the ordering rule, RLAST comes
+       only on the final piece, and B responses merge with the worst response.
+     - ``+test=split``: 33, 64 and 256 beats, aligned and unaligned, and 4-beat bursts across a granule
+       between regions on different channels
+   * - DR-3
+     - medium
+     - With completions counted as they left the slice, a same-ID read to another channel issued while
+       ``ini0``'s crossbar served a 256-beat burst, and its data reached ``ini0`` first.
+     - A completion is counted when it enters the initiator's output buffer.
+     - ``+test=order``: the directed case, and a per-ID order scoreboard at every initiator port under
+       random RREADY and BREADY stalls
+   * - DR-4
+     - medium
+     - An AW waited in its slice for its write data, so a W 4 cycles after its AW gave 8 cycles of
+       request latency against the limit of 7.
+     - The top holds an AW to a second slice until the first has taken the pending WLAST, and slices
+       grant AWs without waiting for data.
+     - ``+test=wdata``: W delay swept from 0 to 8 cycles, AW latency in the latency figure
+   * - DR-5
+     - medium
+     - A round-robin W arbiter could forward two single-beat writes in the other order from their AW
+       grants, so each landed at the other's address.
+     - ``mir_worder``, a FIFO of initiator and length written at each AW grant, selects the W source.
+     - ``+test=wdata``: four initiators write distinct data to one channel, the target model checks data
+       against address
+   * - DR-6
+     - high
+     - Age counters ran from allocation, so a read waiting behind a crossbar hold or a low RREADY
+       quarantined a healthy channel, and one stuck target could end with every channel quarantined.
+     - An entry ages only while it waits on its target (a write from its forwarded WLAST), and every
+       counter of a slice pauses while its response output is stalled by the crossbar.
+     - ``+test=quarantine``: target 2 stops after beat 0 with a read pending at target 5, only channel 2
+       quarantined. RREADY low for twice the age limit and slow write data, no quarantine.
+   * - DR-7
+     - high
+     - After quarantine, release and target recovery, the target's late burst for tag 0 was delivered
+       against a new transaction in entry 0, and a half-taken write burst was continued with the next
+       burst's data. A core reset alone leaves the same hazard.
+     - Answered entries stay retired until the target's own response arrives. A presented request stays
+       presented and a started write burst is finished with ``wstrb`` zero. A release needs no retired
+       entry and an idle target port, with a forced release after a target reset. The integration notes
+       require targets reset or idle with the core.
+     - ``+test=quarantine``: stop a target with an AR held and a W burst half taken, quarantine, release,
+       resume. ``+test=resets``: core reset with the targets reset.
+   * - DR-8
+     - medium
+     - A remap write naming a quarantined channel sent requests to a slice that grants nothing, and the
+       initiator's issue queue hung.
+     - Each steering copy sends a lookup whose channel is quarantined to the error responder.
+     - ``+test=quarantine``: remap a region back to a quarantined channel and issue there, SLVERR, and
+       the initiator keeps issuing elsewhere
+   * - DR-9
+     - medium
+     - ``cells`` was set to twice the estimates and the size check allows 1.5 times ``cells``, so the
+       ceilings were three times the estimates.
+     - ``cells`` is 28,000 for the slice and 22,700 for the top, ceilings of 42,000 and 34,000, twice
+       the estimates. Utilization and die area bound the real size.
+     - first synthesis size check, and the slice's utilization
+   * - DR-10
+     - high
+     - The crossbar's grant reaches a slice late in the cycle. With plain input registers, the target
+       ready outputs and the SRAM read enable depended on it and missed setup by up to 270 ps.
+     - R and B input stages are skid buffers with registered ready, the response output buffer has two
+       entries, and the grant drives only local pops.
+     - slice STA from the grant pins to ``tgt_rready``, ``tgt_bready`` and the SRAM inputs, and
+       ``resp_per_cycle`` in ``+test=workload``
+   * - DR-11
+     - medium
+     - About 1,450 vertical wires leave the middle band, and a 36 um strip had 1,312 M5 and M7 tracks
+       before straps.
+     - The strip is 50 um and uses M3, M5 and M7, about 1,900 tracks at 60% use. The die is about
+       138 x 694 um with 84 x 79 um slices.
+     - top global route congestion per layer over the strip
+   * - DR-12
+     - medium
+     - No power corner was set, so static drop would be judged at TT, about 20% easier than at SS.
+     - ``[power] corner = "SS"`` in both limits files.
+     - ``signoff run --only layout`` (ir at SS)
+   * - DR-13
+     - medium
+     - The locked limits hold 5 ps hold uncertainty and 150 ps data transition, so a production
+       configuration could sign off without the production targets.
+     - Not locked now, since a late change gets its targets with the change. The production
+       configuration puts its own limits file first, so its 10 ps clock entries bind, and its SDC sets
+       100 ps, which the electrical check holds. A project test checks both values in the production SDC
+       and fails on the base SDC.
+     - ``signoff run --only timing`` on the production configuration, and that test

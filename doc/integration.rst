@@ -1,0 +1,160 @@
+Vanern-MIR integration notes
+============================
+
+Vanern-MIR (``mir_top``) routes AXI4 traffic from four initiators to eight targets, with an AXI4-Lite
+port for configuration and four fault outputs. It is delivered as a hard block with its eight
+``mir_slice`` partitions inside. These notes list what the chip must provide around it. The ports and
+registers are specified in the interface specification.
+
+Clocks
+------
+
+``clk`` runs at up to 850 MHz. ``clk_cfg`` must be ``clk`` divided by two, with its rising edges on
+every other rising edge of ``clk`` at the block's pins. The block is timed with the two clocks
+aligned there and treats every path between them as synchronous, so the skew between the two pins
+must be covered by the chip's own clock uncertainty. The AXI4-Lite master must run on ``clk_cfg``, or
+on a clock in phase with it. In scan shift both clocks run at 10 ns.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released synchronously inside, each in its own
+domain. They may come in any order, alone or together, and both need the clocks running.
+
+==============  =================================
+Reset           Minimum assertion
+==============  =================================
+``rst_n``       16 cycles of ``clk``
+``rst_cfg_n``   8 cycles of ``clk_cfg``
+==============  =================================
+
+The targets must be reset together with ``rst_n``, or be idle (nothing outstanding) when it is
+asserted. A core reset forgets every transaction in flight, and a target that answers one afterwards
+would meet a table entry that may already serve a new request. While the core is in reset the
+AXI4-Lite port accepts nothing, since the registers behind it are in the core domain.
+
+Targets and ``INORDER``
+-----------------------
+
+Each target port sees a 7-bit ID, the index of the table entry that holds the request, so any ID
+from 0 to ``TABLE_DEPTH`` - 1 can appear. A target may take as many requests as it likes and hold its
+ready low when it is full. Set a channel's ``INORDER`` bit only for a target that returns every read burst whole
+and returns read bursts and write responses in the order in which it accepted their requests (an SRAM
+bank, or a memory-controller port set to do so). A bit set for a target that reorders breaks per-ID
+order silently. A bit at 0 is always safe but allows only one transaction per ID at that channel at a
+time.
+
+Port timing
+-----------
+
+Every port is registered inside the block. The outside may use this much of the period, counted from
+the mean clock arrival at the block's registers. Inputs are taken as driven by ``BUFx4_ASAP7_75t_R``
+and outputs as loaded with 10 fF.
+
+================  ===========  ==================
+Ports             Clock        Outside share
+================  ===========  ==================
+``ini*``          ``clk``      530 ps
+``tgt*``          ``clk``      470 ps
+``flt_*``         ``clk``      640 ps (outputs)
+``cfg_*``         ``clk_cfg``  1,150 ps
+scan and test     shift        2.0 ns of 10 ns
+================  ===========  ==================
+
+Pin sides
+---------
+
+The outline is about 138 x 694 um, tall and narrow.
+
+=========  ================================================================================
+Edge       Pins
+=========  ================================================================================
+west       ``ini0_`` to ``ini3_``, ``clk`` and ``rst_n``, centered on the middle of the edge
+east       ``tgt0_`` (south) to ``tgt7_`` (north), each in the span of its own slice
+north      ``cfg_``, ``flt_``, ``clk_cfg``, ``rst_cfg_n``, ``scan_en``, ``test_mode``,
+           ``scan_in`` and ``scan_out``
+south      none
+=========  ================================================================================
+
+Signals use metal up to M7 inside the block. The supply pins are the M8 straps across the whole
+block.
+
+Power
+-----
+
+The block's static IR drop is at most 3% per rail at SS, divided as 1% inside each slice and 2% in the
+top's grid, taken from the block's M8 pins with 3 mW for each of the 16 SRAMs. Whatever the chip's
+grid drops before those pins comes on top and must fit the chip's own budget. The block's power at
+the workload's activity is given with the sign-off results.
+
+Scan
+----
+
+Every flip-flop is on one of 20 chains, ``scan_in[k]`` to ``scan_out[k]``. Chains 2C and 2C + 1 run
+through slice C, chains 16 to 18 through the top's ``clk`` registers, and chain 19 through its
+``clk_cfg`` registers. ``scan_en`` selects shift and is also the test enable of every clock gate.
+``test_mode`` must be 1 in every test mode. It makes the reset pins drive the logic directly, past
+the synchronizers, and stops the age counters. In functional mode both must be 0. Only functional
+mode and scan shift are timed, so capture cycles should run no faster than the shift clock.
+
+Fault outputs
+-------------
+
+All fault outputs come from registers on ``clk``. The ``FAULT`` bits are sticky until software
+clears them by writing 1.
+
+=========================  ==================================================================================
+Output                     Meaning and what software does
+=========================  ==================================================================================
+``flt_irq``                OR of the ``FAULT`` bits enabled in ``IRQ_ENABLE``. Read ``FAULT`` and handle each
+                           bit as below.
+``flt_quarantine[C]``      Target C has stopped answering. Its outstanding transactions were answered with
+                           SLVERR and its regions moved to other channels. Recover the target and release the
+                           channel (below).
+``flt_lockstep``           The two steering copies disagreed and the request got SLVERR. Rewrite the remap
+                           table (``REMAP0`` to ``REMAP7``) from software's own copy, which repairs a flipped
+                           register in either copy, then clear ``FAULT.lockstep``. If it returns, reset the
+                           block.
+``flt_uncorrectable``      A table entry had a double-bit error and its transaction can't be returned, so that
+                           ID, and the requests queued behind it, wait forever. Stop traffic and reset the
+                           block together with the targets, then program the registers again.
+=========================  ==================================================================================
+
+Corrected ECC errors and dropped late responses raise no output. They are counted per channel in
+``CHSTAT0`` to ``CHSTAT7``, which software may poll.
+
+Releasing a channel
+-------------------
+
+#. Read ``QUARANTINE`` and ``CHSTATC`` to find the channel.
+#. Recover target C. Either let it finish, so that it answers or drops whatever it still holds, or
+   reset it.
+#. If the target was not reset, write ``RELEASE`` with bit C set. The release is taken only when the
+   slice has no retired entry and nothing pending at its target port, so read ``QUARANTINE`` and write
+   again until bit C is clear.
+#. If the target was reset, write ``RELEASE`` with bit 8 + C set (forced release). It is always taken
+   and clears the retired entries. Never force a release while the target may still answer, because
+   its late response could then meet a reused tag.
+#. Write the remap entries of the channel's regions back, if they should return to it. A release does
+   not restore them.
+#. Clear ``FAULT.quarantine`` by writing 1 to bit 2.
+
+The release must come before the remap writes. A remap entry that names a quarantined channel is
+answered by the error responder with SLVERR.
+
+Hand-off views
+--------------
+
+``make handoff`` builds every view for both revisions, the base revision for samples and the
+production revision for the production stepping. Each comes from the routed database of its level.
+
+=============  ==============================================================================
+View           Contents
+=============  ==============================================================================
+GDS            ``mir_top`` with the slices merged, and ``mir_slice`` alone
+LEF            abstract of ``mir_top`` with its pins, supply pins and obstructions
+Liberty        timing model of ``mir_top`` at SS, TT and FF, one corner per file
+netlist        Verilog of ``mir_top`` and ``mir_slice`` after routing
+SPEF           extracted parasitics of each level per corner
+SDC            the block's constraints, one file for functional mode and one for scan shift
+=============  ==============================================================================

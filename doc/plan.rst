@@ -1,0 +1,553 @@
+Vanern-MIR specification
+========================
+
+Vanern-MIR is the memory interleave router of the zonal controller SoC. It sits between four AXI4
+initiators and eight AXI4 targets (memory-controller ports and on-chip SRAM banks), all with 64-bit
+data. Every request is steered by its address to one of eight channels, so that consecutive 256-byte
+granules spread over the targets. Each channel is served by a slice, which keeps a table of the
+transactions it has outstanding and tags each request at its target port with the index of its table
+entry. The steering logic is duplicated and compared every cycle, a target that stops answering is
+quarantined and its address regions are moved to healthy channels, and the tables are protected by
+SEC-DED. The block is built to close at 850 MHz on ASAP7 at SS, 0.63 V, 100 C with OCV, at about
+185,000 placed cells and 16 SRAM macros, and a timing ECO on the routed design gives the production
+revision.
+
+What is seen at the ports and registers is fixed by the interface specification. This document
+explains how the design does it, and gives the floorplan, clocking and budgets.
+
+Levels and names
+----------------
+
+=====================  =================================================================================
+Item                   Name and value
+=====================  =================================================================================
+top level              ``mir_top``, a sign-off level, about 17,000 cells of its own
+partition              ``mir_slice``, hardened once and placed eight times, about 21,000 cells
+slice instances        ``u_slice0`` to ``u_slice7``, where ``u_sliceC`` serves target port C
+table SRAM             ``fakeregfile_128x64`` (1R1W, 128 x 64, 8.36 x 33.6 um), two per slice, behind
+                       the wrapper ``mir_table_ram``
+wrappers               ``mir_clock_gate`` (ICG), ``mir_reset_sync`` (reset synchronizer), ``mir_skid``
+                       (two-entry skid buffer)
+top ports              ``ini0_`` to ``ini3_``, ``tgt0_`` to ``tgt7_``, ``cfg_``, ``flt_``, scan and test,
+                       ``clk``, ``clk_cfg``, ``rst_n``, ``rst_cfg_n``
+slice port groups      ``sp_`` (spine, west edge), ``cb_`` (configuration and status, west edge),
+                       ``tgt_`` (target port, east edge), ``clk``, ``rst_n`` and scan
+sizing parameter       ``TABLE_DEPTH`` = 128 (64 to 128 allowed, the SRAM stays 128 x 64)
+=====================  =================================================================================
+
+Clocks and modes
+----------------
+
+=============  ==========  ====================================================================
+Clock          Period      Use
+=============  ==========  ====================================================================
+``clk``        1.176 ns    core, top and slices
+``clk_cfg``    2.352 ns    the AXI4-Lite slave only. It is ``clk`` divided by two outside the
+                           block, with rising edges aligned at the pins, so the two are
+                           synchronous and the paths between them are timed.
+=============  ==========  ====================================================================
+
+There are two modes. In ``func`` both clocks run at the periods above, with 35 ps setup and 5 ps hold
+uncertainty. In ``shift`` (``scan_en`` = 1, ``test_mode`` = 1) both clocks run at 10 ns. Timing is
+signed off at SS for setup and at SS and FF for hold.
+
+Units
+-----
+
+The top holds everything that all channels share.
+
+===================  ===================================================================================
+Unit                 Job
+===================  ===================================================================================
+``mir_ingress`` x4   skid buffers on AR, AW and W in, and R and B out, all with registered ready
+``mir_split``        cuts an INCR burst at each 256-byte granule boundary into pieces (at most nine
+                     for 2 KB), issued one a cycle as requests of the same ID
+``mir_steer`` x2     ``u_steer_a`` and ``u_steer_b``. Each folds the address into a 6-bit region and
+                     looks it up in its own 64-entry remap table, eight lookups a cycle (four
+                     initiators, AR and AW). The results are compared.
+``mir_order``        the per-ID ordering tracker, 128 groups, each with its last destination (4 bits,
+                     8 is the error responder) and its outstanding count (8 bits)
+``mir_wroute`` x4    per initiator, the slice that holds its pending write data and how many of its
+                     AWs there still lack their WLAST
+``mir_drain``        the drain-and-rehash controller
+``mir_rxbar``        the response return crossbar, per initiator a round-robin over the eight slices
+                     and the error responder, one R and one B beat a cycle
+``mir_errresp``      the error responder
+``mir_cfg``          the AXI4-Lite slave on ``clk_cfg``, the registers on ``clk``, the configuration
+                     bus to the slices and the fault outputs
+===================  ===================================================================================
+
+A slice serves one channel. It does not know its own number, so one hardened layout fits all eight
+positions.
+
+===================  ===================================================================================
+Unit                 Job
+===================  ===================================================================================
+``mir_arb`` x2       round-robin over the four initiators, for AR and for AW
+``mir_worder``       a FIFO of initiator and burst length written at each AW grant. Its head selects
+                     the W source, and its full flag holds AW grants.
+``mir_alloc`` x2     free bitmap of ``TABLE_DEPTH`` entries with a find-first-set allocator
+``mir_table`` x2     read and write table, the SRAM with a SEC-DED encoder on the write port and a
+                     decoder on the read port. An entry holds the original ID, the initiator, the
+                     burst length, size and type, the region, a final-piece flag and an allocation
+                     sequence number.
+``mir_age``          per-entry age counters
+``mir_fwd``          target-port output registers for AR, AW and W
+``mir_resp``         R and B input skid buffers with registered ready, table read, correction,
+                     response build and a two-entry response output buffer
+``mir_quarantine``   stuck-target detection, SLVERR answers, write-data discard and the drain report
+===================  ===================================================================================
+
+Pipelines
+---------
+
+Without contention a request takes 5 cycles from the initiator's handshake to its target port, and a
+response beat takes 4 cycles from the target's handshake to the initiator port. The limit is 7 for
+each. Both counts hold whatever the addresses, and the AW count holds whenever its write data arrive.
+
+Request pipeline, in cycles after the handshake at ``iniN_``. The W column is for a first beat
+accepted in the same cycle as its AW.
+
+=====  =============================================  ====================================  =========================================
+Cycle  AR                                             AW                                    W
+=====  =============================================  ====================================  =========================================
+0      handshake, into the ingress skid buffer        the same                              handshake, into the ingress skid buffer
+1      split, region fold and remap lookup in both    the same                              held at the top
+       steering copies, comparison, registered
+2      ordering check and tracker update, into the    the same, with the write-data rule,   ``mir_wroute`` records the AW's slice
+       read issue queue                               into the write issue queue
+3      queue head on the spine, the slice             the same, and ``mir_worder`` is       offered on the spine to that slice, not
+       arbitrates, allocates and captures, the        written at the grant                  yet taken
+       grant returns
+4      table write, request with its entry index      the same, into the AW register        taken by the slice (its ``sp_w_ready``
+       into the AR register                                                                 comes from the FIFO head) into the W
+                                                                                            register
+5      ``tgtC_arvalid`` high                          ``tgtC_awvalid`` high                 ``tgtC_wvalid`` high
+=====  =============================================  ====================================  =========================================
+
+Further W beats follow one a cycle. A W beat that arrives after its AW never delays the AW, because a
+slice grants an AW without waiting for its data.
+
+Response pipeline, in cycles after the handshake at ``tgtC_``.
+
+=====  ============================================================  ============================================================
+Cycle  R                                                             B
+=====  ============================================================  ============================================================
+0      handshake, into the R input skid buffer                       handshake, into the B input skid buffer
+1      the tag addresses the read table, SRAM read                   the tag addresses the write table, SRAM read
+2      correction and response build, into the response output       the same, into the response output buffer
+       buffer
+3      the crossbar grants the beat, which enters the initiator's    the same. The B of a piece that is not final is merged
+       R output buffer. The last beat of a piece counts as a         into the worst response and goes no further.
+       completion.
+4      ``iniN_rvalid`` high                                          ``iniN_bvalid`` high
+=====  ============================================================  ============================================================
+
+The issue queues hold two requests per initiator and direction, and their not-full flag comes from a
+register, so a queue fills at one request a cycle. Each slice forwards one request or write beat a
+cycle and each initiator port receives one response beat a cycle when the other side is always ready.
+The workload run measures both latencies and both rates.
+
+Ordering
+--------
+
+A group is one initiator, one ID and one direction, so there are 128. The interface specification,
+section Ordering, gives the rule that a request (or a piece) must meet before it is issued. The tracker
+keeps it with two fields per group. The count rises when a request is issued and falls when a completion
+(the last beat of a piece, or a B) enters the initiator's output buffer. The last destination is
+written at each issue.
+
+We count a completion at the output buffer, and not when it leaves the slice, because the crossbar
+serves the slices round-robin and not in issue order. Counting at the slice let a later request to
+another channel overtake a long burst that was still crossing the crossbar. Each initiator's buffer
+takes at most one R and one B beat a cycle, so a group sees at most one completion a cycle, and its
+count moves by one at most. The check and the update close in one cycle, so same-ID requests to an
+in-order channel issue back to back.
+
+``INORDER`` tells the tracker which targets keep order (the SRAM banks, and memory-controller ports
+set to do so). With the bit at 0 a group has at most one transaction outstanding at that channel.
+Inside one channel each request carries its own tag, so an out-of-order target can reorder and
+interleave freely, and the slice sorts the responses out by tag.
+
+Read data of different IDs may interleave at an initiator port, so the crossbar arbitrates R one beat
+at a time. Bursts of one group never interleave. A group has only one transaction outstanding at a
+channel that is not in order, and a target in order returns each burst whole.
+
+An initiator's write data go to one slice at a time. Its AW to another channel waits at the top until
+the slice that holds its pending bursts has taken their last WLAST. Inside a slice, ``mir_worder``
+makes the W beats leave in AW grant order.
+
+Bursts that cross a granule are split by ``mir_split``. The pieces are requests of the same group, so
+they follow the issue rule. Only the final piece's last beat reaches the initiator with ``rlast``, and
+the B responses of a split write merge into one with the worst response. AxLOCK is forwarded as 0.
+
+The error responder is a ninth destination for the tracker, always in order. It answers lookups whose
+channel is quarantined, requests that arrive while every channel is quarantined, and requests whose
+steering copies disagree.
+
+Example. ``INORDER`` is 0x01 and the remap table holds its reset values (region r to channel r mod 8).
+``ini0`` sends four reads with ``arid`` 3, one a cycle.
+
+#. A, at 0x0000, region 0, channel 0, 4 beats. The group is empty, so A is issued and the count is 1.
+#. B, at 0x0040, region 0. The last destination is channel 0 and channel 0 is in order, so B is issued
+   in the next cycle and the count is 2.
+#. C, at 0x0100, region 1, channel 1. Another channel, so C waits at the ordering stage until the last
+   beats of A and B have entered ``ini0``'s R output buffer. It is then issued with a count of 1.
+#. D, at 0x0140, region 1. Channel 1 is not in order, so D waits for C's last beat.
+
+While C and D wait, the reads behind them from ``ini0`` wait too, whatever their ID, because the
+ordering stage is in order per initiator and direction. Writes from ``ini0`` and requests from other
+initiators pass. A read of 64 beats at 0x1000 (size 8) is two pieces of 32 beats, at 0x1000 to channel
+0 and at 0x1100 to channel 1. The second piece waits until the first piece's last beat is in the output
+buffer, and ``ini0`` sees 64 beats with ``rlast`` on the last one.
+
+Flow control and deadlock
+-------------------------
+
+Every handshake in the block is a valid and ready pair. A valid never depends on a ready of the same
+cycle, and the only combinational paths from valid to ready are the two spine loops (see Timing plan).
+A target port presents AR, AW and W independently, so neither waits for the target to take the other,
+as AXI4 requires. Back-pressure stays local: a slice grants only when it has a free entry and room in
+``mir_worder``, and an initiator that holds its RREADY low stalls only its own output buffer.
+
+The rules above avoid these deadlocks.
+
+* Crossed read interleaving. Targets 3 and 5 each interleave beats for ``ini0`` and ``ini1``. A
+  crossbar that held an initiator on one slice until RLAST would wait on slice 3 for ``ini0`` while
+  slice 3's single output stage held a beat for ``ini1``, and the reverse at slice 5. Arbitrating one
+  beat at a time removes the hold.
+* Crossed write data. ``ini0`` sends AWs to channels 1 then 2, and ``ini1`` to channels 2 then 1. If
+  slice 1 granted ``ini1`` first and slice 2 granted ``ini0`` first, each initiator's first W burst
+  would wait at a slice that expects the other initiator's data. Holding the second AW until the first
+  slice has its data makes the orders agree.
+* Ordering waits. A waiting request depends only on completions entering its own initiator's output
+  buffer, and responses never wait for later requests, so a wait always ends. The exception is a
+  transaction lost to an uncorrectable table error (see Faults), after which only a core reset helps.
+* Back-pressure and ageing. An entry ages only while it waits on its target, and every counter of a
+  slice pauses while the crossbar has not taken its head beat. An initiator that holds RREADY low, a
+  crossbar hold or slow write data therefore never quarantines a healthy channel.
+
+Faults
+------
+
+**Stuck target.** The interface specification, section Faults, defines when an entry ages and what
+each port sees. The prescaler ticks every ``AGE_PRESCALE`` + 1 cycles, and an entry is stuck when its
+counter reaches ``AGE_LIMIT``. Since the first tick comes at any phase of the prescaler, an entry is
+found stuck between (``AGE_LIMIT`` - 1) x (``AGE_PRESCALE`` + 1) and ``AGE_LIMIT`` x (``AGE_PRESCALE``
++ 1) cycles of waiting, plus any pauses. At reset values that is 260,096 to 261,120 cycles, about
+307 us.
+
+When an entry is stuck, ``mir_quarantine`` sets the slice's ``cb_quarantine``. The slice grants no new
+request. It answers every outstanding entry with SLVERR in allocation order, takes and discards write
+beats that are still due from initiators, and marks each answered entry as retired. A retired entry
+stays allocated until the target's own last beat or B for its tag arrives, which is then dropped and
+counted, so a tag is never reused while the target may still answer it. What is already presented at
+the target port stays presented, and a write burst that the target has started is finished with
+``wstrb`` at zero, so the target never sees half a burst.
+
+**Drain and rehash.** ``mir_drain`` rewrites each remap entry that names the quarantined channel to the
+next healthy channel above it, in circular order, in both steering copies in the same cycle. Each
+steering copy also checks the 8-bit quarantine vector at every lookup, so a request to the channel is
+sent to the error responder until the rewrite is done, and also after a remap write that names a
+quarantined channel. Requests that reached the slice before the quarantine are answered by the slice.
+
+**Release.** Software releases a channel through ``RELEASE``. A release is accepted when the slice
+reports ``cb_releasable`` (no retired entry and nothing pending at its target port). A forced release,
+for use after the target itself has been reset, clears the retired entries and is always accepted. The
+remap entries are not restored, since software decides where the regions belong.
+
+**Lockstep.** The comparison covers every valid lookup of both copies. On a mismatch the request goes to
+the error responder and ``FAULT.lockstep`` is set. A flipped remap register in one copy is repaired by
+writing the remap table again, since every write goes to both copies.
+
+**Table ECC.** A single-bit error is corrected and counted in ``CHSTATC``. A double-bit error sets
+``FAULT.uncorrectable``. The entry's initiator and ID are then unknown, so its response cannot be
+returned and its group never completes. Recovery is by core reset.
+
+Example. ``AGE_PRESCALE`` is 99 and ``AGE_LIMIT`` is 10. Target 2 returns beat 0 of a 4-beat read from
+``ini0`` (table entry 5) and then stops.
+
+#. Entry 5's counter restarts at beat 0 and reaches 10 after 900 to 1,000 cycles.
+#. ``flt_quarantine[2]``, ``QUARANTINE[2]`` and ``FAULT.quarantine`` are set, with ``flt_irq`` if bit 2
+   of ``IRQ_ENABLE`` is set.
+#. ``ini0`` receives beats 1 to 3 with SLVERR and zero data, the last with ``rlast``. Entry 5 is
+   retired, and any other outstanding entries are answered in allocation order.
+#. The remap entries for regions 2, 10, 18, 26, 34, 42, 50 and 58 are rewritten to channel 3.
+#. Target 2 recovers and sends its beats 1 to 3 for tag 5. They are dropped, ``CHSTAT2[31:16]`` counts
+   them, and entry 5 is freed with the last one.
+#. Software writes ``RELEASE`` with bit 2 set. The slice is releasable, so ``QUARANTINE[2]`` clears.
+   Software writes the eight remap entries back to channel 2 and clears ``FAULT.quarantine``.
+
+Had target 2 been reset instead of recovering, software would write bit 10 of ``RELEASE``. The
+integration notes give the procedure.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-stage ``mir_reset_sync`` in its own
+domain. Behind the synchronizers every register that needs a reset has a synchronous one, because
+the kit's scan flip-flops have no asynchronous reset. The slices take the core reset from one more register in the
+top, so that the reset crosses the spine in a full cycle. The tables' SRAMs are not cleared. The free
+bitmaps are, so no stale entry is read again. While a domain is in reset and until its synchronizer
+releases it, every ready and valid output of the ports behind it is low.
+
+The core and AXI4-Lite domains meet in the configuration handshake. A register access passes from the
+AXI4-Lite slave to ``mir_cfg`` as a request and comes back as an acknowledge, each through a two-stage
+synchronizer. The core's reset state reaches the slave the same way. The minimum lengths come from
+what each reset must clear.
+
+=================================================================  ===========================
+``rst_n`` must clear                                               edges of ``clk`` after fall
+=================================================================  ===========================
+top registers, from the synchronizer's asynchronous output         1
+slice registers, through the extra reset register                  2
+core reset seen by the AXI4-Lite slave, two ``clk_cfg`` stages     5
+slave answers its pending access with SLVERR, drops its request    7
+dropped request through the core's two synchronizer stages         9
+=================================================================  ===========================
+
+The synchronizer adds two more edges after ``rst_n`` rises, so 7 cycles of ``rst_n`` would do. The
+minimum is 16 cycles of ``clk``, which covers that chain with margin and is the same time as the
+AXI4-Lite reset's 8 cycles of ``clk_cfg``.
+
+=================================================================  ===========================
+``rst_cfg_n`` must clear                                           edges of ``clk_cfg`` after
+                                                                   fall
+=================================================================  ===========================
+slave registers, from the synchronizer's asynchronous output       1
+dropped request through the core's two ``clk`` stages              2
+core finishes an access it has taken and drops its acknowledge     3
+dropped acknowledge through the slave's two ``clk_cfg`` stages     5
+=================================================================  ===========================
+
+With two more edges of synchronizer release, 3 cycles would do, and the minimum is 8 cycles of
+``clk_cfg``. Both minimums assume the clocks are running.
+
+A reset of one domain alone acts as follows.
+
+* ``rst_n`` alone returns the whole core to its reset values, including the remap table, ``INORDER``,
+  the fault flags, the tracker, the queues and every slice's tables, and abandons every transaction in
+  flight. The AXI4-Lite slave sees the core in reset, holds its ready outputs low, and answers an
+  access that it has already accepted with SLVERR. Targets must be reset with the core or be idle,
+  since a late response would meet a table that no longer knows its tag.
+* ``rst_cfg_n`` alone clears the AXI4-Lite slave. A write that ``mir_cfg`` has already taken is done
+  once, and one it has not taken is not done, and either way its response is lost. AXI4 traffic goes
+  on.
+
+In ``test_mode`` the synchronizers pass the reset pins straight through, so the tester controls reset.
+
+Registers
+---------
+
+The register map, with reset values and access types, is in the interface specification, section
+Registers. ``mir_cfg`` holds every register in the core domain, so the registers keep their values
+through an AXI4-Lite reset.
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop, and every clock gate is an ICG with its test enable on
+``scan_en``. There are 20 chains, stitched by location inside their own region and clock domain.
+
+==========  ===================================  ==========
+Chains      Registers                            Clock
+==========  ===================================  ==========
+2C, 2C + 1  ``u_sliceC``                         ``clk``
+16 to 18    the top's core registers             ``clk``
+19          the top's AXI4-Lite registers        ``clk_cfg``
+==========  ===================================  ==========
+
+No chain crosses a slice boundary or a clock domain, so shift timing is local. In shift mode both
+clocks run at 10 ns and the tester takes 2.0 ns of the period at the scan ports. ``test_mode`` also
+stops the age ticks, so no quarantine starts during test. The chain lengths come from scan insertion
+and are listed with the run that inserts them.
+
+Timing plan
+-----------
+
+Every register-to-register path has 1,176 - 35 = 1,141 ps at SS. The loops below must close in one
+cycle, and the budgets include the 5% OCV derate.
+
+**Spine handshake.** The issue queue head drives the spine, the slice arbitrates, and the grant comes
+back to pop the queue, all in one cycle. The farthest slice pins are about 350 um from the middle band.
+
+==============================================================  ========
+Step                                                            ps
+==============================================================  ========
+issue queue register to the spine, top share                    170
+spine to the slice's pins                                       300
+slice input pins to grant pins                                  200
+spine back to the middle band                                   300
+pop and queue update, setup, top share                          171
+total                                                           1,141
+==============================================================  ========
+
+The slice's constraints therefore put 470 ps of input delay on its spine inputs and 471 ps of output
+delay on its grants and W readies. Setup is taken from the farthest position (``u_slice0`` and
+``u_slice7``) and hold from the nearest (``u_slice3`` and ``u_slice4``). The grant drives only the
+pop.
+
+**Return crossbar.** The same loop runs the other way, with the roles swapped. The slice's response
+output buffer drives ``sp_r_valid`` and its fields from a register within 170 ps, the spine takes
+300 ps to the middle band, the crossbar arbitrates among nine sources in 200 ps, the grant takes 300 ps
+back, and the slice has the last 171 ps. The grant reaches the slice 970 ps into the cycle, so it
+drives only the pop of the output buffer. The R and B input stages are skid buffers with registered
+ready and the output buffer has two entries, so the target ready outputs and the SRAM read enable
+never depend on the grant.
+
+**Ordering tracker.** A 16-to-1 selection of the group, the compare of the last destination and
+``INORDER``, the count update and the write back, with completions from the output buffers. It stays
+inside the middle band, with no spine wire.
+
+**Steering.** The XOR fold, a 64-to-1 selection of a 3-bit entry, the quarantine check and the compare
+of the two copies, eight lookups a copy. The copies sit side by side, so the compare sits between them.
+
+**Slice allocation.** Find-first-set over the 128-bit free bitmap runs from the bitmap register while
+the spine settles. The late grant only clears the chosen bit and loads the capture registers.
+
+**Table read.** The SRAM's clock-to-output is 218 ps in the kit's typical view, derated by 10% to
+240 ps, which leaves 901 ps for SEC-DED correction, response build and setup. The kit has only a
+typical view of the SRAM, so every slack through it is an estimate.
+
+The port budgets are the outside's share of the period, and every port is registered.
+
+============  ==========  ===================
+Ports         Outside     Inside the block
+============  ==========  ===================
+``ini*``      530 ps      611 ps
+``tgt*``      470 ps      671 ps
+``flt_*``     640 ps      501 ps
+``cfg_*``     1,150 ps    1,167 ps of 2,352
+============  ==========  ===================
+
+Synthesis maps to LVT first and uses SLVT only where a path needs it, at most 35% of cells at each
+level. Flip-flops and clock buffers stay LVT. The worst slack of each loop, per level and flat, goes
+in the run records.
+
+Floorplan
+---------
+
+The die is about 138 x 694 um (aspect 5.0). The eight slices stack in one column against the east
+edge, ``u_slice0`` at the south, with 8 um plain channels between them. Each slice is about 84 x 79 um,
+or 6,640 um2. At 53% utilization it holds about 3,520 um2 of cells and SRAMs. The two SRAMs take
+2 x 8.36 x 33.6 = 562 um2, which leaves about 2,950 um2 for 21,000 cells, an average of 0.14 um2 a
+cell. The column is 8 x 79 + 7 x 8 = 688 um tall, and with the edge margins the die is 694 um. Across,
+the 84 um slices and the 50 um west strip leave about 4 um for the gap between them and the edge
+margins.
+
+The west strip holds the top's logic and the spine. The middle band, centered on the channel between
+``u_slice3`` and ``u_slice4``, holds the ingress, the splitter, both steering copies side by side (not
+interleaved), the tracker, the issue queues and the crossbar. The ``ini`` ports, ``clk`` and ``rst_n``
+sit on the west edge there. Their 1,162 pins need about 112 um of edge at every other M4 track. The
+AXI4-Lite slave, the registers and the fault logic sit at the north end, with the ``cfg_`` and
+``flt_`` ports, ``clk_cfg``, ``rst_cfg_n`` and the scan ports on the north edge. Each slice's target
+pins lie on its east edge, and the die's ``tgtC_`` ports lie on the east edge in the same span.
+
+**Spine track budget.** Just outside the middle band, in either direction, the spine carries these
+vertical wires.
+
+===================================================================  ===========
+Wires                                                                Count
+===================================================================  ===========
+AR and AW request buses, 71 bits x four initiators each              568
+W bus, 73 bits x four initiators                                     292
+valids, 12 per slice x four slices                                   48
+grants and W readies, 12 per slice x four slices                     48
+R and B with their grants, 85 per slice x four slices                340
+configuration, status, scan and reset                                about 150
+total                                                                about 1,450
+===================================================================  ===========
+
+The 50 um strip has about 1,390 M3, 1,040 M5 and 780 M7 tracks (36, 48 and 64 nm pitch), so at 60%
+use about 1,900 are available less the M7 straps. M7 over the slices' west margin is the reserve,
+since the slices route only to M6. The congestion per layer over the strip comes from the top's
+global route.
+
+**Slice interior.** The arbiters and allocators sit at the west edge next to the 998 spine and
+configuration pins. The 79 um edge has about 1,650 M4 and 1,230 M6 tracks, so the pins fit at every
+other track on the two layers together but not on one. The two SRAMs sit back to back in the north
+half at mid-width, flush with the north core edge. The read table has its pins facing west (AR
+allocation and R build) and the write table is mirrored with its pins facing east (AW allocation and
+B lookup). The target registers and the 302 target pins sit at the east edge, and the south half is
+left open for the west-to-east flow. The utilization reached after placement goes in the slice's
+floorplan run record.
+
+Clock trees
+-----------
+
+``clk`` enters in the middle of the west edge. The top's tree runs a trunk north and south through
+the strip and drives each slice's clock pin on its west edge, about 350 um away at the ends. Each
+slice's insertion delay comes from its timing view, and the trunk to each pin is balanced against it,
+so that the slices' registers and the top's registers see the clock within 100 ps across the
+hierarchy. ``clk_cfg`` enters at the north edge and drives a small tree at the north end, whose
+insertion delay matches ``clk`` at the registers of the configuration handshake. Clock nets are held
+to 100 ps transition. The slice's insertion delay, the trunk delays and the skew measured flat go in
+the clock tree run records.
+
+Power grid
+----------
+
+The slice has rails on M1 and M2 and straps up to M6. The M6 straps are the slice's supply pins, and
+M5 straps cross the SRAMs' M4 supply stripes. The top's own logic in the strip has rails and M5 and M6
+straps. M8 straps cover the whole die and are the block's supply pins, and M7 straps over each slice
+drop onto its M6 pins. They start east of the slice's west margin, which is kept for the spine's M7
+wires. Because the drops of the two levels add, the 3% static drop per rail is divided as 1% in the
+slice (6.3 mV at 0.63 V) and 2% at the top (12.6 mV). It is judged at SS with the workload's activity
+and 3 mW per SRAM. The worst drop per rail and level goes in the layout run records.
+
+Area
+----
+
+``TABLE_DEPTH`` is the area lever. Cutting it from 128 to 64 halves the free bitmaps, the age counters
+and the retire flags, while the SRAMs and the 7-bit tags stay. The depth is cut only if the first
+synthesis size check shows that a slice at 128 does not fit 53% of its outline, and the cell counts of
+that check go in its run record.
+
+Production revision
+-------------------
+
+After netlist freeze the production revision raises hold uncertainty to 10 ps at SS and FF and cuts
+data-net transition to 100 ps. It is a scripted ECO on the base revision's routed databases, for the
+slice and for the top. The RTL, the clock tree, the macros and the pins stay frozen. The ECO may add,
+resize or swap cells and may move at most 2% of instances. Afterwards setup must still hold, SLVT
+must stay within 35% and hold buffers must stay under 10% of cell area, for which the 53% utilization
+leaves room. Both revisions are delivered, the base one for samples. The shares of moved instances,
+hold buffers and SLVT cells after the ECO go in its run record.
+
+Verification
+------------
+
+The self-checking testbench drives all four initiator ports and models the eight targets, and checks
+every response against a reference model. Each run is selected with ``+test=NAME``.
+
+==============  ========================================================================================
+Run             Checks
+==============  ========================================================================================
+workload        sustained traffic, forwarding and response rates, latencies, activity for power
+order           per-ID order at every initiator port under random RREADY and BREADY stalls,
+                ``INORDER`` on and off
+interleave      crossed interleaving targets under a watchdog
+split           bursts across granules, aligned and unaligned, pieces on different channels
+wdata           write data delayed 0 to 8 cycles after AW, four initiators writing one channel
+quarantine      stuck targets, retired entries, release and forced release, remap to a quarantined
+                channel
+faults          lockstep through ``STEER_DIAG``, ECC through ``ECC_INJECT``, the error responder
+resets          each reset alone and together at minimum length, in mid-traffic, in each cycle of a
+                configuration access, and an access in the first cycle after release
+cfg             the register map, SLVERR addresses, W1C, and a configuration write racing a lookup
+random          random traffic with every check on
+==============  ========================================================================================
+
+``make model`` runs the Murphi models of the ordering rules, outside CI. The message-level model takes
+two initiators, two IDs, two slices and the error responder, with two table entries and two-entry
+queues, and checks order, lost or duplicated beats and deadlock.
+
+The installed ``signoff`` command signs off each level, the slice and the top, and the production
+configurations, with ``make signoff`` rebuilding everything from a clean checkout. CI runs
+``signoff run --only lock,design,bench`` and ``signoff run --early`` on every landing.
+
+The project's own scripts cover the rest: a shift simulation through every chain, a four-state
+simulation in which no control output is unknown after reset, flat timing across the hierarchy with
+each slice in its own position, skew across the hierarchy, utilization, channel widths, pin sides and
+chains against the floorplan, both steering copies present after synthesis and after layout, SLVT
+share per level, and the hold-buffer and moved-instance shares after the ECO.
