@@ -39,11 +39,15 @@ clocks running. The resets may be asserted in any cycle and in any order, alone 
 
 A core reset (``rst_n`` alone) returns every register of the core domain to its reset value: the remap
 table, ``INORDER``, the fault flags, the counters, the tracker, the queues and the tables of every
-slice. From the first rising edge of ``clk`` (for the ``cfg_`` port, of ``clk_cfg``) after ``rst_n``
-falls, until the synchronizers release the reset:
+slice. The reset reaches the slices through two register stages, so the whole core domain is in reset
+from the third rising edge of ``clk`` after ``rst_n`` falls. The initiator ports and the ``cfg_`` port
+react at once, because their readies are masked by the asynchronously asserted synchronizer outputs.
+Until the synchronizers release the reset:
 
 * every ``ini*_awready``, ``ini*_wready``, ``ini*_arready``, ``ini*_rvalid`` and ``ini*_bvalid`` is low;
-* every ``tgt*_awvalid``, ``tgt*_wvalid``, ``tgt*_arvalid``, ``tgt*_rready`` and ``tgt*_bready`` is low;
+* every ``tgt*_awvalid``, ``tgt*_wvalid``, ``tgt*_arvalid``, ``tgt*_rready`` and ``tgt*_bready`` is low
+  from the third rising edge of ``clk`` on. A handshake at a target port in the two cycles before is
+  lost with the rest of the state, which is why the targets are reset with the core;
 * ``cfg_awready``, ``cfg_wready`` and ``cfg_arready`` are low, because the registers behind the
   AXI4-Lite port are in the core domain. A ``cfg_`` transfer that was accepted before the core reset
   completes with SLVERR (read data zero) and has no effect.
@@ -142,9 +146,10 @@ The region of a request is a 6-bit XOR fold of the address above the granule::
 
 The channel is the remap table entry of that region. A request goes to the error responder instead
 when the entry names a quarantined channel, when every channel is quarantined, or when the two
-steering copies disagree (see Faults). The steering of a request is decided once, in the cycle after it
-is accepted, from the remap table as it is then. A configuration write to the remap table in the same
-cycle may or may not be seen by that request. The order is free.
+steering copies disagree (see Faults). Each request, or each piece of a split burst, is steered once,
+when it enters the steering register (the cycle after it is accepted, or later when earlier pieces or
+requests of the same initiator wait ahead of it), from the remap table as it is then. A configuration
+write to the remap table around that cycle may or may not be seen by it. The order is free.
 
 Burst pieces
 ------------
@@ -213,7 +218,8 @@ crossbar has not taken. When a counter reaches ``AGE_LIMIT``, the channel is qua
   arrives. That late response is dropped and counted.
 * Every remap entry that names the channel is rewritten to the next channel above it, in circular
   order, that is not quarantined. Both steering copies are rewritten in the same cycle. Until then, and
-  when no channel is healthy, requests to the channel are answered by the error responder.
+  when no channel is healthy, requests to the channel are answered by the error responder. The rewrite
+  takes 64 cycles, one entry a cycle, and channels that quarantine together are drained lowest first.
 
 Software releases a channel by writing ``RELEASE``. A release is accepted only when the slice has no
 retired entry and nothing pending at its target port. A forced release, for use after the target has
@@ -297,7 +303,7 @@ Offset   Name               Type  Reset        Description
 0x040    ``REMAP0`` to      RW    see below    remap table, eight entries per word
  -0x05C  ``REMAP7``
 0x080    ``CHSTAT0`` to     RO    0x0          [15:0] corrected ECC errors, [31:16] dropped late
- -0x09C  ``CHSTAT7``                           responses, of channel C; both saturate
+ -0x09C  ``CHSTAT7``                           response beats of channel C; both saturate
 =======  =================  ====  ===========  ======================================================
 
 ``REMAPk`` holds remap entries 8k to 8k + 7. Entry r is in bits ``4(r mod 8) + 2`` down to
@@ -394,7 +400,7 @@ Port                   Dir    Width   Description
 ``cb_releasable``      out    1       no retired entry and nothing pending at the target port
 ``cb_ecc_corrected``   out    1       one-cycle pulse per corrected error
 ``cb_ecc_fatal``       out    1       one-cycle pulse per uncorrectable error
-``cb_late_drop``       out    1       one-cycle pulse per dropped late response
+``cb_late_drop``       out    1       one-cycle pulse per dropped response beat
 ``tgt_*``                             the target port, as ``tgtC_`` above without the number
 =====================  =====  ======  =====================================================================
 

@@ -34,3 +34,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched by the flow after synthesis"
+
+[[allow]]
+what = "unread_input"
+names = ["ini*_arlock", "ini*_awlock"]
+reason = "exclusive access is not supported, so AxLOCK is forwarded as 0 and an exclusive access is answered OKAY"

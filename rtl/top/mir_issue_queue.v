@@ -1,0 +1,86 @@
+// Two-entry issue queue of one initiator and direction, whose head drives the spine. The head's
+// destination is kept one-hot, so each slice's valid is a register bit, and the full flag is a
+// register, so the queue takes a request every cycle. The late grant only selects between two
+// prepared outcomes.
+module mir_issue_queue #(
+  parameter WIDTH = 71
+) (
+  input  wire              clk,
+  input  wire              rst_n,
+  input  wire              scan_en,
+  input  wire              push,
+  input  wire [WIDTH-1:0]  push_data,
+  input  wire [8:0]        push_target,
+  output wire              not_full,
+  input  wire              pop,
+  output reg  [8:0]        head_target,
+  output reg  [WIDTH-1:0]  head_data
+);
+
+  reg              head_full;
+  reg              tail_full;
+  reg [8:0]        tail_target;
+  reg [WIDTH-1:0]  tail_data;
+
+  assign not_full = ~tail_full;
+
+  // Both outcomes of the cycle are prepared before the grant arrives, and the pop picks one of
+  // them as the last step, so the spine loop ends in a single select.
+  wire [9:0]       head_move = tail_full ? {1'b1, tail_target} : (push ? {1'b1, push_target} : 10'd0);
+  wire [9:0]       head_stay = head_full ? {1'b1, head_target} : (push ? {1'b1, push_target} : 10'd0);
+  wire             tail_stay = tail_full | (push & head_full);
+  wire             tail_load = push & head_full;
+
+  // A head loaded while the tail is full always takes the tail, and one loaded while the tail
+  // is empty always takes the push.
+  wire             load_on_pop = tail_full | push;
+  wire             load_on_hold = push & ~head_full;
+
+  wire [9:0]       head_next;
+  wire             head_load;
+  wire             tail_next;
+  wire             tail_write;
+
+  mir_late_select #(
+    .WIDTH (13)
+  ) u_pop_select (
+    .select     (pop),
+    .when_set   ({head_move & {10{rst_n}}, load_on_pop, 1'b0, 1'b0}),
+    .when_clear ({head_stay & {10{rst_n}}, load_on_hold, tail_stay & rst_n, tail_load}),
+    .result     ({head_next, head_load, tail_next, tail_write})
+  );
+
+  // head and tail control
+  always @(posedge clk) begin
+    {head_full, head_target} <= head_next;
+    tail_full <= tail_next;
+  end
+
+  // payloads, each on its own clock gate
+  wire             head_clk;
+  wire             tail_clk;
+
+  mir_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  mir_clock_gate u_tail_gate (
+    .clk         (clk),
+    .enable      (tail_write),
+    .test_enable (scan_en),
+    .gated_clk   (tail_clk)
+  );
+
+  always @(posedge head_clk) begin
+    head_data <= tail_full ? tail_data : push_data;
+  end
+
+  always @(posedge tail_clk) begin
+    tail_target <= push_target;
+    tail_data <= push_data;
+  end
+
+endmodule

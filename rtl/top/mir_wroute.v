@@ -1,0 +1,84 @@
+// Write data routing of one initiator. Each write piece that enters the issue queue leaves its
+// length here, and the initiator's write beats follow the pieces to their destination. A piece for
+// another destination is held at the ordering check until every beat owed to the current one has
+// been accepted, so the write data of an initiator goes to one place at a time.
+module mir_wroute (
+  input  wire         clk,
+  input  wire         rst_n,
+
+  // write piece at the ordering check
+  input  wire [3:0]   piece_dest,
+  input  wire [7:0]   piece_len,
+  input  wire         piece_final,
+  output wire         piece_allow,
+  input  wire         piece_issue,
+
+  // write beats from the ingress buffer
+  input  wire         w_valid,
+  output wire         w_ready,
+  input  wire         w_last,
+
+  // write beats to the slices (bits 0 to 7) and the error responder (bit 8)
+  output wire [8:0]   target_valid,
+  input  wire [8:0]   target_ready,
+  output wire         target_last
+);
+
+  // pieces still owed, oldest first
+  reg [8:0]   piece [0:3];
+  reg [1:0]   read_pointer;
+  reg [1:0]   write_pointer;
+  reg [2:0]   owed;
+  reg [8:0]   route;
+  reg [7:0]   beat;
+
+  wire        pending = (owed != 3'd0);
+  wire        full = owed[2];
+  wire [8:0]  head = piece[read_pointer];
+  wire [8:0]  dest_onehot = 9'd1 << piece_dest;
+
+  assign piece_allow = ~full & (~pending | (|(route & dest_onehot)));
+
+  // The initiator's WLAST ends the final piece; the other pieces end on their length.
+  assign target_last = head[8] ? w_last : (beat == head[7:0]);
+  assign target_valid = (w_valid & pending) ? route : 9'd0;
+  assign w_ready = pending & (|(route & target_ready));
+
+  wire        accept = w_valid & w_ready;
+  wire        done = accept & target_last;
+
+  always @(posedge clk) begin
+    if (piece_issue) begin
+      piece[write_pointer] <= {piece_final, piece_len};
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      read_pointer <= 2'd0;
+      write_pointer <= 2'd0;
+      owed <= 3'd0;
+      route <= 9'd0;
+      beat <= 8'd0;
+    end else begin
+      if (piece_issue) begin
+        write_pointer <= write_pointer + 2'd1;
+        route <= dest_onehot;
+      end
+      if (done) begin
+        read_pointer <= read_pointer + 2'd1;
+      end
+      if (piece_issue & ~done) begin
+        owed <= owed + 3'd1;
+      end else if (done & ~piece_issue) begin
+        owed <= owed - 3'd1;
+      end
+      if (done) begin
+        beat <= 8'd0;
+      end else if (accept) begin
+        beat <= beat + 8'd1;
+      end
+    end
+  end
+
+endmodule
