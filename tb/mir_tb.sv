@@ -1,0 +1,2270 @@
+// Vanern-MIR top-level testbench
+module mir_tb;
+
+  import mir_tb_pkg::*;
+  import mir_ref_model_pkg::*;
+
+  // Clocks and resets
+  logic clk;
+  logic clk_cfg;
+  logic rst_n;
+  logic rst_cfg_n;
+  real period_ns;
+  string test_name;
+  int seed;
+  longint cycle_limit;
+
+  // Initiator ports
+  logic [3:0]  ini_awid    [INITIATORS];
+  logic [39:0] ini_awaddr  [INITIATORS];
+  logic [7:0]  ini_awlen   [INITIATORS];
+  logic [2:0]  ini_awsize  [INITIATORS];
+  logic [1:0]  ini_awburst [INITIATORS];
+  logic        ini_awlock  [INITIATORS];
+  logic [3:0]  ini_awcache [INITIATORS];
+  logic [2:0]  ini_awprot  [INITIATORS];
+  logic        ini_awvalid [INITIATORS];
+  logic        ini_awready [INITIATORS];
+  logic [63:0] ini_wdata   [INITIATORS];
+  logic [7:0]  ini_wstrb   [INITIATORS];
+  logic        ini_wlast   [INITIATORS];
+  logic        ini_wvalid  [INITIATORS];
+  logic        ini_wready  [INITIATORS];
+  logic [3:0]  ini_bid     [INITIATORS];
+  logic [1:0]  ini_bresp   [INITIATORS];
+  logic        ini_bvalid  [INITIATORS];
+  logic        ini_bready  [INITIATORS];
+  logic [3:0]  ini_arid    [INITIATORS];
+  logic [39:0] ini_araddr  [INITIATORS];
+  logic [7:0]  ini_arlen   [INITIATORS];
+  logic [2:0]  ini_arsize  [INITIATORS];
+  logic [1:0]  ini_arburst [INITIATORS];
+  logic        ini_arlock  [INITIATORS];
+  logic [3:0]  ini_arcache [INITIATORS];
+  logic [2:0]  ini_arprot  [INITIATORS];
+  logic        ini_arvalid [INITIATORS];
+  logic        ini_arready [INITIATORS];
+  logic [3:0]  ini_rid     [INITIATORS];
+  logic [63:0] ini_rdata   [INITIATORS];
+  logic [1:0]  ini_rresp   [INITIATORS];
+  logic        ini_rlast   [INITIATORS];
+  logic        ini_rvalid  [INITIATORS];
+  logic        ini_rready  [INITIATORS];
+
+  // Target ports
+  logic [6:0]  tgt_awid    [CHANNELS];
+  logic [39:0] tgt_awaddr  [CHANNELS];
+  logic [7:0]  tgt_awlen   [CHANNELS];
+  logic [2:0]  tgt_awsize  [CHANNELS];
+  logic [1:0]  tgt_awburst [CHANNELS];
+  logic        tgt_awlock  [CHANNELS];
+  logic [3:0]  tgt_awcache [CHANNELS];
+  logic [2:0]  tgt_awprot  [CHANNELS];
+  logic        tgt_awvalid [CHANNELS];
+  logic        tgt_awready [CHANNELS];
+  logic [63:0] tgt_wdata   [CHANNELS];
+  logic [7:0]  tgt_wstrb   [CHANNELS];
+  logic        tgt_wlast   [CHANNELS];
+  logic        tgt_wvalid  [CHANNELS];
+  logic        tgt_wready  [CHANNELS];
+  logic [6:0]  tgt_bid     [CHANNELS];
+  logic [1:0]  tgt_bresp   [CHANNELS];
+  logic        tgt_bvalid  [CHANNELS];
+  logic        tgt_bready  [CHANNELS];
+  logic [6:0]  tgt_arid    [CHANNELS];
+  logic [39:0] tgt_araddr  [CHANNELS];
+  logic [7:0]  tgt_arlen   [CHANNELS];
+  logic [2:0]  tgt_arsize  [CHANNELS];
+  logic [1:0]  tgt_arburst [CHANNELS];
+  logic        tgt_arlock  [CHANNELS];
+  logic [3:0]  tgt_arcache [CHANNELS];
+  logic [2:0]  tgt_arprot  [CHANNELS];
+  logic        tgt_arvalid [CHANNELS];
+  logic        tgt_arready [CHANNELS];
+  logic [6:0]  tgt_rid     [CHANNELS];
+  logic [63:0] tgt_rdata   [CHANNELS];
+  logic [1:0]  tgt_rresp   [CHANNELS];
+  logic        tgt_rlast   [CHANNELS];
+  logic        tgt_rvalid  [CHANNELS];
+  logic        tgt_rready  [CHANNELS];
+
+  // AXI4-Lite port
+  logic [11:0] cfg_awaddr;
+  logic        cfg_awvalid;
+  logic        cfg_awready;
+  logic [31:0] cfg_wdata;
+  logic [3:0]  cfg_wstrb;
+  logic        cfg_wvalid;
+  logic        cfg_wready;
+  logic [1:0]  cfg_bresp;
+  logic        cfg_bvalid;
+  logic        cfg_bready;
+  logic [11:0] cfg_araddr;
+  logic        cfg_arvalid;
+  logic        cfg_arready;
+  logic [31:0] cfg_rdata;
+  logic [1:0]  cfg_rresp;
+  logic        cfg_rvalid;
+  logic        cfg_rready;
+
+  // Fault outputs, scan
+  logic        flt_irq;
+  logic [7:0]  flt_quarantine;
+  logic        flt_lockstep;
+  logic        flt_uncorrectable;
+  logic        scan_en;
+  logic        test_mode;
+  logic [19:0] scan_in;
+  logic [19:0] scan_out;
+
+  // Bench state
+  logic core_reset_flag;
+  logic targets_follow_core;
+  logic target_own_reset [CHANNELS];
+  logic target_reset [CHANNELS];
+  logic [7:0] quarantine_allowed;
+  logic lockstep_allowed;
+  logic uncorrectable_allowed;
+  longint last_progress;
+  int address_serial;
+  bit verbose;
+
+  initial begin
+    clk = 1'b0;
+    clk_cfg = 1'b0;
+    rst_n = 1'b0;
+    rst_cfg_n = 1'b0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = 20'd0;
+    cfg_awaddr = 12'd0;
+    cfg_awvalid = 1'b0;
+    cfg_wdata = 32'd0;
+    cfg_wstrb = 4'd0;
+    cfg_wvalid = 1'b0;
+    cfg_bready = 1'b1;
+    cfg_araddr = 12'd0;
+    cfg_arvalid = 1'b0;
+    cfg_rready = 1'b1;
+    core_reset_flag = 1'b1;
+    targets_follow_core = 1'b1;
+    quarantine_allowed = 8'h00;
+    lockstep_allowed = 1'b0;
+    uncorrectable_allowed = 1'b0;
+    last_progress = 0;
+    address_serial = 1;
+    for (int c = 0; c < CHANNELS; c++) target_own_reset[c] = 1'b0;
+  end
+
+  // Design under test
+  `define MIR_TB_INITIATOR(n) \
+    .ini``n``_awid(ini_awid[n]), .ini``n``_awaddr(ini_awaddr[n]), .ini``n``_awlen(ini_awlen[n]), \
+    .ini``n``_awsize(ini_awsize[n]), .ini``n``_awburst(ini_awburst[n]), .ini``n``_awlock(ini_awlock[n]), \
+    .ini``n``_awcache(ini_awcache[n]), .ini``n``_awprot(ini_awprot[n]), .ini``n``_awvalid(ini_awvalid[n]), \
+    .ini``n``_awready(ini_awready[n]), .ini``n``_wdata(ini_wdata[n]), .ini``n``_wstrb(ini_wstrb[n]), \
+    .ini``n``_wlast(ini_wlast[n]), .ini``n``_wvalid(ini_wvalid[n]), .ini``n``_wready(ini_wready[n]), \
+    .ini``n``_bid(ini_bid[n]), .ini``n``_bresp(ini_bresp[n]), .ini``n``_bvalid(ini_bvalid[n]), \
+    .ini``n``_bready(ini_bready[n]), .ini``n``_arid(ini_arid[n]), .ini``n``_araddr(ini_araddr[n]), \
+    .ini``n``_arlen(ini_arlen[n]), .ini``n``_arsize(ini_arsize[n]), .ini``n``_arburst(ini_arburst[n]), \
+    .ini``n``_arlock(ini_arlock[n]), .ini``n``_arcache(ini_arcache[n]), .ini``n``_arprot(ini_arprot[n]), \
+    .ini``n``_arvalid(ini_arvalid[n]), .ini``n``_arready(ini_arready[n]), .ini``n``_rid(ini_rid[n]), \
+    .ini``n``_rdata(ini_rdata[n]), .ini``n``_rresp(ini_rresp[n]), .ini``n``_rlast(ini_rlast[n]), \
+    .ini``n``_rvalid(ini_rvalid[n]), .ini``n``_rready(ini_rready[n])
+
+  `define MIR_TB_TARGET(n) \
+    .tgt``n``_awid(tgt_awid[n]), .tgt``n``_awaddr(tgt_awaddr[n]), .tgt``n``_awlen(tgt_awlen[n]), \
+    .tgt``n``_awsize(tgt_awsize[n]), .tgt``n``_awburst(tgt_awburst[n]), .tgt``n``_awlock(tgt_awlock[n]), \
+    .tgt``n``_awcache(tgt_awcache[n]), .tgt``n``_awprot(tgt_awprot[n]), .tgt``n``_awvalid(tgt_awvalid[n]), \
+    .tgt``n``_awready(tgt_awready[n]), .tgt``n``_wdata(tgt_wdata[n]), .tgt``n``_wstrb(tgt_wstrb[n]), \
+    .tgt``n``_wlast(tgt_wlast[n]), .tgt``n``_wvalid(tgt_wvalid[n]), .tgt``n``_wready(tgt_wready[n]), \
+    .tgt``n``_bid(tgt_bid[n]), .tgt``n``_bresp(tgt_bresp[n]), .tgt``n``_bvalid(tgt_bvalid[n]), \
+    .tgt``n``_bready(tgt_bready[n]), .tgt``n``_arid(tgt_arid[n]), .tgt``n``_araddr(tgt_araddr[n]), \
+    .tgt``n``_arlen(tgt_arlen[n]), .tgt``n``_arsize(tgt_arsize[n]), .tgt``n``_arburst(tgt_arburst[n]), \
+    .tgt``n``_arlock(tgt_arlock[n]), .tgt``n``_arcache(tgt_arcache[n]), .tgt``n``_arprot(tgt_arprot[n]), \
+    .tgt``n``_arvalid(tgt_arvalid[n]), .tgt``n``_arready(tgt_arready[n]), .tgt``n``_rid(tgt_rid[n]), \
+    .tgt``n``_rdata(tgt_rdata[n]), .tgt``n``_rresp(tgt_rresp[n]), .tgt``n``_rlast(tgt_rlast[n]), \
+    .tgt``n``_rvalid(tgt_rvalid[n]), .tgt``n``_rready(tgt_rready[n])
+
+  mir_top dut (
+    .clk               (clk),
+    .clk_cfg           (clk_cfg),
+    .rst_n             (rst_n),
+    .rst_cfg_n         (rst_cfg_n),
+    `MIR_TB_INITIATOR(0),
+    `MIR_TB_INITIATOR(1),
+    `MIR_TB_INITIATOR(2),
+    `MIR_TB_INITIATOR(3),
+    `MIR_TB_TARGET(0),
+    `MIR_TB_TARGET(1),
+    `MIR_TB_TARGET(2),
+    `MIR_TB_TARGET(3),
+    `MIR_TB_TARGET(4),
+    `MIR_TB_TARGET(5),
+    `MIR_TB_TARGET(6),
+    `MIR_TB_TARGET(7),
+    .cfg_awaddr        (cfg_awaddr),
+    .cfg_awvalid       (cfg_awvalid),
+    .cfg_awready       (cfg_awready),
+    .cfg_wdata         (cfg_wdata),
+    .cfg_wstrb         (cfg_wstrb),
+    .cfg_wvalid        (cfg_wvalid),
+    .cfg_wready        (cfg_wready),
+    .cfg_bresp         (cfg_bresp),
+    .cfg_bvalid        (cfg_bvalid),
+    .cfg_bready        (cfg_bready),
+    .cfg_araddr        (cfg_araddr),
+    .cfg_arvalid       (cfg_arvalid),
+    .cfg_arready       (cfg_arready),
+    .cfg_rdata         (cfg_rdata),
+    .cfg_rresp         (cfg_rresp),
+    .cfg_rvalid        (cfg_rvalid),
+    .cfg_rready        (cfg_rready),
+    .flt_irq           (flt_irq),
+    .flt_quarantine    (flt_quarantine),
+    .flt_lockstep      (flt_lockstep),
+    .flt_uncorrectable (flt_uncorrectable),
+    .scan_en           (scan_en),
+    .test_mode         (test_mode),
+    .scan_in           (scan_in),
+    .scan_out          (scan_out)
+  );
+
+  `undef MIR_TB_INITIATOR
+  `undef MIR_TB_TARGET
+
+  // Initiator and target models with their protocol assertions
+  for (genvar i = 0; i < INITIATORS; i++) begin : g_initiator
+    mir_tb_initiator #(.INDEX(i)) u_initiator (
+      .clk(clk), .core_reset(core_reset_flag),
+      .awid(ini_awid[i]), .awaddr(ini_awaddr[i]), .awlen(ini_awlen[i]), .awsize(ini_awsize[i]),
+      .awburst(ini_awburst[i]), .awlock(ini_awlock[i]), .awcache(ini_awcache[i]), .awprot(ini_awprot[i]),
+      .awvalid(ini_awvalid[i]), .awready(ini_awready[i]),
+      .wdata(ini_wdata[i]), .wstrb(ini_wstrb[i]), .wlast(ini_wlast[i]), .wvalid(ini_wvalid[i]),
+      .wready(ini_wready[i]),
+      .bid(ini_bid[i]), .bresp(ini_bresp[i]), .bvalid(ini_bvalid[i]), .bready(ini_bready[i]),
+      .arid(ini_arid[i]), .araddr(ini_araddr[i]), .arlen(ini_arlen[i]), .arsize(ini_arsize[i]),
+      .arburst(ini_arburst[i]), .arlock(ini_arlock[i]), .arcache(ini_arcache[i]), .arprot(ini_arprot[i]),
+      .arvalid(ini_arvalid[i]), .arready(ini_arready[i]),
+      .rid(ini_rid[i]), .rdata(ini_rdata[i]), .rresp(ini_rresp[i]), .rlast(ini_rlast[i]),
+      .rvalid(ini_rvalid[i]), .rready(ini_rready[i])
+    );
+
+    mir_tb_axi_check #(.NAME($sformatf("ini%0d", i)), .ID_WIDTH(4)) u_check (
+      .clk(clk), .active(!core_reset_flag),
+      .awid(ini_awid[i]), .awaddr(ini_awaddr[i]), .awlen(ini_awlen[i]), .awsize(ini_awsize[i]),
+      .awburst(ini_awburst[i]), .awlock(ini_awlock[i]), .awcache(ini_awcache[i]), .awprot(ini_awprot[i]),
+      .awvalid(ini_awvalid[i]), .awready(ini_awready[i]),
+      .wdata(ini_wdata[i]), .wstrb(ini_wstrb[i]), .wlast(ini_wlast[i]), .wvalid(ini_wvalid[i]),
+      .wready(ini_wready[i]),
+      .bid(ini_bid[i]), .bresp(ini_bresp[i]), .bvalid(ini_bvalid[i]), .bready(ini_bready[i]),
+      .arid(ini_arid[i]), .araddr(ini_araddr[i]), .arlen(ini_arlen[i]), .arsize(ini_arsize[i]),
+      .arburst(ini_arburst[i]), .arlock(ini_arlock[i]), .arcache(ini_arcache[i]), .arprot(ini_arprot[i]),
+      .arvalid(ini_arvalid[i]), .arready(ini_arready[i]),
+      .rid(ini_rid[i]), .rdata(ini_rdata[i]), .rresp(ini_rresp[i]), .rlast(ini_rlast[i]),
+      .rvalid(ini_rvalid[i]), .rready(ini_rready[i])
+    );
+  end
+
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_target
+    assign target_reset[c] = (core_reset_flag && targets_follow_core) || target_own_reset[c];
+
+    mir_tb_target #(.CHANNEL(c)) u_target (
+      .clk(clk), .reset(target_reset[c]),
+      .awid(tgt_awid[c]), .awaddr(tgt_awaddr[c]), .awlen(tgt_awlen[c]), .awsize(tgt_awsize[c]),
+      .awburst(tgt_awburst[c]), .awlock(tgt_awlock[c]), .awcache(tgt_awcache[c]), .awprot(tgt_awprot[c]),
+      .awvalid(tgt_awvalid[c]), .awready(tgt_awready[c]),
+      .wdata(tgt_wdata[c]), .wstrb(tgt_wstrb[c]), .wlast(tgt_wlast[c]), .wvalid(tgt_wvalid[c]),
+      .wready(tgt_wready[c]),
+      .bid(tgt_bid[c]), .bresp(tgt_bresp[c]), .bvalid(tgt_bvalid[c]), .bready(tgt_bready[c]),
+      .arid(tgt_arid[c]), .araddr(tgt_araddr[c]), .arlen(tgt_arlen[c]), .arsize(tgt_arsize[c]),
+      .arburst(tgt_arburst[c]), .arlock(tgt_arlock[c]), .arcache(tgt_arcache[c]), .arprot(tgt_arprot[c]),
+      .arvalid(tgt_arvalid[c]), .arready(tgt_arready[c]),
+      .rid(tgt_rid[c]), .rdata(tgt_rdata[c]), .rresp(tgt_rresp[c]), .rlast(tgt_rlast[c]),
+      .rvalid(tgt_rvalid[c]), .rready(tgt_rready[c])
+    );
+
+    mir_tb_axi_check #(.NAME($sformatf("tgt%0d", c)), .ID_WIDTH(7), .CHANNEL(c)) u_check (
+      .clk(clk), .active(!core_reset_flag && !target_reset[c]),
+      .awid(tgt_awid[c]), .awaddr(tgt_awaddr[c]), .awlen(tgt_awlen[c]), .awsize(tgt_awsize[c]),
+      .awburst(tgt_awburst[c]), .awlock(tgt_awlock[c]), .awcache(tgt_awcache[c]), .awprot(tgt_awprot[c]),
+      .awvalid(tgt_awvalid[c]), .awready(tgt_awready[c]),
+      .wdata(tgt_wdata[c]), .wstrb(tgt_wstrb[c]), .wlast(tgt_wlast[c]), .wvalid(tgt_wvalid[c]),
+      .wready(tgt_wready[c]),
+      .bid(tgt_bid[c]), .bresp(tgt_bresp[c]), .bvalid(tgt_bvalid[c]), .bready(tgt_bready[c]),
+      .arid(tgt_arid[c]), .araddr(tgt_araddr[c]), .arlen(tgt_arlen[c]), .arsize(tgt_arsize[c]),
+      .arburst(tgt_arburst[c]), .arlock(tgt_arlock[c]), .arcache(tgt_arcache[c]), .arprot(tgt_arprot[c]),
+      .arvalid(tgt_arvalid[c]), .arready(tgt_arready[c]),
+      .rid(tgt_rid[c]), .rdata(tgt_rdata[c]), .rresp(tgt_rresp[c]), .rlast(tgt_rlast[c]),
+      .rvalid(tgt_rvalid[c]), .rready(tgt_rready[c])
+    );
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // Clocks. clk_cfg toggles on every rising edge of clk in the same time step, so its rising
+  // edges coincide with every other rising edge of clk.
+
+  initial begin
+    period_ns = 1.176;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0 * 1ns);
+      clk = 1'b1;
+      clk_cfg = !clk_cfg;
+      #(period_ns / 2.0 * 1ns);
+      clk = 1'b0;
+    end
+  end
+
+  always @(posedge clk) cycle_count <= cycle_count + 1;
+
+  // ---------------------------------------------------------------------------------------------
+  // Reset behaviour at the ports
+
+  int core_low_edges;
+  int core_high_edges;
+  int cfg_low_edges;
+  int cfg_high_edges;
+  bit core_was_reset;
+  bit cfg_was_reset;
+
+  initial begin
+    core_low_edges = 0;
+    core_high_edges = 0;
+    cfg_low_edges = 0;
+    cfg_high_edges = 0;
+    core_was_reset = 1'b0;
+    cfg_was_reset = 1'b0;
+  end
+
+  // The port outputs come from registers with a synchronous reset, so they are judged from the
+  // second edge of a reset on, and through the two edges of the synchronizer after its release.
+  function automatic bit core_in_reset();
+    return (core_low_edges >= 2) || (core_was_reset && core_high_edges >= 1 && core_high_edges <= 2);
+  endfunction
+
+  // The slices take the reset through two more register stages, so the target ports are judged
+  // from the sample that follows the third edge of a reset.
+  function automatic bit slices_in_reset();
+    return (core_low_edges >= 4) || (core_was_reset && core_high_edges >= 1 && core_high_edges <= 2);
+  endfunction
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      core_low_edges++;
+      core_high_edges = 0;
+      if (core_low_edges >= 2) core_was_reset = 1'b1;
+    end else begin
+      core_high_edges++;
+      core_low_edges = 0;
+    end
+    if (core_in_reset()) begin
+      for (int i = 0; i < INITIATORS; i++) begin
+        assert (!ini_awready[i] && !ini_wready[i] && !ini_arready[i] && !ini_rvalid[i] && !ini_bvalid[i])
+        else fail($sformatf("ini%0d ready or valid high while the core is in reset (aw %b w %b ar %b r %b b %b)",
+                            i, ini_awready[i], ini_wready[i], ini_arready[i], ini_rvalid[i], ini_bvalid[i]));
+      end
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (slices_in_reset())
+        assert (!tgt_awvalid[c] && !tgt_wvalid[c] && !tgt_arvalid[c] && !tgt_rready[c] && !tgt_bready[c])
+        else fail($sformatf("tgt%0d valid or ready high while the core is in reset, edge %0d low %0d high (aw %b w %b ar %b rready %b bready %b)",
+                            c, core_low_edges, core_high_edges, tgt_awvalid[c], tgt_wvalid[c], tgt_arvalid[c], tgt_rready[c], tgt_bready[c]));
+      end
+      assert (!flt_irq && flt_quarantine == 8'h00 && !flt_lockstep && !flt_uncorrectable)
+      else fail("fault output high while the core is in reset");
+      last_progress = cycle_count;
+    end
+  end
+
+  // The AXI4-Lite readies fall at the second clk_cfg edge of a core reset at the latest.
+  int core_low_cfg_edges;
+  initial core_low_cfg_edges = 0;
+
+  always @(posedge clk_cfg) begin
+    if (!rst_cfg_n) begin
+      cfg_low_edges++;
+      cfg_high_edges = 0;
+      if (cfg_low_edges >= 2) cfg_was_reset = 1'b1;
+    end else begin
+      cfg_high_edges++;
+      cfg_low_edges = 0;
+    end
+    if (!rst_n) core_low_cfg_edges++;
+    else core_low_cfg_edges = 0;
+    if ((cfg_low_edges >= 2) || (cfg_was_reset && cfg_high_edges >= 1 && cfg_high_edges <= 2)) begin
+      assert (!cfg_awready && !cfg_wready && !cfg_arready && !cfg_bvalid && !cfg_rvalid)
+      else fail($sformatf("cfg ready or valid high while the AXI4-Lite port is in reset (aw %b w %b ar %b b %b r %b)",
+                          cfg_awready, cfg_wready, cfg_arready, cfg_bvalid, cfg_rvalid));
+    end
+    if (core_low_cfg_edges >= 2 || (core_was_reset && rst_n && core_high_edges <= 2 && core_high_edges >= 1)) begin
+      assert (!cfg_awready && !cfg_wready && !cfg_arready)
+      else fail($sformatf("cfg ready high while the core is in reset (aw %b w %b ar %b)", cfg_awready,
+                          cfg_wready, cfg_arready));
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // AXI4-Lite protocol assertions
+
+  bit cfg_aw_stalled;
+  bit cfg_w_stalled;
+  bit cfg_ar_stalled;
+  bit cfg_b_stalled;
+  bit cfg_r_stalled;
+  logic [11:0] cfg_awaddr_before;
+  logic [35:0] cfg_w_before;
+  logic [11:0] cfg_araddr_before;
+  logic [1:0] cfg_bresp_before;
+  logic [33:0] cfg_r_before;
+  int cfg_writes_open;
+  int cfg_reads_open;
+  int cfg_aw_taken;
+  int cfg_w_taken;
+
+  initial begin
+    cfg_aw_stalled = 1'b0;
+    cfg_w_stalled = 1'b0;
+    cfg_ar_stalled = 1'b0;
+    cfg_b_stalled = 1'b0;
+    cfg_r_stalled = 1'b0;
+    cfg_awaddr_before = '0;
+    cfg_w_before = '0;
+    cfg_araddr_before = '0;
+    cfg_bresp_before = '0;
+    cfg_r_before = '0;
+    cfg_writes_open = 0;
+    cfg_reads_open = 0;
+    cfg_aw_taken = 0;
+    cfg_w_taken = 0;
+  end
+
+  always @(posedge clk_cfg) begin
+    if (!rst_cfg_n || !cfg_was_reset) begin
+      cfg_writes_open = 0;
+      cfg_reads_open = 0;
+      cfg_aw_taken = 0;
+      cfg_w_taken = 0;
+      cfg_b_stalled = 1'b0;
+      cfg_r_stalled = 1'b0;
+      cfg_aw_stalled = 1'b0;
+      cfg_w_stalled = 1'b0;
+      cfg_ar_stalled = 1'b0;
+    end else begin
+      assert (!cfg_b_stalled || (cfg_bvalid && cfg_bresp == cfg_bresp_before))
+      else fail("cfg B changed or fell before its handshake");
+      assert (!cfg_r_stalled || (cfg_rvalid && {cfg_rdata, cfg_rresp} == cfg_r_before))
+      else fail("cfg R changed or fell before its handshake");
+      assert (!cfg_aw_stalled || (cfg_awvalid && cfg_awaddr == cfg_awaddr_before))
+      else fail("bench cfg AW changed before its handshake");
+      assert (!cfg_w_stalled || (cfg_wvalid && {cfg_wdata, cfg_wstrb} == cfg_w_before))
+      else fail("bench cfg W changed before its handshake");
+      assert (!cfg_ar_stalled || (cfg_arvalid && cfg_araddr == cfg_araddr_before))
+      else fail("bench cfg AR changed before its handshake");
+      if (cfg_awvalid && cfg_awready) cfg_aw_taken++;
+      if (cfg_wvalid && cfg_wready) cfg_w_taken++;
+      while (cfg_aw_taken > 0 && cfg_w_taken > 0) begin
+        cfg_aw_taken--;
+        cfg_w_taken--;
+        cfg_writes_open++;
+      end
+      if (cfg_arvalid && cfg_arready) cfg_reads_open++;
+      if (cfg_bvalid && cfg_bready) begin
+        if (cfg_writes_open == 0) fail("cfg B with no write outstanding");
+        else cfg_writes_open--;
+      end
+      if (cfg_rvalid && cfg_rready) begin
+        if (cfg_reads_open == 0) fail("cfg R with no read outstanding");
+        else cfg_reads_open--;
+      end
+      cfg_aw_stalled = cfg_awvalid && !cfg_awready;
+      cfg_w_stalled = cfg_wvalid && !cfg_wready;
+      cfg_ar_stalled = cfg_arvalid && !cfg_arready;
+      cfg_b_stalled = cfg_bvalid && !cfg_bready;
+      cfg_r_stalled = cfg_rvalid && !cfg_rready;
+    end
+    cfg_awaddr_before = cfg_awaddr;
+    cfg_w_before = {cfg_wdata, cfg_wstrb};
+    cfg_araddr_before = cfg_araddr;
+    cfg_bresp_before = cfg_bresp;
+    cfg_r_before = {cfg_rdata, cfg_rresp};
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // Fault outputs, scoreboard upkeep and watchdog
+
+  always @(posedge clk) begin
+    if (!core_reset_flag) begin
+      model.observe_quarantine(flt_quarantine);
+      assert ((flt_quarantine & ~quarantine_allowed) == 8'h00)
+      else fail($sformatf("unexpected quarantine %b", flt_quarantine));
+      assert (!flt_lockstep || lockstep_allowed)
+      else fail("unexpected flt_lockstep");
+      assert (!flt_uncorrectable || uncorrectable_allowed)
+      else fail("unexpected flt_uncorrectable");
+      assert (!$isunknown({flt_irq, flt_quarantine, flt_lockstep, flt_uncorrectable}))
+      else fail("fault output unknown after reset");
+    end
+    model.tick();
+    for (int i = 0; i < INITIATORS; i++) begin
+      if ((ini_rvalid[i] && ini_rready[i]) || (ini_bvalid[i] && ini_bready[i])) last_progress = cycle_count;
+    end
+    if (model.unanswered() == 0) last_progress = cycle_count;
+    if (cycle_count - last_progress > 6000) begin
+      fail("watchdog: no response at any initiator for 6000 cycles with transactions outstanding");
+      model.report_outstanding();
+      finish_run();
+    end
+    if (cycle_count > cycle_limit) begin
+      fail($sformatf("watchdog: run exceeded %0d cycles", cycle_limit));
+      model.report_outstanding();
+      finish_run();
+    end
+    if (error_count >= error_limit) begin
+      $display("stopping after %0d errors", error_count);
+      finish_run();
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // Throughput windows: handshakes per cycle between the first and the last handshake in a window
+
+  bit window_open;
+  int window_port;
+  int window_kind;
+  longint window_first;
+  longint window_last;
+  int window_count;
+  real fwd_per_cycle;
+  real resp_per_cycle;
+
+  initial begin
+    window_open = 1'b0;
+    window_port = 0;
+    window_kind = 0;
+    window_first = -1;
+    window_last = -1;
+    window_count = 0;
+    fwd_per_cycle = 1.0e9;
+    resp_per_cycle = 1.0e9;
+  end
+
+  localparam int WINDOW_TARGET_AR = 0;
+  localparam int WINDOW_TARGET_W = 1;
+  localparam int WINDOW_INITIATOR_R = 2;
+
+  always @(posedge clk) begin
+    if (window_open) begin
+      bit hit;
+      case (window_kind)
+        WINDOW_TARGET_AR: hit = tgt_arvalid[window_port] && tgt_arready[window_port];
+        WINDOW_TARGET_W: hit = tgt_wvalid[window_port] && tgt_wready[window_port];
+        default: hit = ini_rvalid[window_port] && ini_rready[window_port];
+      endcase
+      if (hit) begin
+        if (window_first < 0) window_first = cycle_count;
+        window_last = cycle_count;
+        window_count++;
+      end
+    end
+  end
+
+  task automatic open_window(int kind, int port);
+    window_kind = kind;
+    window_port = port;
+    window_first = -1;
+    window_last = -1;
+    window_count = 0;
+    window_open = 1'b1;
+  endtask
+
+  task automatic close_window(output real rate);
+    window_open = 1'b0;
+    if (window_count == 0) rate = 0.0;
+    else rate = real'(window_count) / real'(window_last - window_first + 1);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Run control
+
+  task automatic finish_run();
+    model.report_outstanding();
+    if (error_count == 0) begin
+      $display("reads %0d writes %0d error answers %0d target requests %0d cycles %0d",
+               model.reads_done, model.writes_done, model.error_answers, model.target_requests, cycle_count);
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL (%0d errors)", error_count);
+    end
+    $finish;
+  endtask
+
+  task automatic cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_idle(int limit = 20000);
+    longint start;
+    start = cycle_count;
+    while (1) begin
+      bit queued;
+      queued = 1'b0;
+      for (int i = 0; i < INITIATORS; i++) begin
+        if (read_queue[i].size() > 0 || write_queue[i].size() > 0) queued = 1'b1;
+        if (ini_arvalid[i] || ini_awvalid[i] || ini_wvalid[i]) queued = 1'b1;
+      end
+      if (!queued && model.unanswered() == 0) break;
+      if (cycle_count - start > limit) begin
+        fail($sformatf("transactions still outstanding %0d cycles later", limit));
+        model.report_outstanding();
+        break;
+      end
+      @(posedge clk);
+    end
+    cycles(2);
+  endtask
+
+  task automatic wait_targets_idle(logic [7:0] mask, int limit = 5000);
+    longint start;
+    start = cycle_count;
+    while (1) begin
+      bit busy;
+      busy = 1'b0;
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (mask[c] && (tgt_arvalid[c] || tgt_awvalid[c] || tgt_wvalid[c] || tgt_rvalid[c] || tgt_bvalid[c] ||
+                        model.target_owes(c))) busy = 1'b1;
+      end
+      if (!busy) break;
+      if (cycle_count - start > limit) begin
+        for (int c = 0; c < CHANNELS; c++) begin
+          if (mask[c] && (tgt_arvalid[c] || tgt_awvalid[c] || tgt_wvalid[c] || tgt_rvalid[c] || tgt_bvalid[c] ||
+                          model.target_owes(c))) begin
+            fail($sformatf("tgt%0d still busy (ar %b aw %b w %b r %b b %b owes %b)", c, tgt_arvalid[c], tgt_awvalid[c],
+                           tgt_wvalid[c], tgt_rvalid[c], tgt_bvalid[c], model.target_owes(c)));
+          end
+        end
+        break;
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  // Inputs driven from these tasks change a fifth of a cycle after the edge. Verilator lets a
+  // nonblocking assignment made by a task that resumes on a clock edge reach the design's flip-flops
+  // at that same edge, so the tasks sample at the edge and drive after this delay.
+  task automatic settle();
+    #(period_ns * 0.2 * 1ns);
+  endtask
+
+  // Core reset of the given length in clk cycles; the targets follow it unless told otherwise.
+  task automatic core_reset(int length = 16, bit with_targets = 1'b1);
+    @(posedge clk);
+    settle();
+    rst_n = 1'b0;
+    core_reset_flag = 1'b1;
+    targets_follow_core = with_targets;
+    model.in_reset = 1'b1;
+    model.reset();
+    repeat (length) @(posedge clk);
+    settle();
+    rst_n = 1'b1;
+    repeat (3) @(posedge clk);
+    settle();
+    core_reset_flag = 1'b0;
+    model.in_reset = 1'b0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (target_mode[c] == TARGET_INORDER) target_mode[c] = TARGET_REORDER;
+    end
+  endtask
+
+  // AXI4-Lite reset of the given length in clk_cfg cycles
+  task automatic cfg_reset(int length = 8);
+    @(posedge clk_cfg);
+    settle();
+    rst_cfg_n = 1'b0;
+    cfg_awvalid = 1'b0;
+    cfg_wvalid = 1'b0;
+    cfg_arvalid = 1'b0;
+    repeat (length) @(posedge clk_cfg);
+    settle();
+    rst_cfg_n = 1'b1;
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // AXI4-Lite accesses
+
+  // Offer a register write and return once both its AW and W are taken.
+  task automatic cfg_offer_write(logic [11:0] addr, logic [31:0] data, logic [3:0] strobe, output bit taken);
+    bit aw_done;
+    bit w_done;
+    bit aw_hit;
+    bit w_hit;
+    int waited;
+    @(posedge clk_cfg);
+    settle();
+    cfg_awaddr = addr;
+    cfg_awvalid = 1'b1;
+    cfg_wdata = data;
+    cfg_wstrb = strobe;
+    cfg_wvalid = 1'b1;
+    aw_done = 1'b0;
+    w_done = 1'b0;
+    waited = 0;
+    taken = 1'b0;
+    while (!(aw_done && w_done)) begin
+      @(posedge clk_cfg);
+      aw_hit = cfg_awvalid && cfg_awready;
+      w_hit = cfg_wvalid && cfg_wready;
+      settle();
+      if (aw_hit) begin
+        aw_done = 1'b1;
+        cfg_awvalid = 1'b0;
+        if (verbose) note($sformatf("register %h AW taken", addr));
+      end
+      if (w_hit) begin
+        w_done = 1'b1;
+        cfg_wvalid = 1'b0;
+      end
+      waited++;
+      if (waited > 2000) begin
+        fail($sformatf("cfg write to %h not taken", addr));
+        return;
+      end
+    end
+    taken = 1'b1;
+  endtask
+
+  task automatic cfg_offer_read(logic [11:0] addr, output bit taken);
+    bit ar_hit;
+    int waited;
+    @(posedge clk_cfg);
+    settle();
+    cfg_araddr = addr;
+    cfg_arvalid = 1'b1;
+    waited = 0;
+    taken = 1'b0;
+    do begin
+      @(posedge clk_cfg);
+      ar_hit = cfg_arvalid && cfg_arready;
+      waited++;
+      if (waited > 2000) begin
+        fail($sformatf("cfg read of %h not taken", addr));
+        return;
+      end
+    end while (!ar_hit);
+    settle();
+    cfg_arvalid = 1'b0;
+    taken = 1'b1;
+  endtask
+
+  task automatic cfg_write(logic [11:0] addr, logic [31:0] data, logic [3:0] strobe, output logic [1:0] resp);
+    bit taken;
+    int waited;
+    resp = 2'bxx;
+    cfg_offer_write(addr, data, strobe, taken);
+    if (!taken) return;
+    waited = 0;
+    do begin
+      @(posedge clk_cfg);
+      waited++;
+      if (waited > 2000) begin
+        fail($sformatf("cfg write to %h got no B", addr));
+        return;
+      end
+    end while (!(cfg_bvalid && cfg_bready));
+    resp = cfg_bresp;
+  endtask
+
+  task automatic cfg_read(logic [11:0] addr, output logic [31:0] data, output logic [1:0] resp);
+    bit taken;
+    int waited;
+    data = 32'hx;
+    resp = 2'bxx;
+    cfg_offer_read(addr, taken);
+    if (!taken) return;
+    waited = 0;
+    do begin
+      @(posedge clk_cfg);
+      waited++;
+      if (waited > 2000) begin
+        fail($sformatf("cfg read of %h got no R", addr));
+        return;
+      end
+    end while (!(cfg_rvalid && cfg_rready));
+    data = cfg_rdata;
+    resp = cfg_rresp;
+  endtask
+
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_INORDER = 12'h004;
+  localparam logic [11:0] REG_AGE_PRESCALE = 12'h008;
+  localparam logic [11:0] REG_AGE_LIMIT = 12'h00C;
+  localparam logic [11:0] REG_QUARANTINE = 12'h010;
+  localparam logic [11:0] REG_RELEASE = 12'h014;
+  localparam logic [11:0] REG_FAULT = 12'h018;
+  localparam logic [11:0] REG_IRQ_ENABLE = 12'h01C;
+  localparam logic [11:0] REG_ECC_INJECT = 12'h020;
+  localparam logic [11:0] REG_STEER_DIAG = 12'h024;
+  localparam logic [11:0] REG_REMAP = 12'h040;
+  localparam logic [11:0] REG_CHSTAT = 12'h080;
+
+  // Register write that must succeed; remap and diagnostic writes open a steering window.
+  task automatic write_reg(logic [11:0] addr, logic [31:0] data, logic [3:0] strobe = 4'hF);
+    logic [1:0] resp;
+    longint far;
+    far = cycle_count + 100000;
+    if (verbose) note($sformatf("register %h write starts", addr));
+    if (addr >= REG_REMAP && addr < REG_REMAP + 12'h20) model.write_remap(int'(addr - REG_REMAP) / 4, data, strobe, far);
+    if (addr == REG_STEER_DIAG) model.write_steer_diag(int'(data[13:8]), int'(data[2:0]), far);
+    cfg_write(addr, data, strobe, resp);
+    if (verbose) note($sformatf("register %h written with %h", addr, data));
+    if (resp !== RESP_OKAY) fail($sformatf("cfg write to %h answered %b", addr, resp));
+    if ((addr >= REG_REMAP && addr < REG_REMAP + 12'h20) || addr == REG_STEER_DIAG) begin
+      for (int r = 0; r < 64; r++) begin
+        if (model.alternatives_until[r] == far) model.alternatives_until[r] = cycle_count + 2;
+      end
+    end
+  endtask
+
+  task automatic read_reg(logic [11:0] addr, output logic [31:0] data);
+    logic [1:0] resp;
+    cfg_read(addr, data, resp);
+    if (resp !== RESP_OKAY) fail($sformatf("cfg read of %h answered %b", addr, resp));
+  endtask
+
+  task automatic expect_reg(logic [11:0] addr, logic [31:0] expected, logic [31:0] mask = 32'hFFFF_FFFF);
+    logic [31:0] data;
+    read_reg(addr, data);
+    if ((data & mask) !== (expected & mask)) begin
+      fail($sformatf("register %h reads %h, expected %h (mask %h)", addr, data, expected, mask));
+    end
+  endtask
+
+  task automatic set_inorder(logic [7:0] mask);
+    write_reg(REG_INORDER, {24'd0, mask});
+    model.inorder = mask;
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (mask[c]) target_mode[c] = TARGET_INORDER;
+      else if (target_mode[c] == TARGET_INORDER) target_mode[c] = TARGET_REORDER;
+    end
+  endtask
+
+  task automatic set_age(int prescale, int limit);
+    write_reg(REG_AGE_PRESCALE, 32'(prescale));
+    write_reg(REG_AGE_LIMIT, 32'(limit));
+  endtask
+
+  task automatic restore_remap();
+    for (int w = 0; w < 8; w++) write_reg(REG_REMAP + 12'(4 * w), 32'h7654_3210);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Stimulus
+
+  // A fresh address in a region that the remap table now sends to the channel, or that the reset
+  // table sends there when none does. The serial in the upper bits keeps every outstanding address
+  // unique, which the scoreboard relies on.
+  function automatic logic [39:0] fresh_address(int channel, int offset = 0);
+    logic [39:0] base;
+    logic [5:0] region;
+    int choices[$];
+    base = {12'(address_serial), 14'($urandom), 14'd0};
+    address_serial++;
+    for (int r = 0; r < 64; r++) begin
+      if (model.lookup(6'(r)) == (1 << channel)) choices.push_back(r);
+    end
+    if (choices.size() > 0) region = 6'(choices[$urandom % choices.size()]);
+    else region = 6'(channel + 8 * random_range(0, 7));
+    return address_in_region(base, region) + 40'(offset);
+  endfunction
+
+  // A fresh 4 KB page for bursts that span granules
+  function automatic logic [39:0] fresh_page(int offset = 0);
+    logic [39:0] base;
+    base = {12'(address_serial), 16'($urandom), 12'd0};
+    address_serial++;
+    return base + 40'(offset);
+  endfunction
+
+  function automatic mir_transaction read(int initiator, int id, logic [39:0] addr, int len = 0, int size = 3,
+                                          logic [1:0] burst = BURST_INCR);
+    mir_transaction t;
+    t = model.make(initiator, 1'b0, 4'(id), addr, 8'(len), 3'(size), burst);
+    read_queue[initiator].push_back(t);
+    return t;
+  endfunction
+
+  function automatic mir_transaction write(int initiator, int id, logic [39:0] addr, int len = 0, int size = 3,
+                                           logic [1:0] burst = BURST_INCR, int w_delay = 0);
+    mir_transaction t;
+    t = model.make(initiator, 1'b1, 4'(id), addr, 8'(len), 3'(size), burst);
+    t.w_delay = w_delay;
+    write_queue[initiator].push_back(t);
+    return t;
+  endfunction
+
+  // One legal random request; the burst never crosses 4 KB.
+  function automatic mir_transaction random_request(int initiator, bit is_write, int id, int channel,
+                                                    int max_len = 15);
+    mir_transaction t;
+    int size;
+    int len;
+    logic [1:0] burst;
+    logic [39:0] addr;
+    int kind;
+    kind = random_range(0, 99);
+    size = chance(70) ? 3 : random_range(0, 2);
+    if (kind < 70) begin
+      burst = BURST_INCR;
+      len = random_range(0, max_len);
+      addr = fresh_address(channel, random_range(0, 255));
+      addr = addr & ~40'((1 << size) - 1);
+      if (chance(10)) addr = addr | 40'(random_range(0, (1 << size) - 1));
+      if (32'(addr[11:0]) + (len + 1) * (1 << size) > 4096) addr[11:0] = 12'd0;
+    end else if (kind < 85) begin
+      burst = BURST_WRAP;
+      len = (1 << random_range(1, 4)) - 1;
+      addr = fresh_address(channel, random_range(0, 255));
+      addr = addr & ~40'((1 << size) - 1);
+    end else begin
+      burst = BURST_FIXED;
+      len = random_range(0, max_len > 15 ? 15 : max_len);
+      addr = fresh_address(channel, random_range(0, 255));
+      addr = addr & ~40'((1 << size) - 1);
+    end
+    if (is_write) t = write(initiator, id, addr, len, size, burst, random_range(0, 3));
+    else t = read(initiator, id, addr, len, size, burst);
+    return t;
+  endfunction
+
+  // ---------------------------------------------------------------------------------------------
+  // Tests
+
+  task automatic wait_quarantine(int channel, int limit = 3000);
+    longint start;
+    start = cycle_count;
+    while (!flt_quarantine[channel]) begin
+      if (cycle_count - start > limit) begin
+        fail($sformatf("channel %0d not quarantined within %0d cycles", channel, limit));
+        return;
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic wait_seen(mir_transaction t, int limit = 1000);
+    longint start;
+    start = cycle_count;
+    while (!(t.pieces.size() > 0 && t.pieces[0].seen)) begin
+      if (cycle_count - start > limit) begin
+        fail($sformatf("%s never reached its target", t.describe()));
+        return;
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  function automatic int channel_of(logic [39:0] addr);
+    return int'(model.remap_a[region_of(addr)]);
+  endfunction
+
+  function automatic void expect_error_answer(mir_transaction t, string what);
+    bit answered;
+    answered = 1'b0;
+    foreach (t.pieces[n]) if (t.pieces[n].error_answer) answered = 1'b1;
+    if (!t.done) fail($sformatf("%s: %s not answered", what, t.describe()));
+    else if (!answered) fail($sformatf("%s: %s answered without SLVERR", what, t.describe()));
+  endfunction
+
+  function automatic void expect_clean_answer(mir_transaction t, string what);
+    if (!t.done) fail($sformatf("%s: %s not answered", what, t.describe()));
+    foreach (t.pieces[n]) begin
+      if (t.pieces[n].error_answer) fail($sformatf("%s: %s answered with an error", what, t.describe()));
+    end
+  endfunction
+
+  // Some traffic on every channel from every initiator, checked and drained
+  task automatic traffic_check(int per_initiator = 8);
+    for (int i = 0; i < INITIATORS; i++) begin
+      for (int n = 0; n < per_initiator; n++) begin
+        void'(random_request(i, chance(50), n % 16, random_range(0, 7), 7));
+      end
+    end
+    wait_idle();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // workload: latency without contention, forwarding and response rates, sustained traffic
+
+  task automatic test_workload();
+    real rate;
+    longint sustained_start;
+    mir_transaction t;
+
+    // Latency of every initiator to every channel
+    for (int i = 0; i < INITIATORS; i++) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        t = read(i, c, fresh_address(c), 3);
+        t.measure = 1'b1;
+        wait_idle();
+        t = write(i, c, fresh_address(c), 3);
+        t.measure = 1'b1;
+        wait_idle();
+      end
+    end
+
+    // Forwarding rate of each target port
+    for (int c = 0; c < CHANNELS; c++) begin
+      target_latency[c] = 1;
+      open_window(WINDOW_TARGET_AR, c);
+      for (int i = 0; i < INITIATORS; i++) begin
+        for (int n = 0; n < 16; n++) void'(read(i, n, fresh_address(c), 0));
+      end
+      wait_idle();
+      close_window(rate);
+      note($sformatf("tgt%0d read requests per cycle %0.3f over %0d", c, rate, window_count));
+      if (rate < fwd_per_cycle) fwd_per_cycle = rate;
+
+      open_window(WINDOW_TARGET_W, c);
+      for (int i = 0; i < INITIATORS; i++) begin
+        for (int n = 0; n < 4; n++) void'(write(i, n, fresh_address(c), 15));
+      end
+      wait_idle();
+      close_window(rate);
+      note($sformatf("tgt%0d write beats per cycle %0.3f over %0d", c, rate, window_count));
+      if (rate < fwd_per_cycle) fwd_per_cycle = rate;
+    end
+
+    // Response rate of each initiator port
+    for (int i = 0; i < INITIATORS; i++) begin
+      open_window(WINDOW_INITIATOR_R, i);
+      for (int n = 0; n < 16; n++) void'(read(i, n, fresh_address(n % 8), 15));
+      wait_idle();
+      close_window(rate);
+      note($sformatf("ini%0d response beats per cycle %0.3f over %0d", i, rate, window_count));
+      if (rate < resp_per_cycle) resp_per_cycle = rate;
+    end
+
+    // Sustained traffic on every port
+    for (int c = 0; c < CHANNELS; c++) begin
+      target_latency[c] = random_range(1, 6);
+      target_mode[c] = (c % 2 == 0) ? TARGET_REORDER : TARGET_INTERLEAVE;
+    end
+    sustained_start = cycle_count;
+    for (int i = 0; i < INITIATORS; i++) begin
+      for (int n = 0; n < 600; n++) begin
+        t = random_request(i, chance(50), random_range(0, 15), random_range(0, 7), 7);
+        t.w_delay = random_range(0, 2);
+      end
+    end
+    wait_idle(40000);
+    note($sformatf("sustained traffic from cycle %0d to %0d", sustained_start, cycle_count));
+
+    if (fwd_per_cycle < 1.0) fail($sformatf("forwarding rate %0.3f below one per cycle", fwd_per_cycle));
+    if (resp_per_cycle < 1.0) fail($sformatf("response rate %0.3f below one per cycle", resp_per_cycle));
+    $display("FIGURE fwd_per_cycle %0.3f", fwd_per_cycle);
+    $display("FIGURE resp_per_cycle %0.3f", resp_per_cycle);
+    print_latency();
+  endtask
+
+  function automatic void print_latency();
+    if (model.request_samples == 0 || model.response_samples == 0) begin
+      fail("no latency sample taken");
+    end
+    $display("FIGURE req_latency_cycles %0d", model.max_request_latency);
+    $display("FIGURE resp_latency_cycles %0d", model.max_response_latency);
+    if (model.max_request_latency > 7) fail("request latency above 7 cycles");
+    if (model.max_response_latency > 7) fail("response latency above 7 cycles");
+  endfunction
+
+  // ---------------------------------------------------------------------------------------------
+  // order: per-ID order under stalls and reordering targets, with INORDER off, on and mixed
+
+  task automatic order_traffic(int per_initiator, int ids);
+    mir_transaction t;
+    for (int i = 0; i < INITIATORS; i++) begin
+      for (int n = 0; n < per_initiator; n++) begin
+        t = random_request(i, chance(50), random_range(0, ids - 1), random_range(0, 7), 7);
+        t.issue_gap = chance(20) ? random_range(1, 6) : 0;
+      end
+    end
+    wait_idle(40000);
+  endtask
+
+  task automatic test_order();
+    mir_transaction t;
+    mir_transaction burst;
+    mir_transaction chaser;
+    int c;
+    for (int i = 0; i < INITIATORS; i++) begin
+      rready_stall[i] = 30;
+      bready_stall[i] = 30;
+    end
+    for (int k = 0; k < CHANNELS; k++) begin
+      target_latency[k] = random_range(1, 12);
+      target_r_gap[k] = 20;
+      target_b_gap[k] = 20;
+      target_ar_stall[k] = 10;
+      target_mode[k] = (k % 3 == 0) ? TARGET_INTERLEAVE : TARGET_REORDER;
+    end
+
+    // INORDER off, then on, then mixed
+    order_traffic(80, 2);
+    set_inorder(8'hFF);
+    order_traffic(80, 2);
+    set_inorder(8'h5A);
+    order_traffic(80, 3);
+
+    // A completion counts only when it reaches the initiator's output buffer: a long burst held
+    // back by RREADY stalls, then a same-ID read to another channel.
+    set_inorder(8'h00);
+    rready_stall[0] = 60;
+    for (int k = 0; k < 4; k++) begin
+      c = random_range(0, 7);
+      burst = read(0, 1, fresh_address(c, 0), 255, 0);
+      chaser = read(0, 1, fresh_address((c + 1 + k) % 8, 0), 0);
+      wait_idle();
+      if (!(burst.done && chaser.done && burst.done_cycle < chaser.done_cycle)) begin
+        fail("same-ID read overtook a 256-beat burst");
+      end
+    end
+    rready_stall[0] = 30;
+
+    // Same-ID requests to an in-order channel issue back to back
+    set_inorder(8'h10);
+    for (int i = 0; i < INITIATORS; i++) rready_stall[i] = 0;
+    target_ar_stall[4] = 0;
+    begin
+      mir_transaction row[4];
+      for (int n = 0; n < 4; n++) row[n] = read(1, 5, fresh_address(4), 0);
+      wait_idle();
+      for (int n = 1; n < 4; n++) begin
+        if (row[n].pieces[0].issue_cycle != row[n - 1].pieces[0].issue_cycle + 1) begin
+          fail($sformatf("same-ID reads to an in-order channel reached the target at cycles %0d and %0d",
+                         row[n - 1].pieces[0].issue_cycle, row[n].pieces[0].issue_cycle));
+        end
+      end
+    end
+    set_inorder(8'h00);
+    order_counterexamples();
+  endtask
+
+  // An address whose region the steering copies disagree on, so the error responder answers it
+  function automatic logic [39:0] error_route_address(int entry, int offset = 0);
+    logic [39:0] addr;
+    do addr = address_in_region(fresh_page(0), 6'(entry));
+    while (addr[11:8] == 4'd0);
+    return addr + 40'(offset);
+  endfunction
+
+  // Directed cases from the counterexamples of the ordering models
+  task automatic order_counterexamples();
+    mir_transaction t;
+    mir_transaction first;
+    mir_transaction row[$];
+    logic [39:0] addr;
+    int entry;
+
+    // Region 9 goes to the error responder through a mismatch of the steering copies.
+    entry = 9;
+    lockstep_allowed = 1'b1;
+    write_reg(REG_STEER_DIAG, {18'd0, 6'(entry), 5'd0, 3'd5});
+    for (int i = 0; i < INITIATORS; i++) begin
+      rready_stall[i] = 0;
+      bready_stall[i] = 0;
+    end
+
+    // A completion must be counted when it reaches the initiator's output buffer: a write to
+    // channel 0 whose B is held back by BREADY, then a same-ID write to the error responder.
+    for (int n = 0; n < 4; n++) begin
+      bready_hold[1] = 1'b1;
+      first = write(1, 1, fresh_address(0), n);
+      t = write(1, 1, error_route_address(entry), 0);
+      cycles(30 + 10 * n);
+      bready_hold[1] = 1'b0;
+      wait_idle();
+      if (!(first.done && t.done && first.done_cycle < t.done_cycle)) fail("write answered by the error responder overtook an earlier same-ID write");
+      expect_error_answer(t, "write to a mismatched region");
+
+      // The same with a split read whose second piece goes to the error responder
+      rready_hold[1] = 1'b1;
+      first = read(1, 2, fresh_address(0), 3);
+      t = read(1, 2, error_route_address(entry, -16), 3);
+      cycles(30 + 10 * n);
+      rready_hold[1] = 1'b0;
+      wait_idle();
+      if (!(first.done && t.done && first.done_cycle < t.done_cycle)) fail("split read overtook an earlier same-ID read");
+    end
+
+    // Crossed 2-beat reads at two reordering channels
+    target_mode[0] = TARGET_INTERLEAVE;
+    target_mode[1] = TARGET_INTERLEAVE;
+    for (int n = 0; n < 8; n++) begin
+      row.push_back(read(0, 0, fresh_address(0), 1));
+      row.push_back(read(0, 1, fresh_address(1), 1));
+      row.push_back(read(1, 0, fresh_address(1), 1));
+      row.push_back(read(1, 1, fresh_address(0), 1));
+      wait_idle();
+    end
+    foreach (row[n]) expect_clean_answer(row[n], "crossed 2-beat read");
+    row.delete();
+    target_mode[0] = TARGET_REORDER;
+    target_mode[1] = TARGET_REORDER;
+
+    // Same-ID reads alternating between a reordering channel, an in-order channel and the error
+    // responder
+    set_inorder(8'h10);
+    rready_stall[1] = 40;
+    for (int n = 0; n < 24; n++) begin
+      case (n % 3)
+        0: addr = fresh_address(1);
+        1: addr = error_route_address(entry);
+        default: addr = fresh_address(4);
+      endcase
+      row.push_back(read(1, 1, addr, n % 4));
+      row.push_back(write(1, 1, addr + 40'h40, n % 3));
+    end
+    wait_idle();
+    rready_stall[1] = 0;
+    row.delete();
+
+    // Back-to-back same-ID reads to an in-order channel with completions landing in the cycle of
+    // each check, then a read to another channel
+    set_inorder(8'h04);
+    target_latency[2] = 1;
+    target_r_gap[2] = 0;
+    for (int gap = 0; gap < 12; gap++) begin
+      for (int n = 0; n < 4; n++) begin
+        t = read(2, 3, fresh_address(2), 0);
+        t.issue_gap = gap;
+      end
+      t = read(2, 3, fresh_address(5), 0);
+      t.issue_gap = gap;
+      wait_idle(2000);
+    end
+
+    // A slice that cannot grant while the initiator issues back to back
+    target_hold_ar[6] = 1'b1;
+    for (int n = 0; n < 8; n++) row.push_back(read(3, n, fresh_address(6), 1));
+    for (int n = 0; n < 4; n++) row.push_back(read(3, 8, fresh_address(2), 0));
+    cycles(60);
+    target_hold_ar[6] = 1'b0;
+    wait_idle();
+    foreach (row[n]) expect_clean_answer(row[n], "read issued while its channel could not grant");
+    row.delete();
+
+    set_inorder(8'h00);
+    write_reg(REG_REMAP + 12'h4, 32'h7654_3210);
+    write_reg(REG_FAULT, 32'h1);
+    cycles(8);
+    lockstep_allowed = 1'b0;
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // interleave: targets 3 and 5 interleave two tags each for crossed initiators
+
+  task automatic test_interleave();
+    mir_transaction row[$];
+    set_age(0, 48);
+    target_mode[3] = TARGET_INTERLEAVE;
+    target_mode[5] = TARGET_INTERLEAVE;
+    target_latency[3] = 4;
+    target_latency[5] = 4;
+    for (int round = 0; round < 24; round++) begin
+      rready_stall[0] = (round % 3) * 25;
+      rready_stall[1] = ((round + 1) % 3) * 25;
+      target_r_gap[3] = (round % 4 == 3) ? 20 : 0;
+      target_r_gap[5] = (round % 4 == 2) ? 20 : 0;
+      row.delete();
+      row.push_back(read(0, 1, fresh_address(3), 15));
+      row.push_back(read(0, 2, fresh_address(5), 15));
+      row.push_back(read(1, 1, fresh_address(5), 15));
+      row.push_back(read(1, 2, fresh_address(3), 15));
+      if (round % 2 == 1) begin
+        row.push_back(read(0, 3, fresh_address(3), 7));
+        row.push_back(read(1, 3, fresh_address(5), 7));
+      end
+      wait_idle(4000);
+      foreach (row[n]) expect_clean_answer(row[n], "interleaved read");
+    end
+    if (flt_quarantine != 8'h00) fail("a channel was quarantined by interleaved reads");
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // split: bursts across granules, pieces on different channels, merged write responses
+
+  task automatic test_split();
+    mir_transaction t;
+    mir_transaction row[$];
+    int beats[3] = '{33, 64, 256};
+    logic [39:0] addr;
+
+    // The case of the specification: 0x1000, 64 beats of 8 bytes, two pieces
+    t = read(0, 0, 40'h00_0000_1000, 63);
+    wait_idle();
+    expect_clean_answer(t, "split read at 0x1000");
+    if (t.pieces.size() != 2) fail("read at 0x1000 not cut into two pieces");
+    t = write(0, 0, 40'h00_0000_1000, 63);
+    wait_idle();
+    expect_clean_answer(t, "split write at 0x1000");
+
+    // 33, 64 and 256 beats, aligned and unaligned, from every initiator in turn
+    for (int b = 0; b < 3; b++) begin
+      for (int variant = 0; variant < 3; variant++) begin
+        int offset;
+        offset = (variant == 0) ? 0 : (variant == 1) ? 12'h0A8 : 12'h0AB;
+        for (int dir = 0; dir < 2; dir++) begin
+          int i;
+          i = (b * 6 + variant * 2 + dir) % INITIATORS;
+          addr = fresh_page(offset);
+          if (dir == 0) row.push_back(read(i, b + 4 * variant, addr, beats[b] - 1));
+          else row.push_back(write(i, b + 4 * variant, addr, beats[b] - 1, 3, BURST_INCR, variant));
+        end
+      end
+    end
+    wait_idle();
+    foreach (row[n]) expect_clean_answer(row[n], "split burst");
+    row.delete();
+
+    // Narrow bursts across granules
+    row.push_back(read(0, 7, fresh_page(12'h0C4), 255, 2));
+    row.push_back(write(1, 7, fresh_page(12'h0C4), 255, 2));
+    row.push_back(read(2, 7, fresh_page(12'h080), 255, 0));
+    row.push_back(write(3, 7, fresh_page(12'h080), 255, 0));
+    row.push_back(read(1, 8, fresh_page(12'h1FF), 200, 1));
+    row.push_back(write(2, 8, fresh_page(12'h1FF), 200, 1));
+    wait_idle();
+    foreach (row[n]) expect_clean_answer(row[n], "narrow split burst");
+    row.delete();
+
+    // Same-ID split bursts back to back
+    for (int i = 0; i < INITIATORS; i++) begin
+      for (int n = 0; n < 3; n++) begin
+        row.push_back(read(i, 9, fresh_page(12'h0F0 + 12'(n * 8)), 40));
+        row.push_back(write(i, 9, fresh_page(12'h0F0 + 12'(n * 8)), 40));
+      end
+    end
+    wait_idle();
+    foreach (row[n]) expect_clean_answer(row[n], "same-ID split burst");
+    row.delete();
+
+    // Four beats across a granule boundary between regions on different channels
+    for (int n = 0; n < 32; n++) begin
+      do begin
+        addr = fresh_page(256 * random_range(0, 14) + 240);
+      end while (channel_of(addr) == channel_of(addr + 16));
+      if (n % 2 == 0) t = read(n % 4, 10 + n % 3, addr, 3);
+      else t = write(n % 4, 10 + n % 3, addr, 3, 3, BURST_INCR, n % 5);
+      row.push_back(t);
+    end
+    wait_idle();
+    foreach (row[n]) begin
+      expect_clean_answer(row[n], "4-beat burst across a granule");
+      if (row[n].pieces.size() != 2 || row[n].pieces[0].channel == row[n].pieces[1].channel) begin
+        fail($sformatf("%s not split across two channels", row[n].describe()));
+      end
+    end
+    row.delete();
+
+    // Wrapping and fixed bursts never split
+    t = read(0, 11, fresh_page(12'h380), 15, 3, BURST_WRAP);
+    row.push_back(t);
+    t = write(1, 11, fresh_page(12'h3C0), 15, 3, BURST_WRAP);
+    row.push_back(t);
+    t = read(2, 11, fresh_page(12'h3F8), 15, 3, BURST_FIXED);
+    row.push_back(t);
+    t = write(3, 11, fresh_page(12'h3F8), 15, 3, BURST_FIXED);
+    row.push_back(t);
+    wait_idle();
+    foreach (row[n]) begin
+      expect_clean_answer(row[n], "wrapping or fixed burst");
+      if (row[n].pieces.size() != 1) fail($sformatf("%s was split", row[n].describe()));
+    end
+    row.delete();
+
+    // Merged write response: the worst of the pieces
+    addr = fresh_page(12'h0C0);
+    granule_response[(addr + 40'h100) >> 8] = RESP_SLVERR;
+    t = write(0, 12, addr, 63);
+    wait_idle();
+    if (t.response !== RESP_SLVERR) fail($sformatf("merged BRESP %0d, expected SLVERR", t.response));
+    addr = fresh_page(12'h0C0);
+    granule_response[addr >> 8] = RESP_SLVERR;
+    granule_response[(addr + 40'h100) >> 8] = RESP_DECERR;
+    t = write(1, 12, addr, 63);
+    wait_idle();
+    if (t.response !== RESP_DECERR) fail($sformatf("merged BRESP %0d, expected DECERR", t.response));
+    addr = fresh_page(12'h0C0);
+    granule_response[(addr + 40'h200) >> 8] = RESP_SLVERR;
+    t = read(2, 12, addr, 100);
+    wait_idle();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // wdata: AW latency against write data timing, and four initiators writing one channel
+
+  task automatic test_wdata();
+    mir_transaction t;
+    mir_transaction row[$];
+
+    // W from three cycles ahead of its AW to eight cycles after it
+    for (int delay = -3; delay <= 8; delay++) begin
+      for (int i = 0; i < INITIATORS; i++) begin
+        t = write(i, 2, fresh_address((delay + 3 + 2 * i) % 8), 3, 3, BURST_INCR, delay);
+        t.measure = 1'b1;
+        wait_idle();
+      end
+    end
+
+    // Slow data on one channel, then an AW of the same initiator to another channel
+    for (int n = 0; n < 8; n++) begin
+      t = write(n % 4, 3, fresh_address(n % 8), 7, 3, BURST_INCR, random_range(0, 8));
+      t.w_gap = random_range(1, 4);
+      row.push_back(t);
+      row.push_back(write(n % 4, 4, fresh_address((n + 3) % 8), 1));
+      row.push_back(write(n % 4, 5, fresh_address((n + 5) % 8), 0, 3, BURST_INCR, -2));
+    end
+    wait_idle();
+    foreach (row[n]) expect_clean_answer(row[n], "write behind slow data");
+    row.delete();
+
+    // Every initiator writes distinct data to channel 6 at once
+    for (int round = 0; round < 40; round++) begin
+      for (int i = 0; i < INITIATORS; i++) begin
+        int len;
+        len = (round % 3 == 0) ? 0 : (round % 3 == 1) ? 3 : random_range(0, 7);
+        t = write(i, round % 16, fresh_address(6), len, 3, BURST_INCR, random_range(0, 9) - 2);
+        t.w_gap = chance(30) ? random_range(1, 3) : 0;
+        row.push_back(t);
+      end
+      if (round % 4 == 3) begin
+        wait_idle();
+        foreach (row[n]) expect_clean_answer(row[n], "write to a channel taking all four initiators");
+        row.delete();
+      end
+    end
+    wait_idle();
+    print_latency();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // quarantine: stuck targets, release, rehash, writes to a quarantined channel
+
+  function automatic logic [31:0] remap_expected(int word);
+    return model.remap_word(word);
+  endfunction
+
+  task automatic expect_remap();
+    for (int w = 0; w < 8; w++) expect_reg(REG_REMAP + 12'(4 * w), remap_expected(w));
+  endtask
+
+  task automatic late_count(int channel, output int count);
+    logic [31:0] data;
+    read_reg(REG_CHSTAT + 12'(4 * channel), data);
+    count = int'(data[31:16]);
+  endtask
+
+  task automatic test_quarantine();
+    mir_transaction t;
+    mir_transaction held;
+    mir_transaction stuck;
+    mir_transaction half;
+    mir_transaction presented;
+    mir_transaction row[$];
+    int late_before;
+    int late_after;
+    logic [39:0] addr;
+
+    // One age tick every two cycles and a limit of 32 ticks: a stuck entry is found in 64 cycles.
+    set_age(1, 32);
+
+    // Back-pressure and slow data are never taken for a stuck target.
+    for (int n = 0; n < 4; n++) row.push_back(read(1, n, fresh_address(4), 7));
+    rready_hold[1] = 1'b1;
+    for (int n = 0; n < 4; n++) row.push_back(write(2, n, fresh_address(6), 1));
+    bready_hold[2] = 1'b1;
+    cycles(160);
+    rready_hold[1] = 1'b0;
+    bready_hold[2] = 1'b0;
+    t = write(3, 1, fresh_address(7), 7, 3, BURST_INCR, 40);
+    t.w_gap = 20;
+    row.push_back(t);
+    wait_idle();
+    foreach (row[n]) expect_clean_answer(row[n], "read or write under back-pressure");
+    row.delete();
+    if (flt_quarantine != 8'h00) fail("back-pressure or slow write data quarantined a channel");
+
+    // Target 2 stops after beat 0 of ini0's burst while ini0 has a read pending at target 5.
+    quarantine_allowed = 8'h04;
+    target_latency[5] = 30;
+    held = read(0, 1, fresh_address(5), 3);
+    target_r_beats_left[2] = 1;
+    stuck = read(0, 2, fresh_address(2), 7);
+    wait_quarantine(2);
+    wait_idle();
+    expect_clean_answer(held, "read pending at target 5");
+    expect_error_answer(stuck, "read at stopped target 2");
+    if (!stuck.pieces[0].seen || stuck.pieces[0].target_beats != 1) fail("target 2 did not stop after one beat");
+    target_latency[5] = 2;
+    cycles(200);
+    expect_reg(REG_QUARANTINE, 32'h04);
+    expect_reg(REG_FAULT, 32'h4, 32'h4);
+    expect_remap();
+
+    // The quarantine bit of FAULT drives the interrupt when enabled.
+    if (flt_irq) fail("flt_irq high with IRQ_ENABLE at zero");
+    write_reg(REG_IRQ_ENABLE, 32'h4);
+    cycles(8);
+    if (!flt_irq) fail("flt_irq low with FAULT.quarantine set and enabled");
+    write_reg(REG_FAULT, 32'h4);
+    cycles(8);
+    expect_reg(REG_FAULT, 32'h0, 32'h4);
+    if (flt_irq) fail("flt_irq high after FAULT.quarantine was cleared");
+    write_reg(REG_IRQ_ENABLE, 32'h0);
+
+    // Target 3 is stopped with a read taken, a write burst half taken and a read held at its port.
+    quarantine_allowed = 8'h0C;
+    target_hold_responses[3] = 1'b1;
+    stuck = read(0, 3, fresh_address(3), 3);
+    wait_seen(stuck);
+    target_w_beats_left[3] = 4;
+    half = write(1, 4, fresh_address(3), 7);
+    wait_seen(half);
+    cycles(12);
+    target_hold_ar[3] = 1'b1;
+    presented = read(2, 5, fresh_address(3), 1);
+    wait_quarantine(3);
+    wait_idle();
+    expect_error_answer(stuck, "read at stopped target 3");
+    expect_error_answer(half, "write half taken by target 3");
+    expect_error_answer(presented, "read presented to target 3");
+    if (presented.pieces[0].seen) fail("read held at the port of target 3 was taken before the target resumed");
+
+    // Entries of channels 2 and 3 now name channel 4.
+    expect_reg(REG_QUARANTINE, 32'h0C);
+    expect_remap();
+    for (int r = 0; r < 64; r++) begin
+      if (r % 8 == 2 || r % 8 == 3) begin
+        if (model.remap_a[r] != 3'd4) fail($sformatf("model rehash of region %0d gives %0d", r, model.remap_a[r]));
+      end
+    end
+
+    // A release is refused while the target still owes responses.
+    late_count(3, late_before);
+    write_reg(REG_RELEASE, 32'h08);
+    cycles(20);
+    expect_reg(REG_QUARANTINE, 32'h0C);
+
+    // The target resumes: the held read and the rest of the burst are taken, late responses dropped.
+    target_hold_ar[3] = 1'b0;
+    target_w_beats_left[3] = -1;
+    target_hold_responses[3] = 1'b0;
+    wait_targets_idle(8'h08);
+    cycles(20);
+    if (!presented.pieces[0].seen) fail("read held at the port of target 3 was withdrawn");
+    late_count(3, late_after);
+    if (late_after - late_before < 3 || late_after - late_before > 7) begin
+      fail($sformatf("channel 3 counted %0d late responses, expected 3 responses of 7 beats", late_after - late_before));
+    end
+    write_reg(REG_RELEASE, 32'h08);
+    cycles(20);
+    expect_reg(REG_QUARANTINE, 32'h04);
+    if (flt_quarantine != 8'h04) fail("flt_quarantine does not follow the release of channel 3");
+
+    // Channel 2 is released once its target has sent what it owed.
+    write_reg(REG_RELEASE, 32'h04);
+    cycles(20);
+    expect_reg(REG_QUARANTINE, 32'h04);
+    target_r_beats_left[2] = -1;
+    wait_targets_idle(8'h04);
+    cycles(20);
+    write_reg(REG_RELEASE, 32'h04);
+    cycles(20);
+    expect_reg(REG_QUARANTINE, 32'h00);
+    quarantine_allowed = 8'h00;
+
+    // Released channels take traffic again once the remap table names them.
+    expect_remap();
+    restore_remap();
+    for (int n = 0; n < 16; n++) begin
+      row.push_back(read(n % 4, 8 + n % 4, fresh_address(2 + n % 2), random_range(0, 7)));
+      row.push_back(write(n % 4, 8 + n % 4, fresh_address(2 + n % 2), random_range(0, 7)));
+    end
+    wait_idle();
+    foreach (row[n]) expect_clean_answer(row[n], "traffic after release");
+    row.delete();
+
+    // A remap entry written back to a quarantined channel sends its requests to the error
+    // responder, and the initiator goes on issuing elsewhere. Target 7 is left with a read taken,
+    // a write burst half taken and a read held at its port.
+    quarantine_allowed = 8'h80;
+    target_hold_responses[7] = 1'b1;
+    stuck = read(3, 1, fresh_address(7), 0);
+    wait_seen(stuck);
+    target_w_beats_left[7] = 2;
+    half = write(2, 1, fresh_address(7), 3);
+    wait_seen(half);
+    cycles(12);
+    target_hold_ar[7] = 1'b1;
+    presented = read(1, 1, fresh_address(7), 0);
+    wait_quarantine(7);
+    wait_idle();
+    expect_error_answer(presented, "read presented to target 7");
+    write_reg(REG_REMAP, 32'h7654_3217);
+    addr = address_in_region(fresh_page(0), 6'd0);
+    t = read(0, 6, addr, 0);
+    row.push_back(write(0, 6, address_in_region(fresh_page(0), 6'd0), 0));
+    for (int n = 0; n < 12; n++) row.push_back(read(0, 7 + n % 4, fresh_address(1 + n % 6), 3));
+    wait_idle();
+    expect_error_answer(t, "read to a remap entry naming a quarantined channel");
+    expect_error_answer(row[0], "write to a remap entry naming a quarantined channel");
+    if (t.pieces[0].seen || row[0].pieces[0].seen) fail("request to a quarantined channel reached its target");
+    for (int n = 1; n < row.size(); n++) expect_clean_answer(row[n], "read issued after the error answer");
+    row.delete();
+
+    // Forced release after the target itself is reset. The target takes nothing until the release
+    // is done, since the read at its port and the rest of the burst are withdrawn.
+    write_reg(REG_RELEASE, 32'h80);
+    cycles(20);
+    expect_reg(REG_QUARANTINE, 32'h80);
+    if (!tgt_arvalid[7] || !tgt_wvalid[7]) fail("target 7 port dropped its held read or write burst before the forced release");
+    target_own_reset[7] = 1'b1;
+    cycles(2);
+    target_own_reset[7] = 1'b0;
+    target_hold_responses[7] = 1'b0;
+    target_withdraw_allowed[7] = 1'b1;
+    write_reg(REG_RELEASE, 32'h8000);
+    cycles(20);
+    target_withdraw_allowed[7] = 1'b0;
+    expect_reg(REG_QUARANTINE, 32'h00);
+    if (tgt_arvalid[7] || tgt_wvalid[7]) fail("forced release left a request or write beat presented at target 7");
+    target_hold_ar[7] = 1'b0;
+    target_w_beats_left[7] = -1;
+    quarantine_allowed = 8'h00;
+    restore_remap();
+    for (int n = 0; n < 8; n++) row.push_back(read(n % 4, 12, fresh_address(7), 3));
+    for (int n = 0; n < 8; n++) row.push_back(write(n % 4, 12, fresh_address(7), 3));
+    wait_idle();
+    foreach (row[n]) expect_clean_answer(row[n], "traffic after a forced release");
+    row.delete();
+
+    // Every channel stuck: all requests end at the error responder, then a core reset recovers.
+    quarantine_allowed = 8'hFF;
+    for (int c = 0; c < CHANNELS; c++) begin
+      target_hold_responses[c] = 1'b1;
+      void'(read(c % 4, c, fresh_address(c), 0));
+    end
+    for (int c = 0; c < CHANNELS; c++) wait_quarantine(c);
+    wait_idle();
+    for (int n = 0; n < 8; n++) row.push_back(read(n % 4, 13, fresh_address(n), 1));
+    for (int n = 0; n < 8; n++) row.push_back(write(n % 4, 13, fresh_address(n), 1));
+    wait_idle();
+    foreach (row[n]) begin
+      expect_error_answer(row[n], "request with every channel quarantined");
+      if (row[n].pieces[0].seen) fail("request reached a target with every channel quarantined");
+    end
+    row.delete();
+
+    // Core reset with the targets reset together
+    core_reset(16, 1'b1);
+    target_defaults();
+    quarantine_allowed = 8'h00;
+    cycles(4);
+    expect_reg(REG_QUARANTINE, 32'h00);
+    expect_reg(REG_AGE_LIMIT, 32'hFF, 32'hFF);
+    expect_remap();
+    traffic_check(8);
+  endtask
+
+  // One injected error is counted at least once, and at most once for each read of the entry.
+  task automatic expect_corrected(int channel, int reads);
+    logic [31:0] data;
+    read_reg(REG_CHSTAT + 12'(4 * channel), data);
+    if (data[15:0] < 16'd1 || data[15:0] > 16'(reads) || data[31:16] != 16'd0) begin
+      fail($sformatf("CHSTAT%0d reads %h after one corrected error", channel, data));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // faults: lockstep comparison, table ECC, FAULT, IRQ_ENABLE and CHSTAT
+
+  task automatic test_faults();
+    mir_transaction t;
+    mir_transaction good;
+    mir_transaction lost;
+    logic [31:0] data;
+
+    // Copy B of entry 5 names channel 6; lookups of region 5 mismatch.
+    lockstep_allowed = 1'b1;
+    write_reg(REG_STEER_DIAG, {18'd0, 6'd5, 5'd0, 3'd6});
+    good = read(1, 1, address_in_region(fresh_page(0), 6'd13), 1);
+    t = read(0, 1, address_in_region(fresh_page(0), 6'd5), 1);
+    wait_idle();
+    expect_clean_answer(good, "read of a region whose copies agree");
+    expect_error_answer(t, "read of a mismatched region");
+    if (t.pieces[0].seen) fail("read of a mismatched region reached a target");
+    cycles(8);
+    if (!flt_lockstep) fail("flt_lockstep low after a mismatch");
+    expect_reg(REG_FAULT, 32'h1, 32'h7);
+    if (flt_irq) fail("flt_irq high with IRQ_ENABLE at zero");
+    write_reg(REG_IRQ_ENABLE, 32'h2);
+    cycles(8);
+    if (flt_irq) fail("flt_irq high for a FAULT bit that is not enabled");
+    write_reg(REG_IRQ_ENABLE, 32'h1);
+    cycles(8);
+    if (!flt_irq) fail("flt_irq low with FAULT.lockstep set and enabled");
+    write_reg(REG_FAULT, 32'h0);
+    cycles(8);
+    expect_reg(REG_FAULT, 32'h1, 32'h7);
+    write_reg(REG_REMAP, 32'h7654_3210);
+    write_reg(REG_FAULT, 32'h1);
+    cycles(8);
+    expect_reg(REG_FAULT, 32'h0, 32'h7);
+    if (flt_lockstep || flt_irq) fail("flt_lockstep or flt_irq high after FAULT.lockstep was cleared");
+    lockstep_allowed = 1'b0;
+    t = read(0, 2, address_in_region(fresh_page(0), 6'd5), 1);
+    wait_idle();
+    expect_clean_answer(t, "read of region 5 after both copies were rewritten");
+    if (t.pieces[0].channel != 5) fail("region 5 not steered to channel 5 after the rewrite");
+
+    // Single-bit errors are corrected and counted, in the read table and in the write table.
+    write_reg(REG_ECC_INJECT, 32'h002);
+    t = read(0, 3, fresh_address(2), 3);
+    wait_idle();
+    expect_clean_answer(t, "read with a corrected table entry");
+    expect_corrected(2, 4);
+    write_reg(REG_ECC_INJECT, 32'h014);
+    t = write(1, 3, fresh_address(4), 1);
+    wait_idle();
+    expect_clean_answer(t, "write with a corrected table entry");
+    expect_corrected(4, 2);
+    if (flt_uncorrectable) fail("flt_uncorrectable after a single-bit error");
+
+    // Responses for tags that are not outstanding are dropped and counted.
+    target_strays_expected[0] = 1'b1;
+    target_stray_r[0] = 1;
+    target_stray_b[0] = 1;
+    cycles(40);
+    target_strays_expected[0] = 1'b0;
+    expect_reg(REG_CHSTAT, 32'h0002_0000);
+
+    // Write-only registers read zero; W1C with zero changes nothing.
+    expect_reg(REG_ECC_INJECT, 32'h0);
+    expect_reg(REG_STEER_DIAG, 32'h0);
+    expect_reg(REG_RELEASE, 32'h0);
+
+    // Double-bit errors: the transaction is not returned, and a core reset recovers.
+    uncorrectable_allowed = 1'b1;
+    write_reg(REG_IRQ_ENABLE, 32'h2);
+    write_reg(REG_ECC_INJECT, 32'h101);
+    lost = read(2, 4, fresh_address(1), 0);
+    lost.may_be_lost = 1'b1;
+    for (int n = 0; n < 200 && !flt_uncorrectable; n++) @(posedge clk);
+    if (!flt_uncorrectable) fail("flt_uncorrectable low after a double-bit error in the read table");
+    cycles(8);
+    if (!flt_irq) fail("flt_irq low with FAULT.uncorrectable set and enabled");
+    expect_reg(REG_FAULT, 32'h2, 32'h7);
+    cycles(200);
+    if (lost.done) fail("a read with an uncorrectable table entry was returned");
+    write_reg(REG_FAULT, 32'h2);
+    cycles(8);
+    if (flt_uncorrectable) fail("flt_uncorrectable high after FAULT.uncorrectable was cleared");
+    write_reg(REG_ECC_INJECT, 32'h115);
+    lost = write(3, 4, fresh_address(5), 0);
+    lost.may_be_lost = 1'b1;
+    for (int n = 0; n < 200 && !flt_uncorrectable; n++) @(posedge clk);
+    if (!flt_uncorrectable) fail("flt_uncorrectable low after a double-bit error in the write table");
+    cycles(200);
+    if (lost.done) fail("a write with an uncorrectable table entry was answered");
+
+    core_reset(16, 1'b1);
+    uncorrectable_allowed = 1'b0;
+    cycles(4);
+    expect_reg(REG_FAULT, 32'h0);
+    expect_reg(REG_IRQ_ENABLE, 32'h0);
+    for (int c = 0; c < CHANNELS; c++) expect_reg(REG_CHSTAT + 12'(4 * c), 32'h0);
+    traffic_check(8);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // resets: each reset alone in mid-traffic, both together, at the minimum lengths, and in each
+  // cycle of a register transfer
+
+  task automatic background_traffic(int per_initiator);
+    mir_transaction t;
+    for (int i = 0; i < INITIATORS; i++) begin
+      for (int n = 0; n < per_initiator; n++) begin
+        t = random_request(i, chance(50), random_range(0, 15), random_range(0, 7), 7);
+        t.issue_gap = random_range(0, 3);
+      end
+    end
+  endtask
+
+  // Every initiator port offers a read and a write while the core is in reset; each must be taken
+  // in the first cycle its ready is high, within a bounded time after the release.
+  task automatic core_reset_with_offers(int length);
+    mir_transaction offered[$];
+    longint released;
+    for (int i = 0; i < INITIATORS; i++) begin
+      read_queue[i].delete();
+      write_queue[i].delete();
+    end
+    fork
+      core_reset(length, 1'b1);
+      begin
+        repeat (4) @(posedge clk);
+        for (int i = 0; i < INITIATORS; i++) begin
+          offered.push_back(read(i, 15, fresh_address(i), 1));
+          offered.push_back(write(i, 15, fresh_address(i + 4), 1));
+        end
+      end
+    join
+    released = cycle_count;
+    for (int i = 0; i < INITIATORS; i++) begin
+      if (!ini_arvalid[i] || !ini_awvalid[i]) fail($sformatf("ini%0d offer not presented through the reset", i));
+    end
+    while (1) begin
+      bit waiting;
+      waiting = 1'b0;
+      foreach (offered[n]) if (!offered[n].accepted) waiting = 1'b1;
+      if (!waiting) break;
+      if (cycle_count - released > 24) begin
+        fail("request offered through a core reset not taken within 24 cycles of the release");
+        break;
+      end
+      @(posedge clk);
+    end
+    wait_idle();
+    foreach (offered[n]) expect_clean_answer(offered[n], "request offered through a core reset");
+  endtask
+
+  // A register read offered while the AXI4-Lite port is in reset is taken when ARREADY rises.
+  task automatic cfg_reset_with_offer(int length, logic [11:0] addr, logic [31:0] expected);
+    int waited;
+    bit ar_hit;
+    cfg_reset(length);
+    cfg_araddr = addr;
+    cfg_arvalid = 1'b1;
+    waited = 0;
+    do begin
+      @(posedge clk_cfg);
+      ar_hit = cfg_arvalid && cfg_arready;
+      waited++;
+    end while (!ar_hit && waited < 24);
+    if (!ar_hit) fail("register read offered through an AXI4-Lite reset not taken");
+    settle();
+    cfg_arvalid = 1'b0;
+    do begin
+      @(posedge clk_cfg);
+      waited++;
+    end while (!cfg_rvalid && waited < 100);
+    if (!cfg_rvalid || cfg_rdata !== expected || cfg_rresp !== RESP_OKAY) begin
+      fail($sformatf("first register read after an AXI4-Lite reset returned %h resp %b, expected %h",
+                     cfg_rdata, cfg_rresp, expected));
+    end
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] data;
+    logic [31:0] previous;
+    logic [31:0] value;
+    longint asserted;
+    longint response_cycle;
+    logic [1:0] response;
+    logic [31:0] response_data;
+    bit responded;
+    bit taken;
+
+    // Core reset alone in mid-traffic, with registers away from their reset values
+    set_inorder(8'h0F);
+    write_reg(REG_AGE_PRESCALE, 32'h0123);
+    write_reg(REG_REMAP + 12'h4, 32'h0123_4567);
+    for (int round = 0; round < 3; round++) begin
+      background_traffic(30);
+      cycles(random_range(20, 200));
+      core_reset_with_offers(16);
+      expect_reg(REG_INORDER, 32'h00);
+      expect_reg(REG_AGE_PRESCALE, 32'h03FF, 32'hFFFF);
+      expect_remap();
+      traffic_check(6);
+      set_inorder(8'h0F);
+      write_reg(REG_AGE_PRESCALE, 32'h0123);
+    end
+
+    // AXI4-Lite reset alone in mid-traffic: the core keeps its registers and its traffic.
+    for (int round = 0; round < 3; round++) begin
+      background_traffic(20);
+      cycles(random_range(10, 100));
+      cfg_reset_with_offer(8, REG_AGE_PRESCALE, 32'h0123);
+      expect_reg(REG_INORDER, 32'h0F, 32'hFF);
+      wait_idle();
+    end
+
+    // Both together, asserted in the same cycle and staggered
+    for (int round = 0; round < 3; round++) begin
+      background_traffic(20);
+      cycles(random_range(10, 100));
+      fork
+        core_reset_with_offers(16);
+        begin
+          repeat (round) @(posedge clk);
+          cfg_reset(8);
+        end
+      join
+      expect_reg(REG_INORDER, 32'h00);
+      expect_reg(REG_AGE_PRESCALE, 32'h03FF, 32'hFFFF);
+      traffic_check(4);
+    end
+
+    // AXI4-Lite reset in each cycle of a register write and of a register read. The write takes
+    // effect once or not at all, its response is lost, and the port works afterwards.
+    for (int k = 0; k < 14; k++) begin
+      read_reg(REG_AGE_LIMIT, previous);
+      value = (previous + 32'(k) + 1) & 32'hFF;
+      cfg_offer_write(REG_AGE_LIMIT, value, 4'hF, taken);
+      responded = 1'b0;
+      repeat (k) begin
+        @(posedge clk);
+        if (cfg_bvalid) responded = 1'b1;
+      end
+      @(posedge clk);
+      settle();
+      rst_cfg_n = 1'b0;
+      repeat (8) @(posedge clk_cfg);
+      settle();
+      rst_cfg_n = 1'b1;
+      cycles(6);
+      read_reg(REG_AGE_LIMIT, data);
+      if (responded && data !== value) fail($sformatf("register write answered before an AXI4-Lite reset reads back %h, expected %h", data, value));
+      if (data !== value && data !== previous) fail($sformatf("register write cut by an AXI4-Lite reset left %h, neither %h nor %h", data, previous, value));
+
+      cfg_offer_read(REG_AGE_LIMIT, taken);
+      repeat (k) @(posedge clk);
+      @(posedge clk);
+      settle();
+      rst_cfg_n = 1'b0;
+      repeat (8) @(posedge clk_cfg);
+      settle();
+      rst_cfg_n = 1'b1;
+      cycles(6);
+      expect_reg(REG_AGE_LIMIT, data);
+    end
+
+    // Core reset in each cycle of a register write and of a register read: a transfer whose
+    // response is not out previous the reset is answered SLVERR, with read data zero.
+    write_reg(REG_AGE_LIMIT, 32'hFF);
+    for (int k = 0; k < 14; k++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        if (kind == 0) cfg_offer_write(REG_AGE_LIMIT, 32'(k + 1), 4'hF, taken);
+        else cfg_offer_read(REG_ID, taken);
+        responded = 1'b0;
+        response_cycle = -1;
+        fork
+          begin
+            repeat (k) @(posedge clk);
+            @(posedge clk);
+            settle();
+            rst_n = 1'b0;
+            core_reset_flag = 1'b1;
+            model.in_reset = 1'b1;
+            model.reset();
+            fork
+              begin
+                @(posedge clk_cfg);
+                asserted = cycle_count;
+              end
+              repeat (16) @(posedge clk);
+            join
+            settle();
+            rst_n = 1'b1;
+            repeat (3) @(posedge clk);
+            settle();
+            core_reset_flag = 1'b0;
+            model.in_reset = 1'b0;
+          end
+          begin
+            int waited;
+            waited = 0;
+            while (!responded && waited < 200) begin
+              @(posedge clk_cfg);
+              waited++;
+              if ((kind == 0 && cfg_bvalid) || (kind == 1 && cfg_rvalid)) begin
+                responded = 1'b1;
+                response_cycle = cycle_count;
+                response = (kind == 0) ? cfg_bresp : cfg_rresp;
+                response_data = cfg_rdata;
+              end
+            end
+          end
+        join
+        if (!responded) begin
+          fail($sformatf("register %s cut by a core reset %0d cycles after it was taken got no response",
+                         kind == 0 ? "write" : "read", k));
+        end else if (response_cycle > asserted) begin
+          // first visible after the first clk_cfg edge of the reset
+          if (response !== RESP_SLVERR || (kind == 1 && response_data !== 32'd0)) begin
+            fail($sformatf("register %s cut by a core reset %0d cycles after it was taken answered %b data %h in cycle %0d, expected SLVERR from cycle %0d on",
+                           kind == 0 ? "write" : "read", k, response, response_data, response_cycle, asserted + 1));
+          end
+        end
+        cycles(4);
+        expect_reg(REG_AGE_LIMIT, 32'hFF, 32'hFF);
+      end
+    end
+    traffic_check(4);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // cfg: register map, reset values, strobes, unmapped addresses, read-write priority
+
+  task automatic test_cfg();
+    logic [31:0] data;
+    logic [1:0] resp;
+    logic [11:0] unmapped[$];
+    logic [11:0] unaligned[$];
+    logic [31:0] value;
+    mir_transaction row[$];
+
+    // Reset values
+    expect_reg(REG_ID, 32'h4D49_5201);
+    expect_reg(REG_INORDER, 32'h00, 32'hFF);
+    expect_reg(REG_AGE_PRESCALE, 32'h03FF, 32'hFFFF);
+    expect_reg(REG_AGE_LIMIT, 32'hFF, 32'hFF);
+    expect_reg(REG_QUARANTINE, 32'h00, 32'hFF);
+    expect_reg(REG_RELEASE, 32'h0);
+    expect_reg(REG_FAULT, 32'h0, 32'h7);
+    expect_reg(REG_IRQ_ENABLE, 32'h0, 32'h7);
+    expect_reg(REG_ECC_INJECT, 32'h0);
+    expect_reg(REG_STEER_DIAG, 32'h0);
+    for (int w = 0; w < 8; w++) expect_reg(REG_REMAP + 12'(4 * w), 32'h7654_3210);
+    for (int c = 0; c < 8; c++) expect_reg(REG_CHSTAT + 12'(4 * c), 32'h0);
+
+    // Read-write fields
+    write_reg(REG_INORDER, 32'hFFFF_FFA5);
+    expect_reg(REG_INORDER, 32'hA5, 32'hFF);
+    write_reg(REG_INORDER, 32'h0);
+    write_reg(REG_AGE_PRESCALE, 32'hFFFF_1234);
+    expect_reg(REG_AGE_PRESCALE, 32'h1234, 32'hFFFF);
+    write_reg(REG_AGE_LIMIT, 32'hFFFF_FF5A);
+    expect_reg(REG_AGE_LIMIT, 32'h5A, 32'hFF);
+    write_reg(REG_IRQ_ENABLE, 32'hFFFF_FFFD);
+    expect_reg(REG_IRQ_ENABLE, 32'h5, 32'h7);
+    write_reg(REG_IRQ_ENABLE, 32'h0);
+    write_reg(REG_REMAP + 12'h8, 32'hFFFF_FFFF);
+    expect_reg(REG_REMAP + 12'h8, 32'h7777_7777);
+    write_reg(REG_REMAP + 12'h8, 32'h7654_3210);
+
+    // Byte strobes
+    write_reg(REG_AGE_PRESCALE, 32'h0000_5678);
+    write_reg(REG_AGE_PRESCALE, 32'h0000_AB00, 4'b0010);
+    expect_reg(REG_AGE_PRESCALE, 32'hAB78, 32'hFFFF);
+    write_reg(REG_AGE_PRESCALE, 32'h0000_00CD, 4'b0001);
+    expect_reg(REG_AGE_PRESCALE, 32'hABCD, 32'hFFFF);
+    write_reg(REG_AGE_PRESCALE, 32'h0000_FFFF, 4'b0000);
+    expect_reg(REG_AGE_PRESCALE, 32'hABCD, 32'hFFFF);
+    write_reg(REG_REMAP + 12'h1C, 32'h1111_1111, 4'b0100);
+    expect_reg(REG_REMAP + 12'h1C, 32'h7611_3210);
+    write_reg(REG_AGE_PRESCALE, 32'h03FF);
+    write_reg(REG_AGE_LIMIT, 32'hFF);
+
+    // Writes to read-only registers are ignored with OKAY.
+    write_reg(REG_ID, 32'h0);
+    write_reg(REG_QUARANTINE, 32'hFF);
+    write_reg(REG_CHSTAT + 12'hC, 32'hFFFF_FFFF);
+    expect_reg(REG_ID, 32'h4D49_5201);
+    expect_reg(REG_QUARANTINE, 32'h00, 32'hFF);
+    expect_reg(REG_CHSTAT + 12'hC, 32'h0);
+
+    // Unmapped and unaligned addresses: SLVERR, zero data, no effect
+    unmapped = '{12'h028, 12'h02C, 12'h03C, 12'h060, 12'h07C, 12'h0A0, 12'h100, 12'h800, 12'hFFC};
+    unaligned = '{12'h001, 12'h006, 12'h00B, 12'h041, 12'h05E, 12'h083};
+    foreach (unmapped[n]) begin
+      cfg_read(unmapped[n], data, resp);
+      if (resp !== RESP_SLVERR || data !== 32'd0) fail($sformatf("read of unmapped %h gave %h resp %b", unmapped[n], data, resp));
+      cfg_write(unmapped[n], 32'hFFFF_FFFF, 4'hF, resp);
+      if (resp !== RESP_SLVERR) fail($sformatf("write to unmapped %h answered %b", unmapped[n], resp));
+    end
+    foreach (unaligned[n]) begin
+      cfg_read(unaligned[n], data, resp);
+      if (resp !== RESP_SLVERR || data !== 32'd0) fail($sformatf("read of unaligned %h gave %h resp %b", unaligned[n], data, resp));
+      cfg_write(unaligned[n], 32'h0000_0000, 4'hF, resp);
+      if (resp !== RESP_SLVERR) fail($sformatf("write to unaligned %h answered %b", unaligned[n], resp));
+    end
+    expect_reg(REG_INORDER, 32'h00, 32'hFF);
+    expect_reg(REG_AGE_PRESCALE, 32'h03FF, 32'hFFFF);
+    expect_reg(REG_AGE_LIMIT, 32'hFF, 32'hFF);
+    for (int w = 0; w < 8; w++) expect_reg(REG_REMAP + 12'(4 * w), (w == 7) ? 32'h7611_3210 : 32'h7654_3210);
+    write_reg(REG_REMAP + 12'h1C, 32'h7654_3210);
+
+    // A write and a read of one register waiting together: the write goes first.
+    for (int n = 0; n < 4; n++) begin
+      bit aw_hit;
+      bit w_hit;
+      bit ar_hit;
+      bit b_done;
+      bit r_done;
+      value = 32'h0000_1000 + 32'(n * 17);
+      @(posedge clk_cfg);
+      settle();
+      cfg_awaddr = REG_AGE_PRESCALE;
+      cfg_wdata = value;
+      cfg_wstrb = 4'hF;
+      cfg_araddr = REG_AGE_PRESCALE;
+      cfg_awvalid = 1'b1;
+      cfg_wvalid = 1'b1;
+      cfg_arvalid = 1'b1;
+      b_done = 1'b0;
+      r_done = 1'b0;
+      for (int wait_cycles = 0; wait_cycles < 200 && !(b_done && r_done); wait_cycles++) begin
+        @(posedge clk_cfg);
+        aw_hit = cfg_awvalid && cfg_awready;
+        w_hit = cfg_wvalid && cfg_wready;
+        ar_hit = cfg_arvalid && cfg_arready;
+        if (cfg_bvalid) b_done = 1'b1;
+        if (cfg_rvalid) begin
+          r_done = 1'b1;
+          data = cfg_rdata;
+        end
+        settle();
+        if (aw_hit) cfg_awvalid = 1'b0;
+        if (w_hit) cfg_wvalid = 1'b0;
+        if (ar_hit) cfg_arvalid = 1'b0;
+      end
+      if (!(b_done && r_done)) fail("write and read offered together did not both complete");
+      else if (data !== value) fail($sformatf("read offered with a write returned %h, expected the written %h", data, value));
+    end
+    write_reg(REG_AGE_PRESCALE, 32'h03FF);
+
+    // The remap table steers traffic: a rotation of every entry, then back
+    for (int w = 0; w < 8; w++) write_reg(REG_REMAP + 12'(4 * w), 32'h0765_4321);
+    for (int i = 0; i < INITIATORS; i++) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        row.push_back(read(i, c, fresh_address(c), 1));
+        row.push_back(write(i, c, fresh_address(c), 1));
+      end
+    end
+    wait_idle();
+    foreach (row[n]) begin
+      expect_clean_answer(row[n], "request after a remap rotation");
+      if (row[n].pieces[0].channel != (channel_of(row[n].addr))) fail("request not steered by the written remap entry");
+    end
+    row.delete();
+    restore_remap();
+
+    // INORDER set and cleared with matching target behaviour
+    set_inorder(8'hFF);
+    traffic_check(8);
+    set_inorder(8'h00);
+    traffic_check(8);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // random: constrained random traffic on every port with remap changes under traffic
+
+  task automatic test_random();
+    mir_transaction t;
+    logic [7:0] mask;
+    mask = 8'($urandom);
+    set_inorder(mask);
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (!mask[c]) target_mode[c] = chance(50) ? TARGET_INTERLEAVE : TARGET_REORDER;
+      target_latency[c] = random_range(1, 10);
+      target_ar_stall[c] = random_range(0, 30);
+      target_aw_stall[c] = random_range(0, 30);
+      target_w_stall[c] = random_range(0, 30);
+      target_r_gap[c] = random_range(0, 30);
+      target_b_gap[c] = random_range(0, 30);
+    end
+    for (int i = 0; i < INITIATORS; i++) begin
+      rready_stall[i] = random_range(0, 40);
+      bready_stall[i] = random_range(0, 40);
+    end
+    for (int n = 0; n < 40; n++) granule_response[32'($urandom)] = chance(50) ? RESP_SLVERR : RESP_DECERR;
+
+    for (int i = 0; i < INITIATORS; i++) begin
+      for (int n = 0; n < 300; n++) begin
+        t = random_request(i, chance(50), random_range(0, 5), random_range(0, 7), chance(10) ? 63 : 7);
+        t.issue_gap = chance(30) ? random_range(1, 8) : 0;
+        t.w_delay = random_range(0, 10) - 3;
+        t.w_gap = chance(20) ? random_range(1, 3) : 0;
+        t.lock = chance(5);
+        if (t.write && chance(30)) model.sparse_strobes(t);
+        if (chance(5)) granule_response[t.addr[39:8]] = chance(50) ? RESP_SLVERR : RESP_DECERR;
+      end
+    end
+
+    // Remap permutations while the traffic runs
+    for (int change = 0; change < 6; change++) begin
+      logic [31:0] word;
+      int entry;
+      cycles(random_range(100, 400));
+      entry = random_range(0, 7);
+      word = 32'd0;
+      for (int n = 0; n < 8; n++) word[4 * n +: 3] = 3'($urandom);
+      write_reg(REG_REMAP + 12'(4 * entry), word);
+    end
+    wait_idle(60000);
+    restore_remap();
+    traffic_check(4);
+  endtask
+
+
+  initial begin
+    int limit_cycles;
+    test_name = "workload";
+    seed = 1;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("errors=%d", error_limit));
+    verbose = $test$plusargs("verbose");
+    void'($urandom(seed));
+    cycle_limit = 400000;
+    if ($value$plusargs("cycles=%d", limit_cycles)) cycle_limit = limit_cycles;
+    model = new();
+    target_defaults();
+    initiator_defaults();
+    granule_response.delete();
+    for (int i = 0; i < INITIATORS; i++) begin
+      read_queue[i].delete();
+      write_queue[i].delete();
+    end
+    $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+
+    // Power-up reset at the specified minimum lengths
+    model.in_reset = 1'b1;
+    fork
+      begin
+        repeat (16) @(posedge clk);
+        settle();
+        rst_n = 1'b1;
+        repeat (3) @(posedge clk);
+        settle();
+        core_reset_flag = 1'b0;
+        model.in_reset = 1'b0;
+      end
+      begin
+        repeat (8) @(posedge clk_cfg);
+        settle();
+        rst_cfg_n = 1'b1;
+      end
+    join
+    cycles(4);
+
+    case (test_name)
+      "workload": test_workload();
+      "order": test_order();
+      "interleave": test_interleave();
+      "split": test_split();
+      "wdata": test_wdata();
+      "quarantine": test_quarantine();
+      "faults": test_faults();
+      "resets": test_resets();
+      "cfg": test_cfg();
+      "random": test_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    wait_idle();
+    cycles(20);
+    if (model.unanswered() != 0) fail("transactions outstanding at the end of the run");
+    finish_run();
+  end
+
+endmodule
