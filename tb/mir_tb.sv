@@ -2207,6 +2207,27 @@ module mir_tb;
   endtask
 
 
+  // Power-up reset at the specified minimum lengths
+  task automatic power_up_reset();
+    model.in_reset = 1'b1;
+    fork
+      begin
+        repeat (16) @(posedge clk);
+        settle();
+        rst_n = 1'b1;
+        repeat (3) @(posedge clk);
+        settle();
+        core_reset_flag = 1'b0;
+        model.in_reset = 1'b0;
+      end
+      begin
+        repeat (8) @(posedge clk_cfg);
+        settle();
+        rst_cfg_n = 1'b1;
+      end
+    join
+  endtask
+
   initial begin
     int limit_cycles;
     test_name = "workload";
@@ -2228,24 +2249,7 @@ module mir_tb;
     end
     $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
 
-    // Power-up reset at the specified minimum lengths
-    model.in_reset = 1'b1;
-    fork
-      begin
-        repeat (16) @(posedge clk);
-        settle();
-        rst_n = 1'b1;
-        repeat (3) @(posedge clk);
-        settle();
-        core_reset_flag = 1'b0;
-        model.in_reset = 1'b0;
-      end
-      begin
-        repeat (8) @(posedge clk_cfg);
-        settle();
-        rst_cfg_n = 1'b1;
-      end
-    join
+    power_up_reset();
     cycles(4);
 
     case (test_name)
