@@ -2207,25 +2207,23 @@ module mir_tb;
   endtask
 
 
-  // Power-up reset at the specified minimum lengths
+  // Power-up reset at the specified minimum lengths. The two releases run as separate processes
+  // rather than a fork, because Verilator's split output loses the join of a fork here.
+  initial begin
+    repeat (8) @(posedge clk_cfg);
+    settle();
+    rst_cfg_n = 1'b1;
+  end
+
   task automatic power_up_reset();
     model.in_reset = 1'b1;
-    fork
-      begin
-        repeat (16) @(posedge clk);
-        settle();
-        rst_n = 1'b1;
-        repeat (3) @(posedge clk);
-        settle();
-        core_reset_flag = 1'b0;
-        model.in_reset = 1'b0;
-      end
-      begin
-        repeat (8) @(posedge clk_cfg);
-        settle();
-        rst_cfg_n = 1'b1;
-      end
-    join
+    repeat (16) @(posedge clk);
+    settle();
+    rst_n = 1'b1;
+    repeat (3) @(posedge clk);
+    settle();
+    core_reset_flag = 1'b0;
+    model.in_reset = 1'b0;
   endtask
 
   initial begin

@@ -4,6 +4,7 @@ module mir_skid #(
 ) (
   input  wire             clk,
   input  wire             rst_n,
+  input  wire             test_enable,
   input  wire             in_valid,
   output wire             in_ready,
   input  wire [WIDTH-1:0] in_data,
@@ -39,13 +40,31 @@ module mir_skid #(
   end
 
   // data
-  always @(posedge clk) begin
-    if (main_load) begin
-      main_data <= skid_valid ? skid_data : in_data;
-    end
-    if (skid_fill) begin
-      skid_data <= in_data;
-    end
+  // Both data registers load through clock gates, because the kit has no enable flop and a
+  // load mux on every bit costs more than the gate.
+  wire main_clk;
+  wire skid_clk;
+
+  mir_clock_gate u_main_gate (
+    .clk         (clk),
+    .enable      (main_load),
+    .test_enable (test_enable),
+    .gated_clk   (main_clk)
+  );
+
+  mir_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (skid_fill),
+    .test_enable (test_enable),
+    .gated_clk   (skid_clk)
+  );
+
+  always @(posedge main_clk) begin
+    main_data <= skid_valid ? skid_data : in_data;
+  end
+
+  always @(posedge skid_clk) begin
+    skid_data <= in_data;
   end
 
   assign in_ready = ready;

@@ -109,6 +109,7 @@ module mir_resp #(
   mir_skid #(.WIDTH(74)) u_r_in (
     .clk      (clk),
     .rst_n    (rst_n),
+    .test_enable(scan_en),
     .in_valid (tgt_rvalid),
     .in_ready (tgt_rready),
     .in_data  ({tgt_rid, tgt_rdata, tgt_rresp, tgt_rlast}),
@@ -260,6 +261,7 @@ module mir_resp #(
   mir_skid #(.WIDTH(74)) u_r_out (
     .clk      (clk),
     .rst_n    (rst_n),
+    .test_enable(scan_en),
     .in_valid (r_out_valid_in),
     .in_ready (r_out_ready),
     .in_data  (r_out_data_in),
@@ -278,6 +280,7 @@ module mir_resp #(
   mir_skid #(.WIDTH(9)) u_b_in (
     .clk      (clk),
     .rst_n    (rst_n),
+    .test_enable(scan_en),
     .in_valid (tgt_bvalid),
     .in_ready (tgt_bready),
     .in_data  ({tgt_bid, tgt_bresp}),
@@ -339,6 +342,7 @@ module mir_resp #(
   mir_skid #(.WIDTH(9)) u_b_out (
     .clk      (clk),
     .rst_n    (rst_n),
+    .test_enable(scan_en),
     .in_valid (b_out_valid_in),
     .in_ready (b_out_ready),
     .in_data  (b_out_data_in),

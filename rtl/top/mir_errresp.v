@@ -4,6 +4,7 @@
 module mir_errresp (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         scan_en,
 
   // requests from the issue queues
   input  wire [3:0]   ar_valid,
@@ -81,6 +82,7 @@ module mir_errresp (
   ) u_ar_queue (
     .clk       (clk),
     .rst_n     (rst_n),
+    .test_enable (scan_en),
     .in_valid  (|ar_win),
     .in_ready  (ar_room),
     .in_data   ({ar_ini, ar_sel_id, ar_sel_len, ar_sel_final}),
@@ -159,6 +161,7 @@ module mir_errresp (
   ) u_aw_queue (
     .clk       (clk),
     .rst_n     (rst_n),
+    .test_enable (scan_en),
     .in_valid  (|aw_win),
     .in_ready  (aw_room),
     .in_data   ({aw_ini, aw_sel_id, aw_sel_final}),

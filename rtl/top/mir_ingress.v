@@ -2,6 +2,7 @@
 module mir_ingress (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         scan_en,
 
   // initiator port
   input  wire [3:0]   ini_awid,
@@ -98,6 +99,7 @@ module mir_ingress (
   ) u_ar (
     .clk       (clk),
     .rst_n     (rst_n),
+    .test_enable (scan_en),
     .in_valid  (ini_arvalid),
     .in_ready  (ar_in_ready),
     .in_data   ({ini_arid, ini_araddr, ini_arlen, ini_arsize, ini_arburst, ini_arcache, ini_arprot}),
@@ -112,6 +114,7 @@ module mir_ingress (
   ) u_aw (
     .clk       (clk),
     .rst_n     (rst_n),
+    .test_enable (scan_en),
     .in_valid  (ini_awvalid),
     .in_ready  (aw_in_ready),
     .in_data   ({ini_awid, ini_awaddr, ini_awlen, ini_awsize, ini_awburst, ini_awcache, ini_awprot}),
@@ -126,6 +129,7 @@ module mir_ingress (
   ) u_w (
     .clk       (clk),
     .rst_n     (rst_n),
+    .test_enable (scan_en),
     .in_valid  (ini_wvalid),
     .in_ready  (w_in_ready),
     .in_data   ({ini_wdata, ini_wstrb, ini_wlast}),
@@ -140,6 +144,7 @@ module mir_ingress (
   ) u_r (
     .clk       (clk),
     .rst_n     (rst_n),
+    .test_enable (scan_en),
     .in_valid  (r_valid),
     .in_ready  (r_ready),
     .in_data   ({r_id, r_data, r_resp, r_last}),
@@ -154,6 +159,7 @@ module mir_ingress (
   ) u_b (
     .clk       (clk),
     .rst_n     (rst_n),
+    .test_enable (scan_en),
     .in_valid  (b_valid),
     .in_ready  (b_ready),
     .in_data   ({b_id, b_resp}),

@@ -53,16 +53,27 @@ module mir_order (
         reg  [7:0] count;
         reg  [3:0] destination;
         wire       group_clk;
+        wire       destination_clk;
 
         wire       raise = issue[n] & (id == g);
         wire       lower = done[n] & (done_id[n * 4 +: 4] == g);
         wire       change = raise ^ lower;
+        wire       count_enable = change | ~rst_n;
 
         mir_clock_gate u_gate (
           .clk         (clk),
-          .enable      (change | ~rst_n),
+          .enable      (count_enable),
           .test_enable (scan_en),
           .gated_clk   (group_clk)
+        );
+
+        // The destination has a gate of its own, because a load mux on the late issue costs
+        // more cells than the gate.
+        mir_clock_gate u_destination_gate (
+          .clk         (clk),
+          .enable      (count_enable & raise),
+          .test_enable (scan_en),
+          .gated_clk   (destination_clk)
         );
 
         always @(posedge group_clk) begin
@@ -76,10 +87,8 @@ module mir_order (
         // Only read while the count is not zero. A raise together with a lower leaves the
         // clock off, which is safe because the count stays above zero and the destination is
         // then already the issuing one.
-        always @(posedge group_clk) begin
-          if (raise) begin
-            destination <= dest;
-          end
+        always @(posedge destination_clk) begin
+          destination <= dest;
         end
 
         assign idle[g] = (count == 8'd0);

@@ -576,6 +576,7 @@ module mir_top (
   mir_ingress u_ingress0 (
     .clk         (clk),
     .rst_n       (rst_core_n),
+    .scan_en     (scan_en),
     .ini_awid    (ini0_awid),
     .ini_awaddr  (ini0_awaddr),
     .ini_awlen   (ini0_awlen),
@@ -647,6 +648,7 @@ module mir_top (
   mir_ingress u_ingress1 (
     .clk         (clk),
     .rst_n       (rst_core_n),
+    .scan_en     (scan_en),
     .ini_awid    (ini1_awid),
     .ini_awaddr  (ini1_awaddr),
     .ini_awlen   (ini1_awlen),
@@ -718,6 +720,7 @@ module mir_top (
   mir_ingress u_ingress2 (
     .clk         (clk),
     .rst_n       (rst_core_n),
+    .scan_en     (scan_en),
     .ini_awid    (ini2_awid),
     .ini_awaddr  (ini2_awaddr),
     .ini_awlen   (ini2_awlen),
@@ -789,6 +792,7 @@ module mir_top (
   mir_ingress u_ingress3 (
     .clk         (clk),
     .rst_n       (rst_core_n),
+    .scan_en     (scan_en),
     .ini_awid    (ini3_awid),
     .ini_awaddr  (ini3_awaddr),
     .ini_awlen   (ini3_awlen),
@@ -1174,6 +1178,7 @@ module mir_top (
   mir_errresp u_errresp (
     .clk      (clk),
     .rst_n    (rst_core_n),
+    .scan_en  (scan_en),
     .ar_valid (err_ar_valid),
     .ar_id    (sp_ar_id),
     .ar_len   (sp_ar_len),
