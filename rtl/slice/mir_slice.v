@@ -536,13 +536,20 @@ module mir_slice #(
   wire stuck;
   wire [DEPTH-1:0] read_waiting;
 
+  // The limit fans out to every entry's comparator, so it is registered at the pin.
+  reg [7:0] age_limit;
+
+  always @(posedge clk) begin
+    age_limit <= cb_age_limit;
+  end
+
   mir_age #(.DEPTH(DEPTH)) u_age (
     .clk         (clk),
     .rst_n       (rst_n),
     .test_mode   (test_mode),
     .quarantine  (quarantine),
     .tick        (cb_age_tick),
-    .limit       (cb_age_limit),
+    .limit       (age_limit),
     .read_held   (sp_r_valid & ~sp_r_grant),
     .write_held  (sp_b_valid & ~sp_b_grant),
     .read_start  (read_start),
