@@ -24,7 +24,7 @@ function:
 # Constraints and taps before routing
 early: build/flow/results/asap7/mir_slice/base/3_place.odb
 	$(SIGNOFF) run signoff/mir_slice.toml -j $(JOBS) --early $< --out build/signoff/early-slice
-	$(SIGNOFF) run signoff/mir_top.toml -j $(JOBS) --early build/flow_top/results/asap7/mir_top/base/1_synth.v --out build/signoff/early-top
+	$(SIGNOFF) run signoff/mir_top.toml -j $(JOBS) --early build/flow_top/results/asap7/mir_top/base/1_2_yosys.v --out build/signoff/early-top
 
 # What CI runs on every landing
 ci:

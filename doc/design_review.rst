@@ -37,7 +37,7 @@ before the RTL was written.
        ``ini0``'s crossbar served a 256-beat burst, and its data reached ``ini0`` first.
      - A completion is counted when it enters the initiator's output buffer.
      - ``+test=order``: the directed case, and a per-ID order scoreboard at every initiator port under
-       random RREADY and BREADY stalls
+       random RREADY and BREADY stalls. ``+test=random`` with ``+seed=1`` and ``+seed=2``.
    * - DR-4
      - medium
      - An AW waited in its slice for its write data, so a W 4 cycles after its AW gave 8 cycles of
@@ -70,7 +70,8 @@ before the RTL was written.
        entry and an idle target port, with a forced release after a target reset. The integration notes
        require targets reset or idle with the core.
      - ``+test=quarantine``: stop a target with an AR held and a W burst half taken, quarantine, release,
-       resume. ``+test=resets``: core reset with the targets reset.
+       resume, and a core reset with the targets. ``+test=resets`` with ``+seed=1``, and with
+       ``+seed=2`` from a random start: core reset in mid-traffic.
    * - DR-8
      - medium
      - A remap write naming a quarantined channel sent requests to a slice that grants nothing, and the
@@ -84,7 +85,8 @@ before the RTL was written.
        ceilings were three times the estimates.
      - ``cells`` is 28,000 for the slice and 22,700 for the top, ceilings of 42,000 and 34,000, twice
        the estimates. Utilization and die area bound the real size.
-     - first synthesis size check, and the slice's utilization
+     - first synthesis size check, and the slice's utilization. The top, at 44,634 cells, misses its
+       ceiling (specification, section Area).
    * - DR-10
      - high
      - The crossbar's grant reaches a slice late in the cycle. With plain input registers, the target
@@ -98,7 +100,7 @@ before the RTL was written.
      - About 1,450 vertical wires leave the middle band, and a 36 um strip had 1,312 M5 and M7 tracks
        before straps.
      - The strip is 50 um and uses M3, M5 and M7, about 1,900 tracks at 60% use. The die is about
-       138 x 694 um with 84 x 79 um slices.
+       150 x 754 um with 93.9 x 86.9 um slices, from the first layout runs.
      - top global route congestion per layer over the strip
    * - DR-12
      - medium
@@ -114,3 +116,8 @@ before the RTL was written.
        100 ps, which the electrical check holds. A project test checks both values in the production SDC
        and fails on the base SDC.
      - ``signoff run --only timing`` on the production configuration, and that test
+
+The testbench runs named above are among the twelve that cover the design: ``+test=workload``,
+``order``, ``interleave``, ``split``, ``wdata``, ``quarantine``, ``faults``, ``resets`` (``+seed=1``, and
+``+seed=2`` from a random start), ``cfg`` and ``random`` (``+seed=1`` and ``+seed=2``). The remaining
+rows are covered by the synthesis, layout and sign-off checks they name.

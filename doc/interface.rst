@@ -16,7 +16,7 @@ ID width           4        AXI ID at each initiator port
 target ID width    7        AXI ID at each target port, the index of a table entry
 address width      40       every port
 data width         64       every AXI4 port, with 8 strobe bits
-``TABLE_DEPTH``    128      outstanding entries per direction and channel (64 to 128)
+``TABLE_DEPTH``    64       outstanding entries per direction and channel (64 to 128)
 granule            256 B    unit of steering, set by ``addr[7:0]``
 =================  =======  ==============================================================
 
@@ -50,7 +50,9 @@ Until the synchronizers release the reset:
   lost with the rest of the state, which is why the targets are reset with the core;
 * ``cfg_awready``, ``cfg_wready`` and ``cfg_arready`` are low, because the registers behind the
   AXI4-Lite port are in the core domain. A ``cfg_`` transfer that was accepted before the core reset
-  completes with SLVERR (read data zero) and has no effect.
+  completes with SLVERR (read data zero) and has no effect. This includes a write of which only the
+  address or only the data was accepted before the core reset. It ends with SLVERR once its other
+  half has been accepted.
 * ``flt_irq``, ``flt_quarantine``, ``flt_lockstep`` and ``flt_uncorrectable`` are low.
 
 A core reset abandons every transaction in flight at every port. Targets must be reset with the core,
@@ -135,7 +137,8 @@ may reorder its responses, and may interleave read data of different IDs, unless
 ``INORDER`` bit is set. With ``INORDER`` set, the target must return each read burst whole and return
 read bursts and write responses in the order in which it accepted their requests.
 
-A response whose ID is not an outstanding entry of that channel is dropped and counted in ``CHSTATC``.
+A response whose ID is not an outstanding entry of that channel, including any ID at or above
+``TABLE_DEPTH``, is dropped and counted in ``CHSTATC``, once per beat.
 
 Steering
 --------
@@ -195,7 +198,9 @@ Latency and throughput
 Without contention, a read or write request reaches its target port 5 cycles after it was accepted at
 the initiator port (``tgtC_arvalid`` rises in the fifth cycle after the ``iniN_ar`` handshake), and a
 response beat reaches the initiator port 4 cycles after the target's handshake. Write data follow their
-AW, one beat a cycle. Each target port forwards one request or write beat per cycle, and each
+AW, one beat a cycle, and the first write beat reaches the target port at the earliest one cycle after
+its AW (``tgtC_wvalid`` rises in the sixth cycle after the handshakes when AW and W are accepted
+together or W earlier). Each target port forwards one request or write beat per cycle, and each
 initiator port receives one response beat per cycle, when the other side is always ready.
 
 Faults
@@ -205,7 +210,8 @@ Faults
 while the entry waits on its target. A read waits from its AR handshake until its last beat arrives,
 and its counter restarts at each beat. A write waits from the handshake of its last W beat until its B
 arrives. Every counter of a slice pauses while the slice's response output holds a beat that the
-crossbar has not taken. When a counter reaches ``AGE_LIMIT``, the channel is quarantined:
+crossbar has not taken. A counter that is already past a newly lowered ``AGE_LIMIT`` is caught only
+after it wraps at 256. When a counter reaches ``AGE_LIMIT``, the channel is quarantined:
 
 * ``flt_quarantine[C]`` and ``QUARANTINE[C]`` are set, and ``FAULT.quarantine`` is set.
 * The slice forwards no new request. Every outstanding entry is answered with SLVERR in allocation
@@ -219,10 +225,13 @@ crossbar has not taken. When a counter reaches ``AGE_LIMIT``, the channel is qua
 * Every remap entry that names the channel is rewritten to the next channel above it, in circular
   order, that is not quarantined. Both steering copies are rewritten in the same cycle. Until then, and
   when no channel is healthy, requests to the channel are answered by the error responder. The rewrite
-  takes 64 cycles, one entry a cycle, and channels that quarantine together are drained lowest first.
+  takes 64 cycles, one entry a cycle, longer when configuration writes pause it, and channels that
+  quarantine together are drained lowest first.
 
-Software releases a channel by writing ``RELEASE``. A release is accepted only when the slice has no
-retired entry and nothing pending at its target port. A forced release, for use after the target has
+Software releases a channel by writing ``RELEASE``. A release is accepted only when the channel is
+quarantined and its slice has no allocated entry, nothing presented at its target port and no write
+burst owed to the target. A release written at any other time has no effect and is not remembered, so
+software writes it again later. A forced release, for use after the target has
 been reset, clears the retired entries and is always accepted. It also withdraws a request that is
 presented at the target port and drops the rest of an unfinished write burst, because the reset target
 no longer expects them. Remap entries are not restored.
@@ -236,7 +245,8 @@ counted in ``CHSTATC``. A double-bit error sets ``flt_uncorrectable`` and ``FAUL
 transaction of that entry cannot be returned, and recovery is by core reset.
 
 **Error responder.** It answers a read with ``len + 1`` beats of SLVERR and zero data, and a write with
-SLVERR after taking its write beats. It keeps the ordering rules like a ninth channel, always in order.
+SLVERR after taking its write beats. The B of a write is given once the whole piece of write data has
+been taken from the initiator, and the write data may arrive before the AW. It keeps the ordering rules like a ninth channel, always in order.
 
 Fault outputs
 -------------
@@ -280,7 +290,8 @@ Port                 Dir    Width   Description
 ===================  =====  ======  ==========================================
 
 The port takes one write and one read at a time. When both are waiting, the write is done first, so a
-read of the same register returns the written value. An address outside the map, or one that is not a
+read of the same register returns the written value. A read goes first when only the address or only
+the data of the write has arrived. An address outside the map, or one that is not a
 multiple of 4, gets SLVERR, with read data zero and no effect. A write to a read-only register is
 ignored with OKAY.
 
@@ -302,19 +313,26 @@ Offset   Name               Type  Reset        Description
 0x024    ``STEER_DIAG``     WO    --           write one remap entry in steering copy B only (below)
 0x040    ``REMAP0`` to      RW    see below    remap table, eight entries per word
  -0x05C  ``REMAP7``
-0x080    ``CHSTAT0`` to     RO    0x0          [15:0] corrected ECC errors, [31:16] dropped late
+0x080    ``CHSTAT0`` to     RO    0x0          [15:0] corrected ECC reads, [31:16] dropped late
  -0x09C  ``CHSTAT7``                           response beats of channel C; both saturate
 =======  =================  ====  ===========  ======================================================
 
 ``REMAPk`` holds remap entries 8k to 8k + 7. Entry r is in bits ``4(r mod 8) + 2`` down to
 ``4(r mod 8)``, and the fourth bit of each nibble reads zero. After reset entry r holds ``r mod 8``. A
-write updates both steering copies in the same cycle. A read returns copy A. When the drain controller
-rewrites an entry in the same cycle as a configuration write to it, the configuration write wins.
+write updates both steering copies in the same cycle. A read returns copy A. The drain controller
+pauses in every cycle of a configuration write, so a configuration write to an entry that is being
+drained wins.
 
 ``FAULT`` bits are set by hardware and cleared by writing 1. A bit that is set and cleared in the same
 cycle stays set.
 
 ``RELEASE`` acts on each channel whose bit is written as 1 (see Faults) and reads zero.
+
+In the write-only registers (``RELEASE``, ``ECC_INJECT`` and ``STEER_DIAG``) a byte written without its
+strobe counts as zero. ``ECC_INJECT`` and ``STEER_DIAG`` act on a write with any strobe set.
+
+``CHSTATC`` counts events, not transactions. A corrected error counts once for each table read that
+corrects it, which is once per read beat or B, and a dropped late response counts once per beat.
 
 ``ECC_INJECT`` arms a one-shot error for test. Bits [2:0] choose the channel, bit 4 the table (0 read,
 1 write), and bit 8 the error: 0 flips codeword bit 0, 1 flips bits 0 and 1. The next entry written into
@@ -391,14 +409,15 @@ Port                   Dir    Width   Description
 ``sp_b_grant``         in     1
 ``cb_age_tick``        in     1       one-cycle age tick
 ``cb_age_limit``       in     8
-``cb_release``         in     1       one-cycle release request
-``cb_force_release``   in     1       one-cycle forced release
+``cb_release``         in     1       one-cycle release request, ignored unless quarantined
+``cb_force_release``   in     1       one-cycle forced release, ignored unless quarantined
 ``cb_inject_valid``    in     1       one-cycle ``ECC_INJECT`` write for this channel
 ``cb_inject_table``    in     1       0 read table, 1 write table
 ``cb_inject_double``   in     1       flip two bits
 ``cb_quarantine``      out    1       the slice is quarantined
-``cb_releasable``      out    1       no retired entry and nothing pending at the target port
-``cb_ecc_corrected``   out    1       one-cycle pulse per corrected error
+``cb_releasable``      out    1       no allocated entry, nothing presented at the target port and
+                                      no write burst owed to it
+``cb_ecc_corrected``   out    1       one-cycle pulse per corrected table read
 ``cb_ecc_fatal``       out    1       one-cycle pulse per uncorrectable error
 ``cb_late_drop``       out    1       one-cycle pulse per dropped response beat
 ``tgt_*``                             the target port, as ``tgtC_`` above without the number

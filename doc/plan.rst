@@ -8,9 +8,9 @@ granules spread over the targets. Each channel is served by a slice, which keeps
 transactions it has outstanding and tags each request at its target port with the index of its table
 entry. The steering logic is duplicated and compared every cycle, a target that stops answering is
 quarantined and its address regions are moved to healthy channels, and the tables are protected by
-SEC-DED. The block is built to close at 850 MHz on ASAP7 at SS, 0.63 V, 100 C with OCV, at about
-185,000 placed cells and 16 SRAM macros, and a timing ECO on the routed design gives the production
-revision.
+SEC-DED. The block is built to close at 850 MHz on ASAP7 at SS, 0.63 V, 100 C with OCV, with 16 SRAM
+macros and about 248,000 cells at first synthesis (against an estimate of 185,000, see Area), and a
+timing ECO on the routed design gives the production revision.
 
 What is seen at the ports and registers is fixed by the interface specification. This document
 explains how the design does it, and gives the floorplan, clocking and budgets.
@@ -21,8 +21,8 @@ Levels and names
 =====================  =================================================================================
 Item                   Name and value
 =====================  =================================================================================
-top level              ``mir_top``, a sign-off level, about 17,000 cells of its own
-partition              ``mir_slice``, hardened once and placed eight times, about 21,000 cells
+top level              ``mir_top``, a sign-off level, estimated at 17,000 cells of its own
+partition              ``mir_slice``, hardened once and placed eight times, estimated at 21,000 cells
 slice instances        ``u_slice0`` to ``u_slice7``, where ``u_sliceC`` serves target port C
 table SRAM             ``fakeregfile_128x64`` (1R1W, 128 x 64, 8.36 x 33.6 um), two per slice, behind
                        the wrapper ``mir_table_ram``
@@ -32,7 +32,8 @@ top ports              ``ini0_`` to ``ini3_``, ``tgt0_`` to ``tgt7_``, ``cfg_``,
                        ``clk``, ``clk_cfg``, ``rst_n``, ``rst_cfg_n``
 slice port groups      ``sp_`` (spine, west edge), ``cb_`` (configuration and status, west edge),
                        ``tgt_`` (target port, east edge), ``clk``, ``rst_n`` and scan
-sizing parameter       ``TABLE_DEPTH`` = 128 (64 to 128 allowed, the SRAM stays 128 x 64)
+sizing parameter       ``TABLE_DEPTH`` = 64 (64 to 128 allowed, the SRAM stays 128 x 64 and the tags
+                       stay 7 bits)
 =====================  =================================================================================
 
 Clocks and modes
@@ -66,7 +67,8 @@ Unit                 Job
                      looks it up in its own 64-entry remap table, eight lookups a cycle (four
                      initiators, AR and AW). The results are compared.
 ``mir_order``        the per-ID ordering tracker, 128 groups, each with its last destination (4 bits,
-                     8 is the error responder) and its outstanding count (8 bits)
+                     8 is the error responder) and its outstanding count (8 bits, with no stall at
+                     255, see Ordering)
 ``mir_wroute`` x4    per initiator, the slice that holds its pending write data and how many of its
                      AWs there still lack their WLAST
 ``mir_drain``        the drain-and-rehash controller
@@ -84,18 +86,21 @@ positions.
 Unit                 Job
 ===================  ===================================================================================
 ``mir_arb`` x2       round-robin over the four initiators, for AR and for AW
-``mir_worder``       a FIFO of initiator and burst length written at each AW grant. Its head selects
-                     the W source, and its full flag holds AW grants.
+``mir_worder``       a FIFO of 8 entries, with the initiator, burst length and tag written at each AW
+                     grant. Its head selects the W source, and its full flag holds AW grants.
 ``mir_alloc`` x2     free bitmap of ``TABLE_DEPTH`` entries with a find-first-set allocator
 ``mir_table`` x2     read and write table, the SRAM with a SEC-DED encoder on the write port and a
                      decoder on the read port. An entry holds the original ID, the initiator, the
-                     burst length, size and type, the region, a final-piece flag and an allocation
-                     sequence number.
-``mir_age``          per-entry age counters
+                     burst length, size and type, the region, a final-piece flag and a 16-bit
+                     allocation number. Region, size and type are stored but never read back.
+``mir_age``          per-entry 8-bit age counters
 ``mir_fwd``          target-port output registers for AR, AW and W
 ``mir_resp``         R and B input skid buffers with registered ready, table read, correction,
-                     response build and a two-entry response output buffer
-``mir_quarantine``   stuck-target detection, SLVERR answers, write-data discard and the drain report
+                     response build and a two-entry response output buffer. The beats already
+                     returned for each read entry are counted in flops (8 bits and a partial flag per
+                     entry) with one shared incrementer.
+``mir_quarantine``   stuck-target detection, the walk that answers entries with SLVERR, write-data
+                     discard, release and the drain report
 ===================  ===================================================================================
 
 Pipelines
@@ -116,17 +121,21 @@ Cycle  AR                                             AW                        
        steering copies, comparison, registered
 2      ordering check and tracker update, into the    the same, with the write-data rule,   ``mir_wroute`` records the AW's slice
        read issue queue                               into the write issue queue
-3      queue head on the spine, the slice             the same, and ``mir_worder`` is       offered on the spine to that slice, not
-       arbitrates, allocates and captures, the        written at the grant                  yet taken
+3      queue head on the spine, the slice             the same, and ``mir_worder`` is       offered on the spine to that slice,
+       arbitrates, allocates and captures, the        written at the grant                  ahead of the AW grant, not yet taken
        grant returns
-4      table write, request with its entry index      the same, into the AW register        taken by the slice (its ``sp_w_ready``
-       into the AR register                                                                 comes from the FIFO head) into the W
-                                                                                            register
-5      ``tgtC_arvalid`` high                          ``tgtC_awvalid`` high                 ``tgtC_wvalid`` high
+4      table write, request with its entry index      the same, into the AW register        still offered. The AW entering the
+       into the AR register                                                                 target register opens the slice's
+                                                                                            registered ``sp_w_ready``.
+5      ``tgtC_arvalid`` high                          ``tgtC_awvalid`` high                 taken by the slice into the W register
+6                                                                                           ``tgtC_wvalid`` high
 =====  =============================================  ====================================  =========================================
 
 Further W beats follow one a cycle. A W beat that arrives after its AW never delays the AW, because a
-slice grants an AW without waiting for its data.
+slice grants an AW without waiting for its data. The first W beat of a burst reaches the target port
+one cycle after its AW, because a slice forwards W beats only once their AW has entered the target
+output register. A quarantine can then drop an AW that the target never saw without leaving orphan
+write data.
 
 Response pipeline, in cycles after the handshake at ``tgtC_``.
 
@@ -138,10 +147,14 @@ Cycle  R                                                             B
 2      correction and response build, into the response output       the same, into the response output buffer
        buffer
 3      the crossbar grants the beat, which enters the initiator's    the same. The B of a piece that is not final is merged
-       R output buffer. The last beat of a piece counts as a         into the worst response and goes no further.
-       completion.
-4      ``iniN_rvalid`` high                                          ``iniN_bvalid`` high
+       R output buffer                                               into the worst response and goes no further.
+4      ``iniN_rvalid`` high. The last beat of a piece reaches the    ``iniN_bvalid`` high, and the tracker takes the completion
+       tracker as a completion.
 =====  ============================================================  ============================================================
+
+A request, or each piece of a split burst, is steered when it enters the steering register. That is
+cycle 1 when nothing of the same initiator and direction waits ahead of it, and later for the second
+and further pieces, which are steered from the remap table as it is when each piece is loaded.
 
 The issue queues hold two requests per initiator and direction, and their not-full flag comes from a
 register, so a queue fills at one request a cycle. Each slice forwards one request or write beat a
@@ -153,16 +166,21 @@ Ordering
 
 A group is one initiator, one ID and one direction, so there are 128. The interface specification,
 section Ordering, gives the rule that a request (or a piece) must meet before it is issued. The tracker
-keeps it with two fields per group. The count rises when a request is issued and falls when a completion
-(the last beat of a piece, or a B) enters the initiator's output buffer. The last destination is
-written at each issue.
+keeps it with two fields per group. The count rises when a request is issued and falls one cycle after
+a completion (the last beat of a piece, or a B) enters the initiator's output buffer, because the
+completion is taken from that buffer's register in ``mir_rxbar``. The last destination is written at
+each issue.
 
 We count a completion at the output buffer, and not when it leaves the slice, because the crossbar
 serves the slices round-robin and not in issue order. Counting at the slice let a later request to
 another channel overtake a long burst that was still crossing the crossbar. Each initiator's buffer
 takes at most one R and one B beat a cycle, so a group sees at most one completion a cycle, and its
 count moves by one at most. The check and the update close in one cycle, so same-ID requests to an
-in-order channel issue back to back.
+in-order channel issue back to back. The extra cycle before a completion counts only delays a
+decrement, so it is safe, and a request of the same group to another channel waits one cycle longer.
+The count has no stall at 255. A group is outstanding in one table of at most ``TABLE_DEPTH`` entries
+plus a few buffers, so the 8-bit count cannot overflow. The B of a piece that is not final is merged in
+``mir_rxbar`` and counts as a completion without needing space in the output buffer.
 
 ``INORDER`` tells the tracker which targets keep order (the SRAM banks, and memory-controller ports
 set to do so). With the bit at 0 a group has at most one transaction outstanding at that channel.
@@ -174,8 +192,11 @@ at a time. Bursts of one group never interleave. A group has only one transactio
 channel that is not in order, and a target in order returns each burst whole.
 
 An initiator's write data go to one slice at a time. Its AW to another channel waits at the top until
-the slice that holds its pending bursts has taken their last WLAST. Inside a slice, ``mir_worder``
-makes the W beats leave in AW grant order.
+the slice that holds its pending bursts has taken their last WLAST. W beats are sent to a slice from
+the cycle after their AW piece enters the issue queue, before the slice grants that AW. A piece that
+is not final ends after its length in beats, and the final piece ends on the initiator's ``wlast``. Up
+to 4 pieces per initiator can be owed their data, and a fifth AW waits. Inside a slice, ``mir_worder``
+(8 entries) makes the W beats leave in AW grant order.
 
 Bursts that cross a granule are split by ``mir_split``. The pieces are requests of the same group, so
 they follow the issue rule. Only the final piece's last beat reaches the initiator with ``rlast``, and
@@ -232,37 +253,71 @@ Faults
 
 **Stuck target.** The interface specification, section Faults, defines when an entry ages and what
 each port sees. The prescaler ticks every ``AGE_PRESCALE`` + 1 cycles, and an entry is stuck when its
-counter reaches ``AGE_LIMIT``. Since the first tick comes at any phase of the prescaler, an entry is
-found stuck between (``AGE_LIMIT`` - 1) x (``AGE_PRESCALE`` + 1) and ``AGE_LIMIT`` x (``AGE_PRESCALE``
-+ 1) cycles of waiting, plus any pauses. At reset values that is 260,096 to 261,120 cycles, about
-307 us.
+8-bit counter equals ``AGE_LIMIT``. The tick and the crossbar-stall condition are registered before
+they reach the counters, so a counter moves one cycle after its tick. Since the first tick comes at
+any phase of the prescaler, an entry is found stuck between (``AGE_LIMIT`` - 1) x (``AGE_PRESCALE`` +
+1) and ``AGE_LIMIT`` x (``AGE_PRESCALE`` + 1) cycles of waiting, plus one cycle and any pauses. At
+reset values that is 260,096 to 261,120 cycles, about 307 us. Note that the compare is for equality.
+If ``AGE_LIMIT`` is lowered below a count that is already running, that entry is caught only after its
+counter wraps at 256.
 
-When an entry is stuck, ``mir_quarantine`` sets the slice's ``cb_quarantine``. The slice grants no new
-request. It answers every outstanding entry with SLVERR in allocation order, takes and discards write
-beats that are still due from initiators, and marks each answered entry as retired. A retired entry
-stays allocated until the target's own last beat or B for its tag arrives, which is then dropped and
-counted, so a tag is never reused while the target may still answer it. What is already presented at
-the target port stays presented, and a write burst that the target has started is finished with
-``wstrb`` at zero, so the target never sees half a burst.
+When an entry is stuck, ``mir_quarantine`` sets the slice's ``cb_quarantine``. The slice forwards no
+new request. It answers every outstanding entry with SLVERR in allocation order, takes and discards
+write beats that are still due from initiators, and marks each answered entry as retired. A retired
+entry stays allocated until the target's own last beat or B for its tag arrives, which is then dropped
+and counted, so a tag is never reused while the target may still answer it.
 
-**Drain and rehash.** ``mir_drain`` rewrites each remap entry that names the quarantined channel to the
-next healthy channel above it, in circular order, in both steering copies in the same cycle. Each
-steering copy also checks the 8-bit quarantine vector at every lookup, so a request to the channel is
-sent to the error responder until the rewrite is done, and also after a remap write that names a
-quarantined channel. Requests that reached the slice before the quarantine are answered by the slice.
+The answers come from a walk over the table. Each entry stores a 16-bit allocation number, and one
+pass reads every waiting entry and answers the oldest, then the next pass starts. An answer therefore
+takes about ``TABLE_DEPTH`` + 2 cycles, about 66 at a depth of 64, and the order holds as long as no
+entry outlives 32,768 later allocations. Requests that the slice grants while it is quarantined are
+answered the same way, and they still need a free entry. When every entry is retired, the slice
+grants nothing until a release.
 
-**Release.** Software releases a channel through ``RELEASE``. A release is accepted when the slice
-reports ``cb_releasable`` (no retired entry and nothing pending at its target port). A forced release,
-for use after the target itself has been reset, clears the retired entries and is always accepted. The
-remap entries are not restored, since software decides where the regions belong.
+At the target port the output stage keeps presenting the request at its front until the target takes
+it, and a request queued behind it, which the target has never seen, is dropped. A W beat is forwarded
+only after its AW has entered the target output register, so dropping such an AW leaves no orphan
+write data. The W bursts still owed to the target, for AWs it has seen or is being shown, are
+completed with zero data and ``wstrb`` zero, so the target never sees half a burst. Every target beat
+for a retired or unallocated tag is dropped, and so is every response whose tag is at or above
+``TABLE_DEPTH``.
 
-**Lockstep.** The comparison covers every valid lookup of both copies. On a mismatch the request goes to
+**Drain and rehash.** ``mir_drain`` queues the quarantined channels and drains them lowest first. For
+each one it chooses the target channel when the walk starts (the next healthy channel above it, in
+circular order) and then walks the 64 remap entries, one a cycle, rewriting each entry that names the
+quarantined channel in both steering copies in the same cycle. A drain takes 64 cycles when nothing
+interrupts it. The walk pauses in every cycle of a configuration write, so a configuration write
+always wins over the drain. A channel that has no healthy channel left to move to is dropped from the
+queue. Each steering copy also checks the 8-bit quarantine vector at every lookup, so a request to the
+channel is sent to the error responder until the rewrite is done, whenever no healthy channel is
+left, and also after a remap write that names a quarantined channel. Requests that reached the slice
+before the quarantine are answered by the slice.
+
+**Release.** Software releases a channel through ``RELEASE``. ``mir_cfg`` passes a release to a slice
+only while that slice's registered ``cb_releasable`` is set, which needs no allocated entry in either
+table, nothing presented at the target port and no W burst owed to it. Otherwise the write has no
+effect on that channel and must be repeated later. A forced release, for use after the target itself
+has been reset, is always passed on. It clears the retired entries, flushes the target output stages
+and drops the owed W bursts. A slice ignores both kinds unless it is quarantined. ``QUARANTINE`` is the
+registered ``cb_quarantine`` of the eight slices, and ``FAULT.quarantine`` is set on any rising bit of
+it. The remap entries are not restored, since software decides where the regions belong.
+
+**Lockstep.** Every piece loaded into the steering register is looked up by both copies, and their
+regions and destinations (after the quarantine check) are compared. On a mismatch the piece goes to
 the error responder and ``FAULT.lockstep`` is set. A flipped remap register in one copy is repaired by
 writing the remap table again, since every write goes to both copies.
 
-**Table ECC.** A single-bit error is corrected and counted in ``CHSTATC``. A double-bit error sets
-``FAULT.uncorrectable``. The entry's initiator and ID are then unknown, so its response cannot be
-returned and its group never completes. Recovery is by core reset.
+**Table ECC.** A single-bit error is corrected and counted in ``CHSTATC``, once for each table read
+that corrects it, which is once per response beat or B. A double-bit error sets
+``FAULT.uncorrectable`` and the beat is dropped. The entry's initiator and ID are then unknown, so its
+response cannot be returned and its group never completes, although the entry itself is still freed
+by its last beat or B. Recovery is by core reset. Late beats are counted in ``CHSTATC`` one per beat.
+A slice can raise several counting events in one cycle, so it queues up to 15 of them and sends them
+to ``mir_cfg`` one a cycle.
+
+**Error responder.** The error responder keeps 2-entry AR and AW queues. It answers a write's B once
+one whole W piece of that initiator has been taken, and up to 3 W pieces of an initiator may arrive
+ahead of their AW.
 
 Example. ``AGE_PRESCALE`` is 99 and ``AGE_LIMIT`` is 10. Target 2 returns beat 0 of a 4-beat read from
 ``ini0`` (table entry 5) and then stops.
@@ -286,27 +341,36 @@ Resets
 
 Each reset is asserted asynchronously and released through a two-stage ``mir_reset_sync`` in its own
 domain. Behind the synchronizers every register that needs a reset has a synchronous one, because
-the kit's scan flip-flops have no asynchronous reset. The slices take the core reset from one more register in the
-top, so that the reset crosses the spine in a full cycle. The tables' SRAMs are not cleared. The free
-bitmaps are, so no stale entry is read again. While a domain is in reset and until its synchronizer
-releases it, every ready and valid output of the ports behind it is low.
+the kit's scan flip-flops have no asynchronous reset. Control registers are reset and datapath
+registers are not. The tables' SRAMs are not cleared. The free bitmaps are, so no stale entry is read
+again. While a domain is in reset and until its synchronizer releases it, every ready and valid output
+of the ports behind it is low, with the exception of the target ports described next.
 
-The core and AXI4-Lite domains meet in the configuration handshake. A register access passes from the
-AXI4-Lite slave to ``mir_cfg`` as a request and comes back as an acknowledge, each through a two-stage
-synchronizer. The core's reset state reaches the slave the same way. The minimum lengths come from
-what each reset must clear.
+The core reset reaches the slices through two more register stages. The top has one reset register
+per slice, kept apart in synthesis so that each slice's reset tree starts at its own west edge, and
+the slice's target port outputs are registers of their own. A target port can therefore still show a
+valid or ready at the first two edges of ``clk`` after ``rst_n`` falls and is quiet from the third. A
+handshake at those two edges is lost with the rest of the state, which is one reason why the targets
+are reset with the core.
+
+The core and AXI4-Lite domains meet in the configuration handshake. The slave passes one access at a
+time to ``mir_cfg`` by toggling a request bit with the command held, and ``mir_cfg`` toggles an
+acknowledge bit when the access is done. The clocks are synchronous, so both bits cross as timed paths
+with no synchronizer flops. Each half sees the other domain's reset through a reset synchronizer on
+its own clock, asserted asynchronously, and a reset of either domain clears both halves. Afterwards
+both bits are zero, and an accepted write takes effect once or not at all. The minimum lengths come
+from what each reset must clear.
 
 =================================================================  ===========================
 ``rst_n`` must clear                                               edges of ``clk`` after fall
 =================================================================  ===========================
-top registers, from the synchronizer's asynchronous output         1
-slice registers, through the extra reset register                  2
-core reset seen by the AXI4-Lite slave, two ``clk_cfg`` stages     5
-slave answers its pending access with SLVERR, drops its request    7
-dropped request through the core's two synchronizer stages         9
+top registers and the core half of the handshake                   1
+slice registers, through the slice's reset register                2
+target port outputs                                                3
+slave answers its pending access with SLVERR, drops its request    2 (first ``clk_cfg`` edge)
 =================================================================  ===========================
 
-The synchronizer adds two more edges after ``rst_n`` rises, so 7 cycles of ``rst_n`` would do. The
+The synchronizer adds two more edges after ``rst_n`` rises, so 3 cycles of ``rst_n`` would do. The
 minimum is 16 cycles of ``clk``, which covers that chain with margin and is the same time as the
 AXI4-Lite reset's 8 cycles of ``clk_cfg``.
 
@@ -315,9 +379,7 @@ AXI4-Lite reset's 8 cycles of ``clk_cfg``.
                                                                    fall
 =================================================================  ===========================
 slave registers, from the synchronizer's asynchronous output       1
-dropped request through the core's two ``clk`` stages              2
-core finishes an access it has taken and drops its acknowledge     3
-dropped acknowledge through the slave's two ``clk_cfg`` stages     5
+core half of the handshake, through its own ``clk`` synchronizer   1
 =================================================================  ===========================
 
 With two more edges of synchronizer release, 3 cycles would do, and the minimum is 8 cycles of
@@ -328,7 +390,9 @@ A reset of one domain alone acts as follows.
 * ``rst_n`` alone returns the whole core to its reset values, including the remap table, ``INORDER``,
   the fault flags, the tracker, the queues and every slice's tables, and abandons every transaction in
   flight. The AXI4-Lite slave sees the core in reset, holds its ready outputs low, and answers an
-  access that it has already accepted with SLVERR. Targets must be reset with the core or be idle,
+  access that it has already accepted with SLVERR. A write of which only the address or only the data
+  was accepted before the reset also ends with SLVERR, when its other half arrives, and has no
+  effect. Targets must be reset with the core or be idle,
   since a late response would meet a table that no longer knows its tag.
 * ``rst_cfg_n`` alone clears the AXI4-Lite slave. A write that ``mir_cfg`` has already taken is done
   once, and one it has not taken is not done, and either way its response is lost. AXI4 traffic goes
@@ -342,6 +406,15 @@ Registers
 The register map, with reset values and access types, is in the interface specification, section
 Registers. ``mir_cfg`` holds every register in the core domain, so the registers keep their values
 through an AXI4-Lite reset.
+
+The slave does one access at a time. A waiting write goes first, but a read goes ahead of a write of
+which only the address or only the data has arrived. In the write-only registers (``RELEASE``,
+``ECC_INJECT`` and ``STEER_DIAG``) a byte without its strobe counts as zero, and ``ECC_INJECT`` and
+``STEER_DIAG`` act when any strobe is set. The age tick, the age limit and the injection's table and
+double-error bits are each driven to all slices from one register, and the per-channel pulses
+(release, forced release, injection) are registered per slice. ``CHSTATC`` counts per beat, as
+described in Faults. ``ini*_arlock`` and ``ini*_awlock`` are read by nothing, since exclusive access
+is not supported. AxLOCK leaves as 0 and an exclusive access is answered OKAY.
 
 Scan
 ----
@@ -402,7 +475,7 @@ inside the middle band, with no spine wire.
 **Steering.** The XOR fold, a 64-to-1 selection of a 3-bit entry, the quarantine check and the compare
 of the two copies, eight lookups a copy. The copies sit side by side, so the compare sits between them.
 
-**Slice allocation.** Find-first-set over the 128-bit free bitmap runs from the bitmap register while
+**Slice allocation.** Find-first-set over the free bitmap (64 bits at the chosen depth) runs from the bitmap register while
 the spine settles. The late grant only clears the chosen bit and loads the capture registers.
 
 **Table read.** The SRAM's clock-to-output is 218 ps in the kit's typical view, derated by 10% to
@@ -427,13 +500,15 @@ in the run records.
 Floorplan
 ---------
 
-The die is about 138 x 694 um (aspect 5.0). The eight slices stack in one column against the east
-edge, ``u_slice0`` at the south, with 8 um plain channels between them. Each slice is about 84 x 79 um,
-or 6,640 um2. At 53% utilization it holds about 3,520 um2 of cells and SRAMs. The two SRAMs take
-2 x 8.36 x 33.6 = 562 um2, which leaves about 2,950 um2 for 21,000 cells, an average of 0.14 um2 a
-cell. The column is 8 x 79 + 7 x 8 = 688 um tall, and with the edge margins the die is 694 um. Across,
-the 84 um slices and the 50 um west strip leave about 4 um for the gap between them and the edge
-margins.
+The die is about 150 x 754 um (aspect 5.0). The eight slices stack in one column against the east
+edge, ``u_slice0`` at the south, with 8.1 um plain channels between them. Each slice is 93.9 x 86.9 um,
+or about 8,160 um2. The sizes were first derived from the estimate: an outline of 84 x 79 um holds
+about 3,520 um2 of cells and SRAMs at 53% utilization, and after the two SRAMs (2 x 8.36 x 33.6 = 562
+um2) that left about 2,950 um2 for 21,000 cells. The synthesized slice needs more than 84 x 79 um at
+53%, so the first layout runs gave the outline above. The column is 8 x 86.9 + 7 x 8.1 = 752 um tall,
+and with the edge margins the die is about 754 um. Across, the 93.9 um slices and the 50 um west strip
+leave about 6 um for the gap between them and the edge margins. These figures come from the first
+layout runs.
 
 The west strip holds the top's logic and the spine. The middle band, centered on the channel between
 ``u_slice3`` and ``u_slice4``, holds the ingress, the splitter, both steering copies side by side (not
@@ -464,7 +539,7 @@ since the slices route only to M6. The congestion per layer over the strip comes
 global route.
 
 **Slice interior.** The arbiters and allocators sit at the west edge next to the 998 spine and
-configuration pins. The 79 um edge has about 1,650 M4 and 1,230 M6 tracks, so the pins fit at every
+configuration pins. The 86.9 um edge has about 1,810 M4 and 1,360 M6 tracks, so the pins fit at every
 other track on the two layers together but not on one. The two SRAMs sit back to back in the north
 half at mid-width, flush with the north core edge. The read table has its pins facing west (AR
 allocation and R build) and the write table is mirrored with its pins facing east (AW allocation and
@@ -498,10 +573,36 @@ and 3 mW per SRAM. The worst drop per rail and level goes in the layout run reco
 Area
 ----
 
-``TABLE_DEPTH`` is the area lever. Cutting it from 128 to 64 halves the free bitmaps, the age counters
-and the retire flags, while the SRAMs and the 7-bit tags stay. The depth is cut only if the first
-synthesis size check shows that a slice at 128 does not fit 53% of its outline, and the cell counts of
-that check go in its run record.
+``TABLE_DEPTH`` is the area lever. Cutting it from 128 to 64 halves the free bitmaps, the age counters,
+the retire flags and the beat counts, while the SRAMs and the 7-bit tags stay. Trial synthesis of the
+slice (yosys with ABC, LVT cells, slow corner) gave these counts, and 64 is the depth nearest the
+estimate of 21,000 cells, so it is the one built.
+
+===============  ==========
+``TABLE_DEPTH``  Cells
+===============  ==========
+128              31,161
+96               25,605
+64               19,601
+===============  ==========
+
+The first synthesis in the flow gives these counts. Clock-gating the data registers of the skid
+buffers, and at the top also the tracker's destination registers, replaced a load multiplexer per bit
+with one clock gate per register.
+
+=====================================  ==========  ==========  ===================  ==========  ==========
+Level                                  First run   Gated       Gated, without       Estimate    Ceiling
+                                                               buffers and ties
+=====================================  ==========  ==========  ===================  ==========  ==========
+``mir_slice`` (``TABLE_DEPTH`` 64)     26,126      25,366      23,506               21,000      42,000
+``mir_top``, own logic                 50,960      44,634      40,383               17,000      34,000
+=====================================  ==========  ==========  ===================  ==========  ==========
+
+The slice is within its ceiling, 21% over its estimate, and needs the larger outline given in
+Floorplan. The top misses its ceiling of 34,000 cells. Its largest units are the tracker
+(``mir_order``, about 9,600 cells), each steering copy (``mir_steer``, 4,511), the ingress skid
+buffers (about 5,000), the crossbar (``mir_rxbar``, 3,121) and the registers (``mir_cfg_regs``,
+3,086).
 
 Production revision
 -------------------
@@ -518,7 +619,8 @@ Verification
 ------------
 
 The self-checking testbench drives all four initiator ports and models the eight targets, and checks
-every response against a reference model. Each run is selected with ``+test=NAME``.
+every response against a reference model. Each run is selected with ``+test=NAME``, and the twelve
+runs below cover the design.
 
 ==============  ========================================================================================
 Run             Checks
@@ -533,9 +635,10 @@ quarantine      stuck targets, retired entries, release and forced release, rema
                 channel
 faults          lockstep through ``STEER_DIAG``, ECC through ``ECC_INJECT``, the error responder
 resets          each reset alone and together at minimum length, in mid-traffic, in each cycle of a
-                configuration access, and an access in the first cycle after release
+                configuration access, and an access in the first cycle after release, run with
+                ``+seed=1`` and with ``+seed=2`` from a random start state
 cfg             the register map, SLVERR addresses, W1C, and a configuration write racing a lookup
-random          random traffic with every check on
+random          random traffic with every check on, run with ``+seed=1`` and ``+seed=2``
 ==============  ========================================================================================
 
 ``make model`` runs the Murphi models of the ordering rules, outside CI. The message-level model takes

@@ -27,7 +27,7 @@ mkdir -p build/ci
 make ci-place-slice > build/ci/place-slice.log 2>&1 &
 place_pid=$!
 
-step function-top signoff run signoff/mir_top.toml -j 6 --only lock,design,bench,mutants --out build/ci/function-top
+step function-top signoff run signoff/mir_top.toml -j 6 --only lock,design,bench,coverage,mutants --out build/ci/function-top
 step lock-slice signoff run signoff/mir_slice.toml -j 2 --only lock,design --out build/ci/design-slice
 
 echo "=== place-slice: make ci-place-slice (log in build/ci/place-slice.log)"
@@ -41,10 +41,11 @@ else
   echo "=== place-slice: FAIL"
 fi
 
-# Constraints and taps before routing
+# Constraints and taps before routing, and the top's synthesis from the placed slice's views
 step early-slice signoff run signoff/mir_slice.toml -j 8 --early build/flow/results/asap7/mir_slice/base/3_3_place_gp.odb --out build/ci/early-slice
+step place-slice-dp make place-slice
 step synth-top make synth-top
-step early-top signoff run signoff/mir_top.toml -j 8 --early build/flow_top/results/asap7/mir_top/base/1_synth.v --out build/ci/early-top
+step early-top signoff run signoff/mir_top.toml -j 8 --early build/flow_top/results/asap7/mir_top/base/1_2_yosys.v --out build/ci/early-top
 step steer-copies-top make steer-check-top
 
 if [ $failed -ne 0 ]; then

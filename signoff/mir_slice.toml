@@ -3,7 +3,7 @@ include = "signoff/mir_slice.limits.toml"
 design = "designs/mir_slice.json"
 
 [files]
-synth = "build/flow/results/asap7/mir_slice/base/1_synth.v"
+synth = "build/flow/results/asap7/mir_slice/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/mir_slice/base/6_final.odb"
 gds = "build/flow/results/asap7/mir_slice/base/6_final.gds"
 
@@ -14,6 +14,46 @@ sdc = ["constraints/mir_slice.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/mir_slice.shift.sdc"]
+
+# Port budgets derived from the top's (see the slice constraints document):
+# setup from the farthest slice position, hold from the nearest.
+[[timing.port]]
+name = ["sp_ar_*", "sp_aw_*", "sp_w_*", "rst_n", "scan_*", "test_mode"]
+modes = ["func"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.471]
+
+[[timing.port]]
+name = ["sp_r_*", "sp_b_*"]
+modes = ["func"]
+input_ns = [0.0, 0.970]
+output_ns = [0.0, 0.971]
+
+[[timing.port]]
+name = ["cb_*"]
+modes = ["func"]
+input_ns = [0.0, 0.600]
+output_ns = [0.0, 0.600]
+
+[[timing.port]]
+name = ["tgt_*"]
+modes = ["func"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
 
 [[macro]]
 name = "fakeregfile_128x64"

@@ -7,7 +7,7 @@ patience = 3
 related_clocks = [["clk", "clk_cfg"]]
 
 [files]
-synth = "build/flow_top/results/asap7/mir_top/base/1_synth.v"
+synth = "build/flow_top/results/asap7/mir_top/base/1_2_yosys.v"
 odb = "build/flow_top/results/asap7/mir_top/base/6_final.odb"
 gds = "build/flow_top/results/asap7/mir_top/base/6_final.gds"
 
@@ -19,15 +19,24 @@ sdc = ["constraints/mir_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/mir_top.shift.sdc"]
 
+# Scan ports are static in functional mode, where scan_en and test_mode are held at 0, so the
+# SDC gives them a zero budget that keeps them timed without taking the period from the logic.
+# Shift mode gives them the tester's budget from the specification's limits.
+[[timing.port]]
+name = ["scan_*", "test_mode"]
+modes = ["func"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.v"]
 
 [[macro]]
 name = "mir_slice"
-lef = "build/views/mir_slice.lef"
+lef = "build/flow_top/slice_views/mir_slice.lef"
 gds = "build/flow/results/asap7/mir_slice/base/6_final.gds"
-lib = { slow = "build/views/mir_slice_slow.lib", fast = "build/views/mir_slice_fast.lib", typical = "build/views/mir_slice_typical.lib" }
+lib = { slow = "build/flow_top/slice_views/mir_slice_ss.lib", fast = "build/flow_top/slice_views/mir_slice_ff.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -1,0 +1,111 @@
+# mir_top functional mode (ps, fF)
+
+# Clocks
+create_clock -name clk -period 1176 -waveform {0 588} [get_ports clk]
+
+# clk_cfg is clk divided by two outside the block, with its rising edges on every other rising
+# edge of clk at the pins. Both are defined on their own ports from time zero, so the timer
+# sees them as related and times the clk to clk_cfg crossing as an ordinary synchronous path.
+create_clock -name clk_cfg -period 2352 -waveform {0 1176} [get_ports clk_cfg]
+
+set_clock_uncertainty -setup 35 [all_clocks]
+set_clock_uncertainty -hold 5 [all_clocks]
+set_max_transition -clock_path 100 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# Scan off
+# The flow sets MIR_FLOW_SCAN_FREE to leave both controls free, so that repair sees the shift
+# paths and buffers the two nets, which a constant would hide from it.
+if {![info exists ::env(MIR_FLOW_SCAN_FREE)]} {
+  # Functional mode holds test_mode low, so the reset synchronizers are in the reset path.
+  set_case_analysis 0 [get_ports test_mode]
+  # Functional mode holds the shift enable low.
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# Electrical limits
+set_max_transition 150 [current_design]
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The table SRAMs have only a typical view, so they take 10% wherever they are read as cells.
+foreach sram [get_lib_cells -quiet */fakeregfile_128x64] {
+  set_timing_derate -early 0.90 -cell_delay $sram
+  set_timing_derate -late 1.10 -cell_delay $sram
+}
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# clk: initiator ports
+set core [at_mean_arrival clk]
+set ini_in [get_ports -filter "direction == input" ini*]
+set ini_out [get_ports -filter "direction == output" ini*]
+set_input_delay {*}$core -max 530 $ini_in
+set_input_delay {*}$core -min 0 $ini_in
+set_output_delay {*}$core -max 530 $ini_out
+set_output_delay {*}$core -min 0 $ini_out
+
+# clk: target ports
+set tgt_in [get_ports -filter "direction == input" tgt*]
+set tgt_out [get_ports -filter "direction == output" tgt*]
+set_input_delay {*}$core -max 470 $tgt_in
+set_input_delay {*}$core -min 0 $tgt_in
+set_output_delay {*}$core -max 470 $tgt_out
+set_output_delay {*}$core -min 0 $tgt_out
+
+# clk: fault outputs
+set_output_delay {*}$core -max 640 [get_ports flt_*]
+set_output_delay {*}$core -min 0 [get_ports flt_*]
+
+# clk: scan ports
+# They are static in functional mode. A zero budget keeps them timed, for the flow that leaves
+# the shift enable free, without taking the period from the logic. Chains 0 to 18 run on clk
+# and chain 19 on clk_cfg.
+set core_scan_in [get_ports {scan_en test_mode}]
+set core_scan_out {}
+for {set chain 0} {$chain < 19} {incr chain} {
+  lappend core_scan_in [get_ports "scan_in\[$chain\]"]
+  lappend core_scan_out [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$core -max 0 $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max 0 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+
+# clk_cfg: AXI4-Lite port
+set lite [at_mean_arrival clk_cfg]
+set cfg_in [get_ports -filter "direction == input" cfg_*]
+set cfg_out [get_ports -filter "direction == output" cfg_*]
+set_input_delay {*}$lite -max 1150 $cfg_in
+set_input_delay {*}$lite -min 0 $cfg_in
+set_output_delay {*}$lite -max 1150 $cfg_out
+set_output_delay {*}$lite -min 0 $cfg_out
+
+# clk_cfg: scan chain 19, which runs through the clk_cfg registers
+set_input_delay {*}$lite -max 0 [get_ports {scan_in[19]}]
+set_input_delay {*}$lite -min 0 [get_ports {scan_in[19]}]
+set_output_delay {*}$lite -max 0 [get_ports {scan_out[19]}]
+set_output_delay {*}$lite -min 0 [get_ports {scan_out[19]}]
+
+# Resets
+set_input_delay 0 -clock clk [get_ports rst_n]
+set_input_delay 0 -clock clk_cfg [get_ports rst_cfg_n]
+
+# rst_n is asserted asynchronously and, in functional mode, reaches only the core reset
+# synchronizer, whose two stages take care of the release. The bound keeps the assertion within
+# one clk period wherever the synchronizer is placed.
+set_max_delay -ignore_clock_latency 1176 -from [get_ports rst_n]
+# Removal and hold have no meaning for an asynchronous assertion.
+set_false_path -hold -from [get_ports rst_n]
+
+# rst_cfg_n reaches only the AXI4-Lite reset synchronizer, bounded by one clk_cfg period.
+set_max_delay -ignore_clock_latency 2352 -from [get_ports rst_cfg_n]
+# Removal and hold have no meaning for an asynchronous assertion.
+set_false_path -hold -from [get_ports rst_cfg_n]

@@ -1,0 +1,2 @@
+# Repair and clock buffers join the supply nets as soon as they are added.
+global_connect

@@ -1,0 +1,5 @@
+# After floorplan initialisation
+source $::env(MIR_ROOT)/flow/common/procs.tcl
+
+# Scan flops
+mir_scan_swap scan_en

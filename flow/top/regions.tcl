@@ -1,0 +1,56 @@
+# Fences for the two steering copies, side by side in the middle band of the west strip
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+
+# Middle band: between u_slice3 and u_slice4
+set slice3 [$block findInst u_slice3]
+set slice4 [$block findInst u_slice4]
+set band_y [expr {([[$slice3 getBBox] yMax] + [[$slice4 getBBox] yMin]) / 2}]
+set strip_xmin [$core xMin]
+set strip_xmax [expr {[[$slice3 getBBox] xMin] - round($::env(MACRO_ROWS_HALO_X) * $dbu)}]
+
+# Each fence is sized for its copy at the fill below, so that the repair steps still find room.
+set fill 0.45
+set halves {}
+foreach copy {u_steer_a u_steer_b} {
+  set area 0
+  set members {}
+  foreach inst [$block getInsts] {
+    if {[string match "$copy/*" [$inst getName]]} {
+      lappend members $inst
+      set area [expr {$area + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
+    }
+  }
+  if {![llength $members]} {
+    utl::error FLW 911 "no cells of $copy in the netlist"
+  }
+  dict set halves $copy members $members
+  dict set halves $copy area $area
+}
+
+# Copy A to the west, copy B to the east, each half the strip wide and as tall as the larger copy needs
+set gap [expr {2 * $site_width * 10}]
+set width [expr {(($strip_xmax - $strip_xmin - $gap) / 2 / $site_width) * $site_width}]
+set need [expr {max([dict get $halves u_steer_a area], [dict get $halves u_steer_b area]) / $fill}]
+set height [expr {int(ceil($need / $width / $row_height)) * $row_height}]
+set ymin [expr {[$core yMin] + (($band_y - $height / 2 - [$core yMin]) / $row_height) * $row_height}]
+
+set xmin $strip_xmin
+foreach copy {u_steer_a u_steer_b} {
+  set region [odb::dbRegion_create $block ${copy}_fence]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region $xmin $ymin [expr {$xmin + $width}] [expr {$ymin + $height}]
+  set group [odb::dbGroup_create $region ${copy}_group]
+  foreach inst [dict get $halves $copy members] {
+    $group addInst $inst
+  }
+  utl::info FLW 912 [format "%s: %d cells, %.1f um2, fence (%.2f %.2f) to (%.2f %.2f)" $copy \
+    [llength [dict get $halves $copy members]] [expr {[dict get $halves $copy area] / $dbu / $dbu}] \
+    [expr {$xmin / double($dbu)}] [expr {$ymin / double($dbu)}] \
+    [expr {($xmin + $width) / double($dbu)}] [expr {($ymin + $height) / double($dbu)}]]
+  set xmin [expr {$xmin + $width + $gap}]
+}
