@@ -21,7 +21,8 @@ SLICE_MACRO_LIBS ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
 
 # Views of the placed slice, one openroad session a corner: with several corners loaded, each
 # view would take the slow clock-to-output.
-slice-views-top: $(TOP_SLICE_VIEWS)/mir_slice_ss.lib $(TOP_SLICE_VIEWS)/mir_slice_ff.lib $(TOP_SLICE_VIEWS)/mir_slice.lef
+slice-views-top: $(TOP_SLICE_VIEWS)/mir_slice_ss.lib $(TOP_SLICE_VIEWS)/mir_slice_tt.lib $(TOP_SLICE_VIEWS)/mir_slice_ff.lib \
+	$(TOP_SLICE_VIEWS)/mir_slice.lef
 
 $(TOP_SLICE_VIEWS)/mir_slice_%.lib: $(wildcard $(SLICE_PLACED)) $(MIR_ROOT)/flow/top/slice_view.sdc $(MIR_ROOT)/flow/top/slice_views.tcl
 	mkdir -p $(TOP_SLICE_VIEWS)

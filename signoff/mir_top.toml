@@ -36,7 +36,7 @@ model = ["rtl/models/fakeregfile_128x64.v"]
 name = "mir_slice"
 lef = "build/flow_top/slice_views/mir_slice.lef"
 gds = "build/flow/results/asap7/mir_slice/base/6_final.gds"
-lib = { slow = "build/flow_top/slice_views/mir_slice_ss.lib", fast = "build/flow_top/slice_views/mir_slice_ff.lib" }
+lib = { slow = "build/flow_top/slice_views/mir_slice_ss.lib", typical = "build/flow_top/slice_views/mir_slice_tt.lib", fast = "build/flow_top/slice_views/mir_slice_ff.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
