@@ -424,6 +424,8 @@ Port                   Dir    Width   Description
 =====================  =====  ======  =====================================================================
 
 The grant of the request spine depends on the valids of the same cycle, and a valid never depends on a
-grant. The response spine works the same way in reverse: ``sp_r_valid`` and its fields come from
-registers, and ``sp_r_grant`` drives only the pop of the slice's response output buffer. Every other
-slice output comes from a register.
+grant. The response spine works the same way in reverse. ``sp_r_valid`` comes from the occupancy
+register of the slice's two-entry response output buffer, and its fields from the buffer's two entry
+registers through one two-way selection on a registered read pointer. ``sp_r_grant`` moves only that
+pointer and the occupancy, never the data bits. ``sp_b_*`` work the same way. Every other slice output
+comes from a register.

@@ -1,7 +1,6 @@
 // Two-entry skid buffer with registered in_ready and output
 module mir_skid #(
-  parameter WIDTH = 8,
-  parameter GATED = 1
+  parameter WIDTH = 8
 ) (
   input  wire             clk,
   input  wire             rst_n,
@@ -41,50 +40,32 @@ module mir_skid #(
   end
 
   // data
-  // The data registers load through clock gates, because the kit has no enable flop and a load
-  // mux on every bit costs more than the gate. A buffer popped by a late grant keeps plain load
-  // muxes instead, since a gate enable needs its setup well before the registers' clock.
-  generate
-    if (GATED) begin : g_gated
-      wire main_clk;
-      wire skid_clk;
+  // Both data registers load through clock gates, because the kit has no enable flop and a
+  // load mux on every bit costs more than the gate.
+  wire main_clk;
+  wire skid_clk;
 
-      mir_clock_gate u_main_gate (
-        .clk         (clk),
-        .enable      (main_load),
-        .test_enable (test_enable),
-        .gated_clk   (main_clk)
-      );
+  mir_clock_gate u_main_gate (
+    .clk         (clk),
+    .enable      (main_load),
+    .test_enable (test_enable),
+    .gated_clk   (main_clk)
+  );
 
-      mir_clock_gate u_skid_gate (
-        .clk         (clk),
-        .enable      (skid_fill),
-        .test_enable (test_enable),
-        .gated_clk   (skid_clk)
-      );
+  mir_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (skid_fill),
+    .test_enable (test_enable),
+    .gated_clk   (skid_clk)
+  );
 
-      always @(posedge main_clk) begin
-        main_data <= skid_valid ? skid_data : in_data;
-      end
+  always @(posedge main_clk) begin
+    main_data <= skid_valid ? skid_data : in_data;
+  end
 
-      always @(posedge skid_clk) begin
-        skid_data <= in_data;
-      end
-    end else begin : g_plain
-      // verilator lint_off UNUSEDSIGNAL
-      wire unused_test_enable = test_enable;
-      // verilator lint_on UNUSEDSIGNAL
-
-      always @(posedge clk) begin
-        if (main_load) begin
-          main_data <= skid_valid ? skid_data : in_data;
-        end
-        if (skid_fill) begin
-          skid_data <= in_data;
-        end
-      end
-    end
-  endgenerate
+  always @(posedge skid_clk) begin
+    skid_data <= in_data;
+  end
 
   assign in_ready = ready;
   assign out_valid = main_valid;

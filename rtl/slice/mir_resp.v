@@ -258,7 +258,7 @@ module mir_resp #(
       : {answer_ini, answer_id, 64'd0, SLVERR, answer_last, answer_final};
   wire [73:0] r_out;
 
-  mir_skid #(.WIDTH(74), .GATED(0)) u_r_out (
+  mir_fifo2 #(.WIDTH(74)) u_r_out (
     .clk      (clk),
     .rst_n    (rst_n),
     .test_enable(scan_en),
@@ -339,7 +339,7 @@ module mir_resp #(
       : {write_answer_fields[5:4], write_answer_fields[3:0], SLVERR, write_answer_fields[6]};
   wire [8:0] b_out;
 
-  mir_skid #(.WIDTH(9), .GATED(0)) u_b_out (
+  mir_fifo2 #(.WIDTH(9)) u_b_out (
     .clk      (clk),
     .rst_n    (rst_n),
     .test_enable(scan_en),

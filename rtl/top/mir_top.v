@@ -1274,6 +1274,64 @@ module mir_top (
     .flt_uncorrectable (flt_uncorrectable)
   );
 
+  // Target ports' constant fields
+  // AxLOCK is always 0, and a tag never uses bit 6 while mir_slice's TABLE_DEPTH is 64, so these
+  // outputs are tied here rather than taken from the slices, whose timing views give a constant
+  // pin no arc. SLICE_TAG_BITS must follow TABLE_DEPTH (7 for more than 64 entries).
+  localparam SLICE_TAG_BITS = 6;
+
+  // verilator lint_off UNUSEDSIGNAL
+  wire [6:0] slice0_awid;
+  wire [6:0] slice0_arid;
+  wire [6:0] slice1_awid;
+  wire [6:0] slice1_arid;
+  wire [6:0] slice2_awid;
+  wire [6:0] slice2_arid;
+  wire [6:0] slice3_awid;
+  wire [6:0] slice3_arid;
+  wire [6:0] slice4_awid;
+  wire [6:0] slice4_arid;
+  wire [6:0] slice5_awid;
+  wire [6:0] slice5_arid;
+  wire [6:0] slice6_awid;
+  wire [6:0] slice6_arid;
+  wire [6:0] slice7_awid;
+  wire [6:0] slice7_arid;
+  // verilator lint_on UNUSEDSIGNAL
+
+  assign tgt0_awid = {{(7 - SLICE_TAG_BITS){1'b0}}, slice0_awid[SLICE_TAG_BITS-1:0]};
+  assign tgt0_arid = {{(7 - SLICE_TAG_BITS){1'b0}}, slice0_arid[SLICE_TAG_BITS-1:0]};
+  assign tgt0_awlock = 1'b0;
+  assign tgt0_arlock = 1'b0;
+  assign tgt1_awid = {{(7 - SLICE_TAG_BITS){1'b0}}, slice1_awid[SLICE_TAG_BITS-1:0]};
+  assign tgt1_arid = {{(7 - SLICE_TAG_BITS){1'b0}}, slice1_arid[SLICE_TAG_BITS-1:0]};
+  assign tgt1_awlock = 1'b0;
+  assign tgt1_arlock = 1'b0;
+  assign tgt2_awid = {{(7 - SLICE_TAG_BITS){1'b0}}, slice2_awid[SLICE_TAG_BITS-1:0]};
+  assign tgt2_arid = {{(7 - SLICE_TAG_BITS){1'b0}}, slice2_arid[SLICE_TAG_BITS-1:0]};
+  assign tgt2_awlock = 1'b0;
+  assign tgt2_arlock = 1'b0;
+  assign tgt3_awid = {{(7 - SLICE_TAG_BITS){1'b0}}, slice3_awid[SLICE_TAG_BITS-1:0]};
+  assign tgt3_arid = {{(7 - SLICE_TAG_BITS){1'b0}}, slice3_arid[SLICE_TAG_BITS-1:0]};
+  assign tgt3_awlock = 1'b0;
+  assign tgt3_arlock = 1'b0;
+  assign tgt4_awid = {{(7 - SLICE_TAG_BITS){1'b0}}, slice4_awid[SLICE_TAG_BITS-1:0]};
+  assign tgt4_arid = {{(7 - SLICE_TAG_BITS){1'b0}}, slice4_arid[SLICE_TAG_BITS-1:0]};
+  assign tgt4_awlock = 1'b0;
+  assign tgt4_arlock = 1'b0;
+  assign tgt5_awid = {{(7 - SLICE_TAG_BITS){1'b0}}, slice5_awid[SLICE_TAG_BITS-1:0]};
+  assign tgt5_arid = {{(7 - SLICE_TAG_BITS){1'b0}}, slice5_arid[SLICE_TAG_BITS-1:0]};
+  assign tgt5_awlock = 1'b0;
+  assign tgt5_arlock = 1'b0;
+  assign tgt6_awid = {{(7 - SLICE_TAG_BITS){1'b0}}, slice6_awid[SLICE_TAG_BITS-1:0]};
+  assign tgt6_arid = {{(7 - SLICE_TAG_BITS){1'b0}}, slice6_arid[SLICE_TAG_BITS-1:0]};
+  assign tgt6_awlock = 1'b0;
+  assign tgt6_arlock = 1'b0;
+  assign tgt7_awid = {{(7 - SLICE_TAG_BITS){1'b0}}, slice7_awid[SLICE_TAG_BITS-1:0]};
+  assign tgt7_arid = {{(7 - SLICE_TAG_BITS){1'b0}}, slice7_arid[SLICE_TAG_BITS-1:0]};
+  assign tgt7_awlock = 1'b0;
+  assign tgt7_arlock = 1'b0;
+
   // channel slices
   mir_slice u_slice0 (
     .clk                (clk),
@@ -1335,12 +1393,12 @@ module mir_top (
     .cb_ecc_corrected   (cb_ecc_corrected[0]),
     .cb_ecc_fatal       (cb_ecc_fatal[0]),
     .cb_late_drop       (cb_late_drop[0]),
-    .tgt_awid           (tgt0_awid),
+    .tgt_awid           (slice0_awid),
     .tgt_awaddr         (tgt0_awaddr),
     .tgt_awlen          (tgt0_awlen),
     .tgt_awsize         (tgt0_awsize),
     .tgt_awburst        (tgt0_awburst),
-    .tgt_awlock         (tgt0_awlock),
+    .tgt_awlock         (),
     .tgt_awcache        (tgt0_awcache),
     .tgt_awprot         (tgt0_awprot),
     .tgt_awvalid        (tgt0_awvalid),
@@ -1354,12 +1412,12 @@ module mir_top (
     .tgt_bresp          (tgt0_bresp),
     .tgt_bvalid         (tgt0_bvalid),
     .tgt_bready         (tgt0_bready),
-    .tgt_arid           (tgt0_arid),
+    .tgt_arid           (slice0_arid),
     .tgt_araddr         (tgt0_araddr),
     .tgt_arlen          (tgt0_arlen),
     .tgt_arsize         (tgt0_arsize),
     .tgt_arburst        (tgt0_arburst),
-    .tgt_arlock         (tgt0_arlock),
+    .tgt_arlock         (),
     .tgt_arcache        (tgt0_arcache),
     .tgt_arprot         (tgt0_arprot),
     .tgt_arvalid        (tgt0_arvalid),
@@ -1432,12 +1490,12 @@ module mir_top (
     .cb_ecc_corrected   (cb_ecc_corrected[1]),
     .cb_ecc_fatal       (cb_ecc_fatal[1]),
     .cb_late_drop       (cb_late_drop[1]),
-    .tgt_awid           (tgt1_awid),
+    .tgt_awid           (slice1_awid),
     .tgt_awaddr         (tgt1_awaddr),
     .tgt_awlen          (tgt1_awlen),
     .tgt_awsize         (tgt1_awsize),
     .tgt_awburst        (tgt1_awburst),
-    .tgt_awlock         (tgt1_awlock),
+    .tgt_awlock         (),
     .tgt_awcache        (tgt1_awcache),
     .tgt_awprot         (tgt1_awprot),
     .tgt_awvalid        (tgt1_awvalid),
@@ -1451,12 +1509,12 @@ module mir_top (
     .tgt_bresp          (tgt1_bresp),
     .tgt_bvalid         (tgt1_bvalid),
     .tgt_bready         (tgt1_bready),
-    .tgt_arid           (tgt1_arid),
+    .tgt_arid           (slice1_arid),
     .tgt_araddr         (tgt1_araddr),
     .tgt_arlen          (tgt1_arlen),
     .tgt_arsize         (tgt1_arsize),
     .tgt_arburst        (tgt1_arburst),
-    .tgt_arlock         (tgt1_arlock),
+    .tgt_arlock         (),
     .tgt_arcache        (tgt1_arcache),
     .tgt_arprot         (tgt1_arprot),
     .tgt_arvalid        (tgt1_arvalid),
@@ -1529,12 +1587,12 @@ module mir_top (
     .cb_ecc_corrected   (cb_ecc_corrected[2]),
     .cb_ecc_fatal       (cb_ecc_fatal[2]),
     .cb_late_drop       (cb_late_drop[2]),
-    .tgt_awid           (tgt2_awid),
+    .tgt_awid           (slice2_awid),
     .tgt_awaddr         (tgt2_awaddr),
     .tgt_awlen          (tgt2_awlen),
     .tgt_awsize         (tgt2_awsize),
     .tgt_awburst        (tgt2_awburst),
-    .tgt_awlock         (tgt2_awlock),
+    .tgt_awlock         (),
     .tgt_awcache        (tgt2_awcache),
     .tgt_awprot         (tgt2_awprot),
     .tgt_awvalid        (tgt2_awvalid),
@@ -1548,12 +1606,12 @@ module mir_top (
     .tgt_bresp          (tgt2_bresp),
     .tgt_bvalid         (tgt2_bvalid),
     .tgt_bready         (tgt2_bready),
-    .tgt_arid           (tgt2_arid),
+    .tgt_arid           (slice2_arid),
     .tgt_araddr         (tgt2_araddr),
     .tgt_arlen          (tgt2_arlen),
     .tgt_arsize         (tgt2_arsize),
     .tgt_arburst        (tgt2_arburst),
-    .tgt_arlock         (tgt2_arlock),
+    .tgt_arlock         (),
     .tgt_arcache        (tgt2_arcache),
     .tgt_arprot         (tgt2_arprot),
     .tgt_arvalid        (tgt2_arvalid),
@@ -1626,12 +1684,12 @@ module mir_top (
     .cb_ecc_corrected   (cb_ecc_corrected[3]),
     .cb_ecc_fatal       (cb_ecc_fatal[3]),
     .cb_late_drop       (cb_late_drop[3]),
-    .tgt_awid           (tgt3_awid),
+    .tgt_awid           (slice3_awid),
     .tgt_awaddr         (tgt3_awaddr),
     .tgt_awlen          (tgt3_awlen),
     .tgt_awsize         (tgt3_awsize),
     .tgt_awburst        (tgt3_awburst),
-    .tgt_awlock         (tgt3_awlock),
+    .tgt_awlock         (),
     .tgt_awcache        (tgt3_awcache),
     .tgt_awprot         (tgt3_awprot),
     .tgt_awvalid        (tgt3_awvalid),
@@ -1645,12 +1703,12 @@ module mir_top (
     .tgt_bresp          (tgt3_bresp),
     .tgt_bvalid         (tgt3_bvalid),
     .tgt_bready         (tgt3_bready),
-    .tgt_arid           (tgt3_arid),
+    .tgt_arid           (slice3_arid),
     .tgt_araddr         (tgt3_araddr),
     .tgt_arlen          (tgt3_arlen),
     .tgt_arsize         (tgt3_arsize),
     .tgt_arburst        (tgt3_arburst),
-    .tgt_arlock         (tgt3_arlock),
+    .tgt_arlock         (),
     .tgt_arcache        (tgt3_arcache),
     .tgt_arprot         (tgt3_arprot),
     .tgt_arvalid        (tgt3_arvalid),
@@ -1723,12 +1781,12 @@ module mir_top (
     .cb_ecc_corrected   (cb_ecc_corrected[4]),
     .cb_ecc_fatal       (cb_ecc_fatal[4]),
     .cb_late_drop       (cb_late_drop[4]),
-    .tgt_awid           (tgt4_awid),
+    .tgt_awid           (slice4_awid),
     .tgt_awaddr         (tgt4_awaddr),
     .tgt_awlen          (tgt4_awlen),
     .tgt_awsize         (tgt4_awsize),
     .tgt_awburst        (tgt4_awburst),
-    .tgt_awlock         (tgt4_awlock),
+    .tgt_awlock         (),
     .tgt_awcache        (tgt4_awcache),
     .tgt_awprot         (tgt4_awprot),
     .tgt_awvalid        (tgt4_awvalid),
@@ -1742,12 +1800,12 @@ module mir_top (
     .tgt_bresp          (tgt4_bresp),
     .tgt_bvalid         (tgt4_bvalid),
     .tgt_bready         (tgt4_bready),
-    .tgt_arid           (tgt4_arid),
+    .tgt_arid           (slice4_arid),
     .tgt_araddr         (tgt4_araddr),
     .tgt_arlen          (tgt4_arlen),
     .tgt_arsize         (tgt4_arsize),
     .tgt_arburst        (tgt4_arburst),
-    .tgt_arlock         (tgt4_arlock),
+    .tgt_arlock         (),
     .tgt_arcache        (tgt4_arcache),
     .tgt_arprot         (tgt4_arprot),
     .tgt_arvalid        (tgt4_arvalid),
@@ -1820,12 +1878,12 @@ module mir_top (
     .cb_ecc_corrected   (cb_ecc_corrected[5]),
     .cb_ecc_fatal       (cb_ecc_fatal[5]),
     .cb_late_drop       (cb_late_drop[5]),
-    .tgt_awid           (tgt5_awid),
+    .tgt_awid           (slice5_awid),
     .tgt_awaddr         (tgt5_awaddr),
     .tgt_awlen          (tgt5_awlen),
     .tgt_awsize         (tgt5_awsize),
     .tgt_awburst        (tgt5_awburst),
-    .tgt_awlock         (tgt5_awlock),
+    .tgt_awlock         (),
     .tgt_awcache        (tgt5_awcache),
     .tgt_awprot         (tgt5_awprot),
     .tgt_awvalid        (tgt5_awvalid),
@@ -1839,12 +1897,12 @@ module mir_top (
     .tgt_bresp          (tgt5_bresp),
     .tgt_bvalid         (tgt5_bvalid),
     .tgt_bready         (tgt5_bready),
-    .tgt_arid           (tgt5_arid),
+    .tgt_arid           (slice5_arid),
     .tgt_araddr         (tgt5_araddr),
     .tgt_arlen          (tgt5_arlen),
     .tgt_arsize         (tgt5_arsize),
     .tgt_arburst        (tgt5_arburst),
-    .tgt_arlock         (tgt5_arlock),
+    .tgt_arlock         (),
     .tgt_arcache        (tgt5_arcache),
     .tgt_arprot         (tgt5_arprot),
     .tgt_arvalid        (tgt5_arvalid),
@@ -1917,12 +1975,12 @@ module mir_top (
     .cb_ecc_corrected   (cb_ecc_corrected[6]),
     .cb_ecc_fatal       (cb_ecc_fatal[6]),
     .cb_late_drop       (cb_late_drop[6]),
-    .tgt_awid           (tgt6_awid),
+    .tgt_awid           (slice6_awid),
     .tgt_awaddr         (tgt6_awaddr),
     .tgt_awlen          (tgt6_awlen),
     .tgt_awsize         (tgt6_awsize),
     .tgt_awburst        (tgt6_awburst),
-    .tgt_awlock         (tgt6_awlock),
+    .tgt_awlock         (),
     .tgt_awcache        (tgt6_awcache),
     .tgt_awprot         (tgt6_awprot),
     .tgt_awvalid        (tgt6_awvalid),
@@ -1936,12 +1994,12 @@ module mir_top (
     .tgt_bresp          (tgt6_bresp),
     .tgt_bvalid         (tgt6_bvalid),
     .tgt_bready         (tgt6_bready),
-    .tgt_arid           (tgt6_arid),
+    .tgt_arid           (slice6_arid),
     .tgt_araddr         (tgt6_araddr),
     .tgt_arlen          (tgt6_arlen),
     .tgt_arsize         (tgt6_arsize),
     .tgt_arburst        (tgt6_arburst),
-    .tgt_arlock         (tgt6_arlock),
+    .tgt_arlock         (),
     .tgt_arcache        (tgt6_arcache),
     .tgt_arprot         (tgt6_arprot),
     .tgt_arvalid        (tgt6_arvalid),
@@ -2014,12 +2072,12 @@ module mir_top (
     .cb_ecc_corrected   (cb_ecc_corrected[7]),
     .cb_ecc_fatal       (cb_ecc_fatal[7]),
     .cb_late_drop       (cb_late_drop[7]),
-    .tgt_awid           (tgt7_awid),
+    .tgt_awid           (slice7_awid),
     .tgt_awaddr         (tgt7_awaddr),
     .tgt_awlen          (tgt7_awlen),
     .tgt_awsize         (tgt7_awsize),
     .tgt_awburst        (tgt7_awburst),
-    .tgt_awlock         (tgt7_awlock),
+    .tgt_awlock         (),
     .tgt_awcache        (tgt7_awcache),
     .tgt_awprot         (tgt7_awprot),
     .tgt_awvalid        (tgt7_awvalid),
@@ -2033,12 +2091,12 @@ module mir_top (
     .tgt_bresp          (tgt7_bresp),
     .tgt_bvalid         (tgt7_bvalid),
     .tgt_bready         (tgt7_bready),
-    .tgt_arid           (tgt7_arid),
+    .tgt_arid           (slice7_arid),
     .tgt_araddr         (tgt7_araddr),
     .tgt_arlen          (tgt7_arlen),
     .tgt_arsize         (tgt7_arsize),
     .tgt_arburst        (tgt7_arburst),
-    .tgt_arlock         (tgt7_arlock),
+    .tgt_arlock         (),
     .tgt_arcache        (tgt7_arcache),
     .tgt_arprot         (tgt7_arprot),
     .tgt_arvalid        (tgt7_arvalid),
