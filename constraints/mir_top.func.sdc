@@ -65,18 +65,17 @@ set_output_delay {*}$core -max 640 [get_ports flt_*]
 set_output_delay {*}$core -min 0 [get_ports flt_*]
 
 # clk: scan ports
-# They are static in functional mode. A zero budget keeps them timed, for the flow that leaves
-# the shift enable free, without taking the period from the logic. Chains 0 to 18 run on clk
-# and chain 19 on clk_cfg.
+# The controls are static in functional mode, and each scan output is a register's output there.
+# They get the initiator ports' budget. Chains 0 to 18 run on clk and chain 19 on clk_cfg.
 set core_scan_in [get_ports {scan_en test_mode}]
 set core_scan_out {}
 for {set chain 0} {$chain < 19} {incr chain} {
   lappend core_scan_in [get_ports "scan_in\[$chain\]"]
   lappend core_scan_out [get_ports "scan_out\[$chain\]"]
 }
-set_input_delay {*}$core -max 0 $core_scan_in
+set_input_delay {*}$core -max 530 $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
-set_output_delay {*}$core -max 0 $core_scan_out
+set_output_delay {*}$core -max 530 $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
 
 # clk_cfg: AXI4-Lite port
@@ -88,10 +87,10 @@ set_input_delay {*}$lite -min 0 $cfg_in
 set_output_delay {*}$lite -max 1150 $cfg_out
 set_output_delay {*}$lite -min 0 $cfg_out
 
-# clk_cfg: scan chain 19, which runs through the clk_cfg registers
-set_input_delay {*}$lite -max 0 [get_ports {scan_in[19]}]
+# clk_cfg: scan chain 19, which runs through the clk_cfg registers, with the AXI4-Lite budget
+set_input_delay {*}$lite -max 1150 [get_ports {scan_in[19]}]
 set_input_delay {*}$lite -min 0 [get_ports {scan_in[19]}]
-set_output_delay {*}$lite -max 0 [get_ports {scan_out[19]}]
+set_output_delay {*}$lite -max 1150 [get_ports {scan_out[19]}]
 set_output_delay {*}$lite -min 0 [get_ports {scan_out[19]}]
 
 # Resets

@@ -19,14 +19,14 @@ sdc = ["constraints/mir_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/mir_top.shift.sdc"]
 
-# Scan ports are static in functional mode, where scan_en and test_mode are held at 0, so the
-# SDC gives them a zero budget that keeps them timed without taking the period from the logic.
+# Scan ports in functional mode, where scan_en and test_mode are held at 0 and each scan output
+# is a register's output: the initiator ports' budget (chain 19 takes the AXI4-Lite one in the SDC).
 # Shift mode gives them the tester's budget from the specification's limits.
 [[timing.port]]
 name = ["scan_*", "test_mode"]
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.530]
+output_ns = [0.0, 0.530]
 
 [[macro]]
 name = "fakeregfile_128x64"
@@ -48,3 +48,8 @@ reason = "scan flops are swapped in and chains stitched by the flow after synthe
 what = "unread_input"
 names = ["ini*_arlock", "ini*_awlock"]
 reason = "exclusive access is not supported, so AxLOCK is forwarded as 0 and an exclusive access is answered OKAY"
+
+[[allow]]
+what = "constant_output"
+names = ["tgt*_arlock", "tgt*_awlock", "tgt*_arid[6]", "tgt*_awid[6]"]
+reason = "AxLOCK is forwarded as 0, and a tag never uses bit 6 while the tables are 64 entries deep"
