@@ -1286,10 +1286,60 @@ module mir_tb;
       foreach (row[n]) expect_clean_answer(row[n], "interleaved read");
     end
     if (flt_quarantine != 8'h00) fail("a channel was quarantined by interleaved reads");
+    set_age(1023, 255);
+    target_defaults();
+    initiator_defaults();
+    read_rotation();
+  endtask
+
+  // The R crossbar takes turns among the slices. A 32-beat read from channel 0 is under way when
+  // single-beat reads from channels 1 to 7 reach the same initiator, and each of them must get its
+  // turn before the long burst ends.
+  task automatic read_rotation();
+    mir_transaction long_read;
+    mir_transaction short_reads[$];
+    for (int i = 0; i < INITIATORS; i++) begin
+      short_reads.delete();
+      long_read = read(i, 0, fresh_address(0), 31);
+      for (int c = 1; c < CHANNELS; c++) short_reads.push_back(read(i, c, fresh_address(c), 0));
+      wait_idle(4000);
+      expect_clean_answer(long_read, "32-beat read beside single-beat reads");
+      foreach (short_reads[n]) begin
+        expect_clean_answer(short_reads[n], "single-beat read beside a 32-beat read");
+        if (short_reads[n].done_cycle >= long_read.done_cycle) begin
+          fail($sformatf("ini%0d: read from channel %0d waited for the whole 32-beat burst of channel 0", i, n + 1));
+        end
+      end
+    end
   endtask
 
   // ---------------------------------------------------------------------------------------------
   // split: bursts across granules, pieces on different channels, merged write responses
+
+  task automatic split_alignment();
+    mir_transaction row[$];
+    int offsets[5] = '{12'h0E8, 12'h0F9, 12'h0D4, 12'h0FE, 12'h0CC};
+    for (int i = 0; i < INITIATORS; i++) begin
+      for (int size = 0; size < 4; size++) begin
+        foreach (offsets[k]) begin
+          int bytes;
+          int aligned;
+          int first;
+          bytes = 1 << size;
+          aligned = offsets[k] & ~(bytes - 1);
+          first = (256 - aligned) / bytes;
+          row.push_back(read(i, k, fresh_page(offsets[k]), first + 1, size));
+          row.push_back(write(i, k, fresh_page(offsets[k]), first + 1, size));
+        end
+        wait_idle();
+        foreach (row[n]) begin
+          expect_clean_answer(row[n], "unaligned burst across a granule");
+          if (row[n].pieces.size() != 2) fail($sformatf("%s not cut into two pieces", row[n].describe()));
+        end
+        row.delete();
+      end
+    end
+  endtask
 
   task automatic test_split();
     mir_transaction t;
@@ -1323,6 +1373,10 @@ module mir_tb;
     wait_idle();
     foreach (row[n]) expect_clean_answer(row[n], "split burst");
     row.delete();
+
+    // Unaligned starts of every size from every initiator; the first piece is counted from the
+    // start address aligned down to the size.
+    split_alignment();
 
     // Narrow bursts across granules
     row.push_back(read(0, 7, fresh_page(12'h0C4), 255, 2));
@@ -1460,6 +1514,135 @@ module mir_tb;
     logic [31:0] data;
     read_reg(REG_CHSTAT + 12'(4 * channel), data);
     count = int'(data[31:16]);
+  endtask
+
+  // Stuck-target handling on one channel, for every channel in turn
+  task automatic channel_quarantine(int c);
+    mir_transaction t;
+    mir_transaction row[$];
+    mir_transaction by_initiator[INITIATORS][$];
+    int late_before;
+    int late_after;
+    logic [31:0] word;
+    logic [7:0] bit_c;
+    bit_c = 8'(1 << c);
+
+    // A slow burst is healthy while each beat comes within the limit, since the age restarts at
+    // every beat: 40 cycles between beats against 64 cycles to the limit.
+    set_age(1, 32);
+    target_mode[c] = TARGET_INTERLEAVE;
+    target_r_spacing[c] = 40;
+    for (int i = 0; i < INITIATORS; i++) row.push_back(read(i, 9, fresh_address(c), 3));
+    wait_idle();
+    foreach (row[n]) expect_clean_answer(row[n], "read with slow beats");
+    row.delete();
+    target_r_spacing[c] = 0;
+    target_mode[c] = TARGET_REORDER;
+
+    // Every entry of both tables in use on an in-order channel with a healthy target, at the reset
+    // age limit and one tick a cycle
+    set_age(0, 255);
+    set_inorder(bit_c);
+    target_latency[c] = 12;
+    for (int i = 0; i < INITIATORS; i++) begin
+      for (int n = 0; n < 32; n++) begin
+        row.push_back(read(i, n % 4, fresh_address(c), 0));
+        row.push_back(write(i, n % 4, fresh_address(c), 0));
+      end
+    end
+    wait_idle();
+    foreach (row[n]) expect_clean_answer(row[n], "read or write with every entry allocated");
+    row.delete();
+    set_inorder(8'h00);
+    target_latency[c] = 2;
+    set_age(1, 32);
+
+    // A write whose B never comes quarantines the channel. A forced release after the target's
+    // reset frees its entry.
+    quarantine_allowed = bit_c;
+    target_hold_b[c] = 1'b1;
+    t = write(c % 4, 15, fresh_address(c), 3);
+    wait_quarantine(c);
+    wait_idle();
+    expect_error_answer(t, "write whose B never came");
+    target_own_reset[c] = 1'b1;
+    cycles(2);
+    target_own_reset[c] = 1'b0;
+    target_hold_b[c] = 1'b0;
+    target_withdraw_allowed[c] = 1'b1;
+    write_reg(REG_RELEASE, 32'(bit_c) << 8);
+    cycles(20);
+    target_withdraw_allowed[c] = 1'b0;
+    expect_reg(REG_QUARANTINE, 32'h0);
+    quarantine_allowed = 8'h00;
+    restore_remap();
+
+    // Stuck with bursts partly returned: each read gets one beat, then the target stops. The
+    // answers of one initiator's reads come in allocation order, which is the order in which the
+    // reads reached the target port.
+    quarantine_allowed = bit_c;
+    target_r_beat_cap[c] = 1;
+    target_b_gap[c] = 80;
+    for (int i = 0; i < INITIATORS; i++) begin
+      rready_stall[i] = 30;
+      bready_stall[i] = 30;
+      for (int id = 0; id < 10; id++) begin
+        t = read(i, id, fresh_address(c), 3);
+        by_initiator[i].push_back(t);
+      end
+      for (int id = 10; id < 13; id++) row.push_back(write(i, id, fresh_address(c), 1));
+    end
+    wait_quarantine(c);
+    wait_idle();
+    for (int i = 0; i < INITIATORS; i++) begin
+      by_initiator[i].sort() with (item.pieces[0].issue_cycle);
+      foreach (by_initiator[i][n]) begin
+        expect_error_answer(by_initiator[i][n], "read at a target that stopped after one beat");
+        if (n > 0 && by_initiator[i][n].done_cycle <= by_initiator[i][n - 1].done_cycle) begin
+          fail($sformatf("ch%0d: SLVERR answer of %s came before that of %s, allocated earlier", c,
+                         by_initiator[i][n - 1].describe(), by_initiator[i][n].describe()));
+        end
+      end
+    end
+    foreach (row[n]) if (!row[n].done) fail($sformatf("%s not answered", row[n].describe()));
+    row.delete();
+    initiator_defaults();
+
+    // A remap entry written back to the quarantined channel keeps its value and sends its requests
+    // to the error responder.
+    cycles(100);
+    word = model.remap_word(0);
+    word[4 * c +: 4] = 4'(c);
+    write_reg(REG_REMAP, word);
+    cycles(150);
+    expect_remap();
+    t = read(c % 4, 14, address_in_region(fresh_page(0), 6'(c)), 0);
+    wait_idle();
+    expect_error_answer(t, "read of a region written back to its quarantined channel");
+    if (t.pieces[0].seen) fail("read of a region naming a quarantined channel reached a target");
+
+    // The target resumes; its late beats and Bs are dropped and counted, then release is accepted.
+    late_count(c, late_before);
+    target_r_beat_cap[c] = -1;
+    target_b_gap[c] = 0;
+    wait_targets_idle(bit_c);
+    cycles(20);
+    late_count(c, late_after);
+    if (late_after == late_before) fail($sformatf("channel %0d counted no late response", c));
+    write_reg(REG_RELEASE, 32'(bit_c));
+    cycles(20);
+    expect_reg(REG_QUARANTINE, 32'h0);
+    if (flt_quarantine != 8'h00) fail($sformatf("flt_quarantine still set after the release of channel %0d", c));
+    quarantine_allowed = 8'h00;
+    restore_remap();
+    for (int n = 0; n < 8; n++) begin
+      row.push_back(read(n % 4, 12, fresh_address(c), 3));
+      row.push_back(write(n % 4, 13, fresh_address(c), 3));
+    end
+    wait_idle();
+    foreach (row[n]) expect_clean_answer(row[n], "traffic after a release");
+    row.delete();
+    write_reg(REG_FAULT, 32'h4);
   endtask
 
   task automatic test_quarantine();
@@ -1672,6 +1855,8 @@ module mir_tb;
     expect_reg(REG_AGE_LIMIT, 32'hFF, 32'hFF);
     expect_remap();
     traffic_check(8);
+
+    for (int c = 0; c < CHANNELS; c++) channel_quarantine(c);
   endtask
 
   // One injected error is counted at least once, and at most once for each read of the entry.
@@ -1681,6 +1866,47 @@ module mir_tb;
     if (data[15:0] < 16'd1 || data[15:0] > 16'(reads) || data[31:16] != 16'd0) begin
       fail($sformatf("CHSTAT%0d reads %h after one corrected error", channel, data));
     end
+  endtask
+
+  task automatic read_chstat(output logic [31:0] values[CHANNELS]);
+    for (int c = 0; c < CHANNELS; c++) read_reg(REG_CHSTAT + 12'(4 * c), values[c]);
+  endtask
+
+  // Each channel's tables, one injected single-bit error each: it is counted once or once per
+  // beat on its own channel only, and the next entry written is clean.
+  task automatic ecc_every_channel();
+    mir_transaction t;
+    logic [31:0] counts_before[CHANNELS];
+    logic [31:0] counts_after[CHANNELS];
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int table_select = 0; table_select < 2; table_select++) begin
+        read_chstat(counts_before);
+        write_reg(REG_ECC_INJECT, 32'(table_select * 16 + c));
+        if (table_select == 0) t = read(c % 4, 5, fresh_address(c), 1);
+        else t = write(c % 4, 5, fresh_address(c), 1);
+        wait_idle();
+        expect_clean_answer(t, "transaction with a corrected table entry");
+        for (int n = 0; n < 3; n++) begin
+          if (table_select == 0) t = read((c + n) % 4, 6, fresh_address(c), 1);
+          else t = write((c + n) % 4, 6, fresh_address(c), 1);
+        end
+        wait_idle();
+        read_chstat(counts_after);
+        for (int k = 0; k < CHANNELS; k++) begin
+          int corrected;
+          corrected = int'(counts_after[k][15:0]) - int'(counts_before[k][15:0]);
+          if (counts_after[k][31:16] != counts_before[k][31:16]) fail($sformatf("CHSTAT%0d late count moved with no late response", k));
+          if (k == c && (corrected < 1 || corrected > 2)) begin
+            fail($sformatf("CHSTAT%0d counted %0d corrected errors for one injected into the %s table", k, corrected,
+                           table_select ? "write" : "read"));
+          end
+          if (k != c && corrected != 0) begin
+            fail($sformatf("CHSTAT%0d counted %0d corrected errors for one injected into channel %0d", k, corrected, c));
+          end
+        end
+      end
+    end
+    if (flt_uncorrectable) fail("flt_uncorrectable counts_after single-bit errors");
   endtask
 
   // ---------------------------------------------------------------------------------------------
@@ -1782,6 +2008,17 @@ module mir_tb;
     expect_reg(REG_IRQ_ENABLE, 32'h0);
     for (int c = 0; c < CHANNELS; c++) expect_reg(REG_CHSTAT + 12'(4 * c), 32'h0);
     traffic_check(8);
+
+    // Clean traffic on every channel counts nothing.
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int n = 0; n < 4; n++) begin
+        void'(read(n, 7, fresh_address(c), 3));
+        void'(write(n, 7, fresh_address(c), 3));
+      end
+    end
+    wait_idle();
+    for (int c = 0; c < CHANNELS; c++) expect_reg(REG_CHSTAT + 12'(4 * c), 32'h0);
+    ecc_every_channel();
   endtask
 
   // ---------------------------------------------------------------------------------------------

@@ -108,6 +108,12 @@ module mir_tb_target #(
     return -1;
   endfunction
 
+  // A read may send its next beat once it is due and below the per-burst cap.
+  function automatic bit read_ready(int n);
+    return reads[n].due <= cycle_count &&
+           (target_r_beat_cap[CHANNEL] < 0 || reads[n].beat < target_r_beat_cap[CHANNEL]);
+  endfunction
+
   // One W beat against the oldest AW still short of data
   function automatic void take_w(w_beat_t beat);
     int n;
@@ -215,6 +221,7 @@ module mir_tb_target #(
         if (target_r_beats_left[CHANNEL] > 0) target_r_beats_left[CHANNEL]--;
         if (n >= 0) begin
           reads[n].beat++;
+          reads[n].due = cycle_count + target_r_spacing[CHANNEL];
           r_burst_open = 1'b1;
           if (reads[n].beat > int'(reads[n].len)) begin
             reads.delete(n);
@@ -242,23 +249,24 @@ module mir_tb_target #(
                      !chance(target_r_gap[CHANNEL])) begin
           case (target_mode[CHANNEL])
             TARGET_INORDER: begin
-              if (reads.size() > 0 && reads[0].due <= cycle_count) pick = 0;
+              if (reads.size() > 0 && read_ready(0)) pick = 0;
             end
             TARGET_REORDER: begin
-              if (r_burst_open && find_read(r_tag) >= 0) begin
-                pick = find_read(r_tag);
+              if (r_burst_open && find_read(r_tag) >= 0 &&
+                  (target_r_beat_cap[CHANNEL] < 0 || reads[find_read(r_tag)].beat < target_r_beat_cap[CHANNEL])) begin
+                if (read_ready(find_read(r_tag))) pick = find_read(r_tag);
               end else begin
                 eligible.delete();
-                foreach (reads[n]) if (reads[n].due <= cycle_count) eligible.push_back(n);
+                foreach (reads[n]) if (read_ready(n)) eligible.push_back(n);
                 if (eligible.size() > 0) pick = eligible[$urandom % eligible.size()];
               end
             end
             default: begin
               // interleave: a different tag from the last beat whenever one is ready
               eligible.delete();
-              foreach (reads[n]) if (reads[n].due <= cycle_count && int'(reads[n].tag) != r_last_tag) eligible.push_back(n);
+              foreach (reads[n]) if (read_ready(n) && int'(reads[n].tag) != r_last_tag) eligible.push_back(n);
               if (eligible.size() == 0) begin
-                foreach (reads[n]) if (reads[n].due <= cycle_count) eligible.push_back(n);
+                foreach (reads[n]) if (read_ready(n)) eligible.push_back(n);
               end
               if (eligible.size() > 0) pick = eligible[$urandom % eligible.size()];
             end
@@ -290,7 +298,7 @@ module mir_tb_target #(
           bid <= 7'd127;
           bresp <= RESP_OKAY;
           bvalid <= 1'b1;
-        end else if (!target_hold_responses[CHANNEL] && !chance(target_b_gap[CHANNEL])) begin
+        end else if (!target_hold_responses[CHANNEL] && !target_hold_b[CHANNEL] && !chance(target_b_gap[CHANNEL])) begin
           if (target_mode[CHANNEL] == TARGET_INORDER) begin
             if (responses.size() > 0 && responses[0].due <= cycle_count) pick = 0;
           end else begin
