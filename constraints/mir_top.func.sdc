@@ -65,9 +65,13 @@ set_output_delay {*}$core -max 640 [get_ports flt_*]
 set_output_delay {*}$core -min 0 [get_ports flt_*]
 
 # clk: scan ports
-# The controls are static in functional mode, and each scan output is a register's output there.
-# They get the initiator ports' budget. Chains 0 to 18 run on clk and chain 19 on clk_cfg.
-set core_scan_in [get_ports {scan_en test_mode}]
+# Each scan output is a register's output in functional mode, and each scan input a register's
+# input, so they get the initiator ports' budget. Chains 0 to 18 run on clk and chain 19 on clk_cfg.
+# The two controls are static here, so a zero budget keeps them timed for the flow, which leaves
+# them free, without taking the period from the logic they steer.
+set_input_delay {*}$core -max 0 [get_ports {scan_en test_mode}]
+set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
+set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 19} {incr chain} {
   lappend core_scan_in [get_ports "scan_in\[$chain\]"]

@@ -1,0 +1,189 @@
+Runs
+====
+
+Every run that decided something, in order. Timing is setup at the slow corner (SS, 0.63 V, 100 C)
+with 5% OCV and 35 ps uncertainty against the 1,176 ps period, with ideal clocks before the clock
+tree and estimated wires. Figures that rest on the table SRAM's typical-only view, or on the slice's
+timing view at the top, are estimates. Nothing has been routed yet, so overflow and DRC counts are
+not measured (marked n/m).
+
+========================  ====================  ==========  =========  =========  ========  =====  ================
+Run                       Stage reached         WNS (ps)    TNS (ps)   Hold (ps)  Overflow  DRC    Area
+========================  ====================  ==========  =========  =========  ========  =====  ================
+slice-synth-1             trial synthesis       n/m         n/m        n/m        n/m       n/m    19,601 cells
+slice-place-1             detailed placement    -67         -130       n/m        n/m       n/m    51.5% util.
+slice-cts-1               clock tree, repair    -78         -280       +9.9       n/m       n/m    54.6% util.
+slice-place-2             detailed placement    -77         -8,859     n/m        n/m       n/m    52% util.
+slice-place-3             detailed placement    -63         -4,428     n/m        n/m       n/m    52% util.
+top-synth-1               synthesis             n/m         n/m        n/m        n/m       n/m    50,960 cells
+top-area-1                synthesis             n/m         n/m        n/m        n/m       n/m    44,634 cells
+top-place-1               detailed placement    -302        -405,000   n/m        n/m       n/m    138 x 694 um
+top-place-2               detailed placement    -146        -9,200     n/m        n/m       n/m    150 x 754 um
+top-place-3               detailed placement    -63.5       -93        n/m        n/m       n/m    150 x 754 um
+top-place-4               detailed placement    -2.6        -5.4       n/m        n/m       n/m    150 x 754 um
+top-place-5               detailed placement    -1.7        -6.0       n/m        n/m       n/m    150 x 754 um
+top-place-6               detailed placement    -4.5        -5.8       > 0        n/m       n/m    150 x 754 um
+top-place-7               detailed placement    -721        -14,520    n/m        n/m       n/m    150 x 754 um
+========================  ====================  ==========  =========  =========  ========  =====  ================
+
+The records below give the cause and the fix for each. The layout pictures are
+``runs/mir_slice_placed.png`` and ``runs/mir_top_placed.png``.
+
+slice-synth-1: table depth
+--------------------------
+
+The slice's first synthesis (yosys with ABC, LVT at the slow corner, SRAMs as black boxes) gave
+31,161 cells and 6,307 flip-flops at ``TABLE_DEPTH`` 128, against the estimate of 21,000. The age
+counters (about 2,300 flip-flops), the per-entry beat counts (1,150) and the per-entry flags (770)
+scale with the depth.
+
+=============  ========  ============
+Depth          Cells     Cell area
+=============  ========  ============
+128            31,161    4,306 um2
+96             25,605    3,520 um2
+64             19,601    2,670 um2
+=============  ========  ============
+
+We set ``TABLE_DEPTH`` to 64, the nearest to the estimate (commit c200303). The flow's own synthesis
+(hierarchical, ``-noabc``) then gave 26,126 cells, 24,160 without buffers and ties.
+
+slice-place-1 and slice-cts-1: slice outline and two RTL paths
+--------------------------------------------------------------
+
+RTL of commit 6fa939f. The planned 84 x 79 um core came out at 65% utilization after the scan swap,
+because the plan's 3,500 um2 of cells and SRAMs was about 25% low. We grew the slice at the same
+aspect to 93.42 x 84.78 um, which gives 51.5% after placement and 54.6% after the clock tree with
+1,205 hold buffers. Hierarchical synthesis placed at -71 ps and -7.0 ns TNS, because the worst path
+crossed four units; flat synthesis placed at -24 ps, with 14% fewer cells, so the slice is now
+synthesized flat.
+
+The worst placed path ran from the ``cb_age_limit`` pins through a buffer tree to all 64 entries'
+comparators and into the stuck flag of ``u_age`` (-67 ps). After the clock tree the worst paths were
+the response grants into the clock-gate enables of the response output buffers, which the
+clock-gated skid buffer had introduced: a gate's clock arrives 119 ps before the registers' mean and
+needs 45 ps of setup. From the flow's path report after the tree::
+
+    Startpoint: sp_r_grant (input port clocked by clk)
+    Endpoint: u_resp.u_r_out.u_skid_gate.u_icg
+              (rising clock gating-check end-point clocked by clk)
+                                 -78.4   slack (VIOLATED)
+    worst slack max -78.43
+    worst slack min 9.91
+
+=============================================  ==============  ==============
+Path                                           Placed (ps)     After CTS (ps)
+=============================================  ==============  ==============
+``sp_ar_valid`` / ``sp_aw_valid`` to grant     -11.6 / -2.2    +3.0 / +4.8
+allocation AR / AW                             +24.9 / +11.7   +5.1 / -3.4
+SRAM read to response register, rd / wr        +195 / +132     +140 / +65
+response grant to pop, R / B                   +24.1 / +6.5    -78.4 / -54.6
+=============================================  ==============  ==============
+
+Fix (commit 142e307): the age limit is registered at the slice pin, and the two response output
+buffers keep plain load muxes (``GATED = 0``), so the late grant drives only load enables again. The
+slice has not been placed with that commit yet. The SRAM figures rest on its typical-only view.
+
+top-synth-1 and top-area-1: the top's size
+------------------------------------------
+
+The first synthesis of ``mir_top`` in the flow gave 50,960 cells of its own logic against the
+estimate of 17,000 and the size check's ceiling of 34,050. By unit: ``mir_order`` 10,559, each
+``mir_steer`` 4,511, the ingress skid buffers about 2,400 per initiator, ``mir_rxbar`` 3,121,
+``mir_cfg_regs`` 3,086. The kit has no enable flip-flop and no mux cell, so every load enable costs
+a mux per bit.
+
+Clock-gating the skid buffers' data registers and the tracker's destination registers (commit
+6fa939f, each changed module proved equal to its previous version with yosys) gave 44,634 cells,
+40,383 without buffers and ties. Sharing the tracker's count arithmetic between groups made it larger
+(52,933) and was dropped, and ``ABC_AREA = 1`` gave more cells (51,933). The top still misses the
+ceiling; it stands in ``signoff/pending``.
+
+top-place-1 to top-place-6: top floorplan and spine
+---------------------------------------------------
+
+RTL as of 16:42 (the tracker and skid-buffer changes before they were committed in 6fa939f), slice
+views from the placed slice of slice-place-1.
+
+- Run 1 used slice views derived from the budgets and the planned 138 x 694 um die: -302 ps.
+- Run 2 used views written from the placed slice, and the die derived from the slice's LEF,
+  150.12 x 754.38 um (aspect 5.0), with 8.1 um channels and a 50 um west strip: -146 ps.
+- Run 3 added setup repair after detailed placement (-63.5 ps), but the repair removed the spine
+  repeaters and left a 500 ps transition at ``u_slice7/sp_b_grant``.
+- Run 4 kept the buffers during that repair and then ran ``repair_design``: -2.6 ps.
+- Run 5 left ``scan_en`` and ``test_mode`` free in the flow so that their nets are buffered
+  (``test_mode`` had a 4.6 ns slew as a constant): -1.7 ps.
+- Run 6 added rows east of the slice column for the target ports' buffers: -4.5 ps, -5.8 ps TNS.
+  The worst endpoints are ``u_slice7/sp_w_last[0..3]`` (-4.5 ps). Fifteen transition misses remain on
+  ``scan_out`` and ``cfg_rdata``.
+
+The routability-driven placer did not converge on the top (overflow swinging between 0.2 and 0.7
+after 2,400 iterations), so it is off. Loops of run 6, setup / hold slack in ps (hold at the slow
+corner only):
+
+===========================  ===========  ===========  ===========  ===========
+Loop                         u_slice0     u_slice3     u_slice4     u_slice7
+===========================  ===========  ===========  ===========  ===========
+AR valid to grant            4.2 / 853    495 / 386    613 / 322    137 / 757
+AW valid to grant            127 / 685    590 / 276    158 / 477    13.6 / 757
+AR request into slice        133 / 616    366 / 370    427 / 353    205 / 562
+R valid to grant             66 / 1106    531 / 673    663 / 510    230 / 935
+B valid to grant             316 / 877    593 / 577    433 / 710    28.6 / 1126
+R completion into u_rxbar    277 / 544    567 / 256    645 / 185    402 / 409
+===========================  ===========  ===========  ===========  ===========
+
+Inside the tracker, completion to count is +367 / +58 ps and check and update +180 / +44 ps. Both
+steering copies were found after synthesis (4,519 cells, 192 registers and 218 fold gates each) and
+after placement (4,089 and 4,062 cells), with 48 comparing cells.
+
+slice-place-2 and slice-place-3: the response output buffer
+-----------------------------------------------------------
+
+Slice-place-2 placed commit 142e307 (synthesis, floorplan and placement rerun by the stage stamps,
+because the RTL changed). The registered age limit removed the -67 ps path, but the response buffer's
+load muxes now sat on the grant path, 171 ps from the pin to 148 data registers::
+
+    Startpoint: sp_r_grant (input port clocked by clk)
+    Endpoint: u_resp.u_r_out.skid_data[71]$_DFFE_PP_
+                                    -77.03   slack (VIOLATED)
+
+The fix (commit 0e88d33) is ``mir_fifo2``: two entry registers written at a write pointer and read
+through one selection on a registered read pointer, so the grant moves only three flip-flops.
+Slice-place-3 placed that commit: 52% utilization, and the worst path moved to the output side,
+where the read pointer's selection of 74 bits must reach the pins within the 170 ps that the
+budget leaves the slice::
+
+    Startpoint: u_resp.u_r_out.read_pointer$_SDFF_PN0_
+    Endpoint: sp_r_final (output port clocked by clk)
+                                    -63.29   slack (VIOLATED)
+
+That is 5.4% of the period, just over the 5% aimed at for placement. The next step is to give the
+read pointer a copy per group of bits, or to move budget from the top's crossbar, which has 66 ps or
+more of slack on every slice position in top-place-6, to the slice's launch.
+
+top-place-7: reset and test-mode paths to the ports
+---------------------------------------------------
+
+The top on commit 0e88d33 placed at -721 ps and -14.5 ns TNS. The flow leaves ``test_mode`` free, and
+that commit had given ``scan_en`` and ``test_mode`` the initiator ports' 530 ps budget, so paths from
+``test_mode`` through the reset synchronizers' test bypass to every port ready failed. The
+``rst_n`` bound also reached ``cfg_awready`` through the same bypass::
+
+    Startpoint: rst_n (input port clocked by clk)
+    Endpoint: cfg_awready (output port clocked by clk_cfg)
+                                  -355.58   slack (VIOLATED)
+
+The two controls are back at a zero budget in functional mode, and only the chain ports keep
+530 ps. The reset path stays to be settled: in functional mode ``test_mode`` is 0, and the path from
+``rst_n`` to the readies then runs through the synchronizers' asynchronous clear, which the readies'
+reset masking depends on.
+
+Not checked in these runs: the clock trees of the top, routing, hold at the fast corner, and any
+sign-off timing with extracted parasitics.
+
+Pictures
+--------
+
+``runs/mir_slice_placed.png`` is slice-place-3 (commit 0e88d33). ``runs/mir_top_placed.png`` is the
+top placed after top-place-6 with the slice views of slice-place-1 (die about 150 x 737 um), scaled to
+40%.
