@@ -181,6 +181,18 @@ reset masking depends on.
 Not checked in these runs: the clock trees of the top, routing, hold at the fast corner, and any
 sign-off timing with extracted parasitics.
 
+ci-1c98c3e: function and early checks
+-------------------------------------
+
+The CI script on a clean clone of commit 1c98c3e passed all eight steps in 24 minutes ("8 passed,
+0 failed"). The bench passed 16 of 16 items with ``bench_fwd_per_cycle=1``,
+``bench_resp_per_cycle=1``, ``bench_req_latency_cycles=5`` and ``bench_resp_latency_cycles=4``, and
+coverage passed. Mutants caught 23 of 30 in the first draw (76.667%, open) and 16 of 20 in the
+control draw. The first draw's survivors are an allocation number offset by a constant, a drop flag
+rewritten before it is read and a size-mask bit above the largest legal AxSIZE, none of which the
+ports can show, and four in the slices' age and quarantine walk logic that need a better test. Both
+levels' early checks passed, and the steering check found both copies in the top's netlist.
+
 Pictures
 --------
 

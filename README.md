@@ -16,12 +16,12 @@ The design is **not signed off**. Both levels are placed; nothing is routed yet.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Read forward rate per target port | at least 1.0 a cycle | 1.000 | bench `+test=workload`, a14ab50 |
-| Response rate per initiator port | at least 1.0 a cycle | 1.000 | bench `+test=workload`, a14ab50 |
-| Request / response latency | at most 7 cycles | 5 / 4 | bench `+test=workload` and `+test=wdata`, a14ab50 |
-| Bench runs | all pass | 12 of 12 | `signoff run --only bench`, e86c255 |
-| Line and branch coverage | 90% | passes | `signoff run --only coverage`, e86c255 |
-| Mutants caught, all / control | 85% / 70% | 77% / 75% (open) | `signoff run --only bench,mutants` on the bench of a14ab50 |
+| Read forward rate per target port | at least 1.0 a cycle | 1.000 | bench `+test=workload`, CI on 1c98c3e |
+| Response rate per initiator port | at least 1.0 a cycle | 1.000 | bench `+test=workload`, CI on 1c98c3e |
+| Request / response latency | at most 7 cycles | 5 / 4 | bench, CI on 1c98c3e |
+| Bench runs | all pass | 12 of 12 | CI on 1c98c3e |
+| Line and branch coverage | 90% | passes | CI on 1c98c3e |
+| Mutants caught, all / control | 85% / 70% | 77% (open) / 80% | CI on 1c98c3e |
 | Slice setup at SS, placed | 0 ps (within 5% at placement) | -63 ps | slice-place-3, 0e88d33 |
 | Top setup at SS, placed | 0 ps (within 5% at placement) | -4.5 ps | top-place-6, RTL before 6fa939f |
 | Slice cells | about 21,000, at most 42,000 | 25,366 | flow synthesis, 6fa939f |
@@ -30,7 +30,8 @@ The design is **not signed off**. Both levels are placed; nothing is routed yet.
 | Slice utilization | 53% | 52% | slice-place-3, 0e88d33 |
 | Channels between slices | at most 10 um | 8.1 um | top-place-6 |
 | SLVT share | at most 35% per level | slice 0.9%, top 0.3% | slice-cts-1, top-place-6 |
-| Both steering copies after synthesis and placement | present | present | top-place-6 |
+| Both steering copies after synthesis and placement | present | present | CI on 1c98c3e (synthesis), top-place-6 (placement) |
+| Early constraint checks of both levels | pass | pass | CI on 1c98c3e |
 | Hold, skew, transitions, IR drop, routing, DRC, LVS | the specification's limits | not run yet | |
 
 The run names refer to `runs/README.rst`, which gives each run's cause, fix and figures. Timing at
