@@ -24,6 +24,7 @@ top-place-4               detailed placement    -2.6        -5.4       n/m      
 top-place-5               detailed placement    -1.7        -6.0       n/m        n/m       n/m    150 x 754 um
 top-place-6               detailed placement    -4.5        -5.8       > 0        n/m       n/m    150 x 754 um
 top-place-7               detailed placement    -721        -14,520    n/m        n/m       n/m    150 x 754 um
+top-place-8               detailed placement    -296        -9,478     n/m        n/m       n/m    66% util.
 ========================  ====================  ==========  =========  =========  ========  =====  ================
 
 The records below give the cause and the fix for each. The layout pictures are
@@ -177,6 +178,13 @@ The two controls are back at a zero budget in functional mode, and only the chai
 530 ps. The reset path stays to be settled: in functional mode ``test_mode`` is 0, and the path from
 ``rst_n`` to the readies then runs through the synchronizers' asynchronous clear, which the readies'
 reset masking depends on.
+
+Top-place-8 placed commit 849b2f4 with the controls back at a zero budget. The test-mode paths are
+gone, and after repair the worst endpoint is again ``cfg_awready`` from ``rst_n`` (-296 ps, TNS
+-9.5 ns). The report before repair shows the next path, from the write routing of initiator 2 to
+``u_slice7``, at -129 ps, which the top-place-6 repair sequence closed on the older RTL. Closing the
+top on the newest RTL needs the reset path settled first; top-place-6 remains the best placed figure,
+on RTL before commit 6fa939f.
 
 Not checked in these runs: the clock trees of the top, routing, hold at the fast corner, and any
 sign-off timing with extracted parasitics.

@@ -23,7 +23,7 @@ The design is **not signed off**. Both levels are placed; nothing is routed yet.
 | Line and branch coverage | 90% | passes | CI on 1c98c3e |
 | Mutants caught, all / control | 85% / 70% | 77% (open) / 80% | CI on 1c98c3e |
 | Slice setup at SS, placed | 0 ps (within 5% at placement) | -63 ps | slice-place-3, 0e88d33 |
-| Top setup at SS, placed | 0 ps (within 5% at placement) | -4.5 ps | top-place-6, RTL before 6fa939f |
+| Top setup at SS, placed | 0 ps (within 5% at placement) | -4.5 ps on older RTL; -296 ps on 849b2f4 (open) | top-place-6, RTL before 6fa939f; top-place-8 |
 | Slice cells | about 21,000, at most 42,000 | 25,366 | flow synthesis, 6fa939f |
 | Top cells (own logic) | about 17,000, at most 34,050 | 44,634 (40,383 without buffers and ties, open) | flow synthesis, 6fa939f |
 | `TABLE_DEPTH` | 64 to 128 | 64 | slice-synth-1, c200303 |
