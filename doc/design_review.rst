@@ -3,7 +3,8 @@ Vanern-MIR design review
 
 The plan was reviewed against the requirements before any design work, by working concrete cases
 through it and recomputing its budgets. Each finding below has a failing case, and the plan was fixed
-before the RTL was written.
+before the RTL was written. DR-14 to DR-18 came from a second review of the plan after the RTL existed.
+Each was first shown by its directed test on the design as it stood and then fixed in the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -116,6 +117,54 @@ before the RTL was written.
        100 ps, which the electrical check holds. A project test checks both values in the production SDC
        and fails on the base SDC.
      - ``signoff run --only timing`` on the production configuration, and that test
+   * - DR-14
+     - high
+     - Target C stuck with an AR presented. Software reset the target and forced the release, which
+       freed the retired tags. On leaving reset the target took the old AR, its tag went to a new
+       read, and the old data reached that read with OKAY. A target that buffers W paired the
+       zero-strobe completion beats with its next AW.
+     - ``PORT_RESET[C]`` holds the quarantined slice's target port in reset: valids low, readies high,
+       every beat dropped and counted, and every answered entry freed. The forced release is taken
+       only while ``PORT_RESET[C]`` is set, under the conditions of a release. The integration notes
+       give the order of the target reset and the register writes.
+     - ``+test=quarantine``: the directed case, a target reset with an AR presented and a write
+       burst half taken, then new traffic on the channel
+   * - DR-15
+     - high
+     - A target took the AW and 3 beats of a 16-beat write and then held WREADY low. The WLAST was
+       never forwarded, so the entry never aged, the channel was never quarantined and the
+       initiator's writes hung.
+     - A write also ages while its AW or a W beat is presented and not taken, and its counter
+       restarts at each W beat taken. A read ages from the first cycle of its AR at the target port.
+     - ``+test=quarantine``: the directed case, WREADY held low after 3 beats, the write answered
+       with SLVERR
+   * - DR-16
+     - high
+     - Channel C with ``INORDER`` set had all 64 read entries outstanding when its target died. The
+       retired entries filled the table, so the slice granted nothing, and the reads steered to C
+       before the rehash blocked every initiator's in-order AR issue queue.
+     - A quarantined slice allocates nothing and grants into a two-entry answer queue per direction,
+       answered with SLVERR after the table entries. ``cb_releasable`` also needs both queues empty.
+     - ``+test=quarantine``: the directed case, a full read table at quarantine, more reads to C
+       from every initiator, and reads to healthy channels that complete
+   * - DR-17
+     - high
+     - The target kept returning read data but stopped returning B. The initiator held RREADY low
+       until a write completed, the untaken R beat paused every counter of the slice, and nothing
+       timed out.
+     - Read counters pause only on an untaken R beat and write counters only on an untaken B beat.
+     - ``+test=quarantine``: the directed case, RREADY held low with B withheld, the write answered
+       with SLVERR
+   * - DR-18
+     - high
+     - An AW steered to channel C waited at the ordering stage while C quarantined, was remapped and
+       was released. It then issued to target C, which answered OKAY, while later reads of its region
+       went to the new channel, so an acknowledged write was lost.
+     - The top keeps a registered bit per channel for requests steered there and not yet granted.
+       ``mir_cfg`` passes a release of either kind only while that bit is clear, and the slice answers
+       such requests with SLVERR.
+     - ``+test=quarantine``: the directed case, the release refused while the AW waits, the AW
+       answered with SLVERR and never seen by target C
 
 The testbench runs named above are among the twelve that cover the design: ``+test=workload``,
 ``order``, ``interleave``, ``split``, ``wdata``, ``quarantine``, ``faults``, ``resets`` (``+seed=1``, and

@@ -36,13 +36,14 @@ AXI4-Lite port accepts nothing, since the registers behind it are in the core do
 Targets and ``INORDER``
 -----------------------
 
-Each target port sees a 7-bit ID, the index of the table entry that holds the request, so any ID
-from 0 to ``TABLE_DEPTH`` - 1 can appear. A target may take as many requests as it likes and hold its
-ready low when it is full. Set a channel's ``INORDER`` bit only for a target that returns every read burst whole
-and returns read bursts and write responses in the order in which it accepted their requests (an SRAM
-bank, or a memory-controller port set to do so). A bit set for a target that reorders breaks per-ID
-order silently. A bit at 0 is always safe but allows only one transaction per ID at that channel at a
-time.
+Each target port sees a 7-bit ID, the index of the table entry that holds the request, so any ID from 0
+to ``TABLE_DEPTH`` - 1 can appear. A target may take as many requests as it likes and hold its ready low
+when it is full. A target that holds ARREADY, AWREADY or WREADY low for longer than the age limit is
+taken as stuck and quarantined, like one that stops answering. Set a channel's ``INORDER`` bit only for
+a target that returns every read burst whole and returns read bursts and write responses in the order in
+which it accepted their requests (an SRAM bank, or a memory-controller port set to do so). A bit set for
+a target that reorders breaks per-ID order silently. A bit at 0 is always safe but allows only one
+transaction per ID at that channel at a time.
 
 Port timing
 -----------
@@ -129,19 +130,44 @@ Releasing a channel
 
 #. Read ``QUARANTINE`` and ``CHSTATC`` to find the channel.
 #. Recover target C. Either let it finish, so that it answers or drops whatever it still holds, or
-   reset it.
+   reset it (see Resetting a target).
 #. If the target was not reset, write ``RELEASE`` with bit C set. The release is taken only when the
-   slice has no retired entry and nothing pending at its target port, so read ``QUARANTINE`` and write
-   again until bit C is clear.
-#. If the target was reset, write ``RELEASE`` with bit 8 + C set (forced release). It is always taken
-   and clears the retired entries. Never force a release while the target may still answer, because
-   its late response could then meet a reused tag.
+   slice has answered everything, has no retired entry and nothing pending at its target port, and no
+   request steered to the channel before the quarantine still waits in the top's pipeline. Read
+   ``QUARANTINE`` and write again until bit C is clear.
 #. Write the remap entries of the channel's regions back, if they should return to it. A release does
    not restore them.
 #. Clear ``FAULT.quarantine`` by writing 1 to bit 2.
 
 The release must come before the remap writes. A remap entry that names a quarantined channel is
 answered by the error responder with SLVERR.
+
+Either kind of release may need repeating until the requests that were steered to the channel before
+the quarantine have left the top's pipeline. The slice answers each with SLVERR once it arrives, but
+one that waits at the ordering stage, for example for the write data of an earlier AW, keeps the
+release off until it moves on.
+
+Resetting a target
+------------------
+
+To reset a quarantined target, do these steps in place of steps 2 and 3 of Releasing a channel.
+
+#. Assert target C's reset.
+#. Set bit C of ``PORT_RESET``. The slice then holds its target port in reset.
+#. Release target C's reset.
+#. Write ``RELEASE`` with bit 8 + C set (forced release). It is taken only while ``PORT_RESET[C]`` is
+   set, under the same conditions as a release, so read ``QUARANTINE`` and write again until bit C is
+   clear.
+#. Clear bit C of ``PORT_RESET``.
+
+Then go on with the remap writes and ``FAULT.quarantine`` as above. The order follows from AXI4,
+which lets a master drop a valid only while its target is in reset. The quarantined slice may still
+present a request to the target or owe it the rest of a write burst, and the hold drops these, so
+the target must already be in reset when ``PORT_RESET[C]`` is set and still be in reset when the hold
+reaches its port, a few cycles after the register write. The hold also makes the slice forget what
+the reset target owed, so the retired entries are freed and the slice becomes releasable once its
+answers are out. Without the hold, a target leaving reset would take the request that was still
+presented, and its data could reach a new read that had been given the same tag.
 
 Hand-off views
 --------------

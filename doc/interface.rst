@@ -207,34 +207,64 @@ Faults
 ------
 
 **Stuck target.** Each table entry has an age counter. It advances on each tick of the age prescaler
-while the entry waits on its target. A read waits from its AR handshake until its last beat arrives,
-and its counter restarts at each beat. A write waits from the handshake of its last W beat until its B
-arrives. Every counter of a slice pauses while the slice's response output holds a beat that the
-crossbar has not taken. A counter that is already past a newly lowered ``AGE_LIMIT`` is caught only
-after it wraps at 256. When a counter reaches ``AGE_LIMIT``, the channel is quarantined:
+while the entry waits on its target. A read waits from the first cycle in which its AR is presented at
+the target port, taken or not, until its last beat arrives, and its counter restarts at each beat. A
+write waits while its AW is presented without ``awready``, while one of its W beats is presented
+without ``wready``, and from the handshake of its last W beat until its B arrives. Its counter restarts
+at each W beat that the target takes. A write does not age while the slice waits for its write data
+from the initiator. A read counter pauses while the slice's R response output holds a beat that the
+crossbar has not taken, and a write counter pauses while its B response output does. A counter that
+is already past a newly lowered ``AGE_LIMIT`` is caught only after it wraps at 256. When a counter
+reaches ``AGE_LIMIT``, the channel is quarantined:
 
 * ``flt_quarantine[C]`` and ``QUARANTINE[C]`` are set, and ``FAULT.quarantine`` is set.
 * The slice forwards no new request. Every outstanding entry is answered with SLVERR in allocation
   order. A read gets its remaining beats with ``rdata`` zero, the last one with ``rlast`` (on the final
   piece). A write gets its B once its write beats have been taken from the initiator and discarded.
-  Requests that reach the slice after the quarantine are answered the same way.
-* A request already presented at the target port stays presented until the target takes it. A write
-  burst that the target has started is completed with ``wstrb`` zero.
+* Requests that reach the slice after the quarantine are answered the same way, after every
+  outstanding entry and in the order in which the slice takes them. They need no table entry, so the
+  slice keeps taking them when its table is full.
+* Unless the port is held in reset (below), a request already presented at the target port stays
+  presented until the target takes it, and a write burst that the target has started is completed
+  with ``wstrb`` zero.
 * An answered entry stays allocated, retired, until the target's own last beat or B for its tag
-  arrives. That late response is dropped and counted.
+  arrives. That late response is dropped and counted. An answered entry whose request was never
+  presented at the target port is freed at once.
 * Every remap entry that names the channel is rewritten to the next channel above it, in circular
   order, that is not quarantined. Both steering copies are rewritten in the same cycle. Until then, and
   when no channel is healthy, requests to the channel are answered by the error responder. The rewrite
   takes 64 cycles, one entry a cycle, longer when configuration writes pause it, and channels that
   quarantine together are drained lowest first.
 
-Software releases a channel by writing ``RELEASE``. A release is accepted only when the channel is
-quarantined and its slice has no allocated entry, nothing presented at its target port and no write
-burst owed to the target. A release written at any other time has no effect and is not remembered, so
-software writes it again later. A forced release, for use after the target has
-been reset, clears the retired entries and is always accepted. It also withdraws a request that is
-presented at the target port and drops the rest of an unfinished write burst, because the reset target
-no longer expects them. Remap entries are not restored.
+**Port reset.** ``PORT_RESET[C]`` holds target port C in reset while channel C is quarantined, and
+has no effect while the channel is not. While the hold acts:
+
+* ``tgtC_arvalid``, ``tgtC_awvalid`` and ``tgtC_wvalid`` are low. The requests and write beats that the
+  slice had presented or queued for the target are dropped.
+* ``tgtC_rready`` and ``tgtC_bready`` are high. Every beat that arrives is dropped and counted in
+  ``CHSTATC[31:16]``.
+* What the target owed is forgotten. No read waits for its last beat, no write waits for its B and no
+  write burst is owed, so every answered entry is freed at once.
+* The outstanding entries are still answered with SLVERR in allocation order, as above.
+
+AXI4 lets a master drop a valid only while its target is in reset, so ``PORT_RESET[C]`` may be set only
+while target C is in reset (see the integration notes).
+
+**Release.** Software releases a channel by writing ``RELEASE``. A release of channel C (bit C) is
+accepted only when the channel is quarantined and all of these hold:
+
+* its slice has no allocated entry, nothing presented at its target port and no write burst owed to
+  the target,
+* every request that the slice took during the quarantine has been answered, and
+* no request or piece whose channel is C still waits at the top to be taken by the slice, in the
+  ordering stage, an issue queue or on the spine.
+
+Such a waiting request was steered before the quarantine. The slice answers it with SLVERR when it
+arrives, so the last condition is met once it has been taken. A forced release (bit 8 + C) is accepted
+under the same conditions, and only while ``PORT_RESET[C]`` is set. Under the hold the answered entries
+are freed at once, so the channel can be released as soon as its answers are out. A release or forced
+release written at any other time has no effect and is not remembered, so software writes it again
+later. Remap entries are not restored.
 
 **Lockstep.** The two steering copies look up every request, and the results are compared. On a
 mismatch the request is answered by the error responder with SLVERR, and ``flt_lockstep`` and
@@ -306,11 +336,12 @@ Offset   Name               Type  Reset        Description
 0x008    ``AGE_PRESCALE``   RW    0x03FF       [15:0] one age tick every value + 1 cycles
 0x00C    ``AGE_LIMIT``      RW    0xFF         [7:0] ticks until an entry is stuck; 0 disables
 0x010    ``QUARANTINE``     RO    0x00         bit C: channel C is quarantined
-0x014    ``RELEASE``        WO    --           [7:0] release channel C; [15:8] forced release
+0x014    ``RELEASE``        WO    --           [7:0] release channel C; [15:8] forced release of C
 0x018    ``FAULT``          W1C   0x0          bit 0 lockstep, bit 1 uncorrectable, bit 2 quarantine
 0x01C    ``IRQ_ENABLE``     RW    0x0          [2:0] enables for the ``FAULT`` bits
 0x020    ``ECC_INJECT``     WO    --           arm an error in a table write (below)
 0x024    ``STEER_DIAG``     WO    --           write one remap entry in steering copy B only (below)
+0x028    ``PORT_RESET``     RW    0x00         bit C: hold target port C in reset (see Faults)
 0x040    ``REMAP0`` to      RW    see below    remap table, eight entries per word
  -0x05C  ``REMAP7``
 0x080    ``CHSTAT0`` to     RO    0x0          [15:0] corrected ECC reads, [31:16] dropped late
@@ -326,7 +357,8 @@ drained wins.
 ``FAULT`` bits are set by hardware and cleared by writing 1. A bit that is set and cleared in the same
 cycle stays set.
 
-``RELEASE`` acts on each channel whose bit is written as 1 (see Faults) and reads zero.
+``RELEASE`` acts on each channel whose bit is written as 1 and reads zero. Bit C asks for a release
+of channel C and bit 8 + C for a forced release, under the conditions given in Faults.
 
 In the write-only registers (``RELEASE``, ``ECC_INJECT`` and ``STEER_DIAG``) a byte written without its
 strobe counts as zero. ``ECC_INJECT`` and ``STEER_DIAG`` act on a write with any strobe set.
@@ -409,14 +441,16 @@ Port                   Dir    Width   Description
 ``sp_b_grant``         in     1
 ``cb_age_tick``        in     1       one-cycle age tick
 ``cb_age_limit``       in     8
-``cb_release``         in     1       one-cycle release request, ignored unless quarantined
-``cb_force_release``   in     1       one-cycle forced release, ignored unless quarantined
+``cb_release``         in     1       one-cycle release request of either kind, ignored unless
+                                      quarantined
+``cb_port_reset``      in     1       ``PORT_RESET[C]``, a level, registered in the slice. Holds the
+                                      target port in reset while the slice is quarantined.
 ``cb_inject_valid``    in     1       one-cycle ``ECC_INJECT`` write for this channel
 ``cb_inject_table``    in     1       0 read table, 1 write table
 ``cb_inject_double``   in     1       flip two bits
 ``cb_quarantine``      out    1       the slice is quarantined
-``cb_releasable``      out    1       no allocated entry, nothing presented at the target port and
-                                      no write burst owed to it
+``cb_releasable``      out    1       no allocated entry, nothing presented at the target port, no
+                                      write burst owed to it and both answer queues empty
 ``cb_ecc_corrected``   out    1       one-cycle pulse per corrected table read
 ``cb_ecc_fatal``       out    1       one-cycle pulse per uncorrectable error
 ``cb_late_drop``       out    1       one-cycle pulse per dropped response beat
@@ -429,3 +463,7 @@ register of the slice's two-entry response output buffer, and its fields from th
 registers through one two-way selection on a registered read pointer. ``sp_r_grant`` moves only that
 pointer and the occupancy, never the data bits. ``sp_b_*`` work the same way. Every other slice output
 comes from a register.
+
+While the slice is quarantined it allocates no table entry. A request it grants then waits in an
+answer queue of two entries for its direction until its SLVERR answer has been given, and the slice
+grants while that queue has room, whether or not a table entry is free.

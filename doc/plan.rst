@@ -99,8 +99,8 @@ Unit                 Job
                      response build and a two-entry response output buffer. The beats already
                      returned for each read entry are counted in flops (8 bits and a partial flag per
                      entry) with one shared incrementer.
-``mir_quarantine``   stuck-target detection, the walk that answers entries with SLVERR, write-data
-                     discard, release and the drain report
+``mir_quarantine``   stuck-target detection, the walk that answers entries with SLVERR, the answer
+                     queues, write-data discard, the port-reset hold, release and the drain report
 ===================  ===================================================================================
 
 Pipelines
@@ -228,8 +228,9 @@ Flow control and deadlock
 Every handshake in the block is a valid and ready pair. A valid never depends on a ready of the same
 cycle, and the only combinational paths from valid to ready are the two spine loops (see Timing plan).
 A target port presents AR, AW and W independently, so neither waits for the target to take the other,
-as AXI4 requires. Back-pressure stays local: a slice grants only when it has a free entry and room in
-``mir_worder``, and an initiator that holds its RREADY low stalls only its own output buffer.
+as AXI4 requires. Back-pressure stays local: a slice grants only when it has a free entry (in
+quarantine, room in its answer queue) and room in ``mir_worder``, and an initiator that holds its
+RREADY low stalls only its own output buffer.
 
 The rules above avoid these deadlocks.
 
@@ -244,35 +245,57 @@ The rules above avoid these deadlocks.
 * Ordering waits. A waiting request depends only on completions entering its own initiator's output
   buffer, and responses never wait for later requests, so a wait always ends. The exception is a
   transaction lost to an uncorrectable table error (see Faults), after which only a core reset helps.
-* Back-pressure and ageing. An entry ages only while it waits on its target, and every counter of a
-  slice pauses while the crossbar has not taken its head beat. An initiator that holds RREADY low, a
-  crossbar hold or slow write data therefore never quarantines a healthy channel.
+* Back-pressure and ageing. An entry ages only while it waits on its target. The read counters of a
+  slice pause while the crossbar has not taken its head R beat, and the write counters while it has
+  not taken its head B beat. An initiator that holds RREADY low, a crossbar hold or slow write data
+  therefore never quarantines a healthy channel. The two directions pause apart because an initiator
+  may hold RREADY low until one of its writes completes. With one shared pause, a target that kept
+  returning read data but stopped returning B would stop every counter, and nothing would time out.
 
 Faults
 ------
 
 **Stuck target.** The interface specification, section Faults, defines when an entry ages and what
 each port sees. The prescaler ticks every ``AGE_PRESCALE`` + 1 cycles, and an entry is stuck when its
-8-bit counter equals ``AGE_LIMIT``. The tick and the crossbar-stall condition are registered before
-they reach the counters, so a counter moves one cycle after its tick. Since the first tick comes at
-any phase of the prescaler, an entry is found stuck between (``AGE_LIMIT`` - 1) x (``AGE_PRESCALE`` +
-1) and ``AGE_LIMIT`` x (``AGE_PRESCALE`` + 1) cycles of waiting, plus one cycle and any pauses. At
-reset values that is 260,096 to 261,120 cycles, about 307 us. Note that the compare is for equality.
-If ``AGE_LIMIT`` is lowered below a count that is already running, that entry is caught only after its
-counter wraps at 256.
+8-bit counter equals ``AGE_LIMIT``. The tick and the two crossbar-stall conditions, one for R and one
+for B, are registered before they reach the counters, so a counter moves one cycle after its tick.
+Since the first tick comes at any phase of the prescaler, an entry is found stuck between
+(``AGE_LIMIT`` - 1) x (``AGE_PRESCALE`` + 1) and ``AGE_LIMIT`` x (``AGE_PRESCALE`` + 1) cycles of
+waiting, plus one cycle and any pauses. At reset values that is 260,096 to 261,120 cycles, about
+307 us. Note that the compare is for equality. If ``AGE_LIMIT`` is lowered below a count that is
+already running, that entry is caught only after its counter wraps at 256.
+
+A read ages from the first cycle in which its AR is presented at the target port, so a target that
+holds ARREADY low is caught as well. A write ages while its AW or one of its W beats is presented and
+not taken, its counter restarting at each W beat the target takes, and then from the target's WLAST
+handshake until its B. A target that holds AWREADY or WREADY low is therefore quarantined like one
+that withholds B. Without this, a target that took an AW and three beats of a 16-beat burst and then
+held WREADY low would never see the WLAST, the entry would never age, and the initiator's later writes
+would wait behind it for good. A write does not age while the W output register is empty and the
+slice waits for the initiator's data, so slow write data never quarantine a channel.
 
 When an entry is stuck, ``mir_quarantine`` sets the slice's ``cb_quarantine``. The slice forwards no
 new request. It answers every outstanding entry with SLVERR in allocation order, takes and discards
 write beats that are still due from initiators, and marks each answered entry as retired. A retired
 entry stays allocated until the target's own last beat or B for its tag arrives, which is then dropped
-and counted, so a tag is never reused while the target may still answer it.
+and counted, so a tag is never reused while the target may still answer it. An answered entry whose
+request the target was never shown, read or write, is freed at once.
 
 The answers come from a walk over the table. Each entry stores a 16-bit allocation number, and one
 pass reads every waiting entry and answers the oldest, then the next pass starts. An answer therefore
 takes about ``TABLE_DEPTH`` + 2 cycles, about 66 at a depth of 64, and the order holds as long as no
-entry outlives 32,768 later allocations. Requests that the slice grants while it is quarantined are
-answered the same way, and they still need a free entry. When every entry is retired, the slice
-grants nothing until a release.
+entry outlives 32,768 later allocations.
+
+While it is quarantined the slice allocates nothing. A request that it grants goes into a small
+answer queue, two entries per direction, which holds what the answer needs (initiator, ID, the length
+of a read and the final-piece flag). The slice grants while that queue has room, whether or not a
+table entry is free. The queue is answered with SLVERR only after every table entry that still waits
+for its answer, so the answers keep allocation and grant order, and a queued write is answered once
+its beats have been taken from the spine and discarded through ``mir_worder``. We need the queue
+because a slice whose table is full of retired entries would otherwise grant nothing. Take channel C
+with ``INORDER`` set and all 64 read entries outstanding when its target dies. The reads steered to C
+before the rehash would wait at the heads of the initiators' AR issue queues, which are in order, so
+every initiator's reads to every channel would hang until the target answered.
 
 At the target port the output stage keeps presenting the request at its front until the target takes
 it, and a request queued behind it, which the target has never seen, is dropped. A W beat is forwarded
@@ -281,6 +304,21 @@ write data. The W bursts still owed to the target, for AWs it has seen or is bei
 completed with zero data and ``wstrb`` zero, so the target never sees half a burst. Every target beat
 for a retired or unallocated tag is dropped, and so is every response whose tag is at or above
 ``TABLE_DEPTH``.
+
+**Port reset.** A quarantined slice keeps a request presented until the target takes it and finishes
+every write burst the target has started. A target that is reset meanwhile would take the old request
+when it leaves reset. Once the retired entries were freed, the allocator could give that read's tag to a
+new read, and the old read's data would reach the new read's initiator with OKAY. A target that buffers
+write data would likewise pair the zero-strobe completion beats with its next AW. Software therefore
+holds the target port in reset with ``PORT_RESET[C]`` while the target itself is in reset. The bit
+reaches the slice as ``cb_port_reset``, registered at the slice's input, and the hold acts only while
+``cb_quarantine`` is set. While it acts, the slice drives ``tgt_arvalid``, ``tgt_awvalid`` and
+``tgt_wvalid`` low and drops the requests and write beats in its target output stages. It drives
+``tgt_rready`` and ``tgt_bready`` high and drops every beat it receives, counting each as a late drop.
+It also forgets what the target owed, so every answered entry is freed at once and no W burst is owed.
+The walk goes on answering the outstanding entries with SLVERR in allocation order. AXI4 lets a master
+drop a valid only while its target is in reset, which is why the integration notes put the target into
+reset before ``PORT_RESET[C]`` is set.
 
 **Drain and rehash.** ``mir_drain`` queues the quarantined channels and drains them lowest first. For
 each one it chooses the target channel when the walk starts (the next healthy channel above it, in
@@ -293,14 +331,28 @@ channel is sent to the error responder until the rewrite is done, whenever no he
 left, and also after a remap write that names a quarantined channel. Requests that reached the slice
 before the quarantine are answered by the slice.
 
-**Release.** Software releases a channel through ``RELEASE``. ``mir_cfg`` passes a release to a slice
-only while that slice's registered ``cb_releasable`` is set, which needs no allocated entry in either
-table, nothing presented at the target port and no W burst owed to it. Otherwise the write has no
-effect on that channel and must be repeated later. A forced release, for use after the target itself
-has been reset, is always passed on. It clears the retired entries, flushes the target output stages
-and drops the owed W bursts. A slice ignores both kinds unless it is quarantined. ``QUARANTINE`` is the
-registered ``cb_quarantine`` of the eight slices, and ``FAULT.quarantine`` is set on any rising bit of
-it. The remap entries are not restored, since software decides where the regions belong.
+**Release.** Software releases a channel through ``RELEASE``. ``mir_cfg`` passes a release of either
+kind to slice C as one ``cb_release`` pulse, and only while the slice's registered ``cb_releasable``
+is set and bit C of the top's steered vector (below) is clear. A forced release is passed only while
+``PORT_RESET[C]`` is also set. Otherwise the write has no effect on that channel and must be repeated
+later. ``cb_releasable`` needs no allocated entry in either table, nothing presented at the target
+port, no W burst owed to it and both answer queues empty. Under the hold the retired entries are
+freed, so the slice becomes releasable once its answers are out. A slice ignores ``cb_release``
+unless it is quarantined. ``QUARANTINE`` is the registered ``cb_quarantine`` of the eight slices, and
+``FAULT.quarantine`` is set on any rising bit of it. The remap entries are not restored, since
+software decides where the regions belong.
+
+The steered vector is an 8-bit register in the top. Bit C is set while any request or piece whose
+stored destination is channel C is held between the steering register and the slice's grant, that
+is, in the ordering stage, an issue queue or on the spine. Such a request was steered before the
+rehash. Were the channel released while it waited, it would issue to channel C afterwards. Take an
+AW from ``ini0`` to region r that waits at the ordering stage for the write data of an earlier AW.
+Channel C quarantines, the drain moves r elsewhere and the slice drains. If the release were
+accepted, the AW would then issue to target C, which would take it and answer OKAY, while later reads
+of r go to the new channel, so an acknowledged write would be lost. With the vector, the quarantined
+slice takes the AW, which it can always do through its answer queue, and answers it with SLVERR.
+Lookups made while C is quarantined go to the error responder, so bit C cannot rise again until the
+release.
 
 **Lockstep.** Every piece loaded into the steering register is looked up by both copies, and their
 regions and destinations (after the quarantine check) are compared. On a mismatch the piece goes to
@@ -333,8 +385,17 @@ Example. ``AGE_PRESCALE`` is 99 and ``AGE_LIMIT`` is 10. Target 2 returns beat 0
 #. Software writes ``RELEASE`` with bit 2 set. The slice is releasable, so ``QUARANTINE[2]`` clears.
    Software writes the eight remap entries back to channel 2 and clears ``FAULT.quarantine``.
 
-Had target 2 been reset instead of recovering, software would write bit 10 of ``RELEASE``. The
-integration notes give the procedure.
+Had target 2 been reset instead of recovering, the last two steps change.
+
+#. Software puts target 2 into reset and then sets bit 2 of ``PORT_RESET``. The slice holds its target
+   port in reset. Entry 5, already answered, is freed at once, since the reset target will never send
+   beats 1 to 3.
+#. Software takes target 2 out of reset and writes ``RELEASE`` with bit 10 set, the forced release of
+   channel 2. It is accepted because ``PORT_RESET[2]`` is set and the slice is releasable, and
+   ``QUARANTINE[2]`` clears. Software then clears ``PORT_RESET[2]``, writes the remap entries back and
+   clears ``FAULT.quarantine``.
+
+The integration notes give the procedure.
 
 Resets
 ------
@@ -412,9 +473,10 @@ which only the address or only the data has arrived. In the write-only registers
 ``ECC_INJECT`` and ``STEER_DIAG``) a byte without its strobe counts as zero, and ``ECC_INJECT`` and
 ``STEER_DIAG`` act when any strobe is set. The age tick, the age limit and the injection's table and
 double-error bits are each driven to all slices from one register, and the per-channel pulses
-(release, forced release, injection) are registered per slice. ``CHSTATC`` counts per beat, as
-described in Faults. ``ini*_arlock`` and ``ini*_awlock`` are read by nothing, since exclusive access
-is not supported. AxLOCK leaves as 0 and an exclusive access is answered OKAY.
+(one release pulse for either kind, injection) and the ``PORT_RESET`` bits are registered per slice.
+``CHSTATC`` counts per beat, as described in Faults. ``ini*_arlock`` and ``ini*_awlock`` are read by
+nothing, since exclusive access is not supported. AxLOCK leaves as 0 and an exclusive access is
+answered OKAY.
 
 Scan
 ----
@@ -631,8 +693,11 @@ order           per-ID order at every initiator port under random RREADY and BRE
 interleave      crossed interleaving targets under a watchdog
 split           bursts across granules, aligned and unaligned, pieces on different channels
 wdata           write data delayed 0 to 8 cycles after AW, four initiators writing one channel
-quarantine      stuck targets, retired entries, release and forced release, remap to a quarantined
-                channel
+quarantine      stuck targets, retired entries, release, remap to a quarantined channel, and the
+                directed cases of a target reset with ``PORT_RESET`` and forced release, a target that
+                holds AWREADY or WREADY low, a full read table at quarantine with reads queued behind
+                it, a target that stops returning B while RREADY is held low, and an AW held at the
+                ordering stage while its channel is quarantined, remapped and released
 faults          lockstep through ``STEER_DIAG``, ECC through ``ECC_INJECT``, the error responder
 resets          each reset alone and together at minimum length, in mid-traffic, in each cycle of a
                 configuration access, and an access in the first cycle after release, run with

@@ -46,10 +46,12 @@ package mir_ref_model_pkg;
     logic [7:0] wstrb[$];
 
     // Driver timing. w_delay counts cycles from the AW handshake to the first W beat, and when
-    // negative, the cycles by which the first W beat leads the AW.
+    // negative, the cycles by which the first W beat leads the AW. The first W beat also waits
+    // while w_hold is set.
     int issue_gap;
     int w_delay;
     int w_gap;
+    bit w_hold;
 
     mir_piece pieces[$];
     bit accepted;
@@ -69,6 +71,33 @@ package mir_ref_model_pkg;
     function string describe();
       return $sformatf("%s #%0d ini%0d id %0h addr %h len %0d size %0d burst %0d accepted in cycle %0d",
                        write ? "write" : "read", serial, initiator, id, addr, len, size, burst, accept_cycle);
+    endfunction
+  endclass
+
+  // One table entry as its target port shows it, for the ageing rules
+  class mir_age_entry;
+    int channel;
+    bit write;
+    int tag;
+    logic [39:0] addr;
+    bit presented;
+    bit data_done;
+
+    // Last start or restart, counting every cycle from it as ageing, which no rule exceeds
+    longint restart;
+
+    // Cycles aged since the restart under the specified rules: closed stretches in aged, the open
+    // one from ageing_from (-1 when the entry does not age now), less the cycles in which the
+    // response output of its direction may have held a beat. Those are counted per channel as
+    // they become known, and an entry takes the count at its restart, so a held stretch that is
+    // learnt after a restart but lay before it is also taken off, which only widens the bound.
+    longint aged;
+    longint ageing_from;
+    longint held_at_restart;
+    bit flagged;
+
+    function longint elapsed(longint now, longint held_now);
+      return aged + ((ageing_from >= 0) ? now - ageing_from : 0) - (held_now - held_at_restart);
     endfunction
   endclass
 
@@ -99,6 +128,33 @@ package mir_ref_model_pkg;
     longint unjustified_deadline[$];
     int serial_next;
     int outstanding;
+    int lost_outstanding;
+
+    // Ageing, from the target ports: the registers as last written, each channel's presented
+    // requests and outstanding entries, the cycles in which a slice's response outputs may have
+    // held a beat, and the channels and directions whose stuck entries must be caught in time
+    int age_prescale;
+    int age_limit;
+    longint age_changed;
+    mir_age_entry age_ar[8];
+    mir_age_entry age_aw[8];
+    mir_age_entry age_read[8][128];
+    mir_age_entry age_write[8][128];
+    mir_age_entry age_w_order[8][$];
+    bit read_held[int][longint];
+    bit write_held[int][longint];
+    longint read_held_total[8];
+    longint write_held_total[8];
+    longint in_flight_clear[8];
+    mir_age_entry verdict_entry[$];
+    longint verdict_elapsed[$];
+    longint verdict_held[$];
+    longint verdict_until[$];
+    int read_in_flight[8];
+    int write_in_flight[8];
+    bit watch_reads[8];
+    bit watch_writes[8];
+    logic [7:0] port_reset;
 
     // Figures
     int expected_request_latency;
@@ -150,6 +206,25 @@ package mir_ref_model_pkg;
       unjustified.delete();
       unjustified_deadline.delete();
       outstanding = 0;
+      lost_outstanding = 0;
+      age_prescale = 1023;
+      age_period_before = 1023;
+      age_limit = 255;
+      age_changed = cycle_count;
+      port_reset = 8'h00;
+      for (int c = 0; c < 8; c++) begin
+        age_clear(c);
+        read_held_total[c] = 0;
+        write_held_total[c] = 0;
+        read_in_flight[c] = 0;
+        write_in_flight[c] = 0;
+        watch_reads[c] = 1'b0;
+        watch_writes[c] = 1'b0;
+      end
+      verdict_entry.delete();
+      verdict_elapsed.delete();
+      verdict_held.delete();
+      verdict_until.delete();
     endfunction
 
     function int group_key(int initiator, bit write, logic [3:0] id);
@@ -179,6 +254,7 @@ package mir_ref_model_pkg;
       t.issue_gap = 0;
       t.w_delay = 0;
       t.w_gap = 0;
+      t.w_hold = 1'b0;
       t.accepted = 1'b0;
       t.beats_done = 0;
       t.w_taken = 0;
@@ -286,8 +362,8 @@ package mir_ref_model_pkg;
     function int outcomes_since(logic [5:0] region, longint since);
       int result;
       result = lookup(region);
-      foreach (history_cycle[n]) begin
-        if (history_cycle[n] + 16 >= since) result |= history_outcome[n][region];
+      for (int n = history_cycle.size() - 1; n >= 0 && history_cycle[n] + 16 >= since; n--) begin
+        result |= history_outcome[n][region];
       end
       return result;
     endfunction
@@ -325,6 +401,7 @@ package mir_ref_model_pkg;
     function void observe_quarantine(logic [7:0] vector);
       for (int c = 0; c < 8; c++) begin
         if (vector[c] && !quarantine[c]) begin
+          age_quarantine_rise(c);
           quarantine[c] = 1'b1;
           rehash(c);
         end else if (!vector[c] && quarantine[c]) begin
@@ -405,6 +482,7 @@ package mir_ref_model_pkg;
     endfunction
 
     function void tick();
+      age_check();
       for (int n = unjustified.size() - 1; n >= 0; n--) begin
         if (error_justified(unjustified[n])) begin
           unjustified[n].justified = 1'b1;
@@ -434,6 +512,7 @@ package mir_ref_model_pkg;
       key = group_key(t.initiator, t.write, t.id);
       groups[key].push_back(t);
       outstanding++;
+      if (t.may_be_lost) lost_outstanding++;
     endfunction
 
     function void write_beat_taken(mir_transaction t);
@@ -453,6 +532,7 @@ package mir_ref_model_pkg;
       t.done_cycle = cycle_count;
       void'(groups[key].pop_front());
       outstanding--;
+      if (t.may_be_lost) lost_outstanding--;
       if (t.write) writes_done++;
       else reads_done++;
     endfunction
@@ -483,6 +563,8 @@ package mir_ref_model_pkg;
         if (p.seen && p.target_beats > beat_in_piece && data == read_pattern(addr, p.channel) &&
             resp == target_response(addr)) begin
           if (t.measure) response_latency(first_valid - p.target_beat_cycle[beat_in_piece], t);
+          if (read_in_flight[p.channel] > 0) read_in_flight[p.channel]--;
+          mark_held(1'b0, p.channel, p.target_beat_cycle[beat_in_piece], first_valid);
         end else if (resp == RESP_SLVERR && data == 64'd0) begin
           p.error_answer = 1'b1;
           error_answers++;
@@ -558,6 +640,14 @@ package mir_ref_model_pkg;
       if (t.measure && t.pieces.size() == 1 && t.pieces[0].target_b_sent) begin
         response_latency(first_valid - t.pieces[0].target_b_cycle, t);
       end
+      foreach (t.pieces[n]) begin
+        if (t.pieces[n].seen && t.pieces[n].target_b_sent && write_in_flight[t.pieces[n].channel] > 0) begin
+          write_in_flight[t.pieces[n].channel]--;
+        end
+      end
+      if (t.pieces.size() == 1 && t.pieces[0].seen && t.pieces[0].target_b_sent) begin
+        mark_held(1'b1, t.pieces[0].channel, t.pieces[0].target_b_cycle, first_valid);
+      end
       t.response = resp;
       complete(t, key);
     endfunction
@@ -588,8 +678,13 @@ package mir_ref_model_pkg;
         end
         if (found >= 0) begin
           p = candidates[found];
-          if (write) pending_write[addr].delete(found);
-          else pending_read[addr].delete(found);
+          if (write) begin
+            pending_write[addr].delete(found);
+            if (pending_write[addr].size() == 0) pending_write.delete(addr);
+          end else begin
+            pending_read[addr].delete(found);
+            if (pending_read[addr].size() == 0) pending_read.delete(addr);
+          end
         end
       end
       if (found < 0) begin
@@ -687,6 +782,7 @@ package mir_ref_model_pkg;
       if (!read_tags.exists(tag_key(channel, tag))) return;
       p = read_tags[tag_key(channel, tag)];
       p.target_beats++;
+      if (!quarantine[channel]) read_in_flight[channel]++;
       p.target_beat_cycle.push_back(cycle_count);
       if (last) read_tags.delete(tag_key(channel, tag));
     endfunction
@@ -697,6 +793,7 @@ package mir_ref_model_pkg;
       if (!write_tags.exists(tag_key(channel, tag))) return;
       p = write_tags[tag_key(channel, tag)];
       p.target_b_sent = 1'b1;
+      if (!quarantine[channel]) write_in_flight[channel]++;
       p.target_b_resp = resp;
       p.target_b_cycle = cycle_count;
       write_tags.delete(tag_key(channel, tag));
@@ -712,10 +809,302 @@ package mir_ref_model_pkg;
       foreach (keys[n]) write_tags.delete(keys[n]);
     endfunction
 
+    function bit target_owes_read(int channel);
+      foreach (read_tags[k]) if (k / 128 == channel) return 1'b1;
+      return 1'b0;
+    endfunction
+
     function bit target_owes(int channel);
       foreach (read_tags[k]) if (k / 128 == channel) return 1'b1;
       foreach (write_tags[k]) if (k / 128 == channel) return 1'b1;
       return 1'b0;
+    endfunction
+
+    // Ageing rules of the specification, section Faults. A read ages from its AR at the target
+    // port, held or taken, to its last beat, and restarts at each beat. A write ages while its AW
+    // is held at the port, while one of its W beats is held there, and from its WLAST handshake
+    // to its B, and restarts at each W beat taken; it does not age while the slice waits for the
+    // initiator's data. Read counters pause only while the slice's R output holds a beat that the
+    // crossbar has not taken, and write counters only for the B output. An entry is stuck between
+    // (AGE_LIMIT - 1) x (AGE_PRESCALE + 1) and AGE_LIMIT x (AGE_PRESCALE + 1) cycles of ageing.
+    // The prescaler counts its old period down before it takes a new one, so entries that start
+    // in that time are not judged either. The bench calls this before and after the register
+    // writes, with the old period still known at the second call through age_period_before.
+    int age_period_before;
+
+    function void set_age_start();
+      age_period_before = age_prescale;
+      age_changed = 64'h7FFF_FFFF_FFFF_FFFF;
+    endfunction
+
+    function void set_age(int prescale, int limit);
+      age_changed = cycle_count;
+      if (prescale != age_period_before) age_changed = cycle_count + longint'(age_period_before) + 3;
+      age_prescale = prescale;
+      age_limit = limit;
+      age_period_before = prescale;
+    endfunction
+
+    function void age_clear(int c);
+      age_ar[c] = null;
+      age_aw[c] = null;
+      for (int k = 0; k < 128; k++) begin
+        age_read[c][k] = null;
+        age_write[c][k] = null;
+      end
+      age_w_order[c].delete();
+      read_held.delete(c);
+      write_held.delete(c);
+    endfunction
+
+    function mir_age_entry age_entry(int c, bit write, logic [39:0] addr);
+      mir_age_entry e = new();
+      e.channel = c;
+      e.write = write;
+      e.tag = -1;
+      e.addr = addr;
+      e.presented = 1'b1;
+      e.data_done = 1'b0;
+      e.restart = cycle_count;
+      e.aged = 0;
+      e.ageing_from = cycle_count;
+      e.held_at_restart = write ? write_held_total[c] : read_held_total[c];
+      e.flagged = 1'b0;
+      return e;
+    endfunction
+
+    function void age_restart(mir_age_entry e, bit ageing);
+      e.restart = cycle_count;
+      e.aged = 0;
+      e.held_at_restart = e.write ? write_held_total[e.channel] : read_held_total[e.channel];
+      e.ageing_from = ageing ? cycle_count : -1;
+    endfunction
+
+    function void age_set(mir_age_entry e, bit ageing);
+      if (ageing && e.ageing_from < 0) e.ageing_from = cycle_count;
+      if (!ageing && e.ageing_from >= 0) begin
+        e.aged += cycle_count - e.ageing_from;
+        e.ageing_from = -1;
+      end
+    endfunction
+
+    // One cycle of a target port
+    function void age_sample(int c, bit arvalid, bit arready, logic [6:0] arid, logic [39:0] araddr,
+                             bit awvalid, bit awready, logic [6:0] awid, logic [39:0] awaddr,
+                             bit wvalid, bit wready, bit wlast, bit rvalid, bit rready, logic [6:0] rid,
+                             bit rlast, bit bvalid, bit bready, logic [6:0] bid);
+      mir_age_entry e;
+      if (in_reset || quarantine[c]) return;
+
+      // reads
+      if (arvalid && age_ar[c] == null) age_ar[c] = age_entry(c, 1'b0, araddr);
+      if (arvalid && arready) begin
+        age_ar[c].tag = int'(arid);
+        age_ar[c].presented = 1'b0;
+        age_read[c][arid] = age_ar[c];
+        age_ar[c] = null;
+      end
+      if (rvalid && rready && age_read[c][rid] != null) begin
+        if (rlast) age_read[c][rid] = null;
+        else age_restart(age_read[c][rid], 1'b1);
+      end
+
+      // writes, whose W beats follow the AWs in the order they were presented
+      if (awvalid && age_aw[c] == null) begin
+        age_aw[c] = age_entry(c, 1'b1, awaddr);
+        age_w_order[c].push_back(age_aw[c]);
+      end
+      if (wvalid && age_w_order[c].size() > 0) begin
+        e = age_w_order[c][0];
+        if (wready) begin
+          age_restart(e, e.presented || wlast);
+          if (wlast) begin
+            e.data_done = 1'b1;
+            void'(age_w_order[c].pop_front());
+          end
+        end else begin
+          age_set(e, 1'b1);
+        end
+      end else if (age_w_order[c].size() > 0) begin
+        e = age_w_order[c][0];
+        age_set(e, e.presented);
+      end
+      if (awvalid && awready) begin
+        e = age_aw[c];
+        e.tag = int'(awid);
+        e.presented = 1'b0;
+        age_write[c][awid] = e;
+        age_aw[c] = null;
+        if (!e.data_done && !(wvalid && !wready && age_w_order[c].size() > 0 && age_w_order[c][0] == e)) age_set(e, 1'b0);
+      end
+      if (bvalid && bready && age_write[c][bid] != null) age_write[c][bid] = null;
+    endfunction
+
+    // A response beat that reached its initiator later than the 4 cycles of the response pipeline
+    // was held in its slice's output buffer from the cycle in which the crossbar could first
+    // have taken it.
+    function void mark_held(bit write, int c, longint target_cycle, longint initiator_cycle);
+      longint first;
+      longint last;
+      if (c < 0 || c > 7) return;
+      if (!(write ? watch_writes[c] : watch_reads[c])) return;
+      first = target_cycle + 3;
+      last = initiator_cycle - 2;
+      for (longint x = first; x <= last; x++) begin
+        if (write) begin
+          if (write_held.exists(c) && write_held[c].exists(x)) continue;
+          write_held[c][x] = 1'b1;
+          write_held_total[c]++;
+        end else begin
+          if (read_held.exists(c) && read_held[c].exists(x)) continue;
+          read_held[c][x] = 1'b1;
+          read_held_total[c]++;
+        end
+      end
+    endfunction
+
+    function longint age_tick_cycles();
+      return longint'(age_prescale) + 1;
+    endfunction
+
+    // A quarantine needs an entry that has aged long enough. Entries that started before the last
+    // change of the age registers are not judged.
+    function void age_quarantine_rise(int c);
+      longint oldest;
+      bit unknown;
+      longint lower;
+      oldest = -1;
+      unknown = 1'b0;
+      lower = longint'(age_limit - 1) * age_tick_cycles();
+      for (int k = 0; k < 258; k++) begin
+        mir_age_entry e;
+        if (k < 128) e = age_read[c][k];
+        else if (k < 256) e = age_write[c][k - 128];
+        else if (k == 256) e = age_ar[c];
+        else e = age_aw[c];
+        if (e == null) continue;
+        if (e.restart < age_changed) unknown = 1'b1;
+        if (oldest < 0 || e.restart < oldest) oldest = e.restart;
+      end
+      age_late(c, 1'b1);
+      in_flight_clear[c] = cycle_count + 64;
+      if (!unknown && age_limit != 0 && !in_reset) begin
+        if (oldest < 0) begin
+          fail($sformatf("ch%0d quarantined with no entry ageing at its target port", c));
+        end else if (cycle_count - oldest < lower) begin
+          fail($sformatf("ch%0d quarantined after %0d cycles of ageing, below (AGE_LIMIT - 1) x (AGE_PRESCALE + 1) = %0d",
+                         c, cycle_count - oldest, lower));
+        end
+      end
+      age_clear(c);
+    endfunction
+
+    // Stuck entries of a watched channel and direction must be caught: once an entry has aged
+    // AGE_LIMIT x (AGE_PRESCALE + 1) cycles, and the registered tick, compare and outputs have had
+    // their cycles, the channel's quarantine output is set. The verdict waits while response beats
+    // of the channel are still on their way, since a late one reveals held cycles.
+    function void age_check();
+      // Beats still counted on their way 64 cycles after a quarantine were dropped by the slice.
+      for (int c = 0; c < 8; c++) begin
+        if (quarantine[c] && cycle_count == in_flight_clear[c]) begin
+          read_in_flight[c] = 0;
+          write_in_flight[c] = 0;
+        end
+      end
+      if (age_limit == 0 || in_reset) return;
+      for (int n = verdict_entry.size() - 1; n >= 0; n--) begin
+        mir_age_entry e;
+        longint held;
+        e = verdict_entry[n];
+        held = e.write ? write_held_total[e.channel] : read_held_total[e.channel];
+        if ((e.write ? write_in_flight[e.channel] : read_in_flight[e.channel]) > 0 && cycle_count < verdict_until[n]) continue;
+        if (verdict_elapsed[n] - (held - verdict_held[n]) > age_upper()) age_late_fail(e, verdict_elapsed[n] - (held - verdict_held[n]), 1'b1);
+        verdict_entry.delete(n);
+        verdict_elapsed.delete(n);
+        verdict_held.delete(n);
+        verdict_until.delete(n);
+      end
+      if (cycle_count % 64 != 0) return;
+      for (int c = 0; c < 8; c++) begin
+        if (!quarantine[c]) age_late(c, 1'b0);
+      end
+    endfunction
+
+    function longint age_upper();
+      return longint'(age_limit) * age_tick_cycles() + 12;
+    endfunction
+
+    function void age_late_fail(mir_age_entry e, longint elapsed, bit at_rise);
+      string kind;
+      string state;
+      kind = e.write ? "write" : "read";
+      state = at_rise ? "when the channel was quarantined, after" : "with the channel not quarantined after";
+      fail($sformatf("ch%0d %s tag %0d addr %h had aged %0d cycles since cycle %0d, held cycles not counted, %s AGE_LIMIT %0d x %0d cycles",
+                     e.channel, kind, e.tag, e.addr, elapsed, e.restart, state, age_limit, age_tick_cycles()));
+    endfunction
+
+    // Watched entries past the bound are judged now and then, once their direction's response
+    // beats have reached the initiators. When the quarantine rises the candidates are kept and
+    // judged once the beats then on their way have arrived, or 64 cycles later.
+    function void age_late(int c, bit at_rise);
+      longint held;
+      if (age_limit == 0 || in_reset) return;
+      if (!(watch_reads[c] || watch_writes[c])) return;
+      for (int k = 0; k < 258; k++) begin
+        mir_age_entry e;
+        if (k < 128) e = watch_reads[c] ? age_read[c][k] : null;
+        else if (k < 256) e = watch_writes[c] ? age_write[c][k - 128] : null;
+        else if (k == 256) e = watch_reads[c] ? age_ar[c] : null;
+        else e = watch_writes[c] ? age_aw[c] : null;
+        if (e == null || e.flagged || e.restart < age_changed) continue;
+        held = e.write ? write_held_total[c] : read_held_total[c];
+        if (e.elapsed(cycle_count, held) <= age_upper()) continue;
+        if (at_rise) begin
+          verdict_entry.push_back(e);
+          verdict_elapsed.push_back(e.elapsed(cycle_count, held));
+          verdict_held.push_back(held);
+          verdict_until.push_back(cycle_count + 64);
+          continue;
+        end
+        if (e.write ? write_in_flight[c] > 0 : read_in_flight[c] > 0) continue;
+        e.flagged = 1'b1;
+        age_late_fail(e, e.elapsed(cycle_count, held), 1'b0);
+      end
+    endfunction
+
+    // Outcome that the release rules give a RELEASE write for a quarantined channel now: 0 refused,
+    // 1 either, 2 accepted. A forced release needs PORT_RESET, which also makes the slice forget
+    // what the target owes and drop what it presents. Every other release needs the slice free of
+    // entries and requests for the channel, and nothing owed by or presented to the target.
+    function int release_outcome(int c, bit forced, bit port_busy);
+      bit hold;
+      int outcome;
+      hold = port_reset[c];
+      if (forced && !hold) return 0;
+      if (!hold && (target_owes(c) || port_busy)) return 0;
+      outcome = 2;
+      foreach (groups[k]) begin
+        foreach (groups[k][n]) begin
+          mir_transaction t;
+          t = groups[k][n];
+          if (t.done || t.may_be_lost) continue;
+          foreach (t.pieces[m]) begin
+            mir_piece p;
+            bit answered;
+            p = t.pieces[m];
+            answered = t.write ? 1'b0 : (t.beats_done > p.first_beat + int'(p.len));
+            if (answered) continue;
+            if (p.seen) begin
+              if (p.channel == c) outcome = (t.write && !p.final_piece) ? ((outcome == 2) ? 1 : outcome) : 0;
+            end else if (p.destinations == (1 << c)) begin
+              outcome = 0;
+            end else if ((p.destinations & (1 << c)) != 0 && outcome == 2) begin
+              outcome = 1;
+            end
+          end
+        end
+      end
+      return outcome;
     endfunction
 
     // Latency figures
@@ -738,12 +1127,10 @@ package mir_ref_model_pkg;
     endfunction
 
     // Transactions that may never be answered (an uncorrectable table entry)
+    // A transaction is marked as possibly lost before it is accepted, so the count is kept as
+    // they are accepted and completed.
     function int unanswered();
-      int count = 0;
-      foreach (groups[k]) begin
-        foreach (groups[k][n]) if (!groups[k][n].may_be_lost) count++;
-      end
-      return count;
+      return outstanding - lost_outstanding;
     endfunction
 
     function void report_outstanding(int limit = 8);

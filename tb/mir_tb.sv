@@ -123,6 +123,9 @@ module mir_tb;
   logic target_own_reset [CHANNELS];
   logic target_reset [CHANNELS];
   logic [7:0] quarantine_allowed;
+  logic [7:0] port_reset_mask;
+  longint port_reset_from [CHANNELS];
+  int quarantined_for [CHANNELS];
   logic lockstep_allowed;
   logic uncorrectable_allowed;
   longint last_progress;
@@ -153,7 +156,12 @@ module mir_tb;
     uncorrectable_allowed = 1'b0;
     last_progress = 0;
     address_serial = 1;
-    for (int c = 0; c < CHANNELS; c++) target_own_reset[c] = 1'b0;
+    port_reset_mask = 8'h00;
+    for (int c = 0; c < CHANNELS; c++) begin
+      target_own_reset[c] = 1'b0;
+      port_reset_from[c] = 0;
+      quarantined_for[c] = 0;
+    end
   end
 
   // Design under test
@@ -503,6 +511,24 @@ module mir_tb;
       assert (!$isunknown({flt_irq, flt_quarantine, flt_lockstep, flt_uncorrectable}))
       else fail("fault output unknown after reset");
     end
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (!core_reset_flag) begin
+        model.age_sample(c, tgt_arvalid[c], tgt_arready[c], tgt_arid[c], tgt_araddr[c], tgt_awvalid[c],
+                         tgt_awready[c], tgt_awid[c], tgt_awaddr[c], tgt_wvalid[c], tgt_wready[c], tgt_wlast[c],
+                         tgt_rvalid[c], tgt_rready[c], tgt_rid[c], tgt_rlast[c], tgt_bvalid[c], tgt_bready[c],
+                         tgt_bid[c]);
+      end
+
+      // While PORT_RESET holds a quarantined channel, its port presents nothing and takes every
+      // response. The register write and the quarantine output each need a few cycles to act.
+      quarantined_for[c] = (!core_reset_flag && flt_quarantine[c]) ? quarantined_for[c] + 1 : 0;
+      if (port_reset_mask[c] && cycle_count >= port_reset_from[c] && quarantined_for[c] > 4 &&
+          !(!tgt_arvalid[c] && !tgt_awvalid[c] && !tgt_wvalid[c] && tgt_rready[c] && tgt_bready[c])) begin
+        fail($sformatf("tgt%0d held by PORT_RESET shows arvalid %b awvalid %b wvalid %b rready %b bready %b",
+                       c, tgt_arvalid[c], tgt_awvalid[c], tgt_wvalid[c], tgt_rready[c], tgt_bready[c]));
+        port_reset_from[c] = 64'h7FFF_FFFF_FFFF_FFFF;
+      end
+    end
     model.tick();
     for (int i = 0; i < INITIATORS; i++) begin
       if ((ini_rvalid[i] && ini_rready[i]) || (ini_bvalid[i] && ini_bready[i])) last_progress = cycle_count;
@@ -601,12 +627,13 @@ module mir_tb;
     repeat (count) @(posedge clk);
   endtask
 
-  task automatic wait_idle(int limit = 20000);
+  task automatic wait_idle_now(int limit, bit busy);
     longint start;
     start = cycle_count;
     while (1) begin
       bit queued;
-      queued = 1'b0;
+      queued = busy;
+      busy = 1'b0;
       for (int i = 0; i < INITIATORS; i++) begin
         if (read_queue[i].size() > 0 || write_queue[i].size() > 0) queued = 1'b1;
         if (ini_arvalid[i] || ini_awvalid[i] || ini_wvalid[i]) queued = 1'b1;
@@ -620,6 +647,32 @@ module mir_tb;
       @(posedge clk);
     end
     cycles(2);
+  endtask
+
+  // Waits for the bench to go idle run in one process too, for the same reason. An initiator
+  // model may take a queued request in the same time step before that process looks, when its
+  // valid is not out yet, so the caller notes whether anything was queued.
+  bit idle_pending;
+  bit idle_busy;
+  int idle_limit;
+
+  initial begin
+    idle_pending = 1'b0;
+    forever begin
+      wait (idle_pending);
+      wait_idle_now(idle_limit, idle_busy);
+      idle_pending = 1'b0;
+    end
+  end
+
+  task automatic wait_idle(int limit = 20000);
+    idle_busy = model.unanswered() != 0;
+    for (int i = 0; i < INITIATORS; i++) begin
+      if (read_queue[i].size() > 0 || write_queue[i].size() > 0) idle_busy = 1'b1;
+    end
+    idle_limit = limit;
+    idle_pending = 1'b1;
+    wait (!idle_pending);
   endtask
 
   task automatic wait_targets_idle(logic [7:0] mask, int limit = 5000);
@@ -663,6 +716,7 @@ module mir_tb;
     targets_follow_core = with_targets;
     model.in_reset = 1'b1;
     model.reset();
+    port_reset_mask = 8'h00;
     repeat (length) @(posedge clk);
     settle();
     rst_n = 1'b1;
@@ -803,11 +857,12 @@ module mir_tb;
   localparam logic [11:0] REG_IRQ_ENABLE = 12'h01C;
   localparam logic [11:0] REG_ECC_INJECT = 12'h020;
   localparam logic [11:0] REG_STEER_DIAG = 12'h024;
+  localparam logic [11:0] REG_PORT_RESET = 12'h028;
   localparam logic [11:0] REG_REMAP = 12'h040;
   localparam logic [11:0] REG_CHSTAT = 12'h080;
 
   // Register write that must succeed; remap and diagnostic writes open a steering window.
-  task automatic write_reg(logic [11:0] addr, logic [31:0] data, logic [3:0] strobe = 4'hF);
+  task automatic write_reg_now(logic [11:0] addr, logic [31:0] data, logic [3:0] strobe);
     logic [1:0] resp;
     longint far;
     far = cycle_count + 100000;
@@ -824,10 +879,45 @@ module mir_tb;
     end
   endtask
 
-  task automatic read_reg(logic [11:0] addr, output logic [31:0] data);
+  task automatic read_reg_now(logic [11:0] addr, output logic [31:0] data);
     logic [1:0] resp;
     cfg_read(addr, data, resp);
     if (resp !== RESP_OKAY) fail($sformatf("cfg read of %h answered %b", addr, resp));
+  endtask
+
+  // The tests' register accesses are carried out by one process, because Verilator inlines a
+  // task at every call and the accesses are called from hundreds of places.
+  bit reg_pending;
+  bit reg_is_write;
+  logic [11:0] reg_addr;
+  logic [31:0] reg_data;
+  logic [3:0] reg_strobe;
+
+  initial begin
+    reg_pending = 1'b0;
+    forever begin
+      wait (reg_pending);
+      if (reg_is_write) write_reg_now(reg_addr, reg_data, reg_strobe);
+      else read_reg_now(reg_addr, reg_data);
+      reg_pending = 1'b0;
+    end
+  end
+
+  task automatic write_reg(logic [11:0] addr, logic [31:0] data, logic [3:0] strobe = 4'hF);
+    reg_addr = addr;
+    reg_data = data;
+    reg_strobe = strobe;
+    reg_is_write = 1'b1;
+    reg_pending = 1'b1;
+    wait (!reg_pending);
+  endtask
+
+  task automatic read_reg(logic [11:0] addr, output logic [31:0] data);
+    reg_addr = addr;
+    reg_is_write = 1'b0;
+    reg_pending = 1'b1;
+    wait (!reg_pending);
+    data = reg_data;
   endtask
 
   task automatic expect_reg(logic [11:0] addr, logic [31:0] expected, logic [31:0] mask = 32'hFFFF_FFFF);
@@ -848,8 +938,88 @@ module mir_tb;
   endtask
 
   task automatic set_age(int prescale, int limit);
+    model.set_age_start();
     write_reg(REG_AGE_PRESCALE, 32'(prescale));
     write_reg(REG_AGE_LIMIT, 32'(limit));
+    model.set_age(prescale, limit);
+  endtask
+
+  // PORT_RESET as the bench knows it. A bit that is cleared stops the hold checks at once, and
+  // one that is set starts them a few cycles after the write's response.
+  task automatic write_port_reset(logic [7:0] mask);
+    logic [7:0] cleared;
+    logic [7:0] added;
+    cleared = port_reset_mask & ~mask;
+    added = mask & ~port_reset_mask;
+    port_reset_mask &= mask;
+    model.port_reset &= mask;
+    write_reg(REG_PORT_RESET, {24'd0, mask});
+    for (int c = 0; c < CHANNELS; c++) if (added[c]) port_reset_from[c] = cycle_count + 6;
+    port_reset_mask = mask;
+    model.port_reset = mask;
+    if (cleared != 8'h00) cycles(4);
+  endtask
+
+  // The target's own reset, which makes the target model forget everything it holds
+  task automatic target_reset_set(int channel, bit on);
+    @(posedge clk);
+    settle();
+    target_own_reset[channel] = on;
+    @(posedge clk);
+  endtask
+
+  function automatic bit port_busy(int channel);
+    return tgt_arvalid[channel] || tgt_awvalid[channel] || tgt_wvalid[channel];
+  endfunction
+
+  // Write RELEASE for the channels in the mask and judge each against the release rules, with
+  // the outcome the model gives before the write and after its response; where the two differ,
+  // either is accepted. With quick set the fault output is read instead of QUARANTINE.
+  task automatic release_channels(logic [7:0] mask, bit forced, string what, bit quick = 1'b0);
+    int predicted [CHANNELS];
+    int outcome;
+    logic [31:0] data;
+    logic [7:0] was_quarantined;
+    was_quarantined = flt_quarantine;
+    for (int c = 0; c < CHANNELS; c++) predicted[c] = model.release_outcome(c, forced, port_busy(c));
+    write_reg(REG_RELEASE, forced ? {16'd0, mask, 8'd0} : {24'd0, mask});
+    for (int c = 0; c < CHANNELS; c++) begin
+      outcome = model.release_outcome(c, forced, port_busy(c));
+      if (outcome != predicted[c]) predicted[c] = 1;
+    end
+    cycles(6);
+    if (quick) data = {24'd0, flt_quarantine};
+    else read_reg(REG_QUARANTINE, data);
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (!mask[c]) continue;
+      if (!was_quarantined[c]) begin
+        if (data[c]) fail($sformatf("%s: channel %0d quarantined by a release", what, c));
+      end else if (predicted[c] == 0 && !data[c]) begin
+        fail($sformatf("%s: %s release of channel %0d accepted, which the release rules refuse", what,
+                       forced ? "forced" : "normal", c));
+      end else if (predicted[c] == 2 && data[c]) begin
+        fail($sformatf("%s: %s release of channel %0d refused, which the release rules accept", what,
+                       forced ? "forced" : "normal", c));
+      end
+    end
+    if (!quick && data[7:0] != flt_quarantine) fail($sformatf("QUARANTINE %h and flt_quarantine %b disagree", data, flt_quarantine));
+  endtask
+
+  // The integration procedure for a target reset: the target's reset, then PORT_RESET, the
+  // target out of reset, the forced release, and PORT_RESET cleared. The hold drops what the port
+  // presents while the target is in reset, and the target comes back empty.
+  task automatic reset_target_port(int channel, string what);
+    logic [7:0] bit_c;
+    bit_c = 8'(1 << channel);
+    target_reset_set(channel, 1'b1);
+    target_recovered(channel);
+    write_port_reset(port_reset_mask | bit_c);
+    cycles(8);
+    if (port_busy(channel)) fail($sformatf("%s: tgt%0d still presents a request or write beat under PORT_RESET", what, channel));
+    target_reset_set(channel, 1'b0);
+    cycles(2);
+    release_channels(bit_c, 1'b1, what);
+    write_port_reset(port_reset_mask & ~bit_c);
   endtask
 
   task automatic restore_remap();
@@ -1318,7 +1488,7 @@ module mir_tb;
 
   task automatic split_alignment();
     mir_transaction row[$];
-    int offsets[5] = '{12'h0E8, 12'h0F9, 12'h0D4, 12'h0FE, 12'h0CC};
+    int offsets[7] = '{12'h0E8, 12'h0F9, 12'h0D4, 12'h0FE, 12'h0CC, 12'h0FF, 12'h081};
     for (int i = 0; i < INITIATORS; i++) begin
       for (int size = 0; size < 4; size++) begin
         foreach (offsets[k]) begin
@@ -1330,6 +1500,7 @@ module mir_tb;
           first = (256 - aligned) / bytes;
           row.push_back(read(i, k, fresh_page(offsets[k]), first + 1, size));
           row.push_back(write(i, k, fresh_page(offsets[k]), first + 1, size));
+          if (k % 2 == 1) model.sparse_strobes(row[row.size() - 1]);
         end
         wait_idle();
         foreach (row[n]) begin
@@ -1557,23 +1728,18 @@ module mir_tb;
     target_latency[c] = 2;
     set_age(1, 32);
 
-    // A write whose B never comes quarantines the channel. A forced release after the target's
-    // reset frees its entry.
+    // A write whose B never comes quarantines the channel. Neither release is taken while the
+    // target owes the B, a forced one not without PORT_RESET, and the target reset procedure
+    // frees the entry.
     quarantine_allowed = bit_c;
     target_hold_b[c] = 1'b1;
     t = write(c % 4, 15, fresh_address(c), 3);
     wait_quarantine(c);
     wait_idle();
     expect_error_answer(t, "write whose B never came");
-    target_own_reset[c] = 1'b1;
-    cycles(2);
-    target_own_reset[c] = 1'b0;
-    target_hold_b[c] = 1'b0;
-    target_withdraw_allowed[c] = 1'b1;
-    write_reg(REG_RELEASE, 32'(bit_c) << 8);
-    cycles(20);
-    target_withdraw_allowed[c] = 1'b0;
-    expect_reg(REG_QUARANTINE, 32'h0);
+    release_channels(bit_c, 1'b0, "release while the B is owed");
+    release_channels(bit_c, 1'b1, "forced release without PORT_RESET");
+    reset_target_port(c, "forced release after a target reset");
     quarantine_allowed = 8'h00;
     restore_remap();
 
@@ -1643,6 +1809,175 @@ module mir_tb;
     foreach (row[n]) expect_clean_answer(row[n], "traffic after a release");
     row.delete();
     write_reg(REG_FAULT, 32'h4);
+  endtask
+
+  // Target 5 stops with a read taken, a write burst half taken and a read held at its port, and
+  // is then reset by the integration procedure. The fresh target answers slowly, so a tag it had
+  // been shown before its reset would meet a new request's tag while the old data is still due.
+  task automatic port_reset_case();
+    mir_transaction taken;
+    mir_transaction half;
+    mir_transaction held;
+    mir_transaction row[$];
+    int c;
+    logic [7:0] bit_c;
+    c = 5;
+    bit_c = 8'(1 << c);
+    set_age(1, 32);
+    quarantine_allowed = bit_c;
+    target_hold_responses[c] = 1'b1;
+    taken = read(0, 1, fresh_address(c), 3);
+    wait_seen(taken);
+    target_w_beats_left[c] = 3;
+    half = write(1, 1, fresh_address(c), 7);
+    wait_seen(half);
+    cycles(12);
+    target_hold_ar[c] = 1'b1;
+    held = read(2, 1, fresh_address(c), 1);
+    wait_quarantine(c);
+    wait_idle();
+    expect_error_answer(taken, "read taken by target 5 before it stopped");
+    expect_error_answer(half, "write burst half taken by target 5");
+    expect_error_answer(held, "read held at the port of target 5");
+    if (held.pieces[0].seen) fail("read held at the port of target 5 was taken before the target reset");
+
+    target_latency[c] = 300;
+    reset_target_port(c, "forced release after the reset of target 5");
+    set_age(1, 255);
+    quarantine_allowed = 8'h00;
+    write_reg(REG_REMAP, 32'h7654_3210);
+    for (int n = 0; n < 8; n++) begin
+      row.push_back(read(n % 4, 3, address_in_region(fresh_page(0), 6'(c)), 1));
+      row.push_back(write(n % 4, 3, address_in_region(fresh_page(0), 6'(c)), 1));
+    end
+    wait_idle();
+    foreach (row[n]) expect_clean_answer(row[n], "request to target 5 after its reset");
+    if (held.pieces[0].seen) fail("read dropped by PORT_RESET reached target 5 after its reset");
+    row.delete();
+    target_latency[c] = 2;
+    set_age(1, 32);
+    restore_remap();
+  endtask
+
+  // Channel 2 is in order and stops with every entry of its read table outstanding. More reads to
+  // it wait at the heads of every initiator's read queue, steered before the rehash, with reads
+  // to healthy channels behind them. A write held at the port and one queued behind it, which the
+  // target never sees, are answered too. The quarantined slice grants the waiting reads without
+  // table entries, so the healthy reads complete once the answers are out.
+  task automatic full_table_case();
+    mir_transaction full[$];
+    mir_transaction queued[$];
+    mir_transaction healthy[$];
+    mir_transaction presented_write;
+    mir_transaction hidden_write;
+    longint quarantined_at;
+    int c;
+    int late_before;
+    int late_after;
+    bit all_done;
+    logic [7:0] bit_c;
+    c = 2;
+    bit_c = 8'(1 << c);
+    set_age(3, 64);
+    set_inorder(bit_c);
+    quarantine_allowed = bit_c;
+    late_count(c, late_before);
+    target_hold_responses[c] = 1'b1;
+    target_hold_aw[c] = 1'b1;
+    for (int i = 0; i < INITIATORS; i++) begin
+      for (int n = 0; n < 16; n++) full.push_back(read(i, 1, fresh_address(c), 0));
+    end
+    presented_write = write(0, 1, fresh_address(c), 1);
+    while (!(tgt_awvalid[c] && tgt_awaddr[c] == presented_write.addr)) @(posedge clk);
+    hidden_write = write(1, 1, fresh_address(c), 1);
+    foreach (full[n]) wait_seen(full[n], 2000);
+    for (int i = 0; i < INITIATORS; i++) begin
+      for (int n = 0; n < 3; n++) queued.push_back(read(i, 1, fresh_address(c), 0));
+      for (int n = 0; n < 2; n++) healthy.push_back(read(i, 2 + n, fresh_address((c + 1 + i + 2 * n) % 8), 1));
+    end
+    wait_quarantine(c, 1000);
+    quarantined_at = cycle_count;
+    do begin
+      all_done = 1'b1;
+      foreach (healthy[n]) if (!healthy[n].done) all_done = 1'b0;
+      if (!all_done && cycle_count - quarantined_at > 80 * 70 + 600) begin
+        foreach (healthy[n]) begin
+          if (!healthy[n].done) fail($sformatf("%s to a healthy channel not answered %0d cycles after channel %0d quarantined with its read table full",
+                                               healthy[n].describe(), cycle_count - quarantined_at, c));
+        end
+        break;
+      end
+      @(posedge clk);
+    end while (!all_done);
+    target_hold_responses[c] = 1'b0;
+    target_hold_aw[c] = 1'b0;
+    wait_idle();
+    foreach (full[n]) expect_error_answer(full[n], "read outstanding in a full table");
+    foreach (queued[n]) begin
+      expect_error_answer(queued[n], "read waiting for a full table");
+      if (queued[n].pieces[0].seen) fail($sformatf("%s reached target %0d after the quarantine", queued[n].describe(), c));
+      foreach (full[k]) begin
+        if (full[k].done && queued[n].done && queued[n].done_cycle <= full[k].done_cycle) begin
+          fail($sformatf("%s, granted after the quarantine, was answered before %s, which was in the table", queued[n].describe(),
+                         full[k].describe()));
+          break;
+        end
+      end
+    end
+    foreach (healthy[n]) expect_clean_answer(healthy[n], "read to a healthy channel behind a full table");
+    expect_error_answer(presented_write, "write held at the port of a full channel");
+    expect_error_answer(hidden_write, "write queued behind a held AW");
+    if (hidden_write.pieces[0].seen) fail("write dropped before its AW was presented reached the target");
+    wait_targets_idle(bit_c);
+    cycles(20);
+    late_count(c, late_after);
+    if (late_after - late_before < 65) fail($sformatf("channel %0d counted %0d late responses, expected at least 65", c, late_after - late_before));
+    release_channels(bit_c, 1'b0, "release after a full table was answered");
+    quarantine_allowed = 8'h00;
+    set_inorder(8'h00);
+    set_age(1, 32);
+    restore_remap();
+  endtask
+
+  // ini0's write to channel 6 is steered before channel 6 quarantines and waits at the ordering
+  // stage behind slow data of its write to channel 1. A release must not be taken while it waits,
+  // and once the data moves the write is answered by the quarantined slice, never by target 6.
+  task automatic held_steering_case();
+    mir_transaction slow;
+    mir_transaction held;
+    mir_transaction stuck;
+    int c;
+    logic [7:0] bit_c;
+    c = 6;
+    bit_c = 8'(1 << c);
+    set_age(1, 32);
+    quarantine_allowed = bit_c;
+    slow = write(0, 1, fresh_address(1), 3);
+    slow.w_hold = 1'b1;
+    wait_seen(slow);
+    held = write(0, 2, fresh_address(c), 1);
+    while (!held.accepted) @(posedge clk);
+    cycles(8);
+    if (held.pieces[0].seen) fail("write to channel 6 passed the ordering stage while ini0's data was owed to channel 1");
+    target_hold_responses[c] = 1'b1;
+    stuck = read(1, 1, fresh_address(c), 0);
+    wait_quarantine(c);
+    while (!stuck.done) @(posedge clk);
+    expect_error_answer(stuck, "read at stopped target 6");
+    target_hold_responses[c] = 1'b0;
+    wait_targets_idle(bit_c);
+    cycles(100);
+    expect_remap();
+    release_channels(bit_c, 1'b0, "release while a write steered to channel 6 waits at the ordering stage");
+    release_channels(bit_c, 1'b0, "second release while the write still waits");
+    slow.w_hold = 1'b0;
+    wait_idle();
+    expect_clean_answer(slow, "write with slow data to channel 1");
+    expect_error_answer(held, "write steered to channel 6 before its quarantine");
+    if (held.pieces[0].seen) fail("write steered to channel 6 before its quarantine reached target 6");
+    release_channels(bit_c, 1'b0, "release once the steered write was answered");
+    quarantine_allowed = 8'h00;
+    restore_remap();
   endtask
 
   task automatic test_quarantine();
@@ -1803,24 +2138,14 @@ module mir_tb;
     for (int n = 1; n < row.size(); n++) expect_clean_answer(row[n], "read issued after the error answer");
     row.delete();
 
-    // Forced release after the target itself is reset. The target takes nothing until the release
-    // is done, since the read at its port and the rest of the burst are withdrawn.
-    write_reg(REG_RELEASE, 32'h80);
+    // Target 7 is reset by the integration procedure. The port keeps its held read and write
+    // burst until PORT_RESET acts, and the reset target never sees them.
+    release_channels(8'h80, 1'b0, "release with a read held at target 7");
+    if (!tgt_arvalid[7] || !tgt_wvalid[7]) fail("target 7 port dropped its held read or write burst before PORT_RESET");
+    reset_target_port(7, "forced release after the reset of target 7");
     cycles(20);
-    expect_reg(REG_QUARANTINE, 32'h80);
-    if (!tgt_arvalid[7] || !tgt_wvalid[7]) fail("target 7 port dropped its held read or write burst before the forced release");
-    target_own_reset[7] = 1'b1;
-    cycles(2);
-    target_own_reset[7] = 1'b0;
-    target_hold_responses[7] = 1'b0;
-    target_withdraw_allowed[7] = 1'b1;
-    write_reg(REG_RELEASE, 32'h8000);
-    cycles(20);
-    target_withdraw_allowed[7] = 1'b0;
-    expect_reg(REG_QUARANTINE, 32'h00);
-    if (tgt_arvalid[7] || tgt_wvalid[7]) fail("forced release left a request or write beat presented at target 7");
-    target_hold_ar[7] = 1'b0;
-    target_w_beats_left[7] = -1;
+    if (tgt_arvalid[7] || tgt_wvalid[7]) fail("the target reset procedure left a request or write beat presented at target 7");
+    if (presented.pieces[0].seen) fail("read held at the port of target 7 reached the target after its reset");
     quarantine_allowed = 8'h00;
     restore_remap();
     for (int n = 0; n < 8; n++) row.push_back(read(n % 4, 12, fresh_address(7), 3));
@@ -1857,6 +2182,12 @@ module mir_tb;
     traffic_check(8);
 
     for (int c = 0; c < CHANNELS; c++) channel_quarantine(c);
+
+    port_reset_case();
+    held_ready_case();
+    full_table_case();
+    read_backpressure_case();
+    held_steering_case();
   endtask
 
   // One injected error is counted at least once, and at most once for each read of the entry.
@@ -1907,6 +2238,255 @@ module mir_tb;
       end
     end
     if (flt_uncorrectable) fail("flt_uncorrectable counts_after single-bit errors");
+  endtask
+
+  // A target that holds WREADY low in the middle of a 16-beat burst, one that holds AWREADY and
+  // WREADY low and one that holds ARREADY low are each caught in time, and the initiator's later
+  // writes to other channels, which wait for the burst's data under the write-data rule, go on.
+  task automatic held_ready_case();
+    mir_transaction stuck;
+    mir_transaction row[$];
+    int c;
+    logic [7:0] bit_c;
+    set_age(1, 32);
+    for (int variant = 0; variant < 3; variant++) begin
+      c = 2 + 2 * variant;
+      bit_c = 8'(1 << c);
+      quarantine_allowed = bit_c;
+      model.watch_reads[c] = 1'b1;
+      model.watch_writes[c] = 1'b1;
+      case (variant)
+        0: begin
+          target_w_beats_left[c] = 3;
+          stuck = write(0, 3, fresh_address(c), 15);
+        end
+        1: begin
+          target_hold_aw[c] = 1'b1;
+          target_hold_w[c] = 1'b1;
+          stuck = write(0, 3, fresh_address(c), 3);
+        end
+        default: begin
+          target_hold_ar[c] = 1'b1;
+          stuck = read(0, 3, fresh_address(c), 3);
+        end
+      endcase
+      for (int n = 0; n < 4; n++) row.push_back(write(0, 4 + n, fresh_address((c + 1 + n) % 8), 1));
+      wait_quarantine(c, 800);
+      wait_idle(3000);
+      expect_error_answer(stuck, variant == 0 ? "write whose target stopped taking data" :
+                                 variant == 1 ? "write whose AW and data the target never took" : "read whose AR the target never took");
+      if (variant == 0 && stuck.pieces[0].target_w_beats != 3) fail($sformatf("target %0d took %0d beats, expected 3", c, stuck.pieces[0].target_w_beats));
+      foreach (row[n]) expect_clean_answer(row[n], "write to another channel behind a stopped burst");
+      row.delete();
+      model.watch_reads[c] = 1'b0;
+      model.watch_writes[c] = 1'b0;
+      target_recovered(c);
+      wait_targets_idle(bit_c);
+      cycles(20);
+      release_channels(bit_c, 1'b0, "release once the target took what it had held");
+      quarantine_allowed = 8'h00;
+    end
+    restore_remap();
+  endtask
+
+  // Target 3 returns read data but no B, and ini0 holds RREADY low until its write is answered.
+  // The held read data pause only the read counters, so the write is still caught.
+  task automatic read_backpressure_case();
+    mir_transaction reads[$];
+    mir_transaction w;
+    int c;
+    int waited;
+    logic [7:0] bit_c;
+    c = 3;
+    bit_c = 8'(1 << c);
+    set_age(1, 32);
+    quarantine_allowed = bit_c;
+    model.watch_writes[c] = 1'b1;
+    target_hold_b[c] = 1'b1;
+    rready_hold[0] = 1'b1;
+    for (int n = 0; n < 4; n++) reads.push_back(read(0, n, fresh_address(c), 7));
+    foreach (reads[n]) wait_seen(reads[n]);
+    cycles(20);
+    w = write(0, 8, fresh_address(c), 1);
+    waited = 0;
+    while (!w.done && waited < 1500) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!w.done) fail($sformatf("write to target 3 not answered %0d cycles after it was issued while ini0 held RREADY low", waited));
+    rready_hold[0] = 1'b0;
+    wait_idle();
+    expect_error_answer(w, "write whose B never came while ini0 held RREADY low");
+    foreach (reads[n]) if (!reads[n].done) fail($sformatf("%s not answered", reads[n].describe()));
+    model.watch_writes[c] = 1'b0;
+    target_recovered(c);
+    wait_targets_idle(bit_c);
+    cycles(20);
+    release_channels(bit_c, 1'b0, "release after the held read data");
+    quarantine_allowed = 8'h00;
+    restore_remap();
+  endtask
+
+  // Every entry of both tables of every channel in turn as the only one stuck, on all channels at
+  // once. In round s the channels' entries 0 to s are taken by single-beat reads and writes to
+  // in-order targets, which answer 180 cycles after each AR and each WLAST. Read s is never
+  // answered, so it alone must quarantine its channel within the ageing window, while the other
+  // reads' beats arrive during its wait. Write s has its data held back by the initiator until
+  // read s is at the port, so it cannot be the first to be caught, and the target keeps its B,
+  // so a release must wait for it. In the last round four younger reads and writes are stuck as
+  // well, allocated below entry 63, and every answer must follow the allocation order.
+  task automatic sweep_round(int s, ref int late_expected[CHANNELS]);
+    mir_transaction reads_before[$];
+    mir_transaction writes_before[$];
+    mir_transaction last_read[CHANNELS];
+    mir_transaction last_write[CHANNELS];
+    mir_transaction younger_reads[CHANNELS][$];
+    mir_transaction younger_writes[CHANNELS][$];
+    mir_transaction order[$];
+    mir_transaction t;
+    logic [39:0] addr;
+    bit waiting;
+    longint start;
+    for (int c = 0; c < CHANNELS; c++) begin
+      target_stuck_read_tag[c] = s;
+      target_stuck_b_tag[c] = s;
+      model.watch_reads[c] = 1'b1;
+      model.watch_writes[c] = 1'b1;
+    end
+    // Each initiator writes to one channel at a time, since an AW to another channel waits for
+    // the data of the last one.
+    for (int k = 0; k < s; k++) begin
+      for (int c = 0; c < CHANNELS; c++) reads_before.push_back(read((c + k) % 4, c, address_in_region(fresh_page(0), 6'(c)), 0));
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int k = 0; k < s; k++) writes_before.push_back(write(c % 4, c, address_in_region(fresh_page(0), 6'(c)), 0));
+    end
+    foreach (reads_before[n]) wait_seen(reads_before[n], 2000);
+    for (int c = 0; c < CHANNELS; c++) last_read[c] = read(c % 4, c, address_in_region(fresh_page(0), 6'(c)), 0);
+    foreach (writes_before[n]) wait_seen(writes_before[n], 2000);
+    for (int c = 0; c < CHANNELS; c++) begin
+      last_write[c] = write(c % 4, c, address_in_region(fresh_page(0), 6'(c)), 0);
+      last_write[c].w_hold = 1'b1;
+    end
+    if (s == 63) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        for (int j = 0; j < 4; j++) begin
+          addr = address_in_region(fresh_page(0), 6'(c));
+          stuck_read_address[addr] = 1'b1;
+          younger_reads[c].push_back(read((c + j) % 4, c, addr, 0));
+          addr = address_in_region(fresh_page(0), 6'(c));
+          stuck_b_address[addr] = 1'b1;
+          younger_writes[c].push_back(write((c + j) % 4, c, addr, 0));
+        end
+      end
+    end
+    for (int c = 0; c < CHANNELS; c++) wait_seen(last_read[c]);
+    for (int c = 0; c < 4; c++) wait_seen(last_write[c]);
+    cycles(20);
+    for (int c = 0; c < 4; c++) last_write[c].w_hold = 1'b0;
+    for (int c = 4; c < CHANNELS; c++) wait_seen(last_write[c]);
+    for (int c = 4; c < CHANNELS; c++) last_write[c].w_hold = 1'b0;
+
+    // The round tests entry s only if the last requests took it.
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (last_read[c].pieces[0].tag != s || last_write[c].pieces[0].tag != s) begin
+        fail($sformatf("round %0d: the last read and write of channel %0d took tags %0d and %0d", s, c,
+                       last_read[c].pieces[0].tag, last_write[c].pieces[0].tag));
+      end
+    end
+    for (int c = 0; c < CHANNELS; c++) wait_quarantine(c, 600);
+    start = cycle_count;
+    do begin
+      waiting = 1'b0;
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (!last_read[c].done || !last_write[c].done) waiting = 1'b1;
+        foreach (younger_reads[c][n]) if (!younger_reads[c][n].done || !younger_writes[c][n].done) waiting = 1'b1;
+      end
+      if (waiting && cycle_count - start > 2000) begin
+        fail($sformatf("round %0d: stuck entries not answered 2000 cycles after the quarantine", s));
+        break;
+      end
+      @(posedge clk);
+    end while (waiting);
+    foreach (reads_before[n]) expect_clean_answer(reads_before[n], $sformatf("round %0d: read answered before the quarantine", s));
+    foreach (writes_before[n]) expect_clean_answer(writes_before[n], $sformatf("round %0d: write answered before the quarantine", s));
+    for (int c = 0; c < CHANNELS; c++) begin
+      expect_error_answer(last_read[c], $sformatf("round %0d: stuck read", s));
+      expect_error_answer(last_write[c], $sformatf("round %0d: write owed its B", s));
+      late_expected[c] += 2 + younger_reads[c].size() + younger_writes[c].size();
+      for (int direction = 0; direction < 2 && s == 63; direction++) begin
+        order.delete();
+        order.push_back(direction ? last_write[c] : last_read[c]);
+        if (direction) foreach (younger_writes[c][n]) order.push_back(younger_writes[c][n]);
+        else foreach (younger_reads[c][n]) order.push_back(younger_reads[c][n]);
+        order.sort() with (item.pieces[0].issue_cycle);
+        if (order[0] != (direction ? last_write[c] : last_read[c])) fail($sformatf("ch%0d: entry 63 was not the oldest", c));
+        for (int n = 1; n < order.size(); n++) begin
+          if (order[n].pieces[0].tag != n - 1) fail($sformatf("ch%0d: younger stuck %s took tag %0d, expected %0d", c,
+                                                             direction ? "write" : "read", order[n].pieces[0].tag, n - 1));
+        end
+        for (int n = 1; n < order.size(); n++) begin
+          expect_error_answer(order[n], "younger stuck request");
+          if (order[n].done_cycle <= order[n - 1].done_cycle) begin
+            fail($sformatf("ch%0d: SLVERR answer of %s came before that of %s, allocated earlier", c,
+                           order[n].describe(), order[n - 1].describe()));
+          end
+        end
+      end
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      model.watch_reads[c] = 1'b0;
+      model.watch_writes[c] = 1'b0;
+    end
+
+    // read s and write s still owed, then write s alone, then nothing
+    release_channels(8'hFF, 1'b0, $sformatf("round %0d: release while entry %0d is owed its read data and B", s, s), 1'b1);
+    stuck_read_address.delete();
+    for (int c = 0; c < CHANNELS; c++) target_stuck_read_tag[c] = -1;
+    start = cycle_count;
+    for (int c = 0; c < CHANNELS; c++) begin
+      while (model.target_owes_read(c) && cycle_count - start < 1000) @(posedge clk);
+    end
+    cycles(8);
+    release_channels(8'hFF, 1'b0, $sformatf("round %0d: release while write entry %0d is owed its B", s, s), 1'b1);
+    stuck_b_address.delete();
+    for (int c = 0; c < CHANNELS; c++) target_stuck_b_tag[c] = -1;
+    wait_targets_idle(8'hFF);
+    cycles(8);
+    release_channels(8'hFF, 1'b0, $sformatf("round %0d: release once nothing is owed", s), 1'b1);
+    write_reg(REG_REMAP, 32'h7654_3210);
+  endtask
+
+  task automatic entry_sweep();
+    int late_before[CHANNELS];
+    int late_after[CHANNELS];
+    int late_expected[CHANNELS];
+    restore_remap();
+    set_inorder(8'hFF);
+    set_age(0, 200);
+    for (int c = 0; c < CHANNELS; c++) begin
+      late_count(c, late_before[c]);
+      late_expected[c] = 0;
+      target_latency[c] = 180;
+    end
+    quarantine_allowed = 8'hFF;
+
+    // The prescaler finishes its old period of 1,024 cycles first.
+    cycles(1030);
+    for (int s = 0; s < 64; s++) sweep_round(s, late_expected);
+    quarantine_allowed = 8'h00;
+    for (int c = 0; c < CHANNELS; c++) begin
+      late_count(c, late_after[c]);
+      if (late_after[c] - late_before[c] != late_expected[c]) begin
+        fail($sformatf("channel %0d counted %0d late responses in the entry sweep, expected %0d", c,
+                       late_after[c] - late_before[c], late_expected[c]));
+      end
+    end
+    target_defaults();
+    set_inorder(8'h00);
+    set_age(1023, 255);
+    write_reg(REG_FAULT, 32'h4);
+    restore_remap();
   endtask
 
   // ---------------------------------------------------------------------------------------------
@@ -2019,6 +2599,7 @@ module mir_tb;
     wait_idle();
     for (int c = 0; c < CHANNELS; c++) expect_reg(REG_CHSTAT + 12'(4 * c), 32'h0);
     ecc_every_channel();
+    entry_sweep();
   endtask
 
   // ---------------------------------------------------------------------------------------------
@@ -2203,6 +2784,7 @@ module mir_tb;
             core_reset_flag = 1'b1;
             model.in_reset = 1'b1;
             model.reset();
+            port_reset_mask = 8'h00;
             fork
               begin
                 @(posedge clk_cfg);
@@ -2271,6 +2853,7 @@ module mir_tb;
     expect_reg(REG_IRQ_ENABLE, 32'h0, 32'h7);
     expect_reg(REG_ECC_INJECT, 32'h0);
     expect_reg(REG_STEER_DIAG, 32'h0);
+    expect_reg(REG_PORT_RESET, 32'h0);
     for (int w = 0; w < 8; w++) expect_reg(REG_REMAP + 12'(4 * w), 32'h7654_3210);
     for (int c = 0; c < 8; c++) expect_reg(REG_CHSTAT + 12'(4 * c), 32'h0);
 
@@ -2285,6 +2868,9 @@ module mir_tb;
     write_reg(REG_IRQ_ENABLE, 32'hFFFF_FFFD);
     expect_reg(REG_IRQ_ENABLE, 32'h5, 32'h7);
     write_reg(REG_IRQ_ENABLE, 32'h0);
+    write_reg(REG_PORT_RESET, 32'hFFFF_FF5A);
+    expect_reg(REG_PORT_RESET, 32'h5A);
+    write_reg(REG_PORT_RESET, 32'h0);
     write_reg(REG_REMAP + 12'h8, 32'hFFFF_FFFF);
     expect_reg(REG_REMAP + 12'h8, 32'h7777_7777);
     write_reg(REG_REMAP + 12'h8, 32'h7654_3210);
@@ -2311,7 +2897,7 @@ module mir_tb;
     expect_reg(REG_CHSTAT + 12'hC, 32'h0);
 
     // Unmapped and unaligned addresses: SLVERR, zero data, no effect
-    unmapped = '{12'h028, 12'h02C, 12'h03C, 12'h060, 12'h07C, 12'h0A0, 12'h100, 12'h800, 12'hFFC};
+    unmapped = '{12'h02C, 12'h030, 12'h03C, 12'h060, 12'h07C, 12'h0A0, 12'h100, 12'h800, 12'hFFC};
     unaligned = '{12'h001, 12'h006, 12'h00B, 12'h041, 12'h05E, 12'h083};
     foreach (unmapped[n]) begin
       cfg_read(unmapped[n], data, resp);
@@ -2385,6 +2971,11 @@ module mir_tb;
     end
     row.delete();
     restore_remap();
+
+    // PORT_RESET holds a port only while its channel is quarantined.
+    write_port_reset(8'hFF);
+    traffic_check(8);
+    write_port_reset(8'h00);
 
     // INORDER set and cleared with matching target behaviour
     set_inorder(8'hFF);

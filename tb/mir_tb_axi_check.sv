@@ -122,13 +122,16 @@ module mir_tb_axi_check #(
       assert (!$isunknown({awvalid, wvalid, bready, arvalid, rready, awready, wready, bvalid, arready, rvalid}))
       else fail($sformatf("%s handshake signal unknown", NAME));
 
-      // A forced release may withdraw what is presented at a target port.
+      // The router may drop a VALID at a target port only while that target is in reset, and
+      // the stalls sampled in the last cycle of a reset are held to that. An initiator port is
+      // judged from its second active cycle, because the initiator models drop their own
+      // VALIDs through a core reset.
+      if (was_active || CHANNEL >= 0) begin
+        stable("AW", aw_stalled, awvalid, 128'(aw_payload), 128'(aw_now));
+        stable("W", w_stalled, wvalid, 128'(w_payload), 128'(w_now));
+        stable("AR", ar_stalled, arvalid, 128'(ar_payload), 128'(ar_now));
+      end
       if (was_active) begin
-        if (!(CHANNEL >= 0 && target_withdraw_allowed[CHANNEL])) begin
-          stable("AW", aw_stalled, awvalid, 128'(aw_payload), 128'(aw_now));
-          stable("W", w_stalled, wvalid, 128'(w_payload), 128'(w_now));
-          stable("AR", ar_stalled, arvalid, 128'(ar_payload), 128'(ar_now));
-        end
         stable("B", b_stalled, bvalid, 128'(b_payload), 128'(b_now));
         stable("R", r_stalled, rvalid, 128'(r_payload), 128'(r_now));
       end

@@ -202,6 +202,7 @@ module mir_tb_initiator #(
         if (aw_done[w_index] < 0 || cycle_count < aw_done[w_index] + t.w_delay) go = 1'b0;
       end
       if (w_beat != 0 && w_wait < t.w_gap) go = 1'b0;
+      if (w_beat == 0 && t.w_hold) go = 1'b0;
       if (go) begin
         if (w_beat == 0) w_start[w_index] = cycle_count;
         w_wait = 0;

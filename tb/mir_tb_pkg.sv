@@ -143,7 +143,12 @@ package mir_tb_pkg;
   int target_stray_r[CHANNELS];
   int target_stray_b[CHANNELS];
   bit target_strays_expected[CHANNELS];
-  bit target_withdraw_allowed[CHANNELS];
+  int target_stuck_read_tag[CHANNELS];
+  int target_stuck_b_tag[CHANNELS];
+
+  // Requests the targets never answer while their address is listed, whatever the channel
+  bit stuck_read_address[logic [39:0]];
+  bit stuck_b_address[logic [39:0]];
 
   // Initiator controls
   int rready_stall[INITIATORS];
@@ -174,8 +179,25 @@ package mir_tb_pkg;
       target_stray_r[c] = 0;
       target_stray_b[c] = 0;
       target_strays_expected[c] = 1'b0;
-      target_withdraw_allowed[c] = 1'b0;
+      target_stuck_read_tag[c] = -1;
+      target_stuck_b_tag[c] = -1;
     end
+    stuck_read_address.delete();
+    stuck_b_address.delete();
+  endfunction
+
+  // A target that comes out of its own reset holds nothing back
+  function automatic void target_recovered(int c);
+    target_hold_ar[c] = 1'b0;
+    target_hold_aw[c] = 1'b0;
+    target_hold_w[c] = 1'b0;
+    target_hold_responses[c] = 1'b0;
+    target_hold_b[c] = 1'b0;
+    target_r_beat_cap[c] = -1;
+    target_r_beats_left[c] = -1;
+    target_w_beats_left[c] = -1;
+    target_stuck_read_tag[c] = -1;
+    target_stuck_b_tag[c] = -1;
   endfunction
 
   function automatic void initiator_defaults();

@@ -68,9 +68,10 @@ module mir_tb_target #(
   } w_beat_t;
 
   typedef struct {
-    logic [6:0] tag;
-    logic [1:0] resp;
-    longint     due;
+    logic [6:0]  tag;
+    logic [39:0] addr;
+    logic [1:0]  resp;
+    longint      due;
   } b_entry_t;
 
   read_entry_t reads[$];
@@ -108,10 +109,21 @@ module mir_tb_target #(
     return -1;
   endfunction
 
-  // A read may send its next beat once it is due and below the per-burst cap.
+  // A read may send its next beat once it is due, below the per-burst cap and not held stuck.
   function automatic bit read_ready(int n);
     return reads[n].due <= cycle_count &&
-           (target_r_beat_cap[CHANNEL] < 0 || reads[n].beat < target_r_beat_cap[CHANNEL]);
+           (target_r_beat_cap[CHANNEL] < 0 || reads[n].beat < target_r_beat_cap[CHANNEL]) &&
+           int'(reads[n].tag) != target_stuck_read_tag[CHANNEL] && !stuck_read_address.exists(reads[n].addr);
+  endfunction
+
+  function automatic bit b_ready(int n);
+    return responses[n].due <= cycle_count && int'(responses[n].tag) != target_stuck_b_tag[CHANNEL] &&
+           !stuck_b_address.exists(responses[n].addr);
+  endfunction
+
+  function automatic bit data_owed();
+    foreach (writes[k]) if (writes[k].beats <= int'(writes[k].len)) return 1'b1;
+    return 1'b0;
   endfunction
 
   // One W beat against the oldest AW still short of data
@@ -137,6 +149,7 @@ module mir_tb_target #(
     if (writes[n].beats > int'(writes[n].len)) begin
       b_entry_t b;
       b.tag = writes[n].tag;
+      b.addr = writes[n].addr;
       b.resp = target_response(writes[n].addr);
       b.due = cycle_count + target_latency[CHANNEL];
       responses.push_back(b);
@@ -195,9 +208,7 @@ module mir_tb_target #(
         e.len = awlen;
         e.beats = 0;
         writes.push_back(e);
-        while (early_w.size() > 0 && writes[writes.size() - 1].beats <= int'(awlen)) begin
-          take_w(early_w.pop_front());
-        end
+        while (early_w.size() > 0 && data_owed()) take_w(early_w.pop_front());
       end
       if (wvalid && wready) begin
         w_beat_t beat;
@@ -300,10 +311,10 @@ module mir_tb_target #(
           bvalid <= 1'b1;
         end else if (!target_hold_responses[CHANNEL] && !target_hold_b[CHANNEL] && !chance(target_b_gap[CHANNEL])) begin
           if (target_mode[CHANNEL] == TARGET_INORDER) begin
-            if (responses.size() > 0 && responses[0].due <= cycle_count) pick = 0;
+            if (responses.size() > 0 && b_ready(0)) pick = 0;
           end else begin
             eligible.delete();
-            foreach (responses[n]) if (responses[n].due <= cycle_count) eligible.push_back(n);
+            foreach (responses[n]) if (b_ready(n)) eligible.push_back(n);
             if (eligible.size() > 0) pick = eligible[$urandom % eligible.size()];
           end
           if (pick >= 0) begin

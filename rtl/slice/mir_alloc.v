@@ -3,13 +3,15 @@
 // The entry that the next grant takes, and whether one exists, are held in registers, so a grant
 // only selects between two precomputed successors. Both successors come from find-first-set over
 // the entries that stay free after this cycle's releases, one of them also without the entry being
-// taken now. Each allocation also takes the next value of a 16-bit allocation number.
+// taken now. Each allocation also takes the next value of a 16-bit allocation number. While frozen,
+// a grant takes no entry.
 module mir_alloc #(
   parameter DEPTH = 128
 ) (
   input  wire             clk,
   input  wire             rst_n,
   input  wire             take,
+  input  wire             frozen,
   input  wire [DEPTH-1:0] release_entries,
   output reg              available,
   output reg  [6:0]       next_index,
@@ -21,9 +23,12 @@ module mir_alloc #(
 
   reg [DEPTH-1:0] next_onehot;
 
+  // The freeze is applied to the entry on offer rather than to the late take, so both successors
+  // are equal while frozen and the take still only selects between them.
+  wire [DEPTH-1:0] offered = next_onehot & {DEPTH{~frozen}};
   wire [DEPTH-1:0] kept = busy & ~release_entries;
   wire [DEPTH-1:0] free_without_take = ~kept;
-  wire [DEPTH-1:0] free_with_take = ~kept & ~next_onehot;
+  wire [DEPTH-1:0] free_with_take = ~kept & ~offered;
 
   // two-level find-first-set: first group with a free entry, then first entry in it
   reg [GROUPS-1:0] group_any_a;
@@ -97,12 +102,12 @@ module mir_alloc #(
       next_onehot <= {{(DEPTH-1){1'b0}}, 1'b1};
       next_sequence <= 16'd0;
     end else begin
-      busy <= kept | (next_onehot & {DEPTH{take}});
+      busy <= kept | (offered & {DEPTH{take}});
       if (take) begin
         available <= found_b;
         next_index <= index_b;
         next_onehot <= onehot_b;
-        next_sequence <= next_sequence + 16'd1;
+        next_sequence <= next_sequence + {15'd0, ~frozen};
       end else begin
         available <= found_a;
         next_index <= index_a;

@@ -31,8 +31,12 @@ module mir_fwd (
   output wire [6:0]  aw_presented_tag,
   output wire        aw_enter,
   output wire [2:0]  aw_enter_slot,
+  output wire        w_accept,
   output wire        w_last_accept,
   output wire [6:0]  w_last_tag,
+  output reg         ar_blocked,
+  output reg         aw_blocked,
+  output reg         w_blocked,
   output wire        idle,
 
   // target port
@@ -143,7 +147,22 @@ module mir_fwd (
   assign aw_accept_tag = tgt_awid;
   assign aw_presented = tgt_awvalid;
   assign aw_presented_tag = tgt_awid;
-  assign w_last_accept = tgt_wvalid & tgt_wready & tgt_wlast;
+  assign w_accept = tgt_wvalid & tgt_wready;
+  assign w_last_accept = w_accept & tgt_wlast;
   assign idle = ~tgt_arvalid & ~tgt_awvalid & ~tgt_wvalid & w_in_ready;
+
+  // The target's readies reach only these flops on their way to the age counters. A stage that
+  // waited on its ready has not loaded, so its tag in the next cycle is still the waiting one.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      ar_blocked <= 1'b0;
+      aw_blocked <= 1'b0;
+      w_blocked <= 1'b0;
+    end else begin
+      ar_blocked <= tgt_arvalid & ~tgt_arready;
+      aw_blocked <= tgt_awvalid & ~tgt_awready;
+      w_blocked <= tgt_wvalid & ~tgt_wready;
+    end
+  end
 
 endmodule

@@ -1,11 +1,12 @@
 // Quarantine: stuck-target state, SLVERR answers, retirement, release and the status pulses
 //
-// When an age counter reaches the limit the slice is quarantined. Every allocated entry, and every
-// entry allocated while quarantined, is marked for an answer; the two walks answer them oldest
-// first, a write only once its data has been taken from the spine. An answered entry stays
-// allocated (retired) while the target still owes its last beat or B, or while its request is
-// still presented at the target port, and is released as soon as neither holds. A forced release
-// forgets what the target owes and clears the target port.
+// When an age counter reaches the limit the slice is quarantined, and every allocated entry is
+// marked for an answer. The two walks answer them oldest first, a write only once its data has been
+// taken from the spine. Requests granted while quarantined get no entry and wait in a small answer
+// queue per direction, which is answered after the table. An answered entry stays allocated
+// (retired) while the target still owes its last beat or B, or while its request is still
+// presented at the target port, unless the port is held in reset, which makes the slice forget what
+// the target owes.
 module mir_quarantine #(
   parameter DEPTH = 128
 ) (
@@ -13,7 +14,7 @@ module mir_quarantine #(
   input  wire             rst_n,
   input  wire             stuck,
   input  wire             cb_release,
-  input  wire             cb_force_release,
+  input  wire             port_reset,
   output reg              cb_quarantine,
   output reg              cb_releasable,
   output wire             flush,
@@ -22,16 +23,20 @@ module mir_quarantine #(
   input  wire [DEPTH-1:0] read_busy,
   input  wire [DEPTH-1:0] write_busy,
   input  wire [DEPTH-1:0] read_waiting,
-  input  wire             read_capture_doomed,
-  input  wire [6:0]       read_capture_index,
-  input  wire             write_capture_doomed,
-  input  wire [6:0]       write_capture_index,
   input  wire [DEPTH-1:0] read_normal_release,
   input  wire [DEPTH-1:0] write_normal_release,
   output reg  [DEPTH-1:0] read_doomed,
   output reg  [DEPTH-1:0] write_doomed,
   output wire [DEPTH-1:0] read_release,
   output wire [DEPTH-1:0] write_release,
+
+  // requests granted in quarantine
+  input  wire             read_queue_push,
+  input  wire [14:0]      read_queue_fields,
+  output wire             read_queue_room,
+  input  wire             write_queue_push,
+  input  wire [6:0]       write_queue_fields,
+  output wire             write_queue_room,
 
   // target port
   input  wire             ar_presented,
@@ -44,7 +49,9 @@ module mir_quarantine #(
   input  wire [6:0]       write_done_tag,
   input  wire             taken,
   input  wire [6:0]       taken_tag,
+  input  wire             taken_queued,
   input  wire             target_idle,
+  input  wire             answers_out,
 
   // allocation numbers
   input  wire [15:0]      read_sequence,
@@ -68,6 +75,7 @@ module mir_quarantine #(
   output wire             read_answer_valid,
   output wire [6:0]       read_answer_index,
   output wire [14:0]      read_answer_fields,
+  output wire             read_answer_queued,
   input  wire             read_answer_ready,
   output wire             write_answer_valid,
   output wire [6:0]       write_answer_fields,
@@ -92,10 +100,46 @@ module mir_quarantine #(
   reg [DEPTH-1:0] write_owed;
   reg [DEPTH-1:0] write_taken;
 
+  // answer queues
+  wire        read_queue_valid;
+  wire [14:0] read_queue_head;
+  wire        read_queue_pop;
+  wire        read_queue_empty;
+  wire        write_queue_valid;
+  wire [6:0]  write_queue_head;
+  wire        write_queue_pop;
+  wire        write_queue_empty;
+
+  mir_answer_queue #(.WIDTH(15)) u_queue_read (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .push     (read_queue_push),
+    .push_data(read_queue_fields),
+    .pop      (read_queue_pop),
+    .valid    (read_queue_valid),
+    .data     (read_queue_head),
+    .room     (read_queue_room),
+    .empty    (read_queue_empty)
+  );
+
+  mir_answer_queue #(.WIDTH(7)) u_queue_write (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .push     (write_queue_push),
+    .push_data(write_queue_fields),
+    .pop      (write_queue_pop),
+    .valid    (write_queue_valid),
+    .data     (write_queue_head),
+    .room     (write_queue_room),
+    .empty    (write_queue_empty)
+  );
+
   // quarantine state
   wire release_accepted = cb_quarantine & cb_release & cb_releasable;
 
-  assign flush = cb_quarantine & cb_force_release;
+  // The port reset acts only in quarantine. It empties the target output stages and clears what
+  // the target owes for as long as it lasts.
+  assign flush = cb_quarantine & port_reset;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -103,17 +147,24 @@ module mir_quarantine #(
       cb_releasable <= 1'b0;
     end else begin
       if (cb_quarantine) begin
-        cb_quarantine <= ~(release_accepted | flush);
+        cb_quarantine <= ~release_accepted;
       end else begin
         cb_quarantine <= stuck;
       end
       // Every answered or retired entry is still allocated, and entries are marked one cycle after
-      // the quarantine starts, so the check is on allocation.
-      cb_releasable <= (read_busy == {DEPTH{1'b0}}) & (write_busy == {DEPTH{1'b0}}) & target_idle;
+      // the quarantine starts, so the check is on allocation. An answer taken from its entry or
+      // queue may still have beats to send, so the response path must be empty too.
+      cb_releasable <= (read_busy == {DEPTH{1'b0}}) & (write_busy == {DEPTH{1'b0}}) & target_idle
+                     & read_queue_empty & write_queue_empty & answers_out;
     end
   end
 
   // walks
+  wire [DEPTH-1:0] read_unanswered = read_doomed & ~read_answered;
+  wire [DEPTH-1:0] write_unanswered = write_doomed & ~write_answered;
+  wire        read_walk_offer;
+  wire [6:0]  read_walk_answer;
+  wire [14:0] read_walk_fields;
   wire [6:0]  write_answer_index;
   // A write answer needs no length, because the write order counts its data.
   /* verilator lint_off UNUSEDSIGNAL */
@@ -130,7 +181,7 @@ module mir_quarantine #(
   mir_walk #(.DEPTH(DEPTH)) u_walk_read (
     .clk             (clk),
     .rst_n           (rst_n),
-    .pending         (read_doomed & ~read_answered),
+    .pending         (read_unanswered),
     .sequence_now    (read_sequence),
     .read_valid      (read_walk_valid),
     .read_index      (read_walk_index),
@@ -138,9 +189,9 @@ module mir_quarantine #(
     .data            (read_table_data),
     .corrected       (read_table_corrected),
     .fatal           (read_table_fatal),
-    .answer_valid    (read_answer_valid),
-    .answer_index    (read_answer_index),
-    .answer_fields   (read_answer_fields),
+    .answer_valid    (read_walk_offer),
+    .answer_index    (read_walk_answer),
+    .answer_fields   (read_walk_fields),
     .answer_corrected(read_answer_corrected),
     .answer_ready    (read_answer_ready),
     .fatal_found     (read_walk_fatal),
@@ -150,7 +201,7 @@ module mir_quarantine #(
   mir_walk #(.DEPTH(DEPTH)) u_walk_write (
     .clk             (clk),
     .rst_n           (rst_n),
-    .pending         (write_doomed & ~write_answered),
+    .pending         (write_unanswered),
     .sequence_now    (write_sequence),
     .read_valid      (write_walk_valid),
     .read_index      (write_walk_index),
@@ -167,12 +218,42 @@ module mir_quarantine #(
     .fatal_index     (write_walk_fatal_index)
   );
 
-  // A write is answered only after its data has left the spine.
-  assign write_answer_valid = write_walk_offer & write_taken[write_answer_index[INDEX_BITS-1:0]];
-  assign write_answer_fields = {write_walk_fields[14], write_walk_fields[5:0]};
+  // The queues hold requests granted after every table entry, so each is answered only once no
+  // entry of its table waits for an answer. A write is answered only after its data has left the
+  // spine, and the write order reports that for queued bursts in queue order.
+  wire read_pending = read_unanswered != {DEPTH{1'b0}};
+  wire write_pending = write_unanswered != {DEPTH{1'b0}};
 
-  wire read_answer_taken = read_answer_valid & read_answer_ready;
-  wire write_answer_taken = write_answer_valid & write_answer_ready;
+  reg [1:0] write_queue_taken;
+
+  wire read_queue_offer = read_queue_valid & ~read_pending;
+  wire write_walk_answer = write_walk_offer & write_taken[write_answer_index[INDEX_BITS-1:0]];
+  wire write_queue_offer = write_queue_valid & (write_queue_taken != 2'd0) & ~write_pending;
+
+  assign read_answer_valid = read_walk_offer | read_queue_offer;
+  assign read_answer_index = read_walk_answer;
+  assign read_answer_fields = read_walk_offer ? read_walk_fields : read_queue_head;
+  assign read_answer_queued = ~read_walk_offer;
+  assign write_answer_valid = write_walk_answer | write_queue_offer;
+  assign write_answer_fields = write_walk_offer ? {write_walk_fields[14], write_walk_fields[5:0]}
+                                                : write_queue_head;
+
+  wire read_walk_taken = read_walk_offer & read_answer_ready;
+  wire write_walk_taken = write_walk_offer & write_answer_ready;
+
+  assign read_queue_pop = read_queue_offer & read_answer_ready;
+  assign write_queue_pop = write_queue_offer & write_answer_ready;
+
+  wire taken_entry = taken & ~taken_queued;
+  wire taken_in_queue = taken & taken_queued;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      write_queue_taken <= 2'd0;
+    end else begin
+      write_queue_taken <= write_queue_taken + {1'b0, taken_in_queue} - {1'b0, write_queue_pop};
+    end
+  end
 
   // per-entry state
   reg [DEPTH-1:0] read_retire;
@@ -202,19 +283,18 @@ module mir_quarantine #(
       write_taken <= {DEPTH{1'b0}};
     end else begin
       for (e = 0; e < DEPTH; e = e + 1) begin
-        read_doomed[e] <= ~read_release[e] & (read_doomed[e] | (cb_quarantine & read_busy[e])
-                        | (read_capture_doomed && read_capture_index == e[6:0]));
-        write_doomed[e] <= ~write_release[e] & (write_doomed[e] | (cb_quarantine & write_busy[e])
-                         | (write_capture_doomed && write_capture_index == e[6:0]));
+        read_doomed[e] <= ~read_release[e] & (read_doomed[e] | (cb_quarantine & read_busy[e]));
+        write_doomed[e] <= ~write_release[e] & (write_doomed[e] | (cb_quarantine & write_busy[e]));
         read_answered[e] <= ~read_release[e] & (read_answered[e]
-                          | (read_answer_taken && read_answer_index == e[6:0])
+                          | (read_walk_taken && read_answer_index == e[6:0])
                           | (read_walk_fatal && read_walk_fatal_index == e[6:0]));
         write_answered[e] <= ~write_release[e] & (write_answered[e]
-                           | (write_answer_taken && write_answer_index == e[6:0])
+                           | (write_walk_taken && write_answer_index == e[6:0])
                            | (write_walk_fatal && write_walk_fatal_index == e[6:0]));
         write_owed[e] <= ~write_release[e] & ~flush & ~(write_done && write_done_tag == e[6:0])
                        & (write_owed[e] | (aw_accept && aw_accept_tag == e[6:0]));
-        write_taken[e] <= ~write_release[e] & (write_taken[e] | (taken && taken_tag == e[6:0]));
+        write_taken[e] <= ~write_release[e]
+                        & (write_taken[e] | (taken_entry && taken_tag == e[6:0]));
       end
     end
   end
@@ -225,8 +305,8 @@ module mir_quarantine #(
   reg [3:0] drop_backlog;
 
   wire [2:0] corrected_events = {2'd0, read_corrected} + {2'd0, write_corrected}
-                              + {2'd0, read_answer_taken & read_answer_corrected}
-                              + {2'd0, write_answer_taken & write_answer_corrected};
+                              + {2'd0, read_walk_taken & read_answer_corrected}
+                              + {2'd0, write_walk_taken & write_answer_corrected};
   wire [2:0] fatal_events = {2'd0, read_fatal} + {2'd0, write_fatal}
                           + {2'd0, read_walk_fatal} + {2'd0, write_walk_fatal};
   wire [2:0] drop_events = {2'd0, read_dropped} + {2'd0, write_dropped};

@@ -59,7 +59,9 @@ module mir_resp #(
   input  wire [6:0]       read_answer_index,
   // verilator lint_on UNUSEDSIGNAL
   input  wire [14:0]      read_answer_fields,
+  input  wire             read_answer_queued,
   output wire             read_answer_ready,
+  output wire             read_answering,
   input  wire             write_answer_valid,
   input  wire [6:0]       write_answer_fields,
   output wire             write_answer_ready,
@@ -216,7 +218,8 @@ module mir_resp #(
     end
   end
 
-  // read answers: the beats not yet returned, with SLVERR and zero data
+  // read answers: the beats not yet returned, with SLVERR and zero data, or every beat of a request
+  // that never had a table entry
   reg       answer_valid;
   reg [1:0] answer_ini;
   reg [3:0] answer_id;
@@ -224,11 +227,12 @@ module mir_resp #(
   reg [8:0] answer_remaining;
 
   wire [8:0] answer_total = {1'b0, read_answer_fields[13:6]} + 9'd1;
-  wire [8:0] answer_returned = count_partial ? {1'b0, count_value} : 9'd0;
+  wire [8:0] answer_returned = (count_partial & ~read_answer_queued) ? {1'b0, count_value} : 9'd0;
   wire       answer_beat = answer_valid & ~r_stage_valid & r_out_ready;
   wire       answer_last = answer_remaining == 9'd1;
 
   assign read_answer_ready = read_answer_valid & ~answer_valid & ~r_normal_pop;
+  assign read_answering = answer_valid;
 
   always @(posedge clk) begin
     if (!rst_n) begin

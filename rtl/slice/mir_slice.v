@@ -1,10 +1,10 @@
 // Channel slice: request grant and tagging, transaction tables, response build and quarantine
 //
 // Four initiators' AR and AW requests are granted round-robin when an entry and the output stage
-// are free; the entry index becomes the target ID and the entry keeps what the response needs. W
-// beats follow the AW grant order. Responses are looked up by tag, corrected and returned to the
-// crossbar. A target that stops answering quarantines the slice, which then answers everything
-// itself with SLVERR.
+// are free, and the entry index becomes the target ID. W beats follow the AW grant order.
+// Responses are looked up by tag, corrected and returned to the crossbar. A target that stops
+// answering quarantines the slice, which then grants into a small answer queue without an entry and
+// answers everything itself with SLVERR.
 module mir_slice #(
   parameter TABLE_DEPTH = 64
 ) (
@@ -68,7 +68,7 @@ module mir_slice #(
   input  wire         cb_age_tick,
   input  wire [7:0]   cb_age_limit,
   input  wire         cb_release,
-  input  wire         cb_force_release,
+  input  wire         cb_port_reset,
   input  wire         cb_inject_valid,
   input  wire         cb_inject_table,
   input  wire         cb_inject_double,
@@ -131,6 +131,8 @@ module mir_slice #(
 
   wire             quarantine;
   wire             flush;
+  wire             read_queue_room;
+  wire             write_queue_room;
   wire [DEPTH-1:0] read_busy;
   wire [DEPTH-1:0] write_busy;
   wire [DEPTH-1:0] read_doomed;
@@ -177,8 +179,11 @@ module mir_slice #(
   wire [70:0] ar_capture;
   wire [23:0] ar_capture_side;
   wire        ar_fwd_ready;
-  wire        ar_capture_doomed = ar_capture_side[23];
-  wire        ar_capture_ready = quarantine | ar_capture_doomed | ar_fwd_ready;
+  wire        ar_capture_queued = ar_capture_side[23];
+  wire        ar_capture_ready = quarantine | ar_capture_queued | ar_fwd_ready;
+
+  // In quarantine a grant needs room in the answer queue instead of a table entry.
+  wire        ar_enable = quarantine ? read_queue_room : read_available;
 
   mir_arb #(.WIDTH(71), .SIDE_WIDTH(24)) u_arb_ar (
     .clk              (clk),
@@ -186,7 +191,7 @@ module mir_slice #(
     .request_valid    (sp_ar_valid),
     .request_data     (ar_requests),
     .side_data        ({quarantine, read_sequence, read_next_index}),
-    .enable           (read_available),
+    .enable           (ar_enable),
     .grant            (sp_ar_grant),
     .capture_valid    (ar_capture_valid),
     .capture_first    (ar_capture_first),
@@ -200,6 +205,7 @@ module mir_slice #(
     .clk            (clk),
     .rst_n          (rst_n),
     .take           (sp_ar_grant != 4'd0),
+    .frozen         (quarantine),
     .release_entries(read_release),
     .available      (read_available),
     .next_index     (read_next_index),
@@ -216,8 +222,9 @@ module mir_slice #(
   wire        aw_fwd_ready;
   wire        worder_full;
   wire [2:0]  worder_slot;
-  wire        aw_capture_doomed = aw_capture_side[26];
-  wire        aw_capture_ready = quarantine | aw_capture_doomed | aw_fwd_ready;
+  wire        aw_capture_queued = aw_capture_side[26];
+  wire        aw_capture_ready = quarantine | aw_capture_queued | aw_fwd_ready;
+  wire        aw_enable = (quarantine ? write_queue_room : write_available) & ~worder_full;
 
   mir_arb #(.WIDTH(71), .SIDE_WIDTH(27)) u_arb_aw (
     .clk              (clk),
@@ -225,7 +232,7 @@ module mir_slice #(
     .request_valid    (sp_aw_valid),
     .request_data     (aw_requests),
     .side_data        ({quarantine, write_sequence, write_next_index, worder_slot}),
-    .enable           (write_available & ~worder_full),
+    .enable           (aw_enable),
     .grant            (sp_aw_grant),
     .capture_valid    (aw_capture_valid),
     .capture_first    (aw_capture_first),
@@ -241,6 +248,7 @@ module mir_slice #(
     .clk            (clk),
     .rst_n          (rst_n),
     .take           (aw_take),
+    .frozen         (quarantine),
     .release_entries(write_release),
     .available      (write_available),
     .next_index     (write_next_index),
@@ -260,6 +268,7 @@ module mir_slice #(
   wire [79:0] w_data;
   wire        taken;
   wire [6:0]  taken_tag;
+  wire        taken_queued;
   wire        owed;
 
   mir_worder u_worder (
@@ -271,6 +280,7 @@ module mir_slice #(
     .push_initiator(aw_grant_index),
     .push_length   (aw_grant_length),
     .push_tag      (write_next_index),
+    .push_queued   (quarantine),
     .full          (worder_full),
     .push_slot     (worder_slot),
     .present       (aw_enter),
@@ -286,6 +296,7 @@ module mir_slice #(
     .w_data        (w_data),
     .taken         (taken),
     .taken_tag     (taken_tag),
+    .taken_queued  (taken_queued),
     .owed          (owed)
   );
 
@@ -318,7 +329,7 @@ module mir_slice #(
   mir_table u_table_rd (
     .clk           (clk),
     .rst_n         (rst_n),
-    .write_valid   (ar_capture_valid & ar_capture_first),
+    .write_valid   (ar_capture_valid & ar_capture_first & ~ar_capture_queued),
     .write_index   (ar_index),
     .write_data    (read_entry),
     .inject_valid  (cb_inject_valid & ~cb_inject_table),
@@ -333,7 +344,7 @@ module mir_slice #(
   mir_table u_table_wr (
     .clk           (clk),
     .rst_n         (rst_n),
-    .write_valid   (aw_capture_valid & aw_capture_first),
+    .write_valid   (aw_capture_valid & aw_capture_first & ~aw_capture_queued),
     .write_index   (aw_index),
     .write_data    (write_entry),
     .inject_valid  (cb_inject_valid & cb_inject_table),
@@ -353,8 +364,12 @@ module mir_slice #(
   wire [6:0] aw_accept_tag;
   wire       aw_presented;
   wire [6:0] aw_presented_tag;
+  wire       w_accept;
   wire       w_last_accept;
   wire [6:0] w_last_tag;
+  wire       ar_blocked;
+  wire       aw_blocked;
+  wire       w_blocked;
   wire       fwd_idle;
 
   mir_fwd u_fwd (
@@ -362,11 +377,11 @@ module mir_slice #(
     .rst_n           (rst_n),
     .quarantine      (quarantine),
     .flush           (flush),
-    .ar_valid        (ar_capture_valid & ~quarantine & ~ar_capture_doomed),
+    .ar_valid        (ar_capture_valid & ~quarantine & ~ar_capture_queued),
     .ar_ready        (ar_fwd_ready),
     .ar_data         ({ar_index, ar_capture[66:27], ar_capture[26:19], ar_capture[18:16],
                        ar_capture[15:14], ar_capture[13:10], ar_capture[9:7]}),
-    .aw_valid        (aw_capture_valid & ~quarantine & ~aw_capture_doomed),
+    .aw_valid        (aw_capture_valid & ~quarantine & ~aw_capture_queued),
     .aw_ready        (aw_fwd_ready),
     .aw_data         ({aw_index, aw_capture[66:27], aw_capture[26:19], aw_capture[18:16],
                        aw_capture[15:14], aw_capture[13:10], aw_capture[9:7], aw_capture_side[2:0]}),
@@ -383,8 +398,12 @@ module mir_slice #(
     .aw_presented_tag(aw_presented_tag),
     .aw_enter        (aw_enter),
     .aw_enter_slot   (aw_enter_slot),
+    .w_accept        (w_accept),
     .w_last_accept   (w_last_accept),
     .w_last_tag      (w_last_tag),
+    .ar_blocked      (ar_blocked),
+    .aw_blocked      (aw_blocked),
+    .w_blocked       (w_blocked),
     .idle            (fwd_idle),
     .tgt_arid        (tgt_arid),
     .tgt_araddr      (tgt_araddr),
@@ -421,7 +440,9 @@ module mir_slice #(
   wire        read_answer_valid;
   wire [6:0]  read_answer_index;
   wire [14:0] read_answer_fields;
+  wire        read_answer_queued;
   wire        read_answer_ready;
+  wire        read_answering;
   wire        write_answer_valid;
   wire [6:0]  write_answer_fields;
   wire        write_answer_ready;
@@ -477,7 +498,9 @@ module mir_slice #(
     .read_answer_valid    (read_answer_valid),
     .read_answer_index    (read_answer_index),
     .read_answer_fields   (read_answer_fields),
+    .read_answer_queued   (read_answer_queued),
     .read_answer_ready    (read_answer_ready),
+    .read_answering       (read_answering),
     .write_answer_valid   (write_answer_valid),
     .write_answer_fields  (write_answer_fields),
     .write_answer_ready   (write_answer_ready),
@@ -514,9 +537,12 @@ module mir_slice #(
   reg [DEPTH-1:0] read_start;
   reg [DEPTH-1:0] read_restart;
   reg [DEPTH-1:0] read_stop;
+  reg [DEPTH-1:0] read_blocked;
   reg [DEPTH-1:0] read_normal_release;
   reg [DEPTH-1:0] write_start;
+  reg [DEPTH-1:0] write_restart;
   reg [DEPTH-1:0] write_stop;
+  reg [DEPTH-1:0] write_blocked;
   reg [DEPTH-1:0] write_normal_release;
   integer e;
 
@@ -525,9 +551,12 @@ module mir_slice #(
       read_start[e] = ar_accept && ar_accept_tag == e[6:0];
       read_restart[e] = read_beat && read_beat_tag == e[6:0];
       read_stop[e] = flush | (read_restart[e] & read_beat_last);
+      read_blocked[e] = ar_blocked && tgt_arid == e[6:0];
       read_normal_release[e] = read_restart[e] & read_beat_last & read_beat_normal;
       write_start[e] = w_last_accept && w_last_tag == e[6:0];
+      write_restart[e] = w_accept && w_last_tag == e[6:0];
       write_stop[e] = flush | (write_done && write_done_tag == e[6:0]);
+      write_blocked[e] = (aw_blocked && tgt_awid == e[6:0]) || (w_blocked && w_last_tag == e[6:0]);
       write_normal_release[e] = write_done && write_done_tag == e[6:0] && write_done_normal;
     end
   end
@@ -543,22 +572,38 @@ module mir_slice #(
     age_limit <= cb_age_limit;
   end
 
+  // port reset, registered at the pin
+  reg port_reset;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      port_reset <= 1'b0;
+    end else begin
+      port_reset <= cb_port_reset;
+    end
+  end
+
   mir_age #(.DEPTH(DEPTH)) u_age (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .test_mode   (test_mode),
-    .quarantine  (quarantine),
-    .tick        (cb_age_tick),
-    .limit       (age_limit),
-    .read_held   (sp_r_valid & ~sp_r_grant),
-    .write_held  (sp_b_valid & ~sp_b_grant),
-    .read_start  (read_start),
-    .read_restart(read_restart),
-    .read_stop   (read_stop),
-    .write_start (write_start),
-    .write_stop  (write_stop),
-    .read_waiting(read_waiting),
-    .stuck       (stuck)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .test_mode    (test_mode),
+    .quarantine   (quarantine),
+    .tick         (cb_age_tick),
+    .limit        (age_limit),
+    .read_held    (sp_r_valid & ~sp_r_grant),
+    .write_held   (sp_b_valid & ~sp_b_grant),
+    .read_busy    (read_busy),
+    .write_busy   (write_busy),
+    .read_start   (read_start),
+    .read_restart (read_restart),
+    .read_stop    (read_stop),
+    .read_blocked (read_blocked),
+    .write_start  (write_start),
+    .write_restart(write_restart),
+    .write_stop   (write_stop),
+    .write_blocked(write_blocked),
+    .read_waiting (read_waiting),
+    .stuck        (stuck)
   );
 
   // quarantine
@@ -567,23 +612,26 @@ module mir_slice #(
     .rst_n                (rst_n),
     .stuck                (stuck),
     .cb_release           (cb_release),
-    .cb_force_release     (cb_force_release),
+    .port_reset           (port_reset),
     .cb_quarantine        (quarantine),
     .cb_releasable        (cb_releasable),
     .flush                (flush),
     .read_busy            (read_busy),
     .write_busy           (write_busy),
     .read_waiting         (read_waiting),
-    .read_capture_doomed  (ar_capture_valid & ar_capture_first & ar_capture_doomed),
-    .read_capture_index   (ar_index),
-    .write_capture_doomed (aw_capture_valid & aw_capture_first & aw_capture_doomed),
-    .write_capture_index  (aw_index),
     .read_normal_release  (read_normal_release),
     .write_normal_release (write_normal_release),
     .read_doomed          (read_doomed),
     .write_doomed         (write_doomed),
     .read_release         (read_release),
     .write_release        (write_release),
+    .read_queue_push      (ar_capture_valid & ar_capture_first & ar_capture_queued),
+    .read_queue_fields    ({ar_capture[0], ar_capture[26:19], ar_capture_initiator,
+                            ar_capture[70:67]}),
+    .read_queue_room      (read_queue_room),
+    .write_queue_push     (aw_capture_valid & aw_capture_first & aw_capture_queued),
+    .write_queue_fields   ({aw_capture[0], aw_capture_initiator, aw_capture[70:67]}),
+    .write_queue_room     (write_queue_room),
     .ar_presented         (ar_presented),
     .ar_presented_tag     (tgt_arid),
     .aw_presented         (aw_presented),
@@ -594,7 +642,9 @@ module mir_slice #(
     .write_done_tag       (write_done_tag),
     .taken                (taken),
     .taken_tag            (taken_tag),
+    .taken_queued         (taken_queued),
     .target_idle          (fwd_idle & ~owed),
+    .answers_out          (~read_answering & ~sp_r_valid & ~sp_b_valid),
     .read_sequence        (read_sequence),
     .write_sequence       (write_sequence),
     .read_walk_valid      (read_walk_valid),
@@ -612,6 +662,7 @@ module mir_slice #(
     .read_answer_valid    (read_answer_valid),
     .read_answer_index    (read_answer_index),
     .read_answer_fields   (read_answer_fields),
+    .read_answer_queued   (read_answer_queued),
     .read_answer_ready    (read_answer_ready),
     .write_answer_valid   (write_answer_valid),
     .write_answer_fields  (write_answer_fields),

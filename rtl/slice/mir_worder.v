@@ -4,7 +4,8 @@
 // oldest burst from its initiator only, and forwards them once that burst's AW has entered the
 // target output register. Bursts whose entries are answered by the quarantine are taken from the
 // spine and discarded; for those whose AW the target has already seen, the target side completes
-// the burst on its own with zero strobes, so the two sides keep separate pointers.
+// the burst on its own with zero strobes, so the two sides keep separate pointers. A burst granted
+// in quarantine has no table entry, and its taken report is flagged for the answer queue.
 module mir_worder (
   input  wire         clk,
   input  wire         rst_n,
@@ -16,6 +17,7 @@ module mir_worder (
   input  wire [1:0]   push_initiator,
   input  wire [7:0]   push_length,
   input  wire [6:0]   push_tag,
+  input  wire         push_queued,
   output wire         full,
   output wire [2:0]   push_slot,
 
@@ -39,6 +41,7 @@ module mir_worder (
   // status
   output wire         taken,
   output wire [6:0]   taken_tag,
+  output wire         taken_queued,
   output wire         owed
 );
 
@@ -47,6 +50,7 @@ module mir_worder (
   reg [7:0] presented;
   reg [7:0] spine_done;
   reg [7:0] target_done;
+  reg [7:0] queued;
   reg [1:0] initiator [0:7];
   reg [7:0] length [0:7];
   reg [6:0] tag [0:7];
@@ -81,7 +85,7 @@ module mir_worder (
   wire target_active = valid[target_pointer] & ~target_done[target_pointer] & drop[target_pointer];
   wire generate_beat = target_active & presented[target_pointer] & w_room;
   wire skip = target_active & ~presented[target_pointer];
-  wire generate_last = target_beat == length[target_pointer];
+  wire generate_last = target_active & (target_beat == length[target_pointer]);
   wire target_advance = (generate_beat & generate_last) | skip | (forward & spine_last);
 
   assign w_valid = forward | generate_beat;
@@ -90,6 +94,7 @@ module mir_worder (
 
   assign taken = spine_advance;
   assign taken_tag = tag[spine_pointer];
+  assign taken_queued = queued[spine_pointer];
   assign owed = (valid & presented & ~target_done) != 8'd0;
 
   // next state
@@ -172,6 +177,7 @@ module mir_worder (
       if (push && write_pointer == slot[2:0]) begin
         length[slot] <= push_length;
         tag[slot] <= push_tag;
+        queued[slot] <= push_queued;
       end
     end
   end

@@ -47,7 +47,7 @@ module mir_cfg (
   output wire [7:0]    cb_age_tick,
   output wire [63:0]   cb_age_limit,
   output wire [7:0]    cb_release,
-  output wire [7:0]    cb_force_release,
+  output wire [7:0]    cb_port_reset,
   output wire [7:0]    cb_inject_valid,
   output wire [7:0]    cb_inject_table,
   output wire [7:0]    cb_inject_double,
@@ -56,6 +56,7 @@ module mir_cfg (
   input  wire [7:0]    cb_ecc_corrected,
   input  wire [7:0]    cb_ecc_fatal,
   input  wire [7:0]    cb_late_drop,
+  input  wire [7:0]    steered,
 
   // faults
   output wire          flt_irq,
@@ -133,7 +134,7 @@ module mir_cfg (
     .cb_age_tick       (cb_age_tick),
     .cb_age_limit      (cb_age_limit),
     .cb_release        (cb_release),
-    .cb_force_release  (cb_force_release),
+    .cb_port_reset     (cb_port_reset),
     .cb_inject_valid   (cb_inject_valid),
     .cb_inject_table   (cb_inject_table),
     .cb_inject_double  (cb_inject_double),
@@ -142,6 +143,7 @@ module mir_cfg (
     .cb_ecc_corrected  (cb_ecc_corrected),
     .cb_ecc_fatal      (cb_ecc_fatal),
     .cb_late_drop      (cb_late_drop),
+    .steered           (steered),
     .flt_irq           (flt_irq),
     .flt_quarantine    (flt_quarantine),
     .flt_lockstep      (flt_lockstep),

@@ -39,7 +39,7 @@ module mir_cfg_regs (
   output wire [7:0]    cb_age_tick,
   output wire [63:0]   cb_age_limit,
   output reg  [7:0]    cb_release,
-  output reg  [7:0]    cb_force_release,
+  output wire [7:0]    cb_port_reset,
   output reg  [7:0]    cb_inject_valid,
   output wire [7:0]    cb_inject_table,
   output wire [7:0]    cb_inject_double,
@@ -48,6 +48,7 @@ module mir_cfg_regs (
   input  wire [7:0]    cb_ecc_corrected,
   input  wire [7:0]    cb_ecc_fatal,
   input  wire [7:0]    cb_late_drop,
+  input  wire [7:0]    steered,
 
   // fault outputs
   output wire          flt_irq,
@@ -63,7 +64,7 @@ module mir_cfg_regs (
   wire         access = handshake_up & (request != acknowledge);
   wire [9:0]   word = command_addr[11:2];
   wire         aligned = (command_addr[1:0] == 2'b00);
-  wire         in_control = (word <= 10'd9);
+  wire         in_control = (word <= 10'd10);
   wire         in_remap = (word[9:3] == 7'd2);
   wire         in_status = (word[9:3] == 7'd4);
   wire         hit = aligned & (in_control | in_remap | in_status);
@@ -78,6 +79,7 @@ module mir_cfg_regs (
   wire         write_irq = write & (word == 10'd7);
   wire         write_inject = write & (word == 10'd8) & (|command_strb);
   wire         write_diag = write & (word == 10'd9) & (|command_strb);
+  wire         write_port_reset = write & (word == 10'd10);
   wire         write_remap = write & in_remap;
 
   // control registers, on their own clock gate
@@ -85,11 +87,13 @@ module mir_cfg_regs (
   reg  [15:0]  prescale;
   reg  [7:0]   age_limit;
   reg  [2:0]   irq_enable;
+  reg  [7:0]   port_reset;
   wire         control_clk;
 
   mir_clock_gate u_control_gate (
     .clk         (clk),
-    .enable      (write_inorder | write_prescale | write_limit | write_irq | ~rst_n),
+    .enable      (write_inorder | write_prescale | write_limit | write_irq | write_port_reset
+                  | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (control_clk)
   );
@@ -100,6 +104,7 @@ module mir_cfg_regs (
       prescale <= 16'h03ff;
       age_limit <= 8'hff;
       irq_enable <= 3'b000;
+      port_reset <= 8'h00;
     end else begin
       if (write_inorder & command_strb[0]) begin
         inorder_bits <= command_data[7:0];
@@ -116,10 +121,14 @@ module mir_cfg_regs (
       if (write_irq & command_strb[0]) begin
         irq_enable <= command_data[2:0];
       end
+      if (write_port_reset & command_strb[0]) begin
+        port_reset <= command_data[7:0];
+      end
     end
   end
 
   assign inorder = inorder_bits;
+  assign cb_port_reset = port_reset;
 
   // slice status, registered at the top
   reg  [7:0]   quarantine_bits;
@@ -176,15 +185,28 @@ module mir_cfg_regs (
   reg  [15:0]  tick_count;
   wire         tick_due = (tick_count == 16'd0);
 
+  // A write to AGE_PRESCALE restarts the count at the written value, so that the new period holds
+  // from the write and not only once the old count has run out.
+  wire [15:0]  prescale_written = {command_strb[1] ? command_data[15:8] : prescale[15:8],
+                                   command_strb[0] ? command_data[7:0] : prescale[7:0]};
+
   always @(posedge clk) begin
     if (!rst_n) begin
       tick_count <= 16'h03ff;
+    end else if (write_prescale) begin
+      tick_count <= prescale_written;
     end else if (tick_due) begin
       tick_count <= prescale;
     end else begin
       tick_count <= tick_count - 16'd1;
     end
   end
+
+  // A release of either kind reaches a slice only when the slice reports itself releasable and no
+  // piece steered to it before its quarantine still waits in the top. A forced release also needs
+  // the channel's port reset.
+  wire [7:0]   release_asked = data[7:0] | (data[15:8] & port_reset);
+  wire [7:0]   release_pass = release_asked & releasable & ~steered;
 
   // configuration outputs, the shared ones from one register each
   reg          age_tick;
@@ -196,12 +218,10 @@ module mir_cfg_regs (
     if (!rst_n) begin
       age_tick <= 1'b0;
       cb_release <= 8'd0;
-      cb_force_release <= 8'd0;
       cb_inject_valid <= 8'd0;
     end else begin
       age_tick <= tick_due & ~test_mode;
-      cb_release <= write_release ? (data[7:0] & releasable) : 8'd0;
-      cb_force_release <= write_release ? data[15:8] : 8'd0;
+      cb_release <= write_release ? release_pass : 8'd0;
       for (c = 0; c < 8; c = c + 1) begin
         cb_inject_valid[c] <= write_inject & (data[2:0] == c[2:0]);
       end
@@ -319,6 +339,7 @@ module mir_cfg_regs (
         4'd4: read_value = {24'd0, quarantine_bits};
         4'd6: read_value = {29'd0, fault};
         4'd7: read_value = {29'd0, irq_enable};
+        4'd10: read_value = {24'd0, port_reset};
         default: read_value = 32'd0;
       endcase
     end

@@ -14,7 +14,8 @@ module mir_issue_queue #(
   output wire              not_full,
   input  wire              pop,
   output reg  [8:0]        head_target,
-  output reg  [WIDTH-1:0]  head_data
+  output reg  [WIDTH-1:0]  head_data,
+  output wire [7:0]        held_channels
 );
 
   reg              head_full;
@@ -23,6 +24,9 @@ module mir_issue_queue #(
   reg [WIDTH-1:0]  tail_data;
 
   assign not_full = ~tail_full;
+
+  // channels of both entries for the release check, where an empty head's target is zero
+  assign held_channels = head_target[7:0] | (tail_target[7:0] & {8{tail_full}});
 
   // Both outcomes of the cycle are prepared before the grant arrives, and the pop picks one of
   // them as the last step, so the spine loop ends in a single select.

@@ -1,7 +1,8 @@
 // Burst split, steering registers and issue queues of the four initiators, reads and writes.
 // Lanes 0 to 3 carry the reads of initiators 0 to 3 and lanes 4 to 7 their writes. An issued
 // piece enters its lane's issue queue, whose head waits on the spine until its slice, or the
-// error responder, grants it.
+// error responder, grants it. A registered vector marks each channel that a piece held here is
+// steered to, so a release can wait until none is left.
 module mir_split (
   input  wire           clk,
   input  wire           rst_n,
@@ -74,7 +75,10 @@ module mir_split (
   output wire [23:0]    sp_aw_region,
   output wire [3:0]     sp_aw_final,
   output wire [3:0]     err_aw_valid,
-  input  wire [3:0]     err_aw_grant
+  input  wire [3:0]     err_aw_grant,
+
+  // channels with a piece steered and not yet granted
+  output reg  [7:0]     steered
 );
 
   // lane inputs, reads first
@@ -106,6 +110,7 @@ module mir_split (
   wire [71:0]   head_target;
   wire [567:0]  head_data;
   wire [7:0]    pop;
+  wire [63:0]   lane_held;
 
   assign lockstep_error = |mismatch;
   assign write_piece_len = out_len[63:32];
@@ -152,6 +157,8 @@ module mir_split (
       // one-hot destination, bit 8 the error responder
       assign target = 9'd1 << piece_dest[n * 4 +: 4];
 
+      wire [7:0] queue_held;
+
       mir_issue_queue #(
         .WIDTH (71)
       ) u_queue (
@@ -166,10 +173,32 @@ module mir_split (
         .not_full    (queue_not_full[n]),
         .pop         (pop[n]),
         .head_target (head_target[n * 9 +: 9]),
-        .head_data   (head_data[n * 71 +: 71])
+        .head_data   (head_data[n * 71 +: 71]),
+        .held_channels(queue_held)
       );
+
+      assign lane_held[n * 8 +: 8] = queue_held | (target[7:0] & {8{piece_valid[n]}});
     end
   endgenerate
+
+  // steered pieces per channel, from the ordering stage to the grant
+  reg [7:0] steered_next;
+  integer   lane;
+
+  always @(*) begin
+    steered_next = 8'd0;
+    for (lane = 0; lane < 8; lane = lane + 1) begin
+      steered_next = steered_next | lane_held[lane * 8 +: 8];
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      steered <= 8'd0;
+    end else begin
+      steered <= steered_next;
+    end
+  end
 
   // spine
   genvar i;

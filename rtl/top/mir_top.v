@@ -901,6 +901,7 @@ module mir_top (
   wire [3:0]    sp_aw_final;
   wire [3:0]    err_aw_valid;
   wire [3:0]    err_aw_grant;
+  wire [7:0]    steered;
 
   mir_split u_split (
     .clk               (clk),
@@ -962,7 +963,8 @@ module mir_top (
     .sp_aw_region      (sp_aw_region),
     .sp_aw_final       (sp_aw_final),
     .err_aw_valid      (err_aw_valid),
-    .err_aw_grant      (err_aw_grant)
+    .err_aw_grant      (err_aw_grant),
+    .steered           (steered)
   );
 
   // steering copies
@@ -1208,7 +1210,7 @@ module mir_top (
   wire [7:0]    cb_age_tick;
   wire [63:0]   cb_age_limit;
   wire [7:0]    cb_release;
-  wire [7:0]    cb_force_release;
+  wire [7:0]    cb_port_reset;
   wire [7:0]    cb_inject_valid;
   wire [7:0]    cb_inject_table;
   wire [7:0]    cb_inject_double;
@@ -1259,7 +1261,7 @@ module mir_top (
     .cb_age_tick       (cb_age_tick),
     .cb_age_limit      (cb_age_limit),
     .cb_release        (cb_release),
-    .cb_force_release  (cb_force_release),
+    .cb_port_reset     (cb_port_reset),
     .cb_inject_valid   (cb_inject_valid),
     .cb_inject_table   (cb_inject_table),
     .cb_inject_double  (cb_inject_double),
@@ -1268,6 +1270,7 @@ module mir_top (
     .cb_ecc_corrected  (cb_ecc_corrected),
     .cb_ecc_fatal      (cb_ecc_fatal),
     .cb_late_drop      (cb_late_drop),
+    .steered           (steered),
     .flt_irq           (flt_irq),
     .flt_quarantine    (flt_quarantine),
     .flt_lockstep      (flt_lockstep),
@@ -1384,7 +1387,7 @@ module mir_top (
     .cb_age_tick        (cb_age_tick[0]),
     .cb_age_limit       (cb_age_limit[0 +: 8]),
     .cb_release         (cb_release[0]),
-    .cb_force_release   (cb_force_release[0]),
+    .cb_port_reset      (cb_port_reset[0]),
     .cb_inject_valid    (cb_inject_valid[0]),
     .cb_inject_table    (cb_inject_table[0]),
     .cb_inject_double   (cb_inject_double[0]),
@@ -1481,7 +1484,7 @@ module mir_top (
     .cb_age_tick        (cb_age_tick[1]),
     .cb_age_limit       (cb_age_limit[8 +: 8]),
     .cb_release         (cb_release[1]),
-    .cb_force_release   (cb_force_release[1]),
+    .cb_port_reset      (cb_port_reset[1]),
     .cb_inject_valid    (cb_inject_valid[1]),
     .cb_inject_table    (cb_inject_table[1]),
     .cb_inject_double   (cb_inject_double[1]),
@@ -1578,7 +1581,7 @@ module mir_top (
     .cb_age_tick        (cb_age_tick[2]),
     .cb_age_limit       (cb_age_limit[16 +: 8]),
     .cb_release         (cb_release[2]),
-    .cb_force_release   (cb_force_release[2]),
+    .cb_port_reset      (cb_port_reset[2]),
     .cb_inject_valid    (cb_inject_valid[2]),
     .cb_inject_table    (cb_inject_table[2]),
     .cb_inject_double   (cb_inject_double[2]),
@@ -1675,7 +1678,7 @@ module mir_top (
     .cb_age_tick        (cb_age_tick[3]),
     .cb_age_limit       (cb_age_limit[24 +: 8]),
     .cb_release         (cb_release[3]),
-    .cb_force_release   (cb_force_release[3]),
+    .cb_port_reset      (cb_port_reset[3]),
     .cb_inject_valid    (cb_inject_valid[3]),
     .cb_inject_table    (cb_inject_table[3]),
     .cb_inject_double   (cb_inject_double[3]),
@@ -1772,7 +1775,7 @@ module mir_top (
     .cb_age_tick        (cb_age_tick[4]),
     .cb_age_limit       (cb_age_limit[32 +: 8]),
     .cb_release         (cb_release[4]),
-    .cb_force_release   (cb_force_release[4]),
+    .cb_port_reset      (cb_port_reset[4]),
     .cb_inject_valid    (cb_inject_valid[4]),
     .cb_inject_table    (cb_inject_table[4]),
     .cb_inject_double   (cb_inject_double[4]),
@@ -1869,7 +1872,7 @@ module mir_top (
     .cb_age_tick        (cb_age_tick[5]),
     .cb_age_limit       (cb_age_limit[40 +: 8]),
     .cb_release         (cb_release[5]),
-    .cb_force_release   (cb_force_release[5]),
+    .cb_port_reset      (cb_port_reset[5]),
     .cb_inject_valid    (cb_inject_valid[5]),
     .cb_inject_table    (cb_inject_table[5]),
     .cb_inject_double   (cb_inject_double[5]),
@@ -1966,7 +1969,7 @@ module mir_top (
     .cb_age_tick        (cb_age_tick[6]),
     .cb_age_limit       (cb_age_limit[48 +: 8]),
     .cb_release         (cb_release[6]),
-    .cb_force_release   (cb_force_release[6]),
+    .cb_port_reset      (cb_port_reset[6]),
     .cb_inject_valid    (cb_inject_valid[6]),
     .cb_inject_table    (cb_inject_table[6]),
     .cb_inject_double   (cb_inject_double[6]),
@@ -2063,7 +2066,7 @@ module mir_top (
     .cb_age_tick        (cb_age_tick[7]),
     .cb_age_limit       (cb_age_limit[56 +: 8]),
     .cb_release         (cb_release[7]),
-    .cb_force_release   (cb_force_release[7]),
+    .cb_port_reset      (cb_port_reset[7]),
     .cb_inject_valid    (cb_inject_valid[7]),
     .cb_inject_table    (cb_inject_table[7]),
     .cb_inject_double   (cb_inject_double[7]),
