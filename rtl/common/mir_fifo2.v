@@ -1,10 +1,13 @@
 // Two-entry output buffer whose pop moves only a pointer and the occupancy
 //
 // The entries are written at the write pointer and read through a mux on the read pointer, so a
-// late pop (a grant from the other level) reaches only three flip-flops and never the data bits.
-// in_ready, out_valid and the mux select come from registers; in_ready is low in reset.
+// late pop (a grant from the other level) reaches only a few flip-flops and never the data bits.
+// in_ready, out_valid and the mux select come from registers; in_ready is low in reset. The read
+// pointer is kept in one copy for every GROUP output bits, so that each copy drives a short net
+// straight into its muxes instead of a buffer tree across the whole width.
 module mir_fifo2 #(
-  parameter WIDTH = 8
+  parameter WIDTH = 8,
+  parameter GROUP = 4
 ) (
   input  wire             clk,
   input  wire             rst_n,
@@ -17,10 +20,13 @@ module mir_fifo2 #(
   output wire [WIDTH-1:0] out_data
 );
 
-  reg             ready;
-  reg [1:0]       count;
-  reg             write_pointer;
-  reg             read_pointer;
+  localparam COPIES = (WIDTH + GROUP - 1) / GROUP;
+
+  reg              ready;
+  reg [1:0]        count;
+  reg              write_pointer;
+  (* keep *)
+  reg [COPIES-1:0] read_pointer;
   reg [WIDTH-1:0] entry0;
   reg [WIDTH-1:0] entry1;
 
@@ -28,19 +34,24 @@ module mir_fifo2 #(
   wire pop = out_ready & (count != 2'd0);
 
   // occupancy and pointers
-  wire [1:0] count_next = count + {1'b0, push} - {1'b0, pop};
+  // out_ready comes late from the other level, so the next occupancy is worked out for both of
+  // its values ahead of it and out_ready only selects.
+  wire [1:0] count_kept = count + {1'b0, push};
+  wire [1:0] count_popped = count_kept - {1'b0, count != 2'd0};
+  wire [1:0] count_next = out_ready ? count_popped : count_kept;
+  wire       ready_next = out_ready ? (count_popped != 2'd2) : (count_kept != 2'd2);
 
   always @(posedge clk) begin
     if (!rst_n) begin
       ready <= 1'b0;
       count <= 2'd0;
       write_pointer <= 1'b0;
-      read_pointer <= 1'b0;
+      read_pointer <= {COPIES{1'b0}};
     end else begin
-      ready <= count_next != 2'd2;
+      ready <= ready_next;
       count <= count_next;
       write_pointer <= write_pointer ^ push;
-      read_pointer <= read_pointer ^ pop;
+      read_pointer <= read_pointer ^ {COPIES{pop}};
     end
   end
 
@@ -72,6 +83,14 @@ module mir_fifo2 #(
 
   assign in_ready = ready;
   assign out_valid = count != 2'd0;
-  assign out_data = read_pointer ? entry1 : entry0;
+
+  // output mux, one pointer copy per group
+  genvar bit_index;
+
+  generate
+    for (bit_index = 0; bit_index < WIDTH; bit_index = bit_index + 1) begin : g_out
+      assign out_data[bit_index] = read_pointer[bit_index / GROUP] ? entry1[bit_index] : entry0[bit_index];
+    end
+  endgenerate
 
 endmodule

@@ -1,7 +1,9 @@
 // Write data routing of one initiator. Each write piece that enters the issue queue leaves its
 // length here, and the initiator's write beats follow the pieces to their destination. A piece for
 // another destination is held at the ordering check until every beat owed to the current one has
-// been accepted, so the write data of an initiator goes to one place at a time.
+// been accepted, so the write data of an initiator goes to one place at a time. The head piece's
+// final flag and the "this beat ends the piece by length" flag are registered, because the spine's
+// WLAST to the far slices had no time for the length compare.
 module mir_wroute (
   input  wire         clk,
   input  wire         rst_n,
@@ -31,16 +33,17 @@ module mir_wroute (
   reg [2:0]   owed;
   reg [8:0]   route;
   reg [7:0]   beat;
+  reg         head_final;
+  reg         length_last;
 
   wire        pending = (owed != 3'd0);
   wire        full = owed[2];
-  wire [8:0]  head = piece[read_pointer];
   wire [8:0]  dest_onehot = 9'd1 << piece_dest;
 
   assign piece_allow = ~full & (~pending | (|(route & dest_onehot)));
 
   // The initiator's WLAST ends the final piece; the other pieces end on their length.
-  assign target_last = head[8] ? w_last : (beat == head[7:0]);
+  assign target_last = head_final ? w_last : length_last;
   assign target_valid = (w_valid & pending) ? route : 9'd0;
   assign w_ready = pending & (|(route & target_ready));
 
@@ -51,6 +54,17 @@ module mir_wroute (
     if (piece_issue) begin
       piece[write_pointer] <= {piece_final, piece_len};
     end
+  end
+
+  // next head piece and beat, for the registered flags
+  wire [1:0]  read_pointer_next = read_pointer + {1'b0, done};
+  wire [7:0]  beat_next = done ? 8'd0 : beat + {7'd0, accept};
+  wire        head_written = piece_issue && (write_pointer == read_pointer_next);
+  wire [8:0]  head_next = head_written ? {piece_final, piece_len} : piece[read_pointer_next];
+
+  always @(posedge clk) begin
+    head_final <= head_next[8];
+    length_last <= beat_next == head_next[7:0];
   end
 
   always @(posedge clk) begin
