@@ -5,7 +5,7 @@ export TMPDIR := /tmp
 SIGNOFF ?= signoff
 JOBS ?= 8
 
-.PHONY: all ci function early model signoff clean-signoff
+.PHONY: all ci function early model signoff signoff-slice signoff-top scan-slice scan-top four-state hier-checks
 
 all: ci
 
@@ -29,3 +29,37 @@ early: build/flow/results/asap7/mir_slice/base/3_place.odb
 # What CI runs on every landing
 ci:
 	bash scripts/ci.sh
+
+# Own checks of the final levels, for what the sign-off command does not measure
+SLICE_FINAL = build/flow/results/asap7/mir_slice/base
+TOP_FINAL = build/flow_top/results/asap7/mir_top/base
+
+scan-slice:
+	bash scripts/scan_shift.sh mir_slice $(SLICE_FINAL)/6_final.v $(SLICE_FINAL)/6_final.odb
+
+scan-top:
+	bash scripts/scan_shift.sh mir_top $(TOP_FINAL)/6_final.v $(TOP_FINAL)/6_final.odb \
+	  $(SLICE_FINAL)/6_final.v $(SLICE_FINAL)/6_final.odb
+
+four-state:
+	bash scripts/four_state.sh
+
+hier-checks:
+	bash scripts/hier_checks.sh
+
+# Sign-off of each level on its final database. The top's run reads the slice's report for its
+# levels check, so the slice goes first.
+signoff-slice: finish-slice
+	$(SIGNOFF) run signoff/mir_slice.toml -j $(JOBS) --out build/signoff/mir_slice
+
+signoff-top: finish-top
+	$(SIGNOFF) run signoff/mir_top.toml -j $(JOBS) --out build/signoff/mir_top
+
+# Every level from a clean checkout to GDS, the sign-off command on each, then the own checks.
+# Every step runs, and any miss fails the target at the end.
+signoff:
+	status=0; \
+	for target in signoff-slice signoff-top scan-slice scan-top four-state hier-checks; do \
+	  $(MAKE) $$target || { echo "make $$target: FAIL"; status=1; }; \
+	done; \
+	exit $$status

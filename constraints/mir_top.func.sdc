@@ -16,12 +16,13 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Scan off
-# The flow sets MIR_FLOW_SCAN_FREE to leave both controls free, so that repair sees the shift
-# paths and buffers the two nets, which a constant would hide from it.
+# Functional mode holds test_mode low, so the reset synchronizers are in the reset path. The flow
+# holds it too: left free, it opened the synchronizers' bypass from rst_n into the AXI4-Lite
+# handshake, a path that only exists in test and is timed there at the shift period.
+set_case_analysis 0 [get_ports test_mode]
+# The flow sets MIR_FLOW_SCAN_FREE to leave the shift enable free, so that repair sees the shift
+# paths and buffers the net, which a constant would hide from it.
 if {![info exists ::env(MIR_FLOW_SCAN_FREE)]} {
-  # Functional mode holds test_mode low, so the reset synchronizers are in the reset path.
-  set_case_analysis 0 [get_ports test_mode]
-  # Functional mode holds the shift enable low.
   set_case_analysis 0 [get_ports scan_en]
 }
 
@@ -67,8 +68,8 @@ set_output_delay {*}$core -min 0 [get_ports flt_*]
 # clk: scan ports
 # Each scan output is a register's output in functional mode, and each scan input a register's
 # input, so they get the initiator ports' budget. Chains 0 to 18 run on clk and chain 19 on clk_cfg.
-# The two controls are static here, so a zero budget keeps them timed for the flow, which leaves
-# them free, without taking the period from the logic they steer.
+# The shift enable is static here, so a zero budget keeps it timed for the flow, which leaves it
+# free, without taking the period from the logic it steers.
 set_input_delay {*}$core -max 0 [get_ports {scan_en test_mode}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
 set core_scan_in {}

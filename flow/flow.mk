@@ -48,29 +48,55 @@ SLICE_CTS_IN = $(SLICE_RESULTS)/3_place.odb $(SLICE_RESULTS)/3_place.sdc $(SLICE
 	$(addprefix $(MIR_ROOT)/flow/slice/,pre_cts.tcl post_cts.tcl) "=$(MIR_DONT_USE)" "$(OPENROAD_VERSION)"
 SLICE_CTS_OUT = $(addprefix $(SLICE_RESULTS)/,4_1_cts.odb 4_cts.odb 4_cts.sdc)
 
-# One stage: keep or clear its results by content, build it, stamp it
+SLICE_GRT_IN = $(SLICE_RESULTS)/4_cts.odb $(SLICE_RESULTS)/4_cts.sdc $(SLICE_SETTINGS) $(SLICE_LAYOUT) \
+	"=$(MIR_DONT_USE)" "$(OPENROAD_VERSION)"
+SLICE_GRT_OUT = $(addprefix $(SLICE_RESULTS)/,5_1_grt.odb 5_1_grt.sdc route.guide)
+
+SLICE_ROUTE_IN = $(SLICE_RESULTS)/5_1_grt.odb $(SLICE_RESULTS)/5_1_grt.sdc $(SLICE_SETTINGS) $(SLICE_LAYOUT) \
+	"=$(MIR_DONT_USE)" "$(OPENROAD_VERSION)"
+SLICE_ROUTE_OUT = $(addprefix $(SLICE_RESULTS)/,5_2_route.odb 5_3_fillcell.odb 5_route.odb 5_route.sdc)
+
+SLICE_FINISH_IN = $(SLICE_RESULTS)/5_route.odb $(SLICE_RESULTS)/5_route.sdc $(SLICE_SETTINGS) $(SLICE_LAYOUT) \
+	"=$(MIR_DONT_USE)" "$(OPENROAD_VERSION)"
+SLICE_FINISH_OUT = $(addprefix $(SLICE_RESULTS)/,6_1_fill.odb 6_1_fill.sdc 6_final.odb 6_final.sdc 6_final.v \
+	6_final.def 6_final.spef 6_final.gds)
+
+# One stage: keep or clear its results by content, build it, stamp it. Every stage after synthesis
+# runs the flow's do- targets, which build that stage alone: the flow's own date checks would
+# otherwise rebuild from synthesis whenever an RTL file is newer than its netlist.
 define slice_stage
 	$(STAMP) check $(SLICE_RESULTS)/$(1).stamp $(SLICE_$(2)_OUT) -- $(SLICE_$(2)_IN)
-	$(SLICE_ORFS) DONT_USE_CELLS="$(3)" $(4)
+	if ! ls $(SLICE_$(2)_OUT) > /dev/null 2>&1; then $(SLICE_ORFS) DONT_USE_CELLS="$(3)" $(4); fi
 	$(STAMP) record $(SLICE_RESULTS)/$(1).stamp $(SLICE_$(2)_OUT) -- $(SLICE_$(2)_IN)
 endef
 
-.PHONY: synth-slice floorplan-slice global-place-slice place-slice cts-slice ci-place-slice check-place-slice picture-slice
+.PHONY: synth-slice floorplan-slice global-place-slice place-slice cts-slice grt-slice route-slice finish-slice \
+	ci-place-slice check-place-slice picture-slice
 
 synth-slice:
 	$(call slice_stage,synth,SYNTH,$(MIR_SYNTH_DONT_USE),synth)
 
 floorplan-slice: synth-slice
-	$(call slice_stage,floorplan,FLOORPLAN,$(MIR_DONT_USE),floorplan)
+	$(call slice_stage,floorplan,FLOORPLAN,$(MIR_DONT_USE),do-floorplan)
 
 global-place-slice: floorplan-slice
-	$(call slice_stage,global_place,GLOBAL,$(MIR_DONT_USE),3_3_place_gp)
+	$(call slice_stage,global_place,GLOBAL,$(MIR_DONT_USE),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
 
 place-slice: global-place-slice
-	$(call slice_stage,place,PLACE,$(MIR_DONT_USE),place)
+	$(call slice_stage,place,PLACE,$(MIR_DONT_USE),do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 
 cts-slice: place-slice
-	$(call slice_stage,cts,CTS,$(MIR_DONT_USE),cts)
+	$(call slice_stage,cts,CTS,$(MIR_DONT_USE),do-cts)
+
+# Global routing is judged (overflow, slack) before the detailed router is started.
+grt-slice: cts-slice
+	$(call slice_stage,grt,GRT,$(MIR_DONT_USE),do-5_1_grt)
+
+route-slice: grt-slice
+	$(call slice_stage,route,ROUTE,$(MIR_DONT_USE),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+finish-slice: route-slice
+	$(call slice_stage,finish,FINISH,$(MIR_DONT_USE),do-finish do-gds)
 
 # Checks on a placed database, in a session of the flow: constraints, macros and supplies, then
 # the floorplan and scan targets. Both run, and either one's miss fails the target.

@@ -13,11 +13,15 @@ TOP_DONT_USE = $(MIR_DONT_USE) DFF*_ASAP7_75t_SL
 TOP_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(MIR_ROOT)/flow/top/config.mk \
 	WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_THREADS) MIR_SLICE_VIEWS=$(TOP_SLICE_VIEWS)
 
-# Placed slice database from which the views are written
-SLICE_PLACED ?= $(MIR_ROOT)/build/flow/results/asap7/mir_slice/base/3_place.odb
+# Slice database from which the views are written: the routed slice with its extracted
+# parasitics once it exists, else the placed one (CI stops at placement)
+SLICE_BASE = $(MIR_ROOT)/build/flow/results/asap7/mir_slice/base
+SLICE_PLACED ?= $(if $(wildcard $(SLICE_BASE)/6_final.odb),$(SLICE_BASE)/6_final.odb,$(SLICE_BASE)/3_place.odb)
+SLICE_SPEF = $(if $(filter %6_final.odb,$(SLICE_PLACED)),$(SLICE_BASE)/6_final.spef)
 SLICE_MACRO_LIBS ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
 
-.PHONY: slice-views-top synth-top floorplan-top place-top cts-top steer-check-top loops-top picture-top
+.PHONY: slice-views-top synth-top floorplan-top place-top cts-top grt-top route-top finish-top steer-check-top \
+	loops-top picture-top
 
 # Views of the placed slice, one openroad session a corner: with several corners loaded, each
 # view would take the slow clock-to-output.
@@ -26,7 +30,7 @@ slice-views-top: $(TOP_SLICE_VIEWS)/mir_slice_ss.lib $(TOP_SLICE_VIEWS)/mir_slic
 
 $(TOP_SLICE_VIEWS)/mir_slice_%.lib: $(wildcard $(SLICE_PLACED)) $(MIR_ROOT)/flow/top/slice_view.sdc $(MIR_ROOT)/flow/top/slice_views.tcl
 	mkdir -p $(TOP_SLICE_VIEWS)
-	FLOW_HOME=$(FLOW_HOME) SLICE_ODB=$(SLICE_PLACED) SLICE_SDC=$(MIR_ROOT)/flow/top/slice_view.sdc VIEW_CORNER=$* \
+	FLOW_HOME=$(FLOW_HOME) SLICE_ODB=$(SLICE_PLACED) SLICE_SPEF=$(SLICE_SPEF) SLICE_SDC=$(MIR_ROOT)/flow/top/slice_view.sdc VIEW_CORNER=$* \
 	  VIEW_DIR=$(TOP_SLICE_VIEWS) SLICE_EXTRA_LIBS="$(SLICE_MACRO_LIBS)" \
 	  openroad -exit -no_init -threads $(TOP_THREADS) $(MIR_ROOT)/flow/top/slice_views.tcl \
 	  > $(TOP_SLICE_VIEWS)/slice_views_$*.log 2>&1
@@ -46,6 +50,15 @@ place-top: floorplan-top
 
 cts-top: place-top
 	$(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" cts
+
+grt-top: cts-top
+	$(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" grt
+
+route-top: grt-top
+	$(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" route
+
+finish-top: route-top
+	$(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" finish
 
 # Both steering copies, after synthesis and after placement
 steer-check-top: synth-top

@@ -20,8 +20,10 @@ proc item {ok name figure} {
 }
 proc um {dbu} { return [format %.2f [expr {$dbu / $::unit}]] }
 
-# Utilization: cells, taps and SRAMs over the core, 53% within 3 points
-set target 53.0
+# Utilization: cells, taps and SRAMs over the core. The routed slice is held to 53% within 3
+# points; the hold buffers and repairs after placement add about five, so a placed database
+# stands at 50% within 3.
+set target 50.0
 set tolerance 3.0
 set area 0.0
 foreach inst [$block getInsts] {

@@ -46,7 +46,8 @@ foreach copy $copies {
   dict set figures $copy fold 0
 }
 foreach inst [$block getInsts] {
-  set name [$inst getName]
+  # A netlist written by OpenROAD escapes the hierarchy divider in flattened names.
+  set name [string map {\\/ /} [$inst getName]]
   foreach copy $copies {
     if {[string match "$copy/*" $name]} {
       dict set owner $name $copy
@@ -64,7 +65,7 @@ foreach inst [$block getInsts] {
 # Lockstep comparison: cells outside both copies that read outputs of both
 set comparators 0
 foreach inst [$block getInsts] {
-  if {[dict exists $owner [$inst getName]]} continue
+  if {[dict exists $owner [string map {\\/ /} [$inst getName]]]} continue
   set seen {}
   foreach iterm [$inst getITerms] {
     if {![$iterm isInputSignal]} continue
@@ -72,7 +73,7 @@ foreach inst [$block getInsts] {
     if {$net eq "NULL"} continue
     foreach driver [$net getITerms] {
       if {![$driver isOutputSignal]} continue
-      set driver_name [[$driver getInst] getName]
+      set driver_name [string map {\\/ /} [[$driver getInst] getName]]
       if {[dict exists $owner $driver_name]} { dict set seen [dict get $owner $driver_name] 1 }
     }
   }

@@ -64,3 +64,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched by the flow after synthesis"
+
+[[allow]]
+what = "constant_output"
+names = ["tgt_arlock", "tgt_awlock", "tgt_arid[6]", "tgt_awid[6]"]
+reason = "AxLOCK is forwarded as 0, and a tag never uses bit 6 while the tables are 64 entries deep"

@@ -32,8 +32,16 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 10
+# Sign-off extracts its own parasitics and read a few data slews up to 175 ps where the flow had
+# held 150, so repair works to a fifth below the limit.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 10
 
 # Clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export MIN_CLK_ROUTING_LAYER = M4
+# Sign-off holds clock pins to 60 ps at the typical corner. Leaves of 20 to 24 sinks across up to
+# 50 um reached 79 ps, so clusters are kept smaller and tighter.
+export CTS_CLUSTER_SIZE = 16
+export CTS_CLUSTER_DIAMETER = 20

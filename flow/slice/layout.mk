@@ -1,11 +1,12 @@
 # mir_slice layout settings, after synthesis
 # Floorplan
-# The core holds the cells and SRAMs at 53%, within 3 points from global placement, before
-# repair, to the clock tree with its hold buffers. Its edges sit on whole rows and sites, and
+# The core holds the routed cells and SRAMs at 53%, within 3 points. The hold buffers on the
+# scan links and the repairs after placement add about five points, so placement starts near
+# 50%. Its edges sit on whole rows and sites, and
 # its north edge on a multiple of the M4 pitch, so that the SRAMs, flush with it, have their
 # pins on tracks.
-export DIE_AREA = 0 0 93.42 84.78
-export CORE_AREA = 0.54 0.54 92.88 84.24
+export DIE_AREA = 0 0 93.42 89.10
+export CORE_AREA = 0.54 0.54 92.88 88.56
 export PRE_FLOORPLAN_TCL = $(MIR_ROOT)/flow/common/dont_use.tcl
 export POST_FLOORPLAN_TCL = $(MIR_SLICE_FLOW)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(MIR_SLICE_FLOW)/macros.tcl

@@ -51,7 +51,7 @@ set request_fields {id addr len size burst cache prot region final}
 set west [list \
   [plain_group $block {sp_r_valid sp_r_grant sp_r_ini sp_r_id sp_r_resp sp_r_last sp_r_final sp_r_data}] \
   [request_group $block ar $request_fields {valid grant}] \
-  [plain_group $block {cb_age_tick cb_age_limit cb_release cb_force_release cb_inject_valid cb_inject_table cb_inject_double
+  [plain_group $block {cb_age_tick cb_age_limit cb_release cb_port_reset cb_inject_valid cb_inject_table cb_inject_double
                        cb_quarantine cb_releasable cb_ecc_corrected cb_ecc_fatal cb_late_drop}] \
   [plain_group $block {clk rst_n scan_en test_mode scan_in scan_out}] \
   [request_group $block aw $request_fields {valid grant}] \

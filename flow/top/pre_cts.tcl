@@ -1,6 +1,4 @@
 # Before the clock tree
-source $::env(MIR_ROOT)/flow/common/procs.tcl
-
-# Slices stay off the tree builder's macro tree, which would clock them well before the
-# registers.
-mir_macro_clocks_detach mir_slice clk
+# The slices stay on the tree. Their views carry the routed slice's insertion delay
+# (min and max_clock_tree_path on clk), and the tree builder drives each slice's clock pin
+# that much earlier than the registers, so the trunk to the slices is balanced against it.
