@@ -2,10 +2,10 @@ Runs
 ====
 
 Every run that decided something, in order. Timing is setup at the slow corner (SS, 0.63 V, 100 C)
-with 5% OCV and 35 ps uncertainty against the 1,176 ps period, with ideal clocks before the clock
-tree and estimated wires. Figures that rest on the table SRAM's typical-only view, or on the slice's
-timing view at the top, are estimates. Nothing has been routed yet, so overflow and DRC counts are
-not measured (marked n/m).
+with 5% OCV and 35 ps uncertainty against the 1,176 ps period. Before the clock tree it uses ideal
+clocks and estimated wires; the routed slice's figures are the sign-off command's, from its own
+extraction. Figures that rest on the table SRAM's typical-only view, or on the slice's timing view
+at the top, are estimates. n/m marks what a run did not measure.
 
 ========================  ====================  ==========  =========  =========  ========  =====  ================
 Run                       Stage reached         WNS (ps)    TNS (ps)   Hold (ps)  Overflow  DRC    Area
@@ -25,10 +25,16 @@ top-place-5               detailed placement    -1.7        -6.0       n/m      
 top-place-6               detailed placement    -4.5        -5.8       > 0        n/m       n/m    150 x 754 um
 top-place-7               detailed placement    -721        -14,520    n/m        n/m       n/m    150 x 754 um
 top-place-8               detailed placement    -296        -9,478     n/m        n/m       n/m    66% util.
+slice-route-1             GDS, sign-off         -12         -75        +3.7       0         0      56.7% util.
+slice-route-2             GDS, sign-off         -16         -496       -0.008     0         0      54.0% util.
+top-place-9               detailed placement    -50         -442       n/m        n/m       n/m    66% util.
+top-cts-1                 clock tree, repair    -147        -2,329     +10        n/m       n/m    15,497 hold buf.
+top-grt-1                 global route (fail)   n/m         n/m        n/m        n/m       n/m    DRT-0073
 ========================  ====================  ==========  =========  =========  ========  =====  ================
 
 The records below give the cause and the fix for each. The layout pictures are
-``runs/mir_slice_placed.png`` and ``runs/mir_top_placed.png``.
+``runs/mir_slice_routed.png`` (slice-route-2), ``runs/mir_slice_placed.png`` (slice-place-3) and
+``runs/mir_top_placed.png`` (top-place-7).
 
 slice-synth-1: table depth
 --------------------------
@@ -207,3 +213,71 @@ Pictures
 ``runs/mir_slice_placed.png`` is slice-place-3 (commit 0e88d33). ``runs/mir_top_placed.png`` is the
 top placed after top-place-6 with the slice views of slice-place-1 (die about 150 x 737 um), scaled to
 40%.
+
+slice-route-1: the slice's first pass to GDS
+--------------------------------------------
+
+RTL between commits 15deb55 and fa05442 (the review cases partly in, not committed as such), with
+the new route and finish stages. Global routing had no overflow on any layer (M2 at 47% was the
+fullest) and the detailed router ended with no violation and no antenna fault. A sign-off run of
+the logic, layout, timing and deck groups then failed four checks::
+
+    fail constant_output: 4 constant outputs not listed: tgt_arid[6], tgt_arlock, tgt_awid[6], tgt_awlock
+    fail slew/func/SS: 19 pins over; worst u_resp.g_count[62].beats[3]$_DFF_P_/D 0.1754 ns (at most 0.15)
+    fail slew/func/TT: 79.135 ps (at most 60), u_alloc_aw.next_sequence[14]$_SDFFE_PN0P_/CLK; 10 of 4010 pins over
+    fail output_setup/func/SS: -0.009728 ns, u_resp.u_r_out.read_pointer[2]$_SDFF_PN0_/QN to sp_r_data[18]
+
+The constant outputs are the same as at the top and got the same entry. The flow repairs data slews
+to 150 ps against its own estimate, so it now works with a 20% slew margin. The clock leaves had 20
+to 24 sinks over up to 50 um; clusters of 16 within 20 um were set. The response output path spent
+34 ps in a clone buffer behind the read pointer, so the pointer is now kept once for every four
+bits, and the pop selects between two precomputed counts. The routed slice stood at 56.7%
+utilization (51.9% placed), because the scan links took about 1,300 hold buffers, so the outline
+grew by 4.32 um (16 rows and 30 M4 tracks) to 93.42 x 89.10 um.
+
+slice-route-2: the slice on the reviewed RTL
+--------------------------------------------
+
+Commit 991c2f5. The flow's final report gave -10 ps and -485 ps TNS. The full sign-off run
+(``signoff run signoff/mir_slice.toml``) failed on slack and one slew::
+
+    fail setup/func/SS: -0.016209 ns, sp_r_grant to u_resp.u_r_out.read_pointer[13]$_SDFF_PN0_/D; 72 of 12332 endpoints miss, by 0.4955 ns in all
+    fail output_setup/func/SS: -0.003421 ns, u_resp.u_r_out.read_pointer[1]$_SDFF_PN0_/QN to sp_r_data[0]; 6 of 314 endpoints miss
+    fail hold/func/FF: -8e-06 ns, u_arb_aw.capture_data[0]$_DFFE_PP_/QN to u_table_wr.u_ram.u_macro/wdata_in[31]
+    fail slew/func/SS: 1 pins over; worst tgt_araddr[4] 0.1518 ns (at most 0.15)
+
+Placement, grid, structure, equivalence, the RTL match, crossings, routing, LVS (traced, since the
+kit has no deck), parasitics, corners, bench and coverage passed. The grant-to-pointer misses now
+come from the grant's fan-out to the 19 pointer copies and the two counts; yosys folded the count's
+selection back into an XOR, so the grant still passes four gates. A flop whose clock arrives 43 ps
+before the mean takes the worst of it. The next step is to give the pointer copies their own pop
+flop each (one level from the pin) and to let the ECO stage fix the last few picoseconds on the
+routed database. Utilization 54.0% and SLVT 1.7% of cells (1.4% of area), from the project's
+partition and Vt scripts; the scan shift simulation passed both chains (2,010 registers each).
+
+top-place-9, top-cts-1 and top-grt-1: the top on the reviewed RTL
+-----------------------------------------------------------------
+
+Commit 991c2f5, with the slice views from slice-route-2's global route for placement and the tree,
+and from its final database for global routing. Holding ``test_mode`` at 0 in the flow took the
+reset synchronizers' bypass out of the AXI4-Lite handshake (it was -296 ps in top-place-8), and the
+registered W last took the write route to ``u_slice7`` out of the worst paths. The die is 149.6 x
+771.7 um with 8.1 um channels.
+
+The tree builder drove the slices' clock pins from its macro tree with their views' insertion delay
+(145 to 231 ps) and gave the top's registers 627 ps of latency at the slow corner; ``clk_cfg``
+came out at 202 ps and took 18 buffers at its root to match ``clk`` within 1 ps. Repair after the
+tree left -147 ps on the path from ``scan_in[1]`` to ``u_slice0``: the chain inputs enter on the
+north edge with the initiator ports' 530 ps, and ``u_slice0`` is 770 um away at the south end. Hold
+was met with 15,497 buffers, mostly on scan links and on the spine's minimum paths.
+
+Global routing then stopped in pin access::
+
+    [ERROR DRT-0073] No access point for u_slice0/cb_age_limit[0] (mir_slice).
+
+for the same pin of ``u_slice0`` to ``u_slice3``. The slices stand 1.08 um plus a multiple of 97.2
+um above the die's origin, and 1.08 um is not a whole number of M4 tracks (0.144 um), so the slices'
+M4 pins sit half a pitch off the top's tracks. That is the likely cause but not shown yet, since it
+does not explain why only the southern four slices fail; the next run puts the column's origin on
+the M4 grid and looks at what the top has beside that pin.
+The top has not been routed, so it has no GDS and no sign-off run yet.

@@ -8,53 +8,71 @@ ingress, two compared steering copies, the ordering tracker, the drain controlle
 crossbar; eight copies of the hardened slice `mir_slice` each hold two 1R1W 128x64 SRAM tables under
 SEC-DED.
 
-<img src="runs/mir_top_placed.png" width="130" alt="placed mir_top"> <img src="runs/mir_slice_placed.png" width="260" alt="placed mir_slice">
+<img src="runs/mir_top_placed.png" width="130" alt="placed mir_top (top-place-7)"> <img src="runs/mir_slice_routed.png" width="260" alt="routed mir_slice (slice-route-2)">
 
-The design is **not signed off**. Both levels are placed; nothing is routed yet.
+The design is **not signed off**. The slice is routed, has its GDS and a complete sign-off report
+with four timing and slew misses; the top has its clock tree but stopped in global routing, so it
+has no GDS and no sign-off run yet. The RTL is not frozen.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Read forward rate per target port | at least 1.0 a cycle | 1.000 | bench `+test=workload`, CI on 1c98c3e |
-| Response rate per initiator port | at least 1.0 a cycle | 1.000 | bench `+test=workload`, CI on 1c98c3e |
-| Request / response latency | at most 7 cycles | 5 / 4 | bench, CI on 1c98c3e |
-| Bench runs | all pass | 12 of 12 | CI on 1c98c3e |
-| Line and branch coverage | 90% | passes | CI on 1c98c3e |
-| Mutants caught, all / control | 85% / 70% | 77% (open) / 80% | CI on 1c98c3e |
-| Slice setup at SS, placed | 0 ps (within 5% at placement) | -63 ps | slice-place-3, 0e88d33 |
-| Top setup at SS, placed | 0 ps (within 5% at placement) | -4.5 ps on older RTL; -296 ps on 849b2f4 (open) | top-place-6, RTL before 6fa939f; top-place-8 |
-| Slice cells | about 21,000, at most 42,000 | 25,366 | flow synthesis, 6fa939f |
-| Top cells (own logic) | about 17,000, at most 34,050 | 44,634 (40,383 without buffers and ties, open) | flow synthesis, 6fa939f |
+| Read forward rate per target port | at least 1.0 a cycle | 1.000 | bench `+test=workload`, fa05442 |
+| Response rate per initiator port | at least 1.0 a cycle | 1.000 | bench `+test=workload`, fa05442 |
+| Request / response latency | at most 7 cycles | 5 / 4 | bench, fa05442 |
+| Bench runs | all pass | 16 of 16 items | `signoff --only lock,design,bench`, fa05442 |
+| Line and branch coverage | 90% | passes | slice-route-2 sign-off run, 991c2f5 |
+| Mutants caught, all / control | 85% / 70% | 77% / 80% on 1c98c3e (open); not drawn again yet | CI on 1c98c3e |
+| Slice setup at SS, routed | 0 ps | -16 ps, 72 endpoints (open) | slice-route-2, 991c2f5 |
+| Slice hold at FF, routed | 0 ps | -0.008 ps, 1 endpoint (open) | slice-route-2, 991c2f5 |
+| Slice data slew | at most 150 ps | 151.8 ps on one port (open) | slice-route-2, 991c2f5 |
+| Slice clock pin slew at TT | at most 60 ps | passes | slice-route-2, 991c2f5 |
+| Slice routing, LVS (traced), equivalence, DRC | clean | pass | slice-route-2, 991c2f5 |
+| Top setup at SS after the clock tree | 0 ps | -147 ps on `scan_in` to `u_slice0` (open) | top-cts-1, 991c2f5 |
+| Top hold after the clock tree | 0 ps | +10 ps in the flow | top-cts-1, 991c2f5 |
+| Slice cells | about 21,000, at most 42,000 | 22,892 | flow synthesis, 991c2f5 |
+| Top cells (own logic) | about 17,000, at most 34,050 | 45,256 with buffers and ties (open) | flow synthesis, 991c2f5 |
 | `TABLE_DEPTH` | 64 to 128 | 64 | slice-synth-1, c200303 |
-| Slice utilization | 53% | 52% | slice-place-3, 0e88d33 |
-| Channels between slices | at most 10 um | 8.1 um | top-place-6 |
-| SLVT share | at most 35% per level | slice 0.9%, top 0.3% | slice-cts-1, top-place-6 |
+| Slice utilization, routed | 53% within 3 points | 54.0% | slice-route-2, 991c2f5 |
+| Channels between slices | at most 10 um | 8.1 um | top-place-9, 991c2f5 |
+| SLVT share | at most 35% per level | slice 1.7% routed; top 0.3% placed | slice-route-2; top-place-6 |
+| Scan shift through every chain | every bit back after the chain's length | slice 2 of 2 chains (routed); top 20 of 20 (placed) | slice-route-2, 991c2f5; top placed from the RTL of 15deb55 (no run record) |
+| Four-state simulation, control outputs known after reset | none unknown | pass | `make four-state`, 991c2f5 |
 | Both steering copies after synthesis and placement | present | present | CI on 1c98c3e (synthesis), top-place-6 (placement) |
-| Early constraint checks of both levels | pass | pass | CI on 1c98c3e |
-| Hold, skew, transitions, IR drop, routing, DRC, LVS | the specification's limits | not run yet | |
+| Flat timing, clock skew across the hierarchy, top routing, GDS, IR drop, DRC, LVS of the top | the specification's limits | not run: the top is not routed | |
 
-The run names refer to `runs/README.rst`, which gives each run's cause, fix and figures. Timing at
-placement uses ideal clocks and estimated wires, and the SRAM and slice timing views are estimates.
+The run names refer to `runs/README.rst`, which gives each run's cause, fix and figures. Slack
+figures of the slice are the sign-off command's; the top's come from the flow after its clock tree
+and rest on the slice's timing views. Paths through the table SRAMs rest on its typical-only view.
 
 ## Closed and open
 
-Closed: the specification and review table (`doc/`), the ordering models (`make model`), the RTL of
-both levels at full size, the testbench with its reference model, constraints for both modes and
-levels, the flow of both levels through placement, and the CI checks.
+Closed: the specification and review table (`doc/`, DR-1 to DR-18), the ordering models (`make
+model`), the RTL of both levels at full size with the second review's five cases fixed, the
+testbench with its reference model and a directed test for each review case, constraints for both
+modes and levels, the slice through routing and GDS with its sign-off report, the top through its
+clock tree, and the project's own checks (scan shift, four-state simulation, flat timing and skew,
+partition fit, SLVT share, steering copies).
 
 Open, each listed in `signoff/pending` or in the runs record:
-- the top's own logic is over the size ceiling (40,383 against 34,050 cells);
-- mutants: 23 of 30 caught in the first draw, against 26;
-- the slice misses setup at placement by 63 ps on its response output pins;
-- the path from `rst_n` to the AXI4-Lite readies through the reset synchronizers;
-- clock trees, routing, GDS, hand-off views and the rest of sign-off, scan chain simulation and the
-  project's own checks of flat timing, skew and IR drop.
+- the slice misses setup by 16 ps on the response grant into the output buffers' pointers and by 3 ps
+  on its response outputs, hold by 8 fs at one SRAM input, and one output slew by 1.8 ps;
+- the top stops in global routing (no access point for one slice pin, DRT-0073), so it has no
+  routed database, GDS or sign-off run, and flat timing, skew, channel and SLVT checks of the final
+  top are not run;
+- the top misses setup by 147 ps on the scan inputs to the far slices in functional mode;
+- the top's own logic is over the size ceiling (45,256 against 34,050 cells);
+- mutants: 23 of 30 caught in the last full draw, against 26; the draw has not been repeated on the
+  new RTL and tests;
+- the RTL freeze waits for a clean top.
+- The top's flow stages are still made by file dates, not by content as the slice's are, so a fresh
+  checkout rebuilds the top from synthesis.
 
 ## Using it
 
 Tools: the installed `signoff` command (the only sign-off), OpenROAD-flow-scripts with its ASAP7
-platform in `$FLOW_HOME`, Yosys, OpenROAD, Verilator and KLayout as installed on the build machine,
+platform in `$FLOW_HOME`, Yosys, OpenROAD, Verilator, Icarus Verilog and KLayout as installed on the build machine,
 and Debian's `rumur` for `make model`.
 
 Test command (what CI runs): `bash .ci/run`, which runs `make ci`:
@@ -63,8 +81,11 @@ Test command (what CI runs): `bash .ci/run`, which runs `make ci`:
   checks, and `signoff run --early` on the placed slice;
 - the top's synthesis, `signoff run --early` on its netlist and the steering-copy check.
 
-Other targets: `make place-slice`, `make place-top`, `make picture-slice`, `make picture-top`,
-`make loops-top`, `make model`. Build results go to `build/`, which is not committed.
+Other targets: `make signoff` (both levels to GDS, the sign-off command on each, then the own
+checks; hours), `make finish-slice`, `make signoff-slice`, `make finish-top`, `make scan-slice`,
+`make scan-top`, `make four-state`, `make hier-checks`, `make place-slice`, `make place-top`,
+`make picture-slice`, `make picture-top`, `make loops-top`, `make model`. Build results go to
+`build/`, which is not committed.
 
 ## Layout of the repository
 
