@@ -65,8 +65,8 @@ scan and test     shift        2.0 ns of 10 ns
 Pin sides
 ---------
 
-The outline is about 150 x 754 um, tall and narrow (from the first layout runs; the slice came out at
-93.9 x 86.9 um rather than the 84 x 79 um first planned).
+The outline is about 150 x 772 um, tall and narrow (from the layout runs; the slice came out at
+93.42 x 89.10 um rather than the 84 x 79 um first planned).
 
 =========  ================================================================================
 Edge       Pins

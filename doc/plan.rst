@@ -562,15 +562,15 @@ in the run records.
 Floorplan
 ---------
 
-The die is about 150 x 754 um (aspect 5.0). The eight slices stack in one column against the east
-edge, ``u_slice0`` at the south, with 8.1 um plain channels between them. Each slice is 93.9 x 86.9 um,
-or about 8,160 um2. The sizes were first derived from the estimate: an outline of 84 x 79 um holds
+The die is about 150 x 772 um (aspect 5.2). The eight slices stack in one column against the east
+edge, ``u_slice0`` at the south, with 8.1 um plain channels between them. Each slice is 93.42 x 89.10
+um, or about 8,320 um2. The sizes were first derived from the estimate: an outline of 84 x 79 um holds
 about 3,520 um2 of cells and SRAMs at 53% utilization, and after the two SRAMs (2 x 8.36 x 33.6 = 562
 um2) that left about 2,950 um2 for 21,000 cells. The synthesized slice needs more than 84 x 79 um at
-53%, so the first layout runs gave the outline above. The column is 8 x 86.9 + 7 x 8.1 = 752 um tall,
-and with the edge margins the die is about 754 um. Across, the 93.9 um slices and the 50 um west strip
-leave about 6 um for the gap between them and the edge margins. These figures come from the first
-layout runs.
+53%, and the hold buffers on the scan links add about five points after placement, so the layout
+runs gave the outline above (54% routed). The column is 8 x 89.1 + 7 x 8.1 = 770 um tall, and with
+the edge margins the die is about 772 um. Across, the 93.42 um slices and the 50 um west strip leave
+about 6 um for the gap between them and the edge margins. These figures come from the layout runs.
 
 The west strip holds the top's logic and the spine. The middle band, centered on the channel between
 ``u_slice3`` and ``u_slice4``, holds the ingress, the splitter, both steering copies side by side (not
