@@ -601,7 +601,7 @@ since the slices route only to M6. The congestion per layer over the strip comes
 global route.
 
 **Slice interior.** The arbiters and allocators sit at the west edge next to the 998 spine and
-configuration pins. The 86.9 um edge has about 1,810 M4 and 1,360 M6 tracks, so the pins fit at every
+configuration pins. The 89.1 um edge has about 1,850 M4 and 1,390 M6 tracks, so the pins fit at every
 other track on the two layers together but not on one. The two SRAMs sit back to back in the north
 half at mid-width, flush with the north core edge. The read table has its pins facing west (AR
 allocation and R build) and the write table is mirrored with its pins facing east (AW allocation and

@@ -233,7 +233,7 @@ to 24 sinks over up to 50 um; clusters of 16 within 20 um were set. The response
 34 ps in a clone buffer behind the read pointer, so the pointer is now kept once for every four
 bits, and the pop selects between two precomputed counts. The routed slice stood at 56.7%
 utilization (51.9% placed), because the scan links took about 1,300 hold buffers, so the outline
-grew by 4.32 um (16 rows and 30 M4 tracks) to 93.42 x 89.10 um.
+grew by 4.32 um (16 rows and 90 M4 tracks) to 93.42 x 89.10 um.
 
 slice-route-2: the slice on the reviewed RTL
 --------------------------------------------
@@ -276,7 +276,7 @@ Global routing then stopped in pin access::
     [ERROR DRT-0073] No access point for u_slice0/cb_age_limit[0] (mir_slice).
 
 for the same pin of ``u_slice0`` to ``u_slice3``. The slices stand 1.08 um plus a multiple of 97.2
-um above the die's origin, and 1.08 um is not a whole number of M4 tracks (0.144 um), so the slices'
+um above the die's origin, and 1.08 um is not a whole number of M4 tracks (0.048 um), so the slices'
 M4 pins sit half a pitch off the top's tracks. That is the likely cause but not shown yet, since it
 does not explain why only the southern four slices fail; the next run puts the column's origin on
 the M4 grid and looks at what the top has beside that pin.
