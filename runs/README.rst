@@ -246,8 +246,11 @@ Commit 991c2f5. The flow's final report gave -10 ps and -485 ps TNS. The full si
     fail hold/func/FF: -8e-06 ns, u_arb_aw.capture_data[0]$_DFFE_PP_/QN to u_table_wr.u_ram.u_macro/wdata_in[31]
     fail slew/func/SS: 1 pins over; worst tgt_araddr[4] 0.1518 ns (at most 0.15)
 
-Placement, grid, structure, equivalence, the RTL match, crossings, routing, LVS (traced, since the
-kit has no deck), parasitics, corners, bench and coverage passed. The grant-to-pointer misses now
+The clock pins behind the write walk's clock gate reached 91 ps at the typical corner (4 pins,
+against 60), and the slice's own mutant draw caught 22 of 30. Placement, grid, structure,
+equivalence, the RTL match, gate-level simulation, crossings, routing, LVS (traced, since the kit has
+no deck), DRC (36 of 90 windows, the command's draw), power (21.1 mW), IR drop, parasitics, corners,
+constraints, exceptions, bench and coverage passed, 23 checks in all. The grant-to-pointer misses now
 come from the grant's fan-out to the 19 pointer copies and the two counts; yosys folded the count's
 selection back into an XOR, so the grant still passes four gates. A flop whose clock arrives 43 ps
 before the mean takes the worst of it. The next step is to give the pointer copies their own pop

@@ -11,7 +11,8 @@ SEC-DED.
 <img src="runs/mir_top_placed.png" width="130" alt="placed mir_top (top-place-7)"> <img src="runs/mir_slice_routed.png" width="260" alt="routed mir_slice (slice-route-2)">
 
 The design is **not signed off**. The slice is routed, has its GDS and a complete sign-off report
-with four timing and slew misses; the top has its clock tree but stopped in global routing, so it
+(23 checks pass; setup and hold miss by 16 ps or less, one data slew, the clock slew at four pins and
+the mutant score are open); the top has its clock tree but stopped in global routing, so it
 has no GDS and no sign-off run yet. The RTL is not frozen.
 
 ## Targets and results
@@ -23,7 +24,7 @@ has no GDS and no sign-off run yet. The RTL is not frozen.
 | Request / response latency | at most 7 cycles | 5 / 4 | bench, fa05442 |
 | Bench runs | all pass | 16 of 16 items | `signoff --only lock,design,bench`, fa05442 |
 | Line and branch coverage | 90% | passes | slice-route-2 sign-off run, 991c2f5 |
-| Mutants caught, all / control | 85% / 70% | 77% / 80% on 1c98c3e (open); not drawn again yet | CI on 1c98c3e |
+| Mutants caught, all / control | 85% / 70% | top draw 83.3% / 80% (open); slice draw 73.3% / 75% (open) | CI on 991c2f5 (top); slice-route-2 sign-off run, 991c2f5 |
 | Slice setup at SS, routed | 0 ps | -16 ps, 72 endpoints (open) | slice-route-2, 991c2f5 |
 | Slice hold at FF, routed | 0 ps | -0.008 ps, 1 endpoint (open) | slice-route-2, 991c2f5 |
 | Slice data slew | at most 150 ps | 151.8 ps on one port (open) | slice-route-2, 991c2f5 |
@@ -63,8 +64,8 @@ Open, each listed in `signoff/pending` or in the runs record:
   top are not run;
 - the top misses setup by 147 ps on the scan inputs to the far slices in functional mode;
 - the top's own logic is over the size ceiling (45,256 against 34,050 cells);
-- mutants: 23 of 30 caught in the last full draw, against 26; the draw has not been repeated on the
-  new RTL and tests;
+- mutants: 25 of 30 caught in the top's draw and 22 of 30 in the slice's, against 26 (the control
+  draws pass); the survivors are listed in `signoff/pending` and need better tests;
 - the RTL freeze waits for a clean top.
 - The top's flow stages are still made by file dates, not by content as the slice's are, so a fresh
   checkout rebuilds the top from synthesis.
