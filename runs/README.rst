@@ -34,7 +34,9 @@ top-grt-1                 global route (fail)   n/m         n/m        n/m      
 
 The records below give the cause and the fix for each. The layout pictures are
 ``runs/mir_slice_routed.png`` (slice-route-2), ``runs/mir_slice_placed.png`` (slice-place-3) and
-``runs/mir_top_placed.png`` (top-place-7).
+``runs/mir_top_placed.png`` (top-place-7). ``runs/signoff.csv`` is written by the sign-off
+command (``signoff run signoff/mir_slice.toml --only logic,layout,timing --record``, on slice-route-2)
+and holds the slice's main figures, which later runs are compared with.
 
 slice-synth-1: table depth
 --------------------------
