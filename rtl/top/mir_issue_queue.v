@@ -33,7 +33,6 @@ module mir_issue_queue #(
   wire [9:0]       head_move = tail_full ? {1'b1, tail_target} : (push ? {1'b1, push_target} : 10'd0);
   wire [9:0]       head_stay = head_full ? {1'b1, head_target} : (push ? {1'b1, push_target} : 10'd0);
   wire             tail_stay = tail_full | (push & head_full);
-  wire             tail_load = push & head_full;
 
   // A head loaded while the tail is full always takes the tail, and one loaded while the tail
   // is empty always takes the push.
@@ -43,15 +42,14 @@ module mir_issue_queue #(
   wire [9:0]       head_next;
   wire             head_load;
   wire             tail_next;
-  wire             tail_write;
 
   mir_late_select #(
-    .WIDTH (13)
+    .WIDTH (12)
   ) u_pop_select (
     .select     (pop),
-    .when_set   ({head_move & {10{rst_n}}, load_on_pop, 1'b0, 1'b0}),
-    .when_clear ({head_stay & {10{rst_n}}, load_on_hold, tail_stay & rst_n, tail_load}),
-    .result     ({head_next, head_load, tail_next, tail_write})
+    .when_set   ({head_move & {10{rst_n}}, load_on_pop, 1'b0}),
+    .when_clear ({head_stay & {10{rst_n}}, load_on_hold, tail_stay & rst_n}),
+    .result     ({head_next, head_load, tail_next})
   );
 
   // head and tail control
@@ -60,26 +58,34 @@ module mir_issue_queue #(
     tail_full <= tail_next;
   end
 
-  // payloads, each on its own clock gate
+  // Payload clock gates
+  // A gate's enable is due a whole gated-tree insertion delay before the registers' data, too
+  // early for the grant. So each gate opens on what is known before the grant, and the pop only
+  // selects the head payload's input. The head's gate opens on any load that a pop could cause.
+  // The tail's opens on every push into a full head, since an empty tail's payload is never read.
+  wire             head_open = tail_full | push;
+  wire             tail_open = push & head_full;
   wire             head_clk;
   wire             tail_clk;
 
   mir_clock_gate u_head_gate (
     .clk         (clk),
-    .enable      (head_load),
+    .enable      (head_open),
     .test_enable (scan_en),
     .gated_clk   (head_clk)
   );
 
   mir_clock_gate u_tail_gate (
     .clk         (clk),
-    .enable      (tail_write),
+    .enable      (tail_open),
     .test_enable (scan_en),
     .gated_clk   (tail_clk)
   );
 
   always @(posedge head_clk) begin
-    head_data <= tail_full ? tail_data : push_data;
+    if (head_load) begin
+      head_data <= tail_full ? tail_data : push_data;
+    end
   end
 
   always @(posedge tail_clk) begin
