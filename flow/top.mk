@@ -23,7 +23,7 @@ SLICE_PLACED ?= $(if $(SLICE_FINAL_DIR),$(SLICE_FINAL_DIR)/6_final.odb,$(SLICE_B
 SLICE_SPEF = $(if $(SLICE_FINAL_DIR),$(SLICE_FINAL_DIR)/6_final.spef)
 SLICE_MACRO_LIBS ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
 
-.PHONY: slice-views-top synth-top floorplan-top global-place-top place-top cts-top grt-top route-top finish-top steer-check-top \
+.PHONY: slice-views-top synth-top floorplan-top global-place-top place-top grt-placed-top cts-top grt-top route-top finish-top steer-check-top \
 	loops-top picture-top picture-top-final
 
 # Views of the slice, one openroad session a corner: with several corners loaded, each view
@@ -125,6 +125,11 @@ route-top: grt-top
 
 finish-top: route-top
 	$(call top_stage,finish,FINISH,$(TOP_DONT_USE),do-finish do-gds)
+
+# Global route of the placed top, read before the clock tree is built
+grt-placed-top: place-top
+	PLACED_ODB=$(TOP_RESULTS)/3_place.odb THREADS=$(TOP_THREADS) REPORT_DIR=$(TOP_WORK) \
+	  openroad -exit -no_init $(MIR_ROOT)/flow/top/grt_placed.tcl 2>&1 | tee $(TOP_WORK)/grt_placed.log
 
 # Both steering copies, after synthesis and after placement
 steer-check-top: synth-top

@@ -72,7 +72,10 @@ export MAX_ROUTING_LAYER = M7
 # The routability mode inflates the cells beside the slices' pin edges round after round and
 # kept the overflow between 0.2 and 0.7 after 2,400 iterations, so it is off. The strip's track
 # budget is checked at global routing instead.
-export PLACE_DENSITY = 0.55
+# At 0.55 the middle band stood 180 um tall and global routing of the placed top overflowed by
+# 60,919 against the faces of u_slice3 and u_slice4; at 0.35 it stands 260 um tall and the same
+# route left 40,496 (run top-place-13).
+export PLACE_DENSITY = 0.35
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(MIR_TOP_FLOW)/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(MIR_TOP_FLOW)/repair_place.tcl
