@@ -679,9 +679,20 @@ change to ``rtl/`` needs a reason from a report, a review finding or a failing t
 commit and in the run record that follows it. Two such reasons stand open from the first full pass.
 The slice's response pointers sit between the crossbar's late grant and the response outputs, whose
 budgets leave them about 200 ps each way, and miss setup by up to 21 ps. At the top, the issue queues'
-clock gates take the spine grant in their enable while their clock pins come about 300 ps ahead of
-the registers that launch it, and miss by up to 230 ps after the clock tree. The run records give
-both.
+clock gates took the spine grant in their enable while their clock pins came about 300 ps ahead of
+the registers that launch it, and missed by up to 230 ps after the clock tree (top-cts-2 and
+top-cts-3). The run records give both.
+
+Changes since the freeze:
+
+==========  ==================================================================  ===================
+Commit      Change                                                              Reason
+==========  ==================================================================  ===================
+5e138dc     The issue queue's payload gates open on enables known before the    top-cts-3 report
+            grant (the head's on any load a pop could cause, the tail's on
+            every push into a full head), and the pop selects the head
+            payload's input.
+==========  ==================================================================  ===================
 
 Production revision
 -------------------

@@ -40,6 +40,10 @@ top-cts-3                 clock tree, repair    -164.5      -1,766     +10      
 top-grt-3                 global route          -414        -72,864    -99.6      68,544    n/m    allowed
 top-route-1               detailed route (OOM)  n/m         n/m        n/m        n/m       177k   at 80% of pass 1
 slice-eco-2               ECO, GDS, sign-off    -14.8       -282       +10.6      0         0      54% util.
+top-place-13              detailed placement    -114.8      -5,395     n/m        40,496    n/m    density 0.35
+top-place-14              detailed placement    -127.7      -10,177    n/m        44,052    n/m    5e138dc RTL
+top-cts-4                 clock tree, repair    -154.2      -19,657    +10        n/m       n/m    13,174 hold buf.
+top-grt-4                 global route          -405.5      -234,929   -93.3      48,939    n/m    allowed
 ========================  ====================  ==========  =========  =========  ========  =====  ================
 
 The records below give the cause and the fix for each. The layout pictures are
@@ -430,4 +434,74 @@ mutants                pass
 =====================  ===================================
 
 The record check failed only because ``runs/signoff.csv`` was written before the bench figures
-existed, and the run to write them again was not made.
+existed. ``signoff run signoff/mir_slice.toml --record`` on slice-eco-2 (commit 08c3522's
+configuration) then wrote the file again with all 16 figures: 26 checks passed, setup stayed open,
+and record failed only on its own pending row, which was then removed (5e138dc).
+
+top-place-13 to top-grt-4: a taller middle band and pre-grant gate enables
+--------------------------------------------------------------------------
+
+We first looked at where top-grt-3's overflow sat. Binned by position, it lay within 30 um of the
+slices' west edge and between y = 240 and 490 um, the faces of ``u_slice3`` and ``u_slice4``, where
+the whole middle band (about 180 um tall at a placement density of 0.55) met the slice column. Every
+slice pin has a net of its own (10,360 nets with one slice pin each), and the leaf buffers of those
+nets fill a 5 um column in front of every slice. Overflow inside the slices (20,188 of top-grt-3's
+44,634 reported) is the router going through blocked gcells once the strip in front of them was
+full, not a cause of its own.
+
+To judge changes before a clock tree, ``make grt-placed-top`` routes the placed top globally with
+two congestion iterations (``flow/top/grt_placed.tcl``). On top-place-12's placement it left
+60,919, close to top-grt-3. top-place-13 placed the same netlist at a density of 0.35, and the
+middle band grew to about 260 um. The same route then left 40,496, and the worst placed path was
+the scan output of ``u_slice0`` (-114.8 ps, the scan-budget row). Taking the M5 straps and their
+via stacks out of that strip, as an experiment on the database only, brought it to 34,025, so the
+straps are a small share. PLACE_DENSITY is now 0.35.
+
+top-place-14 added the RTL change named in the freeze table of the specification: the issue
+queue's payload gates open on enables known before the grant, and the pop selects the head
+payload's input (5e138dc, bench and mutants unchanged). It also used slice-eco-2's views. Its
+placed route left 44,052:
+
+===========  ================  ================  ================
+Layer        top-place-12      top-place-13      top-place-14
+===========  ================  ================  ================
+M2           15,692            7,855             8,304
+M3           26,897            20,379            23,184
+M4           6,788             4,847             4,583
+M5           4,925             2,811             3,230
+M6           5,067             3,654             3,687
+M7           1,550             950               1,064
+Total        60,919            40,496            44,052
+===========  ================  ================  ================
+
+After the tree (top-cts-4: clk 605.3 ps at WC, ``clk_cfg`` matched within 2.1 ps by 17 buffers,
+hold met in the flow with 13,174 buffers), the flow's repair stopped at -154.2 ps (505 endpoints,
+TNS -19.7 ns), worst on the scan input of ``u_slice0`` (the scan-budget row). A timing run of our own
+on the tree's database (OpenSTA in openroad, the platform's layer RC, placement parasitics) puts
+the queues' gate enables at +125.5 ps. The worst functional paths are now the head payload selects
+of ``u_split/g_lane[4]``, at -132.7 ps, where the pop fans out to 71 registers on the gated clock
+(arrival 1,780 ps against 1,647 ps required). So the change gained about 30 ps on the loop and moved
+its end from the gate to the select; the spine loop through the farthest slices is still too long
+for the taller band.
+
+Global routing after the tree (top-grt-4, ``flow/top/grt.tcl`` as before) left 48,939 against
+top-grt-3's 68,544, with M3 still the worst layer:
+
+===========  ==========  =========  =================
+Layer        Usage       Max H/V    Total overflow
+===========  ==========  =========  =================
+M2           28.0%       10 / 2     8,260
+M3           39.3%       5 / 10     26,337
+M4           26.9%       7 / 1      4,986
+M5           33.3%       3 / 7      4,257
+M6           21.5%       10 / 2     3,771
+M7           24.1%       1 / 6      1,328
+===========  ==========  =========  =================
+
+With global-route parasitics the top reads -405.5 ps of setup (TNS -234.9 ns, the scan paths to
+``u_slice0`` included) and -93.3 ps of hold. A taller band is not enough on its own: each slice
+edge still takes about 1,000 nets within 89 um, and their leaf buffers and vertical trunks all want
+the last few microns of the strip. What is left to try is at the slice (pins spread over the whole
+west edge with the south and north corners used too, fewer spine bits per slice) and at the top
+(the leaf buffers kept a few microns back from the pin edge, and the spine trunks steered onto M7
+over the slices' west margin, which the channels can reach).

@@ -25,18 +25,18 @@ no routed database, GDS or sign-off run. The RTL is frozen (see the specificatio
 | Request / response latency | at most 7 cycles | 5 / 4 | bench, fa05442 |
 | Bench runs | all pass, under 40 s | 12 of 12 runs pass, 36.7 s under load (29.6 s alone) | `signoff --only lock,design,bench,mutants`, 6973839 |
 | Line and branch coverage | 90% | passes | slice-eco-2 sign-off run, 0d62af1 |
-| Mutants caught, all / control | 85% / 70% | top draw 90% / 95%; slice draw 100% / 85% | `signoff --only lock,design,bench,mutants` on each level, 6973839 |
+| Mutants caught, all / control | 85% / 70% | top draw 90% / 95%; slice draw 100% / 85% | `signoff --only lock,design,bench,mutants` on each level, 6973839; top draw again on 5e138dc, the same four survivors |
 | Slice setup at SS, routed | 0 ps | -14.8 ps, 27 endpoints, -0.28 ns (open) | slice-eco-2, 0d62af1 |
 | Slice output budget | 0 ps | -5.5 ps, 14 endpoints (open) | slice-eco-2, 0d62af1 |
 | Slice hold | 0 ps | +10.6 ps | slice-eco-2, 0d62af1 |
 | Slice data slew | at most 150 ps | passes (151.8 ps before the ECO) | slice-eco-2, 0d62af1 |
 | Slice clock pin slew at TT | at most 60 ps | passes (91.2 ps before the ECO) | slice-eco-2, 0d62af1 |
 | Slice routing, LVS (traced), equivalence, DRC, IR drop, gate simulation | clean | pass | slice-eco-2, 0d62af1 |
-| Top setup at SS after the clock tree | 0 ps | -164.5 ps on the issue queues' clock-gate enables (open) | top-cts-3, 60243ee |
-| Top hold after the clock tree | 0 ps | +10 ps in the flow | top-cts-3, 60243ee |
-| Top global routing | no overflow | 68,544 (open) | top-grt-3, f3aa0da |
+| Top setup at SS after the clock tree | 0 ps | -154.2 ps in the flow, worst on the scan input of `u_slice0`; worst functional path -132.7 ps, the issue queues' head payload select (own timing run, estimate) (open) | top-cts-4, 2d96623 |
+| Top hold after the clock tree | 0 ps | +10 ps in the flow | top-cts-4, 2d96623 |
+| Top global routing | no overflow | 48,939 (open; 68,544 in top-grt-3) | top-grt-4, 2d96623 |
 | Slice cells | about 21,000, at most 42,000 | 22,892 | flow synthesis, 991c2f5 |
-| Top cells (own logic) | about 17,000, at most 34,050 | 45,256 with buffers and ties (open) | flow synthesis, 991c2f5 |
+| Top cells (own logic) | about 17,000, at most 34,050 | 45,936 with buffers and ties (open; 45,256 before 5e138dc) | flow synthesis of top-place-14, 2d96623 |
 | `TABLE_DEPTH` | 64 to 128 | 64 | slice-synth-1, c200303 |
 | Slice utilization, routed | 53% within 3 points | 54.0% | slice-route-2, 991c2f5 |
 | Channels between slices | at most 10 um | 8.05 um | top-place-12, 60243ee |
@@ -66,17 +66,18 @@ Open, each listed in `signoff/pending` or in the runs record:
 - the slice misses setup by 16 ps on the response grant into the output buffers' pointer copies,
   whose input and output budgets leave about 200 ps each; an RTL change or a new budget split is
   needed, and the freeze names it as an open reason;
-- the slice misses its response output budget by 5.5 ps after the ECO, and its sign-off record
-  (`runs/signoff.csv`) was not written again with the bench figures;
-- the scan ports' functional budget stays at 530 ps, which the flow misses by up to 147 ps on the
+- the slice misses its response output budget by 5.5 ps after the ECO;
+- the scan ports' functional budget stays at 530 ps, which the flow misses by up to 154.2 ps (top-cts-4) on the
   770 um paths to `u_slice0`;
-- the top's issue-queue clock gates take the spine grant in their enables while their clock pins come
-  about 300 ps before the launching registers (-164.5 ps), an RTL matter;
+- the top's spine loop through the farthest slices: after the RTL change of 5e138dc the issue
+  queues' gate enables pass (+125.5 ps), but the pop now misses at the head payload select
+  (-132.7 ps, top-cts-4, own estimate), with the middle band grown to 260 um;
 - the top's global route overflows within 30 um of the slices' west edge, where each slice takes
-  about 1,100 wires through one edge, and the first detailed route was killed for memory; so the top
+  about 1,000 nets through one 89 um edge (48,939 in top-grt-4 at placement density 0.35, from
+  68,544), and the first detailed route was killed for memory; so the top
   has no routed database, GDS or sign-off run, and flat timing, skew, the top's SLVT share and scan
   shift of the final top are not run;
-- the top's own logic is over the size ceiling (45,256 against 34,050 cells);
+- the top's own logic is over the size ceiling (45,936 against 34,050 cells);
 - surviving mutants that the bench cannot see at the ports: the allocation counter's reset value (top
   0, slice control 102), a size-mask bit only reached by an illegal AxSIZE (top 20), and an extra walk
   pass of about 64 cycles with no specified latency (top 11); top control 94 and slice controls 93
