@@ -44,6 +44,7 @@ top-place-13              detailed placement    -114.8      -5,395     n/m      
 top-place-14              detailed placement    -127.7      -10,177    n/m        44,052    n/m    5e138dc RTL
 top-cts-4                 clock tree, repair    -154.2      -19,657    +10        n/m       n/m    13,174 hold buf.
 top-grt-4                 global route          -405.5      -234,929   -93.3      48,939    n/m    allowed
+top-route-2               route, stopped        n/m         n/m        n/m        n/m       69k    at 40% of pass 1
 ========================  ====================  ==========  =========  =========  ========  =====  ================
 
 The records below give the cause and the fix for each. The layout pictures are
@@ -505,3 +506,29 @@ the last few microns of the strip. What is left to try is at the slice (pins spr
 west edge with the south and north corners used too, fewer spine bits per slice) and at the top
 (the leaf buffers kept a few microns back from the pin edge, and the spine trunks steered onto M7
 over the slices' west margin, which the channels can reach).
+
+A detailed route of top-grt-4 was started alone for its first pass (top-route-2) and stopped by
+hand when the keep-back below looked better: at 40% of the pass it had 69,039 violations and
+28.9 GB, against 177,352 at 80% in top-route-1::
+
+    Completing 40% with 69039 violations.
+    elapsed time = 00:13:16, memory = 28853.80 (MB).
+
+The leaf buffers were then held back from the pin edge, as an experiment on top-place-14's
+database only: a hard placement blockage of 5, 10 or 15 um in front of each slice's west edge,
+detailed placement again, and the same two-iteration route (``flow/top/grt_placed.tcl``'s
+settings). The last microns of the strip are where every slice-pin net turns into its pin, so
+cells there take the tracks that the turn needs:
+
+=================  ===========  ===========  ===========  ===========
+Keep-back          none         5 um         10 um        15 um
+=================  ===========  ===========  ===========  ===========
+Overflow           44,052       32,105       16,708       19,480
+M3 overflow        23,184       17,517       7,739        n/m
+=================  ===========  ===========  ===========  ===========
+
+At 10 um the cells moved 1.5 um on average and 15 um at most. About 9,300 of what is left sits
+in gcells with no capacity over the slices, under the slice grid's M7 straps, and was not traced
+further. The keep-back is now in the floorplan (``flow/top/regions.tcl``, ``MIR_PIN_KEEPBACK_UM`` = 10),
+so that global placement and repair see it, and the next top run is judged with ``make
+grt-placed-top`` before the tree. No run has been made with it yet.
