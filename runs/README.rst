@@ -45,6 +45,7 @@ top-place-14              detailed placement    -127.7      -10,177    n/m      
 top-cts-4                 clock tree, repair    -154.2      -19,657    +10        n/m       n/m    13,174 hold buf.
 top-grt-4                 global route          -405.5      -234,929   -93.3      48,939    n/m    allowed
 top-route-2               route, stopped        n/m         n/m        n/m        n/m       69k    at 40% of pass 1
+top-place-15              global place (fail)   n/m         n/m        n/m        n/m       n/m    GPL-0305
 ========================  ====================  ==========  =========  =========  ========  =====  ================
 
 The records below give the cause and the fix for each. The layout pictures are
@@ -529,6 +530,15 @@ M3 overflow        23,184       17,517       7,739        n/m
 
 At 10 um the cells moved 1.5 um on average and 15 um at most. About 9,300 of what is left sits
 in gcells with no capacity over the slices, under the slice grid's M7 straps, and was not traced
-further. The keep-back is now in the floorplan (``flow/top/regions.tcl``, ``MIR_PIN_KEEPBACK_UM`` = 10),
-so that global placement and repair see it, and the next top run is judged with ``make
-grt-placed-top`` before the tree. No run has been made with it yet.
+further. The keep-back was then put in the floorplan (``flow/top/regions.tcl`` of 1ef48e0, a blockage of
+10 um in front of each slice, with the steering fences narrowed to end at it). That run
+(top-place-15) stopped in global placement without the ports: the two steering fences stayed at an
+overflow of 1.17 and 1.15 for 1,500 iterations and the placer diverged::
+
+    [ERROR GPL-0305] RePlAce diverged during gradient descent calculation, resulting in an invalid
+    step length (Inf or NaN).
+
+The fences had the same area as in top-place-14 (470 and 456 um2 of cells), so the cause is not
+found yet. The keep-back was taken out of the flow again, and the committed flow is the one of
+top-place-14. Next we try the blockage after global placement (before repair and legalization)
+instead of in the floorplan, which is what the experiment above did.

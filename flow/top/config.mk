@@ -56,10 +56,6 @@ export CORE_AREA = 1.08 1.08 $(shell echo "$(MIR_CORE_X) + 1.08" | bc) $(shell e
 export POST_FLOORPLAN_TCL = $(MIR_TOP_FLOW)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(MIR_TOP_FLOW)/place_slices.tcl
 export POST_MACRO_PLACE_TCL = $(MIR_TOP_FLOW)/regions.tcl
-# No cell within MIR_PIN_KEEPBACK_UM of a slice's west edge (flow/top/regions.tcl). On
-# top-place-14's database, 5, 10 and 15 um left 32,105, 16,708 and 19,480 overflow in global
-# routing, against 44,052 with none.
-export MIR_PIN_KEEPBACK_UM = 10
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1

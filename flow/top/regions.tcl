@@ -1,4 +1,4 @@
-# Steering fences side by side in the middle band, and the keep-back in front of the slices
+# Fences for the two steering copies, side by side in the middle band of the west strip
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -10,19 +10,8 @@ set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set slice3 [$block findInst u_slice3]
 set slice4 [$block findInst u_slice4]
 set band_y [expr {([[$slice3 getBBox] yMax] + [[$slice4 getBBox] yMin]) / 2}]
-set keep_back [expr {round($::env(MIR_PIN_KEEPBACK_UM) * $dbu)}]
 set strip_xmin [$core xMin]
-set strip_xmax [expr {[[$slice3 getBBox] xMin] - max(round($::env(MACRO_ROWS_HALO_X) * $dbu), $keep_back)}]
-
-# Pin-edge keep-back
-# Every slice pin has a net of its own, and all of them turn into their pins within the strip's
-# last microns. Leaf buffers placed there took the tracks for those turns, so no cell goes within
-# MIR_PIN_KEEPBACK_UM of a slice's west edge.
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "mir_slice"} continue
-  set box [$inst getBBox]
-  odb::dbBlockage_create $block [expr {[$box xMin] - $keep_back}] [$box yMin] [$box xMin] [$box yMax]
-}
+set strip_xmax [expr {[[$slice3 getBBox] xMin] - round($::env(MACRO_ROWS_HALO_X) * $dbu)}]
 
 # Each fence is sized for its copy at the fill below, so that the repair steps still find room.
 set fill 0.45
