@@ -46,6 +46,8 @@ top-cts-4                 clock tree, repair    -154.2      -19,657    +10      
 top-grt-4                 global route          -405.5      -234,929   -93.3      48,939    n/m    allowed
 top-route-2               route, stopped        n/m         n/m        n/m        n/m       69k    at 40% of pass 1
 top-place-15              global place (fail)   n/m         n/m        n/m        n/m       n/m    GPL-0305
+top-place-16              legalize (fail)       n/m         n/m        n/m        n/m       n/m    DPL-0033
+top-place-17              legalize (fail)       n/m         n/m        n/m        n/m       n/m    DPL-0004
 ========================  ====================  ==========  =========  =========  ========  =====  ================
 
 The records below give the cause and the fix for each. The layout pictures are
@@ -542,3 +544,18 @@ The fences had the same area as in top-place-14 (470 and 456 um2 of cells), so t
 found yet. The keep-back was taken out of the flow again, and the committed flow is the one of
 top-place-14. Next we try the blockage after global placement (before repair and legalization)
 instead of in the floorplan, which is what the experiment above did.
+
+top-place-16 put the blockage in after global placement (``flow/top/global_place.tcl``) with the
+fences as before. Global placement finished, and legalization then failed (DPL-0033) on cells of
+``u_steer_b``, whose fence reached 9 um into the blockage. top-place-17 ended the fences at the
+keep-back as well. Global placement then finished, but legalization failed again, on the check
+that every cell sits in a row (2,648 cells)::
+
+    [WARNING DPL-0004] Placed in rows check failed (2648).
+    [ERROR DPL-0033] detailed placement checks failed.
+
+The count is close to that of the tap cells in the strip's last 5 um (2,699 in top-cts-3), which
+the floorplan puts in before any blockage, so those are the likely cells; this was not traced. The
+keep-back therefore looks like a matter of cutting the rows in front of the slices before the tap
+cells go in, not of a blockage. Neither variant is in the committed flow, which is still that of
+top-place-14.

@@ -75,7 +75,7 @@ Open, each listed in `signoff/pending` or in the runs record:
 - the top's global route overflows within 30 um of the slices' west edge, where each slice takes
   about 1,000 nets through one 89 um edge (48,939 in top-grt-4 at placement density 0.35, from
   68,544; holding cells 10 um back from the pin edge brought the placed route from 44,052 to
-  16,708 in an experiment on top-place-14's database; put in the floorplan, global placement diverged in the steering fences, top-place-15, so it is out again), and the first detailed
+  16,708 in an experiment on top-place-14's database; three attempts to put it in the flow failed in placement, top-place-15 to top-place-17, so the flow is still that of top-place-14), and the first detailed
   route was killed for memory; so the top
   has no routed database, GDS or sign-off run, and flat timing, skew, the top's SLVT share and scan
   shift of the final top are not run;
