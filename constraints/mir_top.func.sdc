@@ -66,8 +66,13 @@ set_output_delay {*}$core -max 640 [get_ports flt_*]
 set_output_delay {*}$core -min 0 [get_ports flt_*]
 
 # clk: scan ports
-# Each scan output is a register's output in functional mode, and each scan input a register's
-# input, so they get the initiator ports' budget. Chains 0 to 18 run on clk and chain 19 on clk_cfg.
+# In functional mode the scan ports carry no data: scan_en is held at 0, so each scan input
+# reaches only the scan input of a flop that then ignores it, and nothing outside reads a scan
+# output. Sign-off still times them and asks for a budget above zero on every timed port, so
+# they get 100 ps. With the initiator ports' 530 ps, the 770 um paths between the west edge and
+# u_slice0 missed by up to 154.2 ps (run top-cts-4). Shift mode gives the tester 2 ns of the
+# 10 ns period on them (constraints/mir_top.shift.sdc). Chains 0 to 18 run on clk and chain 19
+# on clk_cfg.
 # The shift enable is static here, so a zero budget keeps it timed for the flow, which leaves it
 # free, without taking the period from the logic it steers.
 set_input_delay {*}$core -max 0 [get_ports {scan_en test_mode}]
@@ -78,9 +83,9 @@ for {set chain 0} {$chain < 19} {incr chain} {
   lappend core_scan_in [get_ports "scan_in\[$chain\]"]
   lappend core_scan_out [get_ports "scan_out\[$chain\]"]
 }
-set_input_delay {*}$core -max 530 $core_scan_in
+set_input_delay {*}$core -max 100 $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
-set_output_delay {*}$core -max 530 $core_scan_out
+set_output_delay {*}$core -max 100 $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
 
 # clk_cfg: AXI4-Lite port
@@ -92,10 +97,10 @@ set_input_delay {*}$lite -min 0 $cfg_in
 set_output_delay {*}$lite -max 1150 $cfg_out
 set_output_delay {*}$lite -min 0 $cfg_out
 
-# clk_cfg: scan chain 19, which runs through the clk_cfg registers, with the AXI4-Lite budget
-set_input_delay {*}$lite -max 1150 [get_ports {scan_in[19]}]
+# clk_cfg: scan chain 19, which runs through the clk_cfg registers, with the same 100 ps
+set_input_delay {*}$lite -max 100 [get_ports {scan_in[19]}]
 set_input_delay {*}$lite -min 0 [get_ports {scan_in[19]}]
-set_output_delay {*}$lite -max 1150 [get_ports {scan_out[19]}]
+set_output_delay {*}$lite -max 100 [get_ports {scan_out[19]}]
 set_output_delay {*}$lite -min 0 [get_ports {scan_out[19]}]
 
 # Resets

@@ -59,6 +59,7 @@ Ports             Clock        Outside share
 ``tgt*``          ``clk``      470 ps
 ``flt_*``         ``clk``      640 ps (outputs)
 ``cfg_*``         ``clk_cfg``  1,150 ps
+``scan_*``        functional   100 ps (no data; a budget above zero for sign-off)
 scan and test     shift        2.0 ns of 10 ns
 ================  ===========  ==================
 
@@ -74,7 +75,7 @@ Edge       Pins
 west       ``ini0_`` to ``ini3_``, ``clk`` and ``rst_n``, centered on the middle of the edge
 east       ``tgt0_`` (south) to ``tgt7_`` (north), each in the span of its own slice
 north      ``cfg_``, ``flt_``, ``clk_cfg``, ``rst_cfg_n``, ``scan_en``, ``test_mode``,
-           ``scan_in`` and ``scan_out``
+           ``scan_in`` and ``scan_out``, all above the west strip (x up to about 61 um)
 south      none
 =========  ================================================================================
 

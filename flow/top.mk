@@ -66,7 +66,7 @@ TOP_SYNTH_IN = $(TOP_SOURCES) $(TOP_SDC) $(TOP_SETTINGS) "=$(MIR_SYNTH_DONT_USE)
 TOP_SYNTH_OUT = $(addprefix $(TOP_RESULTS)/,clock_period.txt 1_1_yosys_canonicalize.rtlil 1_2_yosys.v 1_2_yosys.sdc \
 	1_synth.odb 1_synth.sdc)
 TOP_FLOORPLAN_IN = $(TOP_RESULTS)/1_synth.odb $(TOP_RESULTS)/1_synth.sdc $(TOP_SETTINGS) \
-	$(addprefix $(TOP_FLOW_DIR)/,floorplan.tcl place_slices.tcl regions.tcl pdn.tcl)
+	$(addprefix $(TOP_FLOW_DIR)/,floorplan.tcl place_slices.tcl regions.tcl rows.tcl pdn.tcl)
 TOP_FLOORPLAN_OUT = $(addprefix $(TOP_RESULTS)/,2_1_floorplan.odb 2_1_floorplan.sdc 2_2_floorplan_macro.odb \
 	2_3_floorplan_tapcell.odb 2_4_floorplan_pdn.odb 2_floorplan.odb 2_floorplan.sdc)
 TOP_GLOBAL_IN = $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc $(TOP_SETTINGS) \

@@ -48,6 +48,12 @@ top-route-2               route, stopped        n/m         n/m        n/m      
 top-place-15              global place (fail)   n/m         n/m        n/m        n/m       n/m    GPL-0305
 top-place-16              legalize (fail)       n/m         n/m        n/m        n/m       n/m    DPL-0033
 top-place-17              legalize (fail)       n/m         n/m        n/m        n/m       n/m    DPL-0004
+top-place-18              detailed placement    -176.2      -34,179    n/m        466       n/m    rows cut back
+top-cts-5                 clock tree, repair    -100.5      -20,980    +10        n/m       n/m    5,552 hold buf.
+top-grt-5                 global route          -237.6      -63,322    -55.8      686       n/m    allowed
+top-route-3               route (OOM)           n/m         n/m        n/m        n/m       22     killed, pass 7
+top-place-19              detailed placement    -140.8      -29,770    n/m        122       n/m    north pins
+top-cts-6                 clock tree, repair    -109.9      -20,387    +10        n/m       n/m    13,130 hold buf.
 ========================  ====================  ==========  =========  =========  ========  =====  ================
 
 The records below give the cause and the fix for each. The layout pictures are
@@ -559,3 +565,50 @@ the floorplan puts in before any blockage, so those are the likely cells; this w
 keep-back therefore looks like a matter of cutting the rows in front of the slices before the tap
 cells go in, not of a blockage. Neither variant is in the committed flow, which is still that of
 top-place-14.
+
+top-place-18 to top-cts-6: rows cut back from the slices, plain channels
+------------------------------------------------------------------------
+
+The keep-back is now made where the experiment suggested: ``flow/top/rows.tcl`` runs before the
+tap cells (PRE_TAPCELL_TCL) and cuts every row that crosses the slice column at
+MIR_KEEPBACK_UM = 10 um west of it, so the tap cells give the cut ends their end caps and global
+and detailed placement find no site there. The steering fences end at the same line. Tracing the
+overflow left in the keep-back experiment showed where the rest came from: cells placed in the
+8 um channels between the slices (at density 0.35 the placer spread some of them there), whose
+nets then ran over the slices, where only M7 is left, or crossed them on blocked layers. The
+specification calls the channels plain routing channels, so ``rows.tcl`` cuts their rows as well;
+only the east column keeps its rows. The same commit cut the scan ports' functional budget to
+100 ps (``constraints/mir_top.func.sdc`` gives the reason; the scan-budget row).
+
+The placed route of top-place-18 (``make grt-placed-top``) fell from 44,052 to 466. Of those,
+328 were two scan-input nets whose pins the pin placer had put on the north edge over the slice
+column: each ran down the east column and crossed a slice where no track is free. Its ideal-clock
+slack after repair was -176.2 ps, on the return crossbar's B grant from ``u_slice7`` to
+``u_slice6``; before the tree the slices' insertion delay is not yet taken off the trunk, so that
+figure is not comparable with the tree's. ``flow/top/place_pins.tcl`` now keeps the north pins
+above the strip's rows, and top-place-19 left 122 overflow, all in the middle band (y = 388 to
+437 um)::
+
+    M2  2   M3  77   M4  0   M5  35   M6  1   M7  7   Total  122
+
+The two placements then went through the tree. top-cts-5 (from top-place-18; clk 620.7 ps at WC,
+``clk_cfg`` matched by 19 buffers within 12.0 ps) ended its repair at -100.5 ps (695 endpoints)
+with 5,552 hold buffers; top-cts-6 (from top-place-19; clk 610.8 ps, ``clk_cfg`` within 3.4 ps by
+18 buffers) at -109.9 ps (598 endpoints) with 13,130 hold buffers. Hold met the flow's 10 ps
+margin in both. The worst endpoints are the write spine's WLAST into the far slices
+(``u_slice6``, ``u_slice7``), where the path from ``g_wroute[0].u_wroute/head_final`` is one
+register, three gates and six repeaters, most of it wire, and the issue queues' head payload
+selects. Global routing of top-cts-5 with the old ``flow/top/grt.tcl`` (two congestion
+iterations) left 686 overflow (top-grt-5: M2 330, M3 223, M5 99), against 48,939 in top-grt-4,
+with -237.6 ps of setup and -55.8 ps of hold on global-route parasitics.
+
+top-grt-5 was then routed in detail as a measurement (top-route-3, 8 threads), while top-cts-6's
+repair and global route ran beside it. It converged: 20,903 violations after the first pass
+(16 min), 3,928 after the second, then 3,076, 246, 103 and 22. In the seventh stubborn-tile pass
+the kernel killed it for memory::
+
+    [INFO DRT-0195] Start 7th stubborn tiles iteration.
+    Command terminated by signal 9
+    Elapsed time: 54:50.61[h:]min:sec. ... Peak memory: 44932716KB.
+
+So the detailed route of the top takes about 45 GB at 8 threads and has to run alone.

@@ -59,6 +59,12 @@ export POST_MACRO_PLACE_TCL = $(MIR_TOP_FLOW)/regions.tcl
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
+# Rows end MIR_KEEPBACK_UM before the slice column's west edge, and the channels between the
+# slices have none (flow/top/rows.tcl, before the tap cells). A hard blockage of 10 um in front
+# of the pin faces took the global route of top-place-14's placement from 44,052 to 16,708
+# overflow, where 5 um left 32,105 and 15 um 19,480.
+export MIR_KEEPBACK_UM = 10
+export PRE_TAPCELL_TCL = $(MIR_TOP_FLOW)/rows.tcl
 export PDN_TCL = $(MIR_TOP_FLOW)/pdn.tcl
 
 # Pins and routing layers

@@ -61,8 +61,17 @@ set_io_pin_constraint -pin_names $initiator_pins \
 set_io_pin_constraint -pin_names {clk rst_n} -region left:[expr {$band_y - 2}]-[expr {$band_y + 2}]
 
 # North edge: AXI4-Lite, faults, its clock and reset, scan and test
+# They stay above the strip's rows. Over the slice column a pin's net could only run down the
+# east column or over u_slice7 on M7: in top-place-18 the scan inputs placed there ran the east
+# column's length and crossed u_slice4 and u_slice6 where no track is left (328 of the 466
+# overflow of its placed global route).
+set column_x [[$slice3 getBBox] xMin]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK"} { set column_x [expr {min($column_x, [[$inst getBBox] xMin])}] }
+}
+set north_end [expr {($column_x - round($::env(MIR_KEEPBACK_UM) * $dbu)) / double($dbu)}]
 set north_pins {clk_cfg rst_cfg_n scan_en test_mode}
 foreach bterm [$block getBTerms] {
   if {[regexp {^(cfg_|flt_|scan_in|scan_out)} [$bterm getName]]} { lappend north_pins [$bterm getName] }
 }
-set_io_pin_constraint -pin_names $north_pins -region top:*
+set_io_pin_constraint -pin_names $north_pins -region top:[expr {[$die xMin] / double($dbu)}]-$north_end

@@ -11,7 +11,8 @@ set slice3 [$block findInst u_slice3]
 set slice4 [$block findInst u_slice4]
 set band_y [expr {([[$slice3 getBBox] yMax] + [[$slice4 getBBox] yMin]) / 2}]
 set strip_xmin [$core xMin]
-set strip_xmax [expr {[[$slice3 getBBox] xMin] - round($::env(MACRO_ROWS_HALO_X) * $dbu)}]
+# The strip's rows end MIR_KEEPBACK_UM before the slices (flow/top/rows.tcl).
+set strip_xmax [expr {[[$slice3 getBBox] xMin] - round($::env(MIR_KEEPBACK_UM) * $dbu)}]
 
 # Each fence is sized for its copy at the fill below, so that the repair steps still find room.
 set fill 0.45
