@@ -77,11 +77,11 @@ TOP_PLACE_OUT = $(addprefix $(TOP_RESULTS)/,3_4_place_resized.odb 3_5_place_dp.o
 TOP_CTS_IN = $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_SDC) $(TOP_SETTINGS) \
 	$(addprefix $(TOP_FLOW_DIR)/,pre_cts.tcl post_cts.tcl)
 TOP_CTS_OUT = $(addprefix $(TOP_RESULTS)/,4_1_cts.odb 4_cts.odb 4_cts.sdc)
-# First pass: global routing leaves overflow at the slices' pin edges and in the strip's last
-# 10 um (run top-grt-3), so flow/top/grt.tcl routes once and allows it, and the detailed router
-# stops after TOP_DRT_ITERATIONS passes with whatever violations are left. Both are for a dirty
-# first GDS and sign-off report, not for closure.
-TOP_DRT_ITERATIONS = 1
+# Detailed routing: with the rows cut back from the slices, top-route-3 went from 20,903
+# violations after its first pass to 22 after its sixth. It took about 45 GB at 8 threads and was
+# killed for memory with another run beside it, so the route runs at TOP_ROUTE_THREADS and alone.
+TOP_DRT_ITERATIONS = 64
+TOP_ROUTE_THREADS = 6
 TOP_GRT_IN = $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(TOP_SETTINGS) $(TOP_FLOW_DIR)/grt.tcl
 TOP_GRT_OUT = $(addprefix $(TOP_RESULTS)/,5_1_grt.odb 5_1_grt.sdc route.guide)
 TOP_ROUTE_IN = $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc $(TOP_SETTINGS) "=$(TOP_DRT_ITERATIONS)"
@@ -121,7 +121,7 @@ grt-top: cts-top
 
 route-top: grt-top
 	$(call top_stage,route,ROUTE,$(TOP_DONT_USE),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
-	  DETAILED_ROUTE_END_ITERATION=$(TOP_DRT_ITERATIONS))
+	  DETAILED_ROUTE_END_ITERATION=$(TOP_DRT_ITERATIONS) NUM_CORES=$(TOP_ROUTE_THREADS))
 
 finish-top: route-top
 	$(call top_stage,finish,FINISH,$(TOP_DONT_USE),do-finish do-gds)

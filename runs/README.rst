@@ -54,6 +54,8 @@ top-grt-5                 global route          -237.6      -63,322    -55.8    
 top-route-3               route (OOM)           n/m         n/m        n/m        n/m       22     killed, pass 7
 top-place-19              detailed placement    -140.8      -29,770    n/m        122       n/m    north pins
 top-cts-6                 clock tree, repair    -109.9      -20,387    +10        n/m       n/m    13,130 hold buf.
+top-grt-6                 global route          -244.5      -75,687    -46.4      0         n/m    30 iterations
+top-route-4               detailed route        n/m         n/m        n/m        n/m       0      68 min, 38 GB
 ========================  ====================  ==========  =========  =========  ========  =====  ================
 
 The records below give the cause and the fix for each. The layout pictures are
@@ -612,3 +614,24 @@ the kernel killed it for memory::
     Elapsed time: 54:50.61[h:]min:sec. ... Peak memory: 44932716KB.
 
 So the detailed route of the top takes about 45 GB at 8 threads and has to run alone.
+
+Global routing of top-cts-6 with thirty congestion iterations (``flow/top/grt.tcl``) left no
+overflow (top-grt-6)::
+
+    Total          9877240       2631235           26.64%             0 /  0 /  0
+
+On global-route parasitics setup reads -244.5 ps (TNS -75.7 ns) and hold -46.4 ps. A first
+version of the step then repaired slew and capacitance on those parasitics: repair_design took
+20 minutes for 2,008 buffers, and the incremental route after it had not ended 35 minutes later,
+so it was stopped, and the step now routes without repair. The detailed route of top-grt-6
+(top-route-4, 6 threads, nothing beside it) ended clean after six passes and took 68 minutes,
+with a peak of 38 GB::
+
+    Number of violations = 21566.   (first pass)
+    Number of violations = 4153.
+    Number of violations = 2956.
+    Number of violations = 59.
+    Number of violations = 7.
+    Number of violations = 7.
+    Number of violations = 0.
+    Elapsed time: 1:08:06[h:]min:sec. CPU time: user 21093.62 sys 1527.85 (553%). Peak memory: 37977216KB.

@@ -1,12 +1,12 @@
-# Global routing of the top, with repair on its parasitics
+# Global routing of the top
 # Run by the flow's 'make run' in place of its own global route step. With the rows cut back from
 # the slices' pin faces (flow/top/rows.tcl) the placed top routes with a few hundred overflow,
-# all in the middle band, so this step gives the router its congestion iterations, then repairs
-# slew, capacitance and hold on global-route parasitics, and routes the changed nets again.
-# Setup is repaired once, with a bound on its iterations: the misses left after the tree are
-# spine wires to the far slices and the queues' head selects, which buffering and sizing
-# did not mend in the tree step's repair (top-cts-5), and an unbounded pass took about 10 min
-# there for nothing.
+# all in the middle band, and thirty congestion iterations take it to none (top-grt-6).
+# No repair runs here. In top-grt-6, repair_design on global-route parasitics took 20 minutes
+# (2,008 buffers) and the incremental route after it had not ended 35 minutes later, when it was
+# stopped. The misses after the tree are spine wires to the far slices and the queues' head
+# selects, which the tree step's repair did not mend either (top-cts-5, top-cts-6), so they are
+# left to the routed database.
 utl::set_metrics_stage "globalroute__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
@@ -38,25 +38,6 @@ global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt -congest
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 mir_report "after global route"
-set_dont_use $::env(DONT_USE_CELLS)
-
-# Slew and capacitance
-repair_design_helper
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
-estimate_parasitics -global_routing
-
-# Setup, bounded, then hold
-repair_timing_helper -setup -max_iterations 300
-repair_timing_helper -hold
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
-check_placement -verbose
-
-estimate_parasitics -global_routing
-mir_report "after repair"
 
 write_guides $::env(RESULTS_DIR)/route.guide
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
