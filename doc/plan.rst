@@ -601,9 +601,12 @@ A 50 um strip has about 1,390 M3, 1,040 M5 and 780 M7 tracks (36, 48 and 64 nm p
 use about 1,900 are available less the M7 straps. M7 over the slices' west margin is the reserve,
 since the slices route only to M6. The table above left out the middle band's own long nets. The
 placed top has 2,549 nets across the band's edge, and its global route overflowed at 50 um, so the
-strip is 70 um (about 2,660 tracks at 60%). Global routing still overflows there, within 30 um of
-the slices' west edge, where each slice takes about 1,100 wires through one 89 um edge. The run
-records give the figures.
+strip is 70 um (about 2,660 tracks at 60%). Each slice takes about 1,100 wires through one 89 um
+edge, and every slice pin has a net of its own, so the cells stop 10 um short of the pin edges:
+the strip's rows end there, and the channels between the slices have no rows, so that they stay
+plain routing channels and no net is drawn over a slice. Only the east column keeps rows, for the
+target ports' buffers, and the north edge's pins stay above the strip. With that the top routes
+with no overflow (run top-grt-6). The run records give the figures.
 
 **Slice interior.** The arbiters and allocators sit at the west edge next to the 998 spine and
 configuration pins. The 89.1 um edge has about 1,850 M4 and 1,390 M6 tracks, so the pins fit at every

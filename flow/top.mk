@@ -149,5 +149,6 @@ picture-top: place-top
 
 # Layout picture of the finished top, from its GDS
 picture-top-final: finish-top
-	GDS=$(TOP_RESULTS)/6_final.gds PNG=$(TOP_WORK)/mir_top_final.png WIDTH=400 \
+	BOX="$$(awk '/^DIEAREA/ { print $$3 / 1000, $$4 / 1000, $$7 / 1000, $$8 / 1000; exit }' $(TOP_RESULTS)/6_final.def)" \
+	  GDS=$(TOP_RESULTS)/6_final.gds PNG=$(TOP_WORK)/mir_top_final.png WIDTH=180 \
 	  klayout -zz -r $(MIR_ROOT)/flow/common/gds_picture.py

@@ -635,3 +635,57 @@ with a peak of 38 GB::
     Number of violations = 7.
     Number of violations = 0.
     Elapsed time: 1:08:06[h:]min:sec. CPU time: user 21093.62 sys 1527.85 (553%). Peak memory: 37977216KB.
+
+top-route-4: sign-off and own checks of the routed top
+------------------------------------------------------
+
+The flow's final report of top-route-4 (SPEF of the routed top, the slices by their views) gave
+-269.7 ps of setup and -54.2 ps of hold. ``signoff run signoff/mir_top.toml -j 8`` on that database
+(configuration of 4ec9c5c) then read, among its items::
+
+    FAIL  slack        28 of 39 items passed
+            fail setup/func/SS: -0.26973 ns (at least 0), u_split/g_lane[2].u_queue/head_target[0]$_DFF_P_/QN
+                 to u_split/g_lane[3].u_queue/head_data[36]$_DFFE_PP_/D; 1035 of 23155 endpoints miss, by 118.5 ns in all
+            fail output_setup/func/SS: -0.027885 ns (at least 0), ... to flt_quarantine[3]; 3 of 2078 endpoints miss
+            fail hold/func/FF: -0.062497 ns (at least 0), u_cfg/u_slave/command_data[24]$_DFFE_PP_/QN
+                 to u_cfg/u_regs/remap_a_data[18]$_DFF_P_/D; 506 of 23151 endpoints miss, by 3.604 ns in all
+            fail removal/shift/SS: -0.12163 ns (at least 0), rst_cfg_n to u_rst_cfg_core/stage2$_DFF_PN0_/RESETN
+    FAIL  electrical   7 of 13 items passed
+            fail slew/func/SS: 2434 pins over; worst u_slice0/test_mode 2.297 ns (at most 0.15)
+    PASS  lvs          7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  routing      5 of 5 items passed
+
+Hold at TT and SS misses as at FF (-53.9 and -53.1 ps), on the same configuration writes. Two
+more checks failed on the configuration alone: ``structure`` on four ``cfg_wdata`` bits that no
+register holds and on bit 0 of ``cfg_bresp`` and ``cfg_rresp`` (the port answers OKAY or SLVERR
+only), and ``crossings`` on the two reset synchronizers, for which the configuration had no
+``[[crossing]]`` entry. Both are what the specification asks for, so ``signoff/mir_top.toml`` now
+lists them with their reasons, and the two checks were run again on their own.
+
+``make hier-checks`` on the same databases (both netlists flat, each slice with its own SPEF)::
+
+    MISS  setup ss                   WNS -284.9 ps, TNS -218030.9 ps (limit WNS >= 0 ps)
+    MISS  skew clk ss                233.5 ps over 39520 sinks (limit 100 ps), earliest 492.1 at
+          u_slice5/u_resp.u_b_out.entry0[2]$_DFF_P_/CLK, latest 725.6 at u_steer_b/g_word[1].g_entry[4].value[1]$_DFFE_PP_/CLK
+    MISS  skew crossing ss           129.3 ps over 223 sinks (limit 100 ps)
+    MISS  hold ff                    WNS -62.5 ps, TNS -11682.4 ps (limit WNS >= 0 ps)
+    MISS  skew clk ff                145.4 ps over 39520 sinks (limit 100 ps)
+    MISS  skew crossing ff           104.7 ps over 223 sinks (limit 100 ps)
+
+Channels (8.05 um), the slice's utilization (54.5%), the SLVT shares (slice 1.8%, top 1.6%) and
+both steering copies in the final netlist and database pass. A query of our own with the same
+flat setup (``report_checks`` from the scan inputs and to the scan outputs, func mode at SS) puts
+the scan ports at +203.7 ps (inputs) and +201.4 ps (outputs) with their 100 ps budget, so the
+scan-budget row is closed.
+
+What the figures say: the clock tree is the first thing to mend. The slices' registers are
+clocked from 492 ps, the top's from about 600 to 726 ps, so every path from the top into a slice
+and the spine loop itself lose up to 230 ps, and the two trees are 129 ps apart at the
+``clk_cfg`` crossings, which is where hold fails. The write spine's WLAST path into ``u_slice6``
+(one register, three gates and six repeaters, most of it wire; own estimate on top-cts-5) and the
+head payload selects are the setup paths that the skew lengthens most. ``test_mode`` is left
+free for the flow like ``scan_en``, but its net was not repaired: it reaches all eight slices with
+a 2.3 ns transition (why repair_design passed it over was not traced).

@@ -55,3 +55,29 @@ reason = "exclusive access is not supported, so AxLOCK is forwarded as 0 and an 
 what = "constant_output"
 names = ["tgt*_arlock", "tgt*_awlock", "tgt*_arid[6]", "tgt*_awid[6]"]
 reason = "AxLOCK is forwarded as 0, and a tag never uses bit 6 while the tables are 64 entries deep"
+
+[[allow]]
+what = "constant_output"
+names = ["cfg_bresp[0]", "cfg_rresp[0]"]
+reason = "the AXI4-Lite port answers OKAY or SLVERR only, never EXOKAY or DECERR, so bit 0 of BRESP and RRESP is always 0 (interface specification, AXI4-Lite port)"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[19]", "cfg_wdata[23]", "cfg_wdata[27]", "cfg_wdata[31]"]
+reason = "no register holds these bits: only REMAPk uses bits 16 to 31, and the fourth bit of each of its nibbles reads zero (interface specification, Registers)"
+
+# Resets: each reset port asserts asynchronously and is released through a two-stage
+# synchronizer in each clock domain (the specification, Resets).
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst_core.stage1", "u_rst_core.stage2", "u_rst_core_cfg.stage1", "u_rst_core_cfg.stage2"]
+modes = ["func"]
+reason = "rst_n asserts at once and is released through u_rst_core (clk) and u_rst_core_cfg (clk_cfg), two stages each"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_cfg_n"]
+to = ["u_rst_cfg.stage1", "u_rst_cfg.stage2", "u_rst_cfg_core.stage1", "u_rst_cfg_core.stage2"]
+modes = ["func"]
+reason = "rst_cfg_n asserts at once and is released through u_rst_cfg (clk_cfg) and u_rst_cfg_core (clk), two stages each"

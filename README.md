@@ -8,13 +8,15 @@ ingress, two compared steering copies, the ordering tracker, the drain controlle
 crossbar; eight copies of the hardened slice `mir_slice` each hold two 1R1W 128x64 SRAM tables under
 SEC-DED.
 
-<img src="runs/mir_top_cts.png" width="260" alt="mir_top after its clock tree (top-cts-3)"> <img src="runs/mir_slice_final.png" width="260" alt="mir_slice after its ECO (slice-eco-2)">
+<img src="runs/mir_top_final.png" width="90" alt="mir_top from its GDS (top-route-4)"> <img src="runs/mir_slice_final.png" width="260" alt="mir_slice after its ECO (slice-eco-2)">
 
-The design is **not signed off**. The slice is routed, has its GDS, a timing ECO stage and a
-complete sign-off report; its setup misses by 15 ps on the response grant path and by 6 ps on
-the response outputs. The top has been placed and clock-tree built on a 170 x 772 um floorplan, but global
-routing overflows at the slices' pin edges and its detailed route ran out of memory, so the top has
-no routed database, GDS or sign-off run. The RTL is frozen (see the specification, RTL freeze).
+The design is **not signed off**. Both levels are routed and have their GDS and a complete
+sign-off report. The slice's setup misses by 15 ps on the response grant path and by 6 ps on the
+response outputs. The top (170 x 772 um, run top-route-4) routed with no overflow and no
+violation, and passes LVS, equivalence, the bench on its netlist and the power grid, but misses
+setup by 270 ps on the issue queues' spine loop, hold by up to 62 ps on the configuration writes
+from `clk_cfg` to `clk`, and the slew limit on its unbuffered `test_mode` net; its clock tree
+leaves 233 ps of skew across the hierarchy. The RTL is frozen (see the specification, RTL freeze).
 
 ## Targets and results
 
@@ -32,25 +34,31 @@ no routed database, GDS or sign-off run. The RTL is frozen (see the specificatio
 | Slice data slew | at most 150 ps | passes (151.8 ps before the ECO) | slice-eco-2, 0d62af1 |
 | Slice clock pin slew at TT | at most 60 ps | passes (91.2 ps before the ECO) | slice-eco-2, 0d62af1 |
 | Slice routing, LVS (traced), equivalence, DRC, IR drop, gate simulation | clean | pass | slice-eco-2, 0d62af1 |
-| Top setup at SS after the clock tree | 0 ps | -154.2 ps in the flow, worst on the scan input of `u_slice0`; worst functional path -132.7 ps, the issue queues' head payload select (own timing run, estimate) (open) | top-cts-4, 2d96623 |
-| Top hold after the clock tree | 0 ps | +10 ps in the flow | top-cts-4, 2d96623 |
-| Top global routing | no overflow | 48,939 (open; 68,544 in top-grt-3) | top-grt-4, 2d96623 |
+| Top setup at SS, routed | 0 ps | -269.7 ps, 1,035 endpoints, -118.5 ns (open): the issue queues' head payload selects (`u_split/g_lane[2]` to `g_lane[3]`); flow after the tree -109.9 ps (top-cts-6) | sign-off on top-route-4, 4ec9c5c |
+| Top hold, routed | 0 ps | -53.1 / -53.9 / -62.5 ps at SS / TT / FF, 506 endpoints at FF (open): configuration writes from `clk_cfg` into `clk` registers; removal in shift -121.6 ps at `u_rst_cfg_core` | sign-off on top-route-4, 4ec9c5c |
+| Top global routing | no overflow | 0 (48,939 in top-grt-4) | top-grt-6, 4ec9c5c |
+| Top detailed routing, LVS, equivalence, gate simulation, IR drop, power grid | clean | 0 violations after 6 passes; sign-off lvs, equiv, gatesim, ir, grid pass | top-route-4, 4ec9c5c |
+| Top output budget | 0 ps | -27.9 ps on `flt_quarantine`, 3 endpoints (open) | sign-off on top-route-4, 4ec9c5c |
+| Top slew | at most 150 ps | 2,434 pins over at SS, worst the `test_mode` net into the slices at 2.3 ns (open) | sign-off on top-route-4, 4ec9c5c |
+| Scan ports, functional budget | 0 ps | scan inputs +203.7 ps, scan outputs +201.4 ps at 100 ps of budget (own flat timing query) | top-route-4, 4ec9c5c |
 | Slice cells | about 21,000, at most 42,000 | 22,892 | flow synthesis, 991c2f5 |
 | Top cells (own logic) | about 17,000, at most 34,050 | 45,936 with buffers and ties (open; 45,256 before 5e138dc) | flow synthesis of top-place-14, 2d96623 |
 | `TABLE_DEPTH` | 64 to 128 | 64 | slice-synth-1, c200303 |
 | Slice utilization, routed | 53% within 3 points | 54.0% | slice-route-2, 991c2f5 |
-| Channels between slices | at most 10 um | 8.05 um | top-place-12, 60243ee |
-| SLVT share | at most 35% per level | slice 1.7% routed; top 0.3% placed | slice-route-2; top-place-6 |
+| Channels between slices | at most 10 um | 8.05 um; east 5.21 um to the die | `make hier-checks` on top-route-4, 4ec9c5c |
+| SLVT share | at most 35% per level | slice 1.8%, top 1.6% by count (routed) | `make hier-checks` on top-route-4, 4ec9c5c |
 | Scan shift through every chain | every bit back after the chain's length | slice 2 of 2 chains (routed); top 20 of 20 (placed) | slice-route-2, 991c2f5; top placed from the RTL of 15deb55 (no run record) |
 | Four-state simulation, control outputs known after reset | none unknown | pass | `make four-state`, 991c2f5 |
-| Both steering copies after synthesis and placement | present | present | CI on 1c98c3e (synthesis), top-place-6 (placement) |
-| Flat timing, clock skew across the hierarchy, top routing, GDS, IR drop, DRC, LVS of the top | the specification's limits | not run: the top is not routed | |
+| Both steering copies in the final netlist and database | present | present | `make hier-checks` on top-route-4, 4ec9c5c |
+| Flat timing across the hierarchy | setup at SS and hold at FF, 0 ps | setup -284.9 ps, hold -62.5 ps (open) | `make hier-checks` on top-route-4, 4ec9c5c |
+| Clock skew across the hierarchy | at most 100 ps | `clk` 233.5 ps at SS and 145.4 ps at FF, `clk` against `clk_cfg` at the crossings 129.3 ps (open); `clk_cfg` alone 8.7 ps | `make hier-checks` on top-route-4, 4ec9c5c |
 
 The run names refer to `runs/README.rst`, which gives each run's cause, fix and figures. Slack
-figures of the slice are the sign-off command's; the top's come from the flow and rest on the
-slice's timing views. Paths through the table SRAMs rest on its typical-only view. The top runs
-top-place-11 to top-grt-3 used a zero functional budget on the scan ports, which sign-off does not
-accept; the committed constraints have 530 ps again.
+figures of both routed levels are the sign-off command's; the top's rest on the slice's timing
+views, and flat timing reads both netlists with their own parasitics. Figures before routing come
+from the flow. Paths through the table SRAMs rest on its typical-only view. The scan ports carry
+no data in functional mode and have a budget of 100 ps there since 2476047 (530 ps before, which
+top-cts-4 missed by 154.2 ps on the paths to `u_slice0`).
 
 ## Closed and open
 
@@ -58,27 +66,25 @@ Closed: the specification and review table (`doc/`, DR-1 to DR-18), the ordering
 model`), the RTL of both levels at full size, now frozen, the testbench with its reference model, a
 directed test for each review case and tests that catch every mutant seen at the ports, constraints
 for both modes and levels, the slice through routing, its timing ECO, GDS and sign-off report, the
-top through its clock tree and a first global route, the content-stamped flow stages of both levels,
-and the project's own checks (scan shift, four-state simulation, flat timing and skew, partition
-fit, SLVT share, steering copies).
+top through routing (no overflow, no routing violation), GDS and a complete sign-off report
+(top-route-4), the content-stamped flow stages of both levels, and the project's own checks
+(scan shift, four-state simulation, flat timing and skew, partition fit, SLVT share, steering
+copies), run on both routed levels.
 
 Open, each listed in `signoff/pending` or in the runs record:
-- the slice misses setup by 16 ps on the response grant into the output buffers' pointer copies,
+- the slice misses setup by 15 ps on the response grant into the output buffers' pointer copies,
   whose input and output budgets leave about 200 ps each; an RTL change or a new budget split is
   needed, and the freeze names it as an open reason;
 - the slice misses its response output budget by 5.5 ps after the ECO;
-- the scan ports' functional budget stays at 530 ps, which the flow misses by up to 154.2 ps (top-cts-4) on the
-  770 um paths to `u_slice0`;
-- the top's spine loop through the farthest slices: after the RTL change of 5e138dc the issue
-  queues' gate enables pass (+125.5 ps), but the pop now misses at the head payload select
-  (-132.7 ps, top-cts-4, own estimate), with the middle band grown to 260 um;
-- the top's global route overflows within 30 um of the slices' west edge, where each slice takes
-  about 1,000 nets through one 89 um edge (48,939 in top-grt-4 at placement density 0.35, from
-  68,544; holding cells 10 um back from the pin edge brought the placed route from 44,052 to
-  16,708 in an experiment on top-place-14's database; three attempts to put it in the flow failed in placement, top-place-15 to top-place-17, so the flow is still that of top-place-14), and the first detailed
-  route was killed for memory; so the top
-  has no routed database, GDS or sign-off run, and flat timing, skew, the top's SLVT share and scan
-  shift of the final top are not run;
+- the top's setup: -269.7 ps at sign-off on the spine loop into the issue queues' head payload
+  selects, and the write spine's WLAST into the far slices; the clock tree puts the top's
+  registers up to 233 ps after the slices' (flat skew), which this loop pays for, so the tree's
+  balance comes first;
+- the top's hold at every corner (-62.5 ps at FF) on the configuration writes from `clk_cfg` into
+  `clk`, where the two trees are 129 ps apart at the crossing registers, and removal of
+  `rst_cfg_n` in shift mode;
+- the top's slew: `test_mode` reaches the slices unbuffered (2.3 ns), with 2,434 pins over 150 ps
+  at SS;
 - the top's own logic is over the size ceiling (45,936 against 34,050 cells);
 - surviving mutants that the bench cannot see at the ports: the allocation counter's reset value (top
   0, slice control 102), a size-mask bit only reached by an illegal AxSIZE (top 20), and an extra walk
