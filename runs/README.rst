@@ -689,3 +689,34 @@ and the spine loop itself lose up to 230 ps, and the two trees are 129 ps apart 
 head payload selects are the setup paths that the skew lengthens most. ``test_mode`` is left
 free for the flow like ``scan_en``, but its net was not repaired: it reaches all eight slices with
 a 2.3 ns transition (why repair_design passed it over was not traced).
+
+``make scan-top`` on top-route-4 (final netlists of the top and the slices, Verilator, compiled in
+1,336 s) shifted every chain through::
+
+    scan_in[0] -> scan_out[0]: 2010 registers, non-inverting, 3141 bits, pass
+    ...
+    scan_in[18] -> scan_out[18]: 2447 registers, inverting, 2704 bits, pass
+    scan_in[19] -> scan_out[19]: 143 registers, inverting, 5008 bits, pass
+    SCAN PASS
+
+The full sign-off run ended after 52 minutes::
+
+    FAIL  drc          3 of 5 items passed, 3124 s
+            fail rule/M6.W.2: 221 of 'Max. vertical width of M6 : 640nm' at (57.08, 409.10) in mir_top, ...
+            fail rule/V7.M7.EN.1: 44 of 'Min. enclosure of V7 by M7 on at least two opposite sides : 11nm' ...
+    FAIL  clocks       11 of 16 items passed
+            fail port_skew/func/SS/clk: 0.096652 ns (at most 0.0588), g_slice_reset[0].stage$_DFF_P_/CLK ...
+            fail slew/func/TT: 134.34 ps (at most 60), u_cfg/u_regs/remap_a_data[18]$_DFF_P_/CLK; 137 of 7491 pins over
+    PASS  mutants      2 of 2 items passed, 2772 s
+    FAIL  levels       0 of 1 items passed
+            fail mir_slice: build/signoff/mir_slice-record/report.json says FAIL
+    ERROR record       0 of 1 items passed
+            error run: runs/signoff.csv has no row for mir_top: run once with --record, and commit it
+    figures: ... synth_cells=45936 die_area_um2=1.3093e+05 ... power_mw=179.34 ...
+    SIGNOFF FAIL mir_top (not signed off): 21 passed; failed: structure, crossings, drc, slack,
+    clocks, electrical, levels, record; open: size; not applicable: frozen, antenna, rebuilt, faults
+
+With the configuration of 93dc2e2, ``--only structure,crossings`` passed both (7 of 7 and 4 of 4).
+A record run needs the full set of checks again, which did not fit in this pass. The DRC markers
+were not traced; both rules are routing rules on the top's own metal (M6 and V7 to M7), so the
+router's or the grid's shapes near the middle band are the first suspects.

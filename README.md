@@ -11,7 +11,7 @@ SEC-DED.
 <img src="runs/mir_top_final.png" width="90" alt="mir_top from its GDS (top-route-4)"> <img src="runs/mir_slice_final.png" width="260" alt="mir_slice after its ECO (slice-eco-2)">
 
 The design is **not signed off**. Both levels are routed and have their GDS and a complete
-sign-off report. The slice's setup misses by 15 ps on the response grant path and by 6 ps on the
+sign-off report (the top's: SIGNOFF FAIL, 21 checks passed). The slice's setup misses by 15 ps on the response grant path and by 6 ps on the
 response outputs. The top (170 x 772 um, run top-route-4) routed with no overflow and no
 violation, and passes LVS, equivalence, the bench on its netlist and the power grid, but misses
 setup by 270 ps on the issue queues' spine loop, hold by up to 62 ps on the configuration writes
@@ -38,6 +38,10 @@ leaves 233 ps of skew across the hierarchy. The RTL is frozen (see the specifica
 | Top hold, routed | 0 ps | -53.1 / -53.9 / -62.5 ps at SS / TT / FF, 506 endpoints at FF (open): configuration writes from `clk_cfg` into `clk` registers; removal in shift -121.6 ps at `u_rst_cfg_core` | sign-off on top-route-4, 4ec9c5c |
 | Top global routing | no overflow | 0 (48,939 in top-grt-4) | top-grt-6, 4ec9c5c |
 | Top detailed routing, LVS, equivalence, gate simulation, IR drop, power grid | clean | 0 violations after 6 passes; sign-off lvs, equiv, gatesim, ir, grid pass | top-route-4, 4ec9c5c |
+| Top DRC | no class of error beyond a stock block's | 221 M6.W.2 and 44 V7.M7.EN.1 markers (open) | sign-off on top-route-4, 4ec9c5c |
+| Top clocks | clock pin slew at most 60 ps at TT, port register skew at most 58.8 ps | 134.3 ps at 137 pins; 96.7 ps at 10 of 1,992 port registers (open) | sign-off on top-route-4, 4ec9c5c |
+| Top mutants, coverage, bench on the netlist, structure, crossings | pass | pass (structure and crossings after the allow and crossing entries of 93dc2e2, run on their own) | sign-off on top-route-4, 4ec9c5c; `--only structure,crossings`, 93dc2e2 |
+| Top power at the workload's activity | reported | 179.3 mW | sign-off on top-route-4, 4ec9c5c |
 | Top output budget | 0 ps | -27.9 ps on `flt_quarantine`, 3 endpoints (open) | sign-off on top-route-4, 4ec9c5c |
 | Top slew | at most 150 ps | 2,434 pins over at SS, worst the `test_mode` net into the slices at 2.3 ns (open) | sign-off on top-route-4, 4ec9c5c |
 | Scan ports, functional budget | 0 ps | scan inputs +203.7 ps, scan outputs +201.4 ps at 100 ps of budget (own flat timing query) | top-route-4, 4ec9c5c |
@@ -47,7 +51,7 @@ leaves 233 ps of skew across the hierarchy. The RTL is frozen (see the specifica
 | Slice utilization, routed | 53% within 3 points | 54.0% | slice-route-2, 991c2f5 |
 | Channels between slices | at most 10 um | 8.05 um; east 5.21 um to the die | `make hier-checks` on top-route-4, 4ec9c5c |
 | SLVT share | at most 35% per level | slice 1.8%, top 1.6% by count (routed) | `make hier-checks` on top-route-4, 4ec9c5c |
-| Scan shift through every chain | every bit back after the chain's length | slice 2 of 2 chains (routed); top 20 of 20 (placed) | slice-route-2, 991c2f5; top placed from the RTL of 15deb55 (no run record) |
+| Scan shift through every chain | every bit back after the chain's length | slice 2 of 2 chains (routed); top 20 of 20 chains (routed, 2,010 to 2,447 registers each, slices included) | slice-route-2, 991c2f5; `make scan-top` on top-route-4, 4ec9c5c |
 | Four-state simulation, control outputs known after reset | none unknown | pass | `make four-state`, 991c2f5 |
 | Both steering copies in the final netlist and database | present | present | `make hier-checks` on top-route-4, 4ec9c5c |
 | Flat timing across the hierarchy | setup at SS and hold at FF, 0 ps | setup -284.9 ps, hold -62.5 ps (open) | `make hier-checks` on top-route-4, 4ec9c5c |
@@ -85,6 +89,11 @@ Open, each listed in `signoff/pending` or in the runs record:
   `rst_cfg_n` in shift mode;
 - the top's slew: `test_mode` reaches the slices unbuffered (2.3 ns), with 2,434 pins over 150 ps
   at SS;
+- the top's DRC: 221 M6 width and 44 V7 enclosure markers, not yet traced;
+- the top's clock pins: slew at TT up to 134 ps against 60 ps at the remap registers, and port
+  register skew at the slices' reset stages;
+- the top's sign-off record row in `runs/signoff.csv` is not written yet, and its levels check
+  fails with the slice's report;
 - the top's own logic is over the size ceiling (45,936 against 34,050 cells);
 - surviving mutants that the bench cannot see at the ports: the allocation counter's reset value (top
   0, slice control 102), a size-mask bit only reached by an illegal AxSIZE (top 20), and an extra walk
