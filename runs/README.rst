@@ -61,7 +61,8 @@ top-route-4               detailed route        n/m         n/m        n/m      
 The records below give the cause and the fix for each. The layout pictures are
 ``runs/mir_slice_routed.png`` (slice-route-2), ``runs/mir_slice_placed.png`` (slice-place-3) and
 ``runs/mir_top_placed.png`` (top-place-7), ``runs/mir_top_cts.png`` (top-cts-3, drawn from its DEF) and
-``runs/mir_slice_final.png`` (slice-eco-2, drawn from its GDS by ``make picture-slice-final``). ``runs/signoff.csv`` is written by the sign-off
+``runs/mir_slice_final.png`` (slice-eco-2, drawn from its GDS by ``make picture-slice-final``) and
+``runs/mir_top_final.png`` (top-route-4, drawn from its GDS by ``make picture-top-final``). ``runs/signoff.csv`` is written by the sign-off
 command (``signoff run signoff/mir_slice.toml --only logic,layout,timing --record``, on slice-route-2)
 and holds the slice's main figures, which later runs are compared with.
 
