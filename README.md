@@ -60,7 +60,8 @@ leaves 233 ps of skew across the hierarchy. The RTL is frozen (see the specifica
 The run names refer to `runs/README.rst`, which gives each run's cause, fix and figures. Slack
 figures of both routed levels are the sign-off command's; the top's rest on the slice's timing
 views, and flat timing reads both netlists with their own parasitics. Figures before routing come
-from the flow. Paths through the table SRAMs rest on its typical-only view. The scan ports carry
+from the flow: placed setup slack with ideal clocks is -63 ps for the slice (slice-place-3) and
+-140.8 ps for the top (top-place-19, where the slices' insertion delay is not yet taken off). Paths through the table SRAMs rest on its typical-only view. The scan ports carry
 no data in functional mode and have a budget of 100 ps there since 2476047 (530 ps before, which
 top-cts-4 missed by 154.2 ps on the paths to `u_slice0`).
 
