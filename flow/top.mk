@@ -70,12 +70,14 @@ TOP_FLOORPLAN_IN = $(TOP_RESULTS)/1_synth.odb $(TOP_RESULTS)/1_synth.sdc $(TOP_S
 TOP_FLOORPLAN_OUT = $(addprefix $(TOP_RESULTS)/,2_1_floorplan.odb 2_1_floorplan.sdc 2_2_floorplan_macro.odb \
 	2_3_floorplan_tapcell.odb 2_4_floorplan_pdn.odb 2_floorplan.odb 2_floorplan.sdc)
 TOP_GLOBAL_IN = $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc $(TOP_SETTINGS) \
-	$(addprefix $(TOP_FLOW_DIR)/,place_pins.tcl global_place.tcl fault_cells.tcl test_nets.tcl)
+	$(addprefix $(TOP_FLOW_DIR)/,place_pins.tcl pre_global_place.tcl east_column.tcl global_place.tcl fault_cells.tcl \
+	test_nets.tcl)
 TOP_GLOBAL_OUT = $(addprefix $(TOP_RESULTS)/,3_1_place_gp_skip_io.odb 3_2_place_iop.odb 3_3_place_gp.odb)
-TOP_PLACE_IN = $(TOP_RESULTS)/3_3_place_gp.odb $(TOP_SETTINGS) $(TOP_FLOW_DIR)/repair_place.tcl
+TOP_PLACE_IN = $(TOP_RESULTS)/3_3_place_gp.odb $(TOP_SETTINGS) \
+	$(addprefix $(TOP_FLOW_DIR)/,pre_detail_place.tcl east_column.tcl repair_place.tcl)
 TOP_PLACE_OUT = $(addprefix $(TOP_RESULTS)/,3_4_place_resized.odb 3_5_place_dp.odb 3_place.odb 3_place.sdc)
 TOP_CTS_IN = $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_SDC) $(TOP_SETTINGS) \
-	$(addprefix $(TOP_FLOW_DIR)/,pre_cts.tcl post_cts.tcl clock_trunk.tcl clock_balance.tcl)
+	$(addprefix $(TOP_FLOW_DIR)/,pre_cts.tcl post_cts.tcl clock_trunk.tcl clock_balance.tcl east_column.tcl)
 TOP_CTS_OUT = $(addprefix $(TOP_RESULTS)/,4_1_cts.odb 4_cts.odb 4_cts.sdc)
 # Detailed routing: with the rows cut back from the slices, top-route-3 went from 20,903
 # violations after its first pass to 22 after its sixth. It took about 45 GB at 8 threads and was

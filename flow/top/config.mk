@@ -83,7 +83,11 @@ export MAX_ROUTING_LAYER = M7
 # route left 40,496 (run top-place-13).
 export PLACE_DENSITY = 0.35
 export GPL_ROUTABILITY_DRIVEN = 0
+# The target ports' buffers are made ahead of global placement and fenced into the east column,
+# which keeps the strip's logic out of it (flow/top/east_column.tcl).
+export PRE_GLOBAL_PLACE_TCL = $(MIR_TOP_FLOW)/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(MIR_TOP_FLOW)/global_place.tcl
+export PRE_DETAIL_PLACE_TCL = $(MIR_TOP_FLOW)/pre_detail_place.tcl
 export POST_DETAIL_PLACE_TCL = $(MIR_TOP_FLOW)/repair_place.tcl
 # Repair buffers belong to no fence group, so the legalizer must move those that land inside a
 # relay fence out of it, which from the fence's middle is beyond its default reach of 100 rows

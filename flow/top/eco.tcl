@@ -109,6 +109,8 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+source $::env(MIR_ROOT)/flow/top/east_column.tcl
+mir_east_absorb
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED

@@ -1,5 +1,7 @@
 # After global placement
 source $::env(MIR_ROOT)/flow/common/procs.tcl
+source $::env(MIR_ROOT)/flow/top/east_column.tcl
+mir_east_fence
 
 # Chains 16 to 18 through the clk registers and chain 19 through the clk_cfg registers. Chains 0
 # to 15 run inside the slices.

@@ -7,6 +7,11 @@ set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 repair_timing_helper -setup -skip_buffer_removal
 repair_design_helper
-detailed_placement
+source $::env(MIR_ROOT)/flow/top/east_column.tcl
+mir_east_absorb
+
+# Long-wire buffers on nets that cross a relay fence land inside it and must leave it, which from
+# the fence's middle is beyond the legalizer's default reach (77 cells unplaced in top-place-24).
+detailed_placement -max_displacement {500 300}
 check_placement -verbose
 estimate_parasitics -placement
