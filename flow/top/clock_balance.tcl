@@ -120,6 +120,102 @@ proc mir_delay_net {net count tag} {
 }
 set ::mir_delay_count 0
 
+# Delay buffers are legalized before they are measured. Left stacked on their driver, the
+# fifteen of top-cts-8's band_registers tap were timed without wires, and once legalized they stood
+# up to 30 um apart and made that tap about 100 ps later than the rest.
+proc mir_balance_legalize {} {
+  detailed_placement -max_displacement {500 300}
+  estimate_parasitics -placement
+}
+
+# Gated groups
+# The tree builder balances no gated branch against another, so in top-cts-8 the registers behind
+# the 477 gates of clk ranged from 504 to 670 ps at SS while the gates' own clock pins lay within
+# 56 ps. Every gate whose registers come early against the latest tenth of the gates gets delay
+# buffers at its clock pin, beside it and in its fence group.
+set gate_cell BUFx2_ASAP7_75t_L
+proc mir_tap_gates {net} {
+  set gates {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue current]
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] findMTerm GCLK] ne "NULL"} {
+        lappend gates $inst
+        continue
+      }
+      set output [$inst findITerm Y]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+    }
+  }
+  return $gates
+}
+
+proc mir_delay_gate {inst count} {
+  upvar block block gate_cell gate_cell dbu dbu
+  set box [$inst getBBox]
+  set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+  set group [$inst getGroup]
+  for {set index 0} {$index < $count} {incr index} {
+    set buffer mir_clk_delay_gate_[incr ::mir_delay_count]
+    insert_buffer -buffer_cell $gate_cell -load_pins [get_pins [$inst getName]/CLK] -location $location \
+      -buffer_name $buffer -net_name ${buffer}_net
+    set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+    if {$group ne "NULL" && $driver ne "NULL"} { $group addInst [$driver getInst] }
+  }
+}
+
+set gates {}
+foreach net [$block getNets] {
+  if {![regexp {^mir_clk_tap_.*_net$} [$net getName]]} continue
+  foreach inst [mir_tap_gates $net] {
+    set pins [mir_register_pins [[$inst findITerm GCLK] getNet]]
+    if {[llength $pins]} { dict set gates [$inst getName] [list $inst $pins] }
+  }
+}
+estimate_parasitics -placement
+proc mir_gate_means {gates} {
+  set means {}
+  dict for {name gate} $gates {
+    dict set means $name [mir_mean_arrival [lindex $gate 1]]
+  }
+  return $means
+}
+set gate_means [mir_gate_means $gates]
+set sorted [lsort -real [dict values $gate_means]]
+set gate_target [lindex $sorted [expr {int(0.9 * ([llength $sorted] - 1))}]]
+utl::report [format "Clock balance: %d gates of clk, register means from %.1f to %.1f ps, target %.1f ps" \
+  [dict size $gates] [lindex $sorted 0] [lindex $sorted end] $gate_target]
+set gate_steps {}
+foreach pass {1 2 3} {
+  set added 0
+  dict for {name gate} $gates {
+    set gap [expr {$gate_target - [dict get $gate_means $name]}]
+    if {$gap <= $tolerance} continue
+    set count [expr {$pass == 1 ? 1 : max(0, int(round($gap / [dict get $gate_steps $name])))}]
+    if {$count} {
+      mir_delay_gate [lindex $gate 0] $count
+      incr added $count
+    }
+  }
+  if {!$added} break
+  mir_balance_legalize
+  set before $gate_means
+  set gate_means [mir_gate_means $gates]
+  if {$pass == 1} {
+    dict for {name mean} $gate_means {
+      set step [expr {$mean - [dict get $before $name]}]
+      dict set gate_steps $name [expr {$step > 2.0 ? $step : 12.0}]
+    }
+  }
+  set sorted [lsort -real [dict values $gate_means]]
+  utl::report [format "Clock balance: gate pass %d, %d delay buffers, register means from %.1f to %.1f ps" \
+    $pass $added [lindex $sorted 0] [lindex $sorted end]]
+}
+set gate_buffers $::mir_delay_count
+
 estimate_parasitics -placement
 set means [mir_group_means $groups]
 mir_report_groups "after the tree, slow corner" $means
@@ -156,7 +252,7 @@ foreach pass {1 2 3} {
     }
   }
   if {!$moved} break
-  estimate_parasitics -placement
+  mir_balance_legalize
   set before $means
   set means [mir_group_means $groups]
   if {$pass == 1} {
@@ -183,17 +279,23 @@ proc mir_register_spread {groups} {
       set object [get_pins $pin]
       set arrival [expr {([get_property $object arrival_max_rise] + [get_property $object arrival_min_rise]) / 2.0}]
       if {$added > 0.0} {
-        lappend arrivals [expr {$arrival + $::mir_insertion_min}] [expr {$arrival + $::mir_insertion_max}]
+        lappend arrivals [list [expr {$arrival + $::mir_insertion_min}] $pin] [list [expr {$arrival + $::mir_insertion_max}] $pin]
       } else {
-        lappend arrivals $arrival
+        lappend arrivals [list $arrival $pin]
       }
     }
   }
-  return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+  return [lsort -real -index 0 $arrivals]
 }
-lassign [mir_register_spread $groups] earliest latest
+set spread [mir_register_spread $groups]
+lassign [lindex $spread 0] earliest earliest_pin
+lassign [lindex $spread end] latest latest_pin
 utl::report [format "Clock balance: clk registers of both levels from %.1f to %.1f ps, %.1f ps apart" \
   $earliest $latest [expr {$latest - $earliest}]]
+foreach index {0 1 2 3 4 -5 -4 -3 -2 -1} {
+  lassign [lindex $spread [expr {$index < 0 ? [llength $spread] + $index : $index}]] arrival pin
+  utl::report [format "  %7.1f ps  %s" $arrival $pin]
+}
 
 # clk_cfg against clk at the crossing registers
 proc mir_crossing_means {} {

@@ -24,6 +24,23 @@ if {$clk_net eq "NULL"} {
   utl::error FLW 940 "clock trunk: port clk has no net"
 }
 
+# Gates with many registers get a stronger cell
+# In top-cts-8 the subtree below an ICGx1 took 71 to 78 ps with up to 16 registers and up to
+# 154 ps with 70 to 80 spread over the middle band, which made the late tail of the top's
+# registers. The delay balance after the tree (flow/top/clock_balance.tcl) can only add delay.
+set strong_gate [$db findMaster ICGx4_ASAP7_75t_L]
+set strong 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "ICGx1_ASAP7_75t_L"} continue
+  set gclk [$inst findITerm GCLK]
+  if {[$gclk getNet] eq "NULL"} continue
+  if {[llength [[$gclk getNet] getITerms]] > 17} {
+    $inst swapMaster $strong_gate
+    incr strong
+  }
+}
+utl::report "Clock trunk: $strong clock gates of more than 16 registers swapped to ICGx4"
+
 # Slices, south to north, and the middle band between u_slice3 and u_slice4
 set slices {}
 foreach inst [$block getInsts] {
