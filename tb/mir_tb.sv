@@ -2170,6 +2170,60 @@ module mir_tb;
     restore_remap();
   endtask
 
+  // ini0's read for channel c is steered before c quarantines and waits in the tail of ini0's AR
+  // relay, behind its read for the other slice of the pair, which grants nothing while its target
+  // holds ARREADY low. Releases of c must be refused until the read has left the relay, and the
+  // quarantined slice then answers it with SLVERR, never target c.
+  task automatic relay_steering_case(int blocked, int c);
+    mir_transaction stuck;
+    mir_transaction held;
+    mir_transaction ahead;
+    mir_transaction filler[$];
+    logic [7:0] bit_c;
+    bit_c = 8'(1 << c);
+    set_age(3, 64);
+    quarantine_allowed = bit_c;
+
+    // stuck read on c, about 256 cycles to its quarantine
+    target_hold_responses[c] = 1'b1;
+    stuck = read(1, 1, fresh_address(c), 0);
+    wait_seen(stuck);
+    cycles(120);
+
+    // Fill the blocked slice's AR path from ini2 first, so that the slice grants nobody when
+    // ini0's reads reach the relay. Its own stuck entry starts about 120 cycles after c's.
+    target_hold_ar[blocked] = 1'b1;
+    for (int n = 0; n < 8; n++) filler.push_back(read(2, n, fresh_address(blocked), 0));
+    cycles(30);
+    ahead = read(0, 4, fresh_address(blocked), 0);
+    held = read(0, 5, fresh_address(c), 1);
+    while (!held.accepted) @(posedge clk);
+
+    // Ageing stops once c is quarantined, so the blocked channel stays healthy.
+    wait_quarantine(c, 400);
+    set_age(3, 0);
+    while (!stuck.done) @(posedge clk);
+    expect_error_answer(stuck, "read at a stopped target behind a relay");
+    target_hold_responses[c] = 1'b0;
+    wait_targets_idle(bit_c);
+    cycles(70);
+    expect_remap();
+    if (held.done || held.pieces[0].seen) fail($sformatf("%s left the relay while channel %0d could not grant", held.describe(), blocked));
+    release_channels(bit_c, 1'b0, $sformatf("release while a read steered to channel %0d waits in a relay", c));
+    release_channels(bit_c, 1'b0, "second release while the read still waits in the relay");
+
+    target_hold_ar[blocked] = 1'b0;
+    wait_idle();
+    foreach (filler[n]) expect_clean_answer(filler[n], "read to the channel behind the relay");
+    expect_clean_answer(ahead, "read at the head of the relay");
+    expect_error_answer(held, $sformatf("read steered to channel %0d before its quarantine", c));
+    if (held.pieces[0].seen) fail($sformatf("read steered to channel %0d before its quarantine reached target %0d", c, c));
+    release_channels(bit_c, 1'b0, "release once the read from the relay was answered");
+    quarantine_allowed = 8'h00;
+    set_age(1, 32);
+    restore_remap();
+  endtask
+
   // The write counters pause while a slice's B output holds an answer that the crossbar cannot
   // deliver. ini0 holds BREADY low with six answered writes on every in-order channel, so that
   // each slice's B output, build stage and input buffer keep answers for it, and a write whose B never comes waits at each
@@ -2758,6 +2812,10 @@ module mir_tb;
     full_table_case();
     read_backpressure_case();
     held_steering_case();
+    relay_steering_case(6, 7);
+    relay_steering_case(7, 6);
+    relay_steering_case(1, 0);
+    relay_steering_case(0, 1);
     write_pause_case();
     held_data_case();
     held_answers_case();
