@@ -2965,7 +2965,8 @@ module mir_tb;
 
   // Every entry of both tables of every channel in turn as the first one stuck, on all channels
   // at once. In round s the channels' entries 0 to s are taken by single-beat reads and writes to
-  // in-order targets, which answer 180 cycles after each AR and each WLAST. Read s and write s are never answered, and the one of them that is caught
+  // in-order targets, which answer 180 cycles after each AR and each WLAST until the releases
+  // start. Read s and write s are never answered, and the one of them that is caught
   // first must quarantine its channel within the window, while the other entries' responses
   // arrive during its wait. The other one starts at least 20 cycles later, so a first one that
   // does not age shows as a late quarantine. The way entry s waits (its kind) is:
@@ -3006,6 +3007,7 @@ module mir_tb;
     longint start;
     for (int c = 0; c < CHANNELS; c++) begin
       kind[c] = sweep_kind(s, c, pass);
+      target_latency[c] = 180;
       target_stuck_read_tag[c] = s;
       target_stuck_b_tag[c] = s;
       model.watch_reads[c] = 1'b1;
@@ -3130,6 +3132,11 @@ module mir_tb;
 
     // read s and write s still owed, then write s alone, then nothing
     release_channels(8'hFF, 1'b0, $sformatf("round %0d: release while entry %0d is owed its read data and B", s, s), 1'b1);
+
+    // A read held by ARREADY or an AW held by AWREADY is taken only once its hold ends, so the
+    // targets answer at their usual latency from here. The long latency only has to keep the
+    // tags below s allocated while read s and write s are granted.
+    for (int c = 0; c < CHANNELS; c++) target_latency[c] = 2;
     stuck_read_address.delete();
     for (int c = 0; c < CHANNELS; c++) begin
       target_stuck_read_tag[c] = -1;
@@ -3170,7 +3177,6 @@ module mir_tb;
     for (int c = 0; c < CHANNELS; c++) begin
       late_count(c, late_before[c]);
       late_expected[c] = 0;
-      target_latency[c] = 180;
     end
     quarantine_allowed = 8'hFF;
 
