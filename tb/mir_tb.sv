@@ -1085,6 +1085,18 @@ module mir_tb;
     for (int w = 0; w < 8; w++) write_reg(REG_REMAP + 12'(4 * w), 32'h7654_3210);
   endtask
 
+  // Region c back to channel c in one register write, where a case goes on with channel c alone;
+  // fresh_address(c) then picks that region. The model lets a lookup see either value for two
+  // cycles after the write's response, and fresh_address takes only a region that names c alone,
+  // so we wait those out.
+  task automatic restore_region(int c);
+    logic [31:0] word;
+    word = model.remap_word(0);
+    word[4 * c +: 4] = 4'(c);
+    write_reg(REG_REMAP, word);
+    cycles(4);
+  endtask
+
   // ---------------------------------------------------------------------------------------------
   // Stimulus
 
@@ -1923,7 +1935,7 @@ module mir_tb;
     release_channels(bit_c, 1'b1, "forced release without PORT_RESET");
     reset_target_port(c, "forced release after a target reset");
     quarantine_allowed = 8'h00;
-    restore_remap();
+    restore_region(c);
 
     // Stuck with bursts partly returned: every read entry holds a 4-beat read that gets two
     // beats, then the target stops. The window of 320 cycles lets all 64 reads have their two
@@ -1990,7 +2002,6 @@ module mir_tb;
     expect_reg(REG_QUARANTINE, 32'h0);
     if (flt_quarantine != 8'h00) fail($sformatf("flt_quarantine still set after the release of channel %0d", c));
     quarantine_allowed = 8'h00;
-    restore_remap();
     for (int n = 0; n < 8; n++) begin
       row.push_back(read(n % 4, 12, fresh_address(c), 3));
       row.push_back(write(n % 4, 13, fresh_address(c), 3));
@@ -2804,6 +2815,7 @@ module mir_tb;
     traffic_check(8);
 
     for (int c = 0; c < CHANNELS; c++) channel_quarantine(c);
+    restore_remap();
 
     unstarted_burst_case(1'b1);
     unstarted_burst_case(1'b0);
@@ -2921,8 +2933,9 @@ module mir_tb;
       cycles(20);
       release_channels(bit_c, 1'b0, "release once the target took what it had held");
       quarantine_allowed = 8'h00;
-      restore_remap();
+      restore_region(c);
     end
+    restore_remap();
   endtask
 
   // Target 3 returns read data but no B, and ini0 holds RREADY low until its write is answered.
