@@ -1085,6 +1085,18 @@ module mir_tb;
     for (int w = 0; w < 8; w++) write_reg(REG_REMAP + 12'(4 * w), 32'h7654_3210);
   endtask
 
+  // Region c back to channel c in one register write, where a case goes on with channel c alone;
+  // fresh_address(c) then picks that region. The model lets a lookup see either value for two
+  // cycles after the write's response, and fresh_address takes only a region that names c alone,
+  // so we wait those out.
+  task automatic restore_region(int c);
+    logic [31:0] word;
+    word = model.remap_word(0);
+    word[4 * c +: 4] = 4'(c);
+    write_reg(REG_REMAP, word);
+    cycles(4);
+  endtask
+
   // ---------------------------------------------------------------------------------------------
   // Stimulus
 
@@ -1923,7 +1935,7 @@ module mir_tb;
     release_channels(bit_c, 1'b1, "forced release without PORT_RESET");
     reset_target_port(c, "forced release after a target reset");
     quarantine_allowed = 8'h00;
-    restore_remap();
+    restore_region(c);
 
     // Stuck with bursts partly returned: every read entry holds a 4-beat read that gets two
     // beats, then the target stops. The window of 320 cycles lets all 64 reads have their two
@@ -1990,7 +2002,6 @@ module mir_tb;
     expect_reg(REG_QUARANTINE, 32'h0);
     if (flt_quarantine != 8'h00) fail($sformatf("flt_quarantine still set after the release of channel %0d", c));
     quarantine_allowed = 8'h00;
-    restore_remap();
     for (int n = 0; n < 8; n++) begin
       row.push_back(read(n % 4, 12, fresh_address(c), 3));
       row.push_back(write(n % 4, 13, fresh_address(c), 3));
@@ -2167,6 +2178,60 @@ module mir_tb;
     if (held.pieces[0].seen) fail("write steered to channel 6 before its quarantine reached target 6");
     release_channels(bit_c, 1'b0, "release once the steered write was answered");
     quarantine_allowed = 8'h00;
+    restore_remap();
+  endtask
+
+  // ini0's read for channel c is steered before c quarantines and waits in the tail of ini0's AR
+  // relay, behind its read for the other slice of the pair, which grants nothing while its target
+  // holds ARREADY low. Releases of c must be refused until the read has left the relay, and the
+  // quarantined slice then answers it with SLVERR, never target c.
+  task automatic relay_steering_case(int blocked, int c);
+    mir_transaction stuck;
+    mir_transaction held;
+    mir_transaction ahead;
+    mir_transaction filler[$];
+    logic [7:0] bit_c;
+    bit_c = 8'(1 << c);
+    set_age(3, 64);
+    quarantine_allowed = bit_c;
+
+    // stuck read on c, about 256 cycles to its quarantine
+    target_hold_responses[c] = 1'b1;
+    stuck = read(1, 1, fresh_address(c), 0);
+    wait_seen(stuck);
+    cycles(120);
+
+    // Fill the blocked slice's AR path from ini2 first, so that the slice grants nobody when
+    // ini0's reads reach the relay. Its own stuck entry starts about 120 cycles after c's.
+    target_hold_ar[blocked] = 1'b1;
+    for (int n = 0; n < 8; n++) filler.push_back(read(2, n, fresh_address(blocked), 0));
+    cycles(30);
+    ahead = read(0, 4, fresh_address(blocked), 0);
+    held = read(0, 5, fresh_address(c), 1);
+    while (!held.accepted) @(posedge clk);
+
+    // Ageing stops once c is quarantined, so the blocked channel stays healthy.
+    wait_quarantine(c, 400);
+    set_age(3, 0);
+    while (!stuck.done) @(posedge clk);
+    expect_error_answer(stuck, "read at a stopped target behind a relay");
+    target_hold_responses[c] = 1'b0;
+    wait_targets_idle(bit_c);
+    cycles(70);
+    expect_remap();
+    if (held.done || held.pieces[0].seen) fail($sformatf("%s left the relay while channel %0d could not grant", held.describe(), blocked));
+    release_channels(bit_c, 1'b0, $sformatf("release while a read steered to channel %0d waits in a relay", c));
+    release_channels(bit_c, 1'b0, "second release while the read still waits in the relay");
+
+    target_hold_ar[blocked] = 1'b0;
+    wait_idle();
+    foreach (filler[n]) expect_clean_answer(filler[n], "read to the channel behind the relay");
+    expect_clean_answer(ahead, "read at the head of the relay");
+    expect_error_answer(held, $sformatf("read steered to channel %0d before its quarantine", c));
+    if (held.pieces[0].seen) fail($sformatf("read steered to channel %0d before its quarantine reached target %0d", c, c));
+    release_channels(bit_c, 1'b0, "release once the read from the relay was answered");
+    quarantine_allowed = 8'h00;
+    set_age(1, 32);
     restore_remap();
   endtask
 
@@ -2750,6 +2815,7 @@ module mir_tb;
     traffic_check(8);
 
     for (int c = 0; c < CHANNELS; c++) channel_quarantine(c);
+    restore_remap();
 
     unstarted_burst_case(1'b1);
     unstarted_burst_case(1'b0);
@@ -2758,6 +2824,10 @@ module mir_tb;
     full_table_case();
     read_backpressure_case();
     held_steering_case();
+    relay_steering_case(6, 7);
+    relay_steering_case(7, 6);
+    relay_steering_case(1, 0);
+    relay_steering_case(0, 1);
     write_pause_case();
     held_data_case();
     held_answers_case();
@@ -2863,8 +2933,9 @@ module mir_tb;
       cycles(20);
       release_channels(bit_c, 1'b0, "release once the target took what it had held");
       quarantine_allowed = 8'h00;
-      restore_remap();
+      restore_region(c);
     end
+    restore_remap();
   endtask
 
   // Target 3 returns read data but no B, and ini0 holds RREADY low until its write is answered.
@@ -2907,7 +2978,8 @@ module mir_tb;
 
   // Every entry of both tables of every channel in turn as the first one stuck, on all channels
   // at once. In round s the channels' entries 0 to s are taken by single-beat reads and writes to
-  // in-order targets, which answer 180 cycles after each AR and each WLAST. Read s and write s are never answered, and the one of them that is caught
+  // in-order targets, which answer 180 cycles after each AR and each WLAST until the releases
+  // start. Read s and write s are never answered, and the one of them that is caught
   // first must quarantine its channel within the window, while the other entries' responses
   // arrive during its wait. The other one starts at least 20 cycles later, so a first one that
   // does not age shows as a late quarantine. The way entry s waits (its kind) is:
@@ -2948,6 +3020,7 @@ module mir_tb;
     longint start;
     for (int c = 0; c < CHANNELS; c++) begin
       kind[c] = sweep_kind(s, c, pass);
+      target_latency[c] = 180;
       target_stuck_read_tag[c] = s;
       target_stuck_b_tag[c] = s;
       model.watch_reads[c] = 1'b1;
@@ -3072,6 +3145,11 @@ module mir_tb;
 
     // read s and write s still owed, then write s alone, then nothing
     release_channels(8'hFF, 1'b0, $sformatf("round %0d: release while entry %0d is owed its read data and B", s, s), 1'b1);
+
+    // A read held by ARREADY or an AW held by AWREADY is taken only once its hold ends, so the
+    // targets answer at their usual latency from here. The long latency only has to keep the
+    // tags below s allocated while read s and write s are granted.
+    for (int c = 0; c < CHANNELS; c++) target_latency[c] = 2;
     stuck_read_address.delete();
     for (int c = 0; c < CHANNELS; c++) begin
       target_stuck_read_tag[c] = -1;
@@ -3112,7 +3190,6 @@ module mir_tb;
     for (int c = 0; c < CHANNELS; c++) begin
       late_count(c, late_before[c]);
       late_expected[c] = 0;
-      target_latency[c] = 180;
     end
     quarantine_allowed = 8'hFF;
 
