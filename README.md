@@ -33,8 +33,8 @@ Base revision. Figures name the run (see `runs/README.rst`) and the commit it ra
 | Response rate per initiator port | at least 1.0 a cycle | 1.000 | bench `+test=workload`, 88f61cf |
 | Request latency, inner / outer slices | at most 7 cycles | 5 / 6 without contention; at most 7 with writes alternating between channels (review case DR-19, 0.256 writes a cycle) | bench `+test=workload` and `+test=wdata`, 88f61cf |
 | Response latency | at most 7 cycles | 5 | bench, 88f61cf |
-| Bench runs | all pass, under 40 s | 16 of 16 items pass, no time note; 41 s on a loaded machine on 75f7b23 | `signoff --only lock,design,bench,coverage,mutants`, 88f61cf |
-| Line and branch coverage, mutants | 90%; 85% / 70% caught | coverage passes; top draw 93.3% / 100% (survivors: 0, the allocation counter's reset value, which the ports cannot show, and 30, the north relay's AR held-channel bits, which no test catches yet) | `signoff --only lock,design,bench,coverage,mutants`, 88f61cf |
+| Bench runs | all pass, under 40 s | 16 of 16 items pass, no time note; 30.0 s in sign-off's count of the twelve runs (33.2 s before the cut of 53759d8) | `signoff --only lock,design,bench,coverage,mutants`, out folder bench-2, 53759d8 |
+| Line and branch coverage, mutants | 90%; 85% / 70% caught | lines 100%, branches 98.78%; top draw 96.7% / control 100% (survivor: 0, the allocation counter's reset value, which the ports cannot show) | `signoff --only lock,design,bench,coverage,mutants`, out folder bench-2, 53759d8 |
 | Review cases DR-19 to DR-26 | each tested | DR-19, DR-21, DR-22 pass; DR-26 failed at the top's global route (relays moved since, open) | bench on 88f61cf; top-grt-7; see the review table |
 | Slice sign-off | SIGNOFF PASS | PASS, 28 checks: setup +3.9 ps, output budget +116.1 ps, hold +10.6 ps | slice-budget-1 on slice-eco-2's database, d639a3d |
 | Slice cells, utilization | about 21,000, at most 42,000; 53% within 3 points | 22,892; 54.0% routed | flow synthesis, 991c2f5; slice-route-2 |
@@ -85,10 +85,9 @@ Open, each listed in `signoff/pending` or in the runs record:
   platform's adjustments; it now uses the route stage's settings);
 - the slice's production revision misses setup by 42.6 ps and the 100 ps slew limit at 8 pins;
   the top's production revision, release 1.0 and the top's record row are not done;
-- the bench's runs took 41 s on a loaded machine on 75f7b23, over 40 s, and gave no time note on
-  88f61cf; their margin is thin;
-- mutant 30 survives: no test holds a request for a quarantined channel in the north relay's AR
-  queue while a release is tried.
+- the bench's runs take 30.0 s in sign-off's count (53759d8), within 40 s but with a margin of
+  about what the machine's load moves; the relays' write side has no steering case like the read
+  side's, and the write queues' count against their fill has no assertion.
 
 ## Using it
 
