@@ -3,62 +3,111 @@
 
 PROD_THREADS = 4
 
-# Slice ECO, in the flow variant prod
+# Slice ECO in two rounds. The first, in the flow variant prod1, repairs slew and hold on the base
+# revision's routed slice. The second, in the variant prod, repairs setup, slew and hold on the
+# first round's routed result with its own extracted parasitics.
 SLICE_PROD_BASE ?= $(SLICE_ECO_RESULTS)
+SLICE_PROD1_RESULTS = $(SLICE_WORK)/results/asap7/mir_slice/prod1
 SLICE_PROD_RESULTS = $(SLICE_WORK)/results/asap7/mir_slice/prod
-SLICE_PROD_LOGS = $(SLICE_WORK)/logs/asap7/mir_slice/prod
 SLICE_PROD_SDC = $(MIR_ROOT)/constraints/mir_slice.prod.func.sdc
 SLICE_PROD_SLEW_MARGIN = 20
 SLICE_PROD_HOLD_MARGIN = 10
-SLICE_PROD_IN = $(addprefix $(SLICE_PROD_BASE)/,6_final.odb 6_final.spef) $(SLICE_PROD_SDC) $(SLICE_SDC) \
+SLICE_PROD1_IN = $(addprefix $(SLICE_PROD_BASE)/,6_final.odb 6_final.spef) $(SLICE_PROD_SDC) $(SLICE_SDC) \
 	$(SLICE_SETTINGS) $(SLICE_LAYOUT) $(MIR_ROOT)/flow/common/eco_prod.tcl $(MIR_ROOT)/flow/common/dont_use.tcl \
 	"=$(SLICE_PROD_SLEW_MARGIN) $(SLICE_PROD_HOLD_MARGIN)" "=$(MIR_DONT_USE)" "$(OPENROAD_VERSION)"
+SLICE_PROD1_OUT = $(addprefix $(SLICE_PROD1_RESULTS)/,5_route.odb 5_route.sdc 6_1_fill.odb 6_1_fill.sdc 6_final.odb \
+	6_final.sdc 6_final.v 6_final.def 6_final.spef 6_final.gds)
+SLICE_PROD_ORFS = $(SLICE_ORFS) NUM_CORES=$(PROD_THREADS) DONT_USE_CELLS="$(MIR_DONT_USE)" SDC_FILE=$(SLICE_PROD_SDC)
+
+# The second round's slew margin covers what the extraction reads above the Steiner estimate that
+# repair gives a changed net: 1.26 times at the 99th percentile of the first round's pins, so the
+# 75 ps target reads as about 95 ps.
+SLICE_PROD2_SETUP_MARGIN = 10
+SLICE_PROD2_SLEW_MARGIN = 25
+SLICE_PROD2_HOLD_MARGIN = 10
+SLICE_PROD2_IN = $(addprefix $(SLICE_PROD1_RESULTS)/,6_final.odb 6_final.spef) $(SLICE_PROD_SDC) $(SLICE_SDC) \
+	$(SLICE_SETTINGS) $(SLICE_LAYOUT) $(MIR_ROOT)/flow/common/eco_prod_timing.tcl $(MIR_ROOT)/flow/common/dont_use.tcl \
+	"=$(SLICE_PROD2_SETUP_MARGIN) $(SLICE_PROD2_SLEW_MARGIN) $(SLICE_PROD2_HOLD_MARGIN)" "=$(MIR_DONT_USE)" \
+	"$(OPENROAD_VERSION)"
 SLICE_PROD_OUT = $(addprefix $(SLICE_PROD_RESULTS)/,5_route.odb 5_route.sdc 6_1_fill.odb 6_1_fill.sdc 6_final.odb \
 	6_final.sdc 6_final.v 6_final.def 6_final.spef 6_final.gds)
-SLICE_PROD_ORFS = $(SLICE_ORFS) NUM_CORES=$(PROD_THREADS) FLOW_VARIANT=prod DONT_USE_CELLS="$(MIR_DONT_USE)" \
-	SDC_FILE=$(SLICE_PROD_SDC)
 
-.PHONY: prod-slice prod-top prod-shares-slice prod-shares-top prod-targets-check views
+.PHONY: prod-slice prod-slice-1 prod-top prod-top-1 prod-shares-slice prod-shares-top prod-targets-check views
 
-prod-slice: eco-slice
-	$(STAMP) check $(SLICE_PROD_RESULTS)/prod.stamp $(SLICE_PROD_OUT) -- $(SLICE_PROD_IN)
-	if ! ls $(SLICE_PROD_OUT) > /dev/null 2>&1; then \
-	  $(SLICE_PROD_ORFS) run RUN_SCRIPT=$(MIR_ROOT)/flow/common/eco_prod.tcl RUN_LOG_NAME_STEM=5_4_eco_prod \
-	    MIR_PROD_BASE=$(SLICE_PROD_BASE) MIR_PROD_SLEW_MARGIN=$(SLICE_PROD_SLEW_MARGIN) \
+prod-slice-1: eco-slice
+	$(STAMP) check $(SLICE_PROD1_RESULTS)/prod.stamp $(SLICE_PROD1_OUT) -- $(SLICE_PROD1_IN)
+	if ! ls $(SLICE_PROD1_OUT) > /dev/null 2>&1; then \
+	  $(SLICE_PROD_ORFS) FLOW_VARIANT=prod1 run RUN_SCRIPT=$(MIR_ROOT)/flow/common/eco_prod.tcl \
+	    RUN_LOG_NAME_STEM=5_4_eco_prod MIR_PROD_BASE=$(SLICE_PROD_BASE) MIR_PROD_SLEW_MARGIN=$(SLICE_PROD_SLEW_MARGIN) \
 	    MIR_PROD_HOLD_MARGIN=$(SLICE_PROD_HOLD_MARGIN) && \
-	  test -f $(SLICE_PROD_RESULTS)/6_1_fill.odb && \
-	  $(SLICE_PROD_ORFS) do-6_report do-6_final.sdc do-gds; \
+	  test -f $(SLICE_PROD1_RESULTS)/6_1_fill.odb && \
+	  $(SLICE_PROD_ORFS) FLOW_VARIANT=prod1 do-6_report do-6_final.sdc do-gds; \
 	fi
-	$(STAMP) record $(SLICE_PROD_RESULTS)/prod.stamp $(SLICE_PROD_OUT) -- $(SLICE_PROD_IN)
+	$(STAMP) record $(SLICE_PROD1_RESULTS)/prod.stamp $(SLICE_PROD1_OUT) -- $(SLICE_PROD1_IN)
 
-# Top ECO, in the flow variant prod, timed with the slice's production views
+prod-slice: prod-slice-1
+	$(STAMP) check $(SLICE_PROD_RESULTS)/prod2.stamp $(SLICE_PROD_OUT) -- $(SLICE_PROD2_IN)
+	if ! ls $(SLICE_PROD_OUT) > /dev/null 2>&1; then \
+	  $(SLICE_PROD_ORFS) FLOW_VARIANT=prod run RUN_SCRIPT=$(MIR_ROOT)/flow/common/eco_prod_timing.tcl \
+	    RUN_LOG_NAME_STEM=5_5_eco_prod_timing MIR_PROD_BASE=$(SLICE_PROD1_RESULTS) \
+	    MIR_PROD_SETUP_MARGIN=$(SLICE_PROD2_SETUP_MARGIN) MIR_PROD_SLEW_MARGIN=$(SLICE_PROD2_SLEW_MARGIN) \
+	    MIR_PROD_HOLD_MARGIN=$(SLICE_PROD2_HOLD_MARGIN) && \
+	  test -f $(SLICE_PROD_RESULTS)/6_1_fill.odb && \
+	  $(SLICE_PROD_ORFS) FLOW_VARIANT=prod do-6_report do-6_final.sdc do-gds; \
+	fi
+	$(STAMP) record $(SLICE_PROD_RESULTS)/prod2.stamp $(SLICE_PROD_OUT) -- $(SLICE_PROD2_IN)
+
+# Top ECO in the same two rounds, prod1 and prod, timed with the slice's production views
 TOP_PROD_BASE ?= $(TOP_RESULTS)
+TOP_PROD1_RESULTS = $(TOP_WORK)/results/asap7/mir_top/prod1
 TOP_PROD_RESULTS = $(TOP_WORK)/results/asap7/mir_top/prod
 TOP_PROD_SDC = $(MIR_ROOT)/constraints/mir_top.prod.func.sdc
 TOP_PROD_SLICE_VIEWS = $(MIR_ROOT)/build/views/mir_slice/prod
 TOP_PROD_SLEW_MARGIN = 20
 TOP_PROD_HOLD_MARGIN = 10
-TOP_PROD_IN = $(addprefix $(TOP_PROD_BASE)/,6_final.odb 6_final.spef) $(TOP_PROD_SDC) $(TOP_SDC) $(TOP_SETTINGS) \
+TOP_PROD_VIEWS_IN = $(TOP_PROD_SDC) $(TOP_SDC) $(TOP_SETTINGS) \
 	$(addprefix $(TOP_PROD_SLICE_VIEWS)/,mir_slice_ss.lib mir_slice_ff.lib mir_slice.lef) $(SLICE_PROD_RESULTS)/6_final.gds \
-	$(MIR_ROOT)/flow/top/layer_rc.tcl $(MIR_ROOT)/flow/common/eco_prod.tcl \
-	"=$(TOP_PROD_SLEW_MARGIN) $(TOP_PROD_HOLD_MARGIN)"
+	$(MIR_ROOT)/flow/top/layer_rc.tcl
+TOP_PROD1_IN = $(addprefix $(TOP_PROD_BASE)/,6_final.odb 6_final.spef) $(TOP_PROD_VIEWS_IN) \
+	$(MIR_ROOT)/flow/common/eco_prod.tcl "=$(TOP_PROD_SLEW_MARGIN) $(TOP_PROD_HOLD_MARGIN)"
+TOP_PROD1_OUT = $(addprefix $(TOP_PROD1_RESULTS)/,5_route.odb 5_route.sdc 6_1_fill.odb 6_1_fill.sdc 6_final.odb \
+	6_final.sdc 6_final.v 6_final.def 6_final.spef 6_final.gds)
+TOP_PROD2_SETUP_MARGIN = 10
+TOP_PROD2_SLEW_MARGIN = 25
+TOP_PROD2_HOLD_MARGIN = 10
+TOP_PROD2_IN = $(addprefix $(TOP_PROD1_RESULTS)/,6_final.odb 6_final.spef) $(TOP_PROD_VIEWS_IN) \
+	$(MIR_ROOT)/flow/common/eco_prod_timing.tcl \
+	"=$(TOP_PROD2_SETUP_MARGIN) $(TOP_PROD2_SLEW_MARGIN) $(TOP_PROD2_HOLD_MARGIN)"
 TOP_PROD_OUT = $(addprefix $(TOP_PROD_RESULTS)/,5_route.odb 5_route.sdc 6_1_fill.odb 6_1_fill.sdc 6_final.odb \
 	6_final.sdc 6_final.v 6_final.def 6_final.spef 6_final.gds)
 TOP_PROD_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(MIR_ROOT)/flow/top/config.mk WORK_HOME=$(TOP_WORK) \
-	NUM_CORES=$(PROD_THREADS) FLOW_VARIANT=prod DONT_USE_CELLS="$(TOP_DONT_USE)" SDC_FILE=$(TOP_PROD_SDC) \
+	NUM_CORES=$(PROD_THREADS) DONT_USE_CELLS="$(TOP_DONT_USE)" SDC_FILE=$(TOP_PROD_SDC) \
 	MIR_SLICE_VIEWS=$(TOP_PROD_SLICE_VIEWS) MIR_SLICE_GDS=$(SLICE_PROD_RESULTS)/6_final.gds
 
-prod-top: finish-top views-mir_slice-prod
-	mkdir -p $(TOP_PROD_RESULTS)
-	$(TOP_STAMP) check $(TOP_PROD_RESULTS)/prod.stamp $(TOP_PROD_OUT) -- $(TOP_PROD_IN)
-	if ! ls $(TOP_PROD_OUT) > /dev/null 2>&1; then \
-	  $(TOP_PROD_ORFS) run RUN_SCRIPT=$(MIR_ROOT)/flow/common/eco_prod.tcl RUN_LOG_NAME_STEM=5_4_eco_prod \
-	    MIR_PROD_BASE=$(TOP_PROD_BASE) MIR_PROD_SLEW_MARGIN=$(TOP_PROD_SLEW_MARGIN) \
+prod-top-1: finish-top views-mir_slice-prod
+	mkdir -p $(TOP_PROD1_RESULTS)
+	$(TOP_STAMP) check $(TOP_PROD1_RESULTS)/prod.stamp $(TOP_PROD1_OUT) -- $(TOP_PROD1_IN)
+	if ! ls $(TOP_PROD1_OUT) > /dev/null 2>&1; then \
+	  $(TOP_PROD_ORFS) FLOW_VARIANT=prod1 run RUN_SCRIPT=$(MIR_ROOT)/flow/common/eco_prod.tcl \
+	    RUN_LOG_NAME_STEM=5_4_eco_prod MIR_PROD_BASE=$(TOP_PROD_BASE) MIR_PROD_SLEW_MARGIN=$(TOP_PROD_SLEW_MARGIN) \
 	    MIR_PROD_HOLD_MARGIN=$(TOP_PROD_HOLD_MARGIN) && \
-	  test -f $(TOP_PROD_RESULTS)/6_1_fill.odb && \
-	  $(TOP_PROD_ORFS) do-6_report do-6_final.sdc do-gds; \
+	  test -f $(TOP_PROD1_RESULTS)/6_1_fill.odb && \
+	  $(TOP_PROD_ORFS) FLOW_VARIANT=prod1 do-6_report do-6_final.sdc do-gds; \
 	fi
-	$(TOP_STAMP) record $(TOP_PROD_RESULTS)/prod.stamp $(TOP_PROD_OUT) -- $(TOP_PROD_IN)
+	$(TOP_STAMP) record $(TOP_PROD1_RESULTS)/prod.stamp $(TOP_PROD1_OUT) -- $(TOP_PROD1_IN)
+
+prod-top: prod-top-1
+	mkdir -p $(TOP_PROD_RESULTS)
+	$(TOP_STAMP) check $(TOP_PROD_RESULTS)/prod2.stamp $(TOP_PROD_OUT) -- $(TOP_PROD2_IN)
+	if ! ls $(TOP_PROD_OUT) > /dev/null 2>&1; then \
+	  $(TOP_PROD_ORFS) FLOW_VARIANT=prod run RUN_SCRIPT=$(MIR_ROOT)/flow/common/eco_prod_timing.tcl \
+	    RUN_LOG_NAME_STEM=5_5_eco_prod_timing MIR_PROD_BASE=$(TOP_PROD1_RESULTS) \
+	    MIR_PROD_SETUP_MARGIN=$(TOP_PROD2_SETUP_MARGIN) MIR_PROD_SLEW_MARGIN=$(TOP_PROD2_SLEW_MARGIN) \
+	    MIR_PROD_HOLD_MARGIN=$(TOP_PROD2_HOLD_MARGIN) && \
+	  test -f $(TOP_PROD_RESULTS)/6_1_fill.odb && \
+	  $(TOP_PROD_ORFS) FLOW_VARIANT=prod do-6_report do-6_final.sdc do-gds; \
+	fi
+	$(TOP_STAMP) record $(TOP_PROD_RESULTS)/prod2.stamp $(TOP_PROD_OUT) -- $(TOP_PROD2_IN)
 
 # Own checks of each ECO: moved instances and hold buffers. Both run, and either miss fails.
 define prod_shares
