@@ -20,10 +20,12 @@ SLICE_PROD1_OUT = $(addprefix $(SLICE_PROD1_RESULTS)/,5_route.odb 5_route.sdc 6_
 SLICE_PROD_ORFS = $(SLICE_ORFS) NUM_CORES=$(PROD_THREADS) DONT_USE_CELLS="$(MIR_DONT_USE)" SDC_FILE=$(SLICE_PROD_SDC)
 
 # The second round's slew margin covers what the extraction reads above the Steiner estimate that
-# repair gives a changed net: 1.26 times at the 99th percentile of the first round's pins, so the
-# 75 ps target reads as about 95 ps.
+# repair gives a changed net. On the first round's pins estimated at 60 to 85 ps, the extraction
+# read 1.21 times the estimate at the 99.5th percentile, so the 80 ps target reads as about 97 ps.
+# Of the 11,602 such pins estimated at 80 ps or less, one read over 100 ps. A 25 ps margin gave 333
+# slew repairs where 20 ps gives 50.
 SLICE_PROD2_SETUP_MARGIN = 10
-SLICE_PROD2_SLEW_MARGIN = 25
+SLICE_PROD2_SLEW_MARGIN = 20
 SLICE_PROD2_HOLD_MARGIN = 10
 SLICE_PROD2_IN = $(addprefix $(SLICE_PROD1_RESULTS)/,6_final.odb 6_final.spef) $(SLICE_PROD_SDC) $(SLICE_SDC) \
 	$(SLICE_SETTINGS) $(SLICE_LAYOUT) $(MIR_ROOT)/flow/common/eco_prod_timing.tcl $(MIR_ROOT)/flow/common/dont_use.tcl \
@@ -73,7 +75,7 @@ TOP_PROD1_IN = $(addprefix $(TOP_PROD_BASE)/,6_final.odb 6_final.spef) $(TOP_PRO
 TOP_PROD1_OUT = $(addprefix $(TOP_PROD1_RESULTS)/,5_route.odb 5_route.sdc 6_1_fill.odb 6_1_fill.sdc 6_final.odb \
 	6_final.sdc 6_final.v 6_final.def 6_final.spef 6_final.gds)
 TOP_PROD2_SETUP_MARGIN = 10
-TOP_PROD2_SLEW_MARGIN = 25
+TOP_PROD2_SLEW_MARGIN = 20
 TOP_PROD2_HOLD_MARGIN = 10
 TOP_PROD2_IN = $(addprefix $(TOP_PROD1_RESULTS)/,6_final.odb 6_final.spef) $(TOP_PROD_VIEWS_IN) \
 	$(MIR_ROOT)/flow/common/eco_prod_timing.tcl \
