@@ -34,7 +34,7 @@ SLICE_PROD2_IN = $(addprefix $(SLICE_PROD1_RESULTS)/,6_final.odb 6_final.spef) $
 SLICE_PROD_OUT = $(addprefix $(SLICE_PROD_RESULTS)/,5_route.odb 5_route.sdc 6_1_fill.odb 6_1_fill.sdc 6_final.odb \
 	6_final.sdc 6_final.v 6_final.def 6_final.spef 6_final.gds)
 
-.PHONY: prod-slice prod-slice-1 prod-top prod-top-1 prod-shares-slice prod-shares-top prod-targets-check views
+.PHONY: prod-slice prod-slice-1 prod-estimate-gap-slice prod-top prod-top-1 prod-shares-slice prod-shares-top prod-targets-check views
 
 prod-slice-1: eco-slice
 	$(STAMP) check $(SLICE_PROD1_RESULTS)/prod.stamp $(SLICE_PROD1_OUT) -- $(SLICE_PROD1_IN)
@@ -163,3 +163,10 @@ views-mir_top-prod: prod-top views-mir_slice-prod
 	$(WRITE_VIEWS) mir_top $(TOP_PROD_RESULTS) $(VIEWS)/mir_top/prod $(TOP_PROD_SDC) \
 	  "$(call VIEW_TOP_MACROS,prod)" $(addprefix $(MIR_ROOT)/constraints/,mir_top.func.sdc mir_top.shift.sdc \
 	  mir_top.prod.func.sdc mir_top.prod.shift.sdc)
+
+# Extracted slew against Steiner and global-route estimates on the first round's result, from
+# which the second round's slew margin is taken
+prod-estimate-gap-slice: prod-slice-1
+	$(SLICE_PROD_ORFS) FLOW_VARIANT=prod1 run RUN_SCRIPT=$(MIR_ROOT)/scripts/estimate_gap.tcl \
+	  RUN_LOG_NAME_STEM=estimate_gap GAP_RESULTS=$(SLICE_PROD1_RESULTS)
+	grep -q "estimated 60 to 85 ps" $(SLICE_WORK)/logs/asap7/mir_slice/prod1/estimate_gap.log
