@@ -23,16 +23,22 @@ sdc = ["constraints/mir_slice.prod.shift.sdc"]
 # Port budgets derived from the top's (see the slice constraints document):
 # setup from the farthest slice position, hold from the nearest.
 [[timing.port]]
-name = ["sp_ar_*", "sp_aw_*", "sp_w_*", "rst_n", "scan_*", "test_mode"]
+name = ["sp_ar_*", "sp_aw_*", "sp_w_*"]
 modes = ["func"]
-input_ns = [0.0, 0.470]
-output_ns = [0.0, 0.471]
+input_ns = [0.0, 0.420]
+output_ns = [0.0, 0.421]
 
 [[timing.port]]
 name = ["sp_r_*", "sp_b_*"]
 modes = ["func"]
-input_ns = [0.0, 0.970]
-output_ns = [0.0, 0.971]
+input_ns = [0.0, 0.576]
+output_ns = [0.0, 0.492]
+
+[[timing.port]]
+name = ["rst_n", "scan_*", "test_mode"]
+modes = ["func"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.471]
 
 [[timing.port]]
 name = ["cb_*"]
