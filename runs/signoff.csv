@@ -15,3 +15,22 @@ mir_slice,setup_slack_ns,0.003863
 mir_slice,synth_cells,22890
 mir_slice,timed_endpoints,21199
 mir_slice,wire_length_um,166496
+mir_slice.prod,bench_alternating_writes_per_cycle,0.256
+mir_slice.prod,bench_fwd_per_cycle,1
+mir_slice.prod,bench_req_latency_cycles,6
+mir_slice.prod,bench_req_latency_inner_cycles,5
+mir_slice.prod,bench_req_latency_outer_cycles,6
+mir_slice.prod,bench_resp_latency_cycles,5
+mir_slice.prod,bench_resp_per_cycle,1
+mir_slice.prod,cell_area_um2,3955.22
+mir_slice.prod,core_area_um2,8127.77
+mir_slice.prod,die_area_um2,8323.72
+mir_slice.prod,excepted_endpoints,0
+mir_slice.prod,exceptions,2
+mir_slice.prod,hold_slack_ns,0.006313
+mir_slice.prod,period_ns,1.176
+mir_slice.prod,power_mw,21.2282
+mir_slice.prod,setup_slack_ns,0.007046
+mir_slice.prod,synth_cells,22890
+mir_slice.prod,timed_endpoints,21199
+mir_slice.prod,wire_length_um,167935
