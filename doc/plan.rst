@@ -643,7 +643,11 @@ strip is 70 um (about 2,660 tracks at 60%). Each slice takes about 1,100 wires t
 edge, and every slice pin has a net of its own, so the cells stop 10 um short of the pin edges:
 the strip's rows end there, and the channels between the slices have no rows, so that they stay
 plain routing channels and no net is drawn over a slice. Only the east column keeps rows, for the
-target ports' buffers, and the north edge's pins stay above the strip. With that the top routes
+target ports' buffers, and the north edge's pins stay above the strip. The slices' target pins all
+lie on their east face, so no target net needs the strip. The column is therefore fenced for the
+port buffers, the valid and ready gates of the target-port reset and the ties behind the constant
+outputs, and any other cell is kept out of it. Left open, it drew about 1,800 of the strip's
+cells, whose nets then crossed the slice column where the top has no horizontal tracks to spare. With that the top routes
 with no overflow (run top-grt-6). The run records give the figures.
 
 **Slice interior.** The arbiters and allocators sit at the west edge next to the 998 spine and
@@ -662,12 +666,17 @@ Clock trees
 the port, a branch for each half of the column with a repeater halfway, a branch for each pair of
 slices, and a node at each slice's height and one in the middle band. Each node drives two taps,
 one for the top's plain registers near that height and one for its clock gates, and the tree builder
-makes only the leaf trees below the taps and the gated nets. Each slice's clock pin is fed from its
+makes only the leaf trees below the taps and the gated nets. Below a clock gate the tree builder
+makes a subtree of its own that no other branch is balanced against, and such a subtree takes about
+75 ps for up to 16 registers but up to 150 ps for 80 registers spread over the middle band. So
+every gate with more than 16 registers is cloned before the tree, one copy for each group of at
+most 16 of its registers by place, and each copy is placed amid its registers. Each slice's clock pin is fed from its
 pair's branch, one stage ahead of the nodes, because the slice's own tree takes about as long as the
 top's leaf trees.
 
-After the tree every group is brought to the latest group's mean arrival at SS by delay buffers at
-its root: the registers of each tap, and each slice, whose registers see the clock at the pin's
+After the tree each clock gate whose registers come early gets delay buffers at its clock pin, up
+to the latest 3% of the gates. Then every group is brought to the latest group's mean arrival at SS
+by delay buffers at its root: the registers of each tap, and each slice, whose registers see the clock at the pin's
 arrival plus the insertion delay of its timing view (145.8 to 217.8 ps at SS in the routed slice's
 view, so 182 ps is taken). ``clk_cfg`` enters at the north edge and drives a small tree at the north
 end. Delay buffers at its root match its arrival to ``clk``'s at the registers that cross between the

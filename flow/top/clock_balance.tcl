@@ -131,7 +131,7 @@ proc mir_balance_legalize {} {
 # Gated groups
 # The tree builder balances no gated branch against another, so in top-cts-8 the registers behind
 # the 477 gates of clk ranged from 504 to 670 ps at SS while the gates' own clock pins lay within
-# 56 ps. Every gate whose registers come early against the latest tenth of the gates gets delay
+# 56 ps. Every gate whose registers come early against the latest 3% of the gates gets delay
 # buffers at its clock pin, beside it and in its fence group.
 set gate_cell BUFx2_ASAP7_75t_L
 proc mir_tap_gates {net} {
@@ -185,16 +185,19 @@ proc mir_gate_means {gates} {
 }
 set gate_means [mir_gate_means $gates]
 set sorted [lsort -real [dict values $gate_means]]
-set gate_target [lindex $sorted [expr {int(0.9 * ([llength $sorted] - 1))}]]
+set gate_target [lindex $sorted [expr {int(0.97 * ([llength $sorted] - 1))}]]
 utl::report [format "Clock balance: %d gates of clk, register means from %.1f to %.1f ps, target %.1f ps" \
   [dict size $gates] [lindex $sorted 0] [lindex $sorted end] $gate_target]
+# After the first pass each gate gets as many buffers as fit its gap at its measured step, rounded
+# down, and never a step below 12 ps. In top-cts-9, rounded to the nearest at any measured step,
+# the second pass put 1,843 buffers in and made the latest gate 30 ps later than before.
 set gate_steps {}
-foreach pass {1 2 3} {
+foreach pass {1 2 3 4} {
   set added 0
   dict for {name gate} $gates {
     set gap [expr {$gate_target - [dict get $gate_means $name]}]
     if {$gap <= $tolerance} continue
-    set count [expr {$pass == 1 ? 1 : max(0, int(round($gap / [dict get $gate_steps $name])))}]
+    set count [expr {$pass == 1 ? 1 : max(1, int($gap / [dict get $gate_steps $name]))}]
     if {$count} {
       mir_delay_gate [lindex $gate 0] $count
       incr added $count
@@ -207,7 +210,7 @@ foreach pass {1 2 3} {
   if {$pass == 1} {
     dict for {name mean} $gate_means {
       set step [expr {$mean - [dict get $before $name]}]
-      dict set gate_steps $name [expr {$step > 2.0 ? $step : 12.0}]
+      dict set gate_steps $name [expr {max($step, 12.0)}]
     }
   }
   set sorted [lsort -real [dict values $gate_means]]
@@ -235,7 +238,7 @@ foreach name [lsort $trunk_names] {
 # First pass: one buffer on every early group, to measure its delay here; then the rest at once,
 # and a last pass for what is left.
 set target [tcl::mathfunc::max {*}[dict values $means]]
-foreach pass {1 2 3} {
+foreach pass {1 2 3 4} {
   set moved 0
   dict for {name group} $groups {
     set gap [expr {$target - [dict get $means $name]}]
@@ -244,7 +247,7 @@ foreach pass {1 2 3} {
       set count 1
     } else {
       set step [dict get $steps $name]
-      set count [expr {max(0, int(round($gap / $step)))}]
+      set count [expr {max(1, int($gap / $step))}]
     }
     if {$count} {
       mir_delay_net [lindex $group 0] $count $name
@@ -259,7 +262,7 @@ foreach pass {1 2 3} {
     set steps {}
     dict for {name mean} $means {
       set step [expr {$mean - [dict get $before $name]}]
-      dict set steps $name [expr {$step > 2.0 ? $step : 12.0}]
+      dict set steps $name [expr {max($step, 12.0)}]
     }
   }
   utl::report "Clock balance: pass $pass, $moved delay buffers"

@@ -24,22 +24,106 @@ if {$clk_net eq "NULL"} {
   utl::error FLW 940 "clock trunk: port clk has no net"
 }
 
-# Gates with many registers get a stronger cell
-# In top-cts-8 the subtree below an ICGx1 took 71 to 78 ps with up to 16 registers and up to
-# 154 ps with 70 to 80 spread over the middle band, which made the late tail of the top's
-# registers. The delay balance after the tree (flow/top/clock_balance.tcl) can only add delay.
-set strong_gate [$db findMaster ICGx4_ASAP7_75t_L]
-set strong 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "ICGx1_ASAP7_75t_L"} continue
-  set gclk [$inst findITerm GCLK]
-  if {[$gclk getNet] eq "NULL"} continue
-  if {[llength [[$gclk getNet] getITerms]] > 17} {
-    $inst swapMaster $strong_gate
-    incr strong
-  }
+# Fences removed
+# The tree builder puts buffers and dummy loads beside the gates and registers inside the relay and
+# steering fences, and the tree step legalizes them at the default reach of 100 rows. Three dummy
+# loads deep in the south relay's fence stopped top-cts-11 (DPL-0036), and made inclusive the
+# fence stopped top-cts-12 the same way. The fences have served placement by now, and later
+# legalization moves cells only locally, so they are removed. The east column's fence stays,
+# since its nets must not be drawn into the strip.
+foreach region [$block getRegions] {
+  if {[$region getName] eq "east_column_fence"} continue
+  foreach group [$region getGroups] { odb::dbGroup_destroy $group }
+  utl::report "Clock trunk: fence [$region getName] removed"
+  odb::dbRegion_destroy $region
 }
-utl::report "Clock trunk: $strong clock gates of more than 16 registers swapped to ICGx4"
+
+# Clock gates cloned by place
+# Below a gate with many registers the tree builder makes a subtree of its own that no other
+# branch is balanced against. In top-cts-8 those subtrees took 71 to 78 ps with up to 16 registers
+# and up to 154 ps with 70 to 80 spread over the middle band, and in top-cts-10 a stronger cell on
+# the 193 largest gates, with delay at the early gates, still left the top's registers 163 ps
+# apart. So every gate with more than 16 registers is cloned, one copy for each group of at most
+# 16 of its registers by place (split across the longer side of their box until small enough),
+# and each copy is placed amid its registers. The copies share the gate's enable, test enable and
+# clock, so the logic is unchanged.
+set gate_limit 16
+proc mir_split_sinks {sinks limit} {
+  if {[llength $sinks] <= $limit} { return [list $sinks] }
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    set box [[$sink getInst] getBBox]
+    lappend xs [$box xMin]
+    lappend ys [$box yMin]
+  }
+  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >
+                   [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set keyed {}
+  foreach sink $sinks x $xs y $ys { lappend keyed [list [expr {$index ? $y : $x}] $sink] }
+  set keyed [lsort -integer -index 0 $keyed]
+  set half [expr {[llength $keyed] / 2}]
+  set lower [lmap entry [lrange $keyed 0 [expr {$half - 1}]] {lindex $entry 1}]
+  set upper [lmap entry [lrange $keyed $half end] {lindex $entry 1}]
+  return [concat [mir_split_sinks $lower $limit] [mir_split_sinks $upper $limit]]
+}
+
+set cloned_gates 0
+set clones 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match ICG* [$master getName]]} continue
+  set gclk [$inst findITerm GCLK]
+  set gclk_net [$gclk getNet]
+  if {$gclk_net eq "NULL"} continue
+  set sinks {}
+  foreach iterm [$gclk_net getITerms] {
+    if {[$iterm isInputSignal]} { lappend sinks $iterm }
+  }
+  if {[llength $sinks] <= $gate_limit} continue
+  set clusters [mir_split_sinks $sinks $gate_limit]
+  set group [$inst getGroup]
+  set number 0
+  set sum_x 0
+  set sum_y 0
+  foreach sink [lindex $clusters 0] {
+    set box [[$sink getInst] getBBox]
+    incr sum_x [$box xMin]
+    incr sum_y [$box yMin]
+  }
+  set x [expr {$sum_x / [llength [lindex $clusters 0]]}]
+  set y [expr {$sum_y / [llength [lindex $clusters 0]]}]
+  $inst setLocation [expr {[$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width}] \
+    [expr {[$core yMin] + (($y - [$core yMin]) / $row_height) * $row_height}]
+  foreach cluster [lrange $clusters 1 end] {
+    set clone [odb::dbInst_create $block $master [$inst getName]_clone[incr number]]
+    foreach pin {CLK ENA SE} {
+      set net [[$inst findITerm $pin] getNet]
+      if {$net ne "NULL"} { [$clone findITerm $pin] connect $net }
+    }
+    set net [odb::dbNet_create $block [$inst getName]_clone${number}_gclk]
+    $net setSigType CLOCK
+    [$clone findITerm GCLK] connect $net
+    set sum_x 0
+    set sum_y 0
+    foreach sink $cluster {
+      $sink disconnect
+      $sink connect $net
+      set box [[$sink getInst] getBBox]
+      incr sum_x [$box xMin]
+      incr sum_y [$box yMin]
+    }
+    set x [expr {$sum_x / [llength $cluster]}]
+    set y [expr {$sum_y / [llength $cluster]}]
+    $clone setLocation [expr {[$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width}] \
+      [expr {[$core yMin] + (($y - [$core yMin]) / $row_height) * $row_height}]
+    $clone setPlacementStatus PLACED
+    if {$group ne "NULL"} { $group addInst $clone }
+    incr clones
+  }
+  incr cloned_gates
+}
+utl::report "Clock trunk: $cloned_gates clock gates of more than $gate_limit registers, $clones copies placed by their registers"
 
 # Slices, south to north, and the middle band between u_slice3 and u_slice4
 set slices {}
