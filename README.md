@@ -56,10 +56,11 @@ Production revision.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Production targets in the configurations (DR-13) | 10 ps hold uncertainty, 100 ps data transition | pass on both production configurations; fails on the base ones | `make prod-targets-check`, 51546e2 |
-| Slice setup at SS | 0 ps | -42.6 ps, 297 endpoints (open) | slice-prod-1 |
-| Slice hold at FF, 10 ps uncertainty | 0 ps | +0.6 ps | slice-prod-1 |
-| Slice data slew | at most 100 ps | 8 pins over, worst 111.9 ps (open) | slice-prod-1 |
-| Slice moved instances, hold buffers, SLVT | at most 2%, under 10% of area, at most 35% | 0.33%, 3.32%, 2.7% | slice-prod-1 |
+| Slice sign-off, production | SIGNOFF PASS | PASS, 30 checks | slice-prod-4, a7e3d31 (database of slice-prod-2) |
+| Slice setup at SS | 0 ps | +7.0 ps | slice-prod-4 |
+| Slice hold at FF, 10 ps uncertainty | 0 ps | +6.3 ps | slice-prod-4 |
+| Slice data slew | at most 100 ps | worst 94.3 ps | slice-prod-2's sign-off, 828c756 |
+| Slice moved instances, hold buffers, SLVT | at most 2%, under 10% of area, at most 35% | 0.35%, 3.41%, 3.2% | `make prod-shares-slice` on slice-prod-2, 828c756 |
 | Top production revision | SIGNOFF PASS | not run | |
 
 ## Closed and open
