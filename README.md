@@ -10,18 +10,19 @@ SEC-DED.
 
 <img src="runs/mir_top_final.png" width="90" alt="mir_top from its GDS (top-route-4, before the relays)"> <img src="runs/mir_slice_final.png" width="260" alt="mir_slice after its ECO (slice-eco-2)">
 
-The design is **not signed off**. The slice signs off (SIGNOFF PASS, slice-budget-1) under the
-port budgets of the amended spine. The top was redesigned after its first full pass: the spine
-loops to the far slices could not close, so the outer slice pairs now take their requests from
-relay queues and every slice hands its responses to a relay at the middle band, and the top's clock is a trunk placed by our own script. The relay top is placed (top-place-21)
-and has its clock tree (top-cts-8), and the spine loops no longer limit its setup, but its global
-route overflows beside `u_slice6` (top-grt-7), where the north relay doubles the request buses, so
-it was not routed. With the relays moved between the outer pairs and the inner slices, the placed
-top meets setup but its global route overflows over the slice column (top-place-23), with about
-1,800 cells placed east of the slices, which the next run must keep in the strip. The top's last routed database and sign-off report are those of the top before the relays
-(top-route-4, SIGNOFF FAIL). The production revision of the slice is routed and misses its
-setup and slew targets (slice-prod-1); the top's production revision has not been run. Release
-1.0 has not been made.
+The design is **not signed off**. The slice signs off in both revisions: the base revision under
+the port budgets of the amended spine (SIGNOFF PASS, slice-budget-1) and the production revision
+after its two-round timing ECO (SIGNOFF PASS, slice-prod-4). The top was redesigned after its first
+full pass: the outer slice pairs take their requests from relay queues, every slice hands its
+responses to a relay at the middle band, and the top's clock is a trunk placed by our own script.
+The relay top is placed with the east column fenced for the target ports, which takes the placed
+global route from 38,654 overflow to 1,685 (top-place-24). Its clock tree, with the large clock
+gates cloned by place, keeps the registers of both levels within 77.7 ps at placement parasitics
+(top-cts-13), but setup after the tree misses on paths from the configuration registers, which
+placement left about 340 um from the ingress and split logic that they feed. The relay top is not
+routed, and the top's last routed database and sign-off report are those of the top before the
+relays (top-route-4, SIGNOFF FAIL). The top's production revision and release 1.0 have not been
+made.
 
 ## Targets and results
 
