@@ -42,11 +42,11 @@ Base revision. Figures name the run (see `runs/README.rst`) and the commit it ra
 | Slice die area | at most 8,500 um2 | 8,324 um2 (93.42 x 89.10 um) | slice-route-2, 991c2f5 |
 | Top cells (own logic) | about 46,000, at most 91,950 | 74,112 with the relays (45,936 before) | flow synthesis of top-place-21, 63b135b |
 | Top die area | at most 137,000 um2 | 131,000 um2 (170 x 772 um) | top-place-21, 63b135b |
-| Top clock trunk, group means | within 100 ps across the hierarchy (aim 60) | group means within 17.4 ps; registers of both levels 389.0 to 522.8 ps at placement parasitics (133.9 ps, open; nine in ten of the top's within 410 to 460 ps); latency about 430 ps (627 ps before) | top-cts-8, 06b472b |
-| `clk` against `clk_cfg` at the crossing registers | within 30 ps | 7.7 ps | top-cts-8, 06b472b |
-| Top setup | 0 ps | after the tree -61.4 ps on `flt_quarantine`, TNS -16.3 ns (the spine no longer limits; the fault register was left 620 um from its pin); at placement with the fault fix +0.03 ps | top-cts-8, 06b472b; top-place-23, d0c8389 |
-| Hold buffers, base revision | under 10% of cell area in production | top 13,651 named `hold<N>`, 6.36% of cell area (before routing); slice 1,778, 3.39% | top-cts-8, 06b472b; slice-eco-2 |
-| Top global route | no overflow | 14,932 after the tree with the relays between the slices of each pair, beside `u_slice6`; 38,654 at placement with the relays moved, over the slice column (open); 0 with the trunk before the relays | top-grt-7, 06b472b; top-place-23, d0c8389; top-trunk-1, fac191c |
+| Top clock, skew across the hierarchy | within 100 ps (aim 60) | registers of both levels 394.4 to 472.0 ps at placement parasitics (77.7 ps, the slices' own 72 ps inside it), with the large clock gates cloned by place; group means within 24 ps; 163 ps before the cloning (top-cts-10); flat figures from extracted parasitics not yet measured | top-cts-13, 9dc2e43 |
+| `clk` against `clk_cfg` at the crossing registers | within 30 ps | 2.5 ps | top-cts-13, 9dc2e43 |
+| Top setup | 0 ps | -231.2 ps after the tree (1,117 endpoints, TNS -11.4 ns), -187.9 ps at global route (open): configuration registers placed 340 um from the logic that reads them, relay head selects, response crossbar | top-cts-13 and top-grt-8, 9dc2e43 |
+| Hold buffers, base revision | under 10% of cell area in production | top 3,857 hold buffers after the tree (14,507 in top-cts-8), hold +10.0 ps; slice 1,778, 3.39% | top-cts-13, 9dc2e43; slice-eco-2 |
+| Top global route | no overflow | 0 after 30 congestion iterations with the east column fenced (14,932 in top-grt-7); 1,685 at placement with two iterations (38,654 in top-place-23) | top-grt-8, 9dc2e43; top-place-24, 161a5ef |
 | Top DRC, grid | no class of error beyond a stock block's | 221 M6.W.2 and 44 V7.M7.EN.1 markers in top-route-4, traced to the M5 to M8 via stacks; with eight rows of cuts the kit's deck finds none on the rebuilt grid | top-eco-2's trace, 1a7d7fe; in the flow from 63b135b |
 | Top sign-off, routed | SIGNOFF PASS | FAIL before the relays (21 checks passed; setup -269.7 ps, hold -62.5 ps, 2,434 slew pins, clocks, DRC) | top-route-4, 4ec9c5c |
 | Four-state simulation | no control output unknown after reset | pass | `make four-state`, 51546e2 |
@@ -69,27 +69,25 @@ Production revision.
 Closed: the specification with the relay amendment and the review table (DR-1 to DR-26), the
 ordering models, the RTL of both levels at full size with the relays, the testbench with its
 reference model and latency figures per slice position, constraints for both modes and levels, the
-slice through routing, its ECO, GDS and a passing sign-off report, the top's designed clock trunk
-and balance step, the test nets' buffer trees, the grid's via stacks, the top's post-route ECO stage
+slice through routing, its ECO, GDS and a passing sign-off report, the slice's production
+revision (two ECO rounds, SIGNOFF PASS, views), the top's designed clock trunk with cloned clock
+gates and its balance step, the east column's fence, the test nets' buffer trees, the grid's via stacks, the top's post-route ECO stage
 (written, not yet run to the end), the production revision's configurations, ECO script, share
 checks and targets check, and the hand-off views target.
 
 Open, each listed in `signoff/pending` or in the runs record:
-- the relay top's global route: 14,932 overflow beside `u_slice6` with the relays between the slices
-  of each pair (review case DR-26), and 38,654 over the slice column at placement with the relays
-  moved next to the inner slices, where about 1,800 cells sit east of the slices, pushed there by global placement with the
-  fences' new place and by the legalizer's wider reach (top-place-23); then routing, sign-off and the own checks (flat timing, skew, scan shift);
-- the spread of the top's registers after the tree (133.9 ps at placement parasitics);
-- the fault outputs missed their budget by about 61 ps after the tree, since the move of their
-  cells stopped short of the register behind placement's buffers; with the fix (da8cb3a) the placed
-  top meets setup, but no tree has been built on it yet;
-- the top's ECO stage has not yet finished a run (its incremental global route overflowed with the
-  platform's adjustments; it now uses the route stage's settings);
-- the slice's production revision misses setup by 42.6 ps and the 100 ps slew limit at 8 pins;
-  the top's production revision, release 1.0 and the top's record row are not done;
+- the relay top's setup: -187.9 ps at global route (top-grt-8), mostly from the configuration's
+  in-order bits, placed about 340 um from the ingress and split logic that reads them, then the
+  relays' head selects (about -48 ps), the response crossbar's oldest pick and `rst_core_n`, which
+  reaches every port's valid and ready gate through one tree that spans the die;
+- then the relay top's detailed routing, its ECO stage (written, never run to the end), sign-off
+  and the own checks (flat timing and skew from extracted parasitics, scan shift);
+- the top's production revision, release 1.0 and the top's record row;
 - the bench's runs take 30.0 s in sign-off's count (53759d8), within 40 s but with a margin of
   about what the machine's load moves; the relays' write side has no steering case like the read
-  side's, and the write queues' count against their fill has no assertion.
+  side's, and the write queues' count against their fill has no assertion;
+- the slice's production ECO takes about two hours, most of it in a detailed route that visits the
+  whole slice for a few hundred nets.
 
 ## Using it
 
