@@ -70,7 +70,7 @@ TOP_FLOORPLAN_IN = $(TOP_RESULTS)/1_synth.odb $(TOP_RESULTS)/1_synth.sdc $(TOP_S
 TOP_FLOORPLAN_OUT = $(addprefix $(TOP_RESULTS)/,2_1_floorplan.odb 2_1_floorplan.sdc 2_2_floorplan_macro.odb \
 	2_3_floorplan_tapcell.odb 2_4_floorplan_pdn.odb 2_floorplan.odb 2_floorplan.sdc)
 TOP_GLOBAL_IN = $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc $(TOP_SETTINGS) \
-	$(addprefix $(TOP_FLOW_DIR)/,place_pins.tcl pre_global_place.tcl east_column.tcl global_place.tcl fault_cells.tcl \
+	$(addprefix $(TOP_FLOW_DIR)/,place_pins.tcl pre_global_place.tcl east_column.tcl global_place.tcl cfg_cells.tcl fault_cells.tcl \
 	test_nets.tcl)
 TOP_GLOBAL_OUT = $(addprefix $(TOP_RESULTS)/,3_1_place_gp_skip_io.odb 3_2_place_iop.odb 3_3_place_gp.odb)
 TOP_PLACE_IN = $(TOP_RESULTS)/3_3_place_gp.odb $(TOP_SETTINGS) \

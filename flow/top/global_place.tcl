@@ -11,6 +11,7 @@ mir_scan_stitch {
 }
 
 # Fault output cells below their pins, and trees of the two test nets
+source $::env(MIR_ROOT)/flow/top/cfg_cells.tcl
 source $::env(MIR_ROOT)/flow/top/fault_cells.tcl
 source $::env(MIR_ROOT)/flow/top/test_nets.tcl
 estimate_parasitics -placement

@@ -79,7 +79,9 @@ Open, each listed in `signoff/pending` or in the runs record:
 - the relay top's setup: -187.9 ps at global route (top-grt-8), mostly from the configuration's
   in-order bits, placed about 340 um from the ingress and split logic that reads them, then the
   relays' head selects (about -48 ps), the response crossbar's oldest pick and `rst_core_n`, which
-  reaches every port's valid and ready gate through one tree that spans the die;
+  reaches every port's valid and ready gate through one tree that spans the die; placing the
+  configuration registers at the centre of their loads barely helped (top-place-25), since each
+  in-order bit feeds all eight lanes, so a copy per lane is the next step;
 - then the relay top's detailed routing, its ECO stage (written, never run to the end), sign-off
   and the own checks (flat timing and skew from extracted parasitics, scan shift);
 - the top's production revision, release 1.0 and the top's record row;
