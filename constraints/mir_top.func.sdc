@@ -118,3 +118,16 @@ set_false_path -hold -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency 2352 -from [get_ports rst_cfg_n]
 # Removal and hold have no meaning for an asynchronous assertion.
 set_false_path -hold -from [get_ports rst_cfg_n]
+
+# The port gates' release. Every initiator port's readies and valids and every target port's
+# valids and readies are ANDed with the core synchronizer's output, so that they fall at once when
+# rst_n asserts. The release can't pass through these gates: the ingress buffers leave reset at
+# the synchronizer's release edge and the slices one edge later, so the other input of every gate
+# is still 0 in the cycle after stage2 rises. The path from stage2's clock pin to these ports
+# never carries a transition; the assertion is bounded above. The bench asserts the premise at the
+# ports in every reset (every gated ready and valid low in the cycle after the release). Without
+# this exception, one register driving the 50 gates across the die missed by up to 93.8 ps into
+# the ports' output budgets (runs top-cts-13 and top-place-25).
+set_false_path -from [get_pins u_rst_core/stage2*/CLK] -to [get_ports {
+  ini*_awready ini*_wready ini*_arready ini*_rvalid ini*_bvalid
+  tgt*_awvalid tgt*_wvalid tgt*_arvalid tgt*_rready tgt*_bready}]

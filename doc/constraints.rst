@@ -179,3 +179,25 @@ The slice's own sign-off configuration holds the SDC to these figures:
    output_ns = [0.0, 2.0]
    driver = "BUFx4_ASAP7_75t_R"
    load_ff = 10
+
+Top constraints
+===============
+
+The top's functional constraints (``constraints/mir_top.func.sdc``) time ``clk`` and ``clk_cfg`` as
+related clocks and hold ``test_mode`` at 0. Their exceptions, each with its reason:
+
+===============================================  ===========================================================
+Exception                                        Reason
+===============================================  ===========================================================
+``set_max_delay 1176`` and ``2352`` from         Asynchronous assertion into each synchronizer, bounded by
+``rst_n`` and ``rst_cfg_n``, no hold             one period of its domain; the release is the
+                                                 synchronizers' own.
+``set_false_path`` from ``u_rst_core/stage2``    The port gates' release never carries a transition: in the
+to the gated readies and valids of the           cycle after the release the gates' other inputs are still
+initiator and target ports                       low (Resets in the plan). The bench asserts it at the
+                                                 ports after every reset, and fails on an ingress buffer
+                                                 whose ready leaves reset high (run func-demo-1).
+===============================================  ===========================================================
+
+Without the false path, the one register that drives the 50 gates along the 785 um die missed the
+ports' output budgets by up to 93.8 ps (top-place-25, at placement) and 79.1 ps (top-cts-13).

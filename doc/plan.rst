@@ -208,7 +208,10 @@ plus a few buffers, so the 8-bit count cannot overflow. The B of a piece that is
 ``mir_rxbar`` and counts as a completion without needing space in the output buffer.
 
 ``INORDER`` tells the tracker which targets keep order (the SRAM banks, and memory-controller ports
-set to do so). With the bit at 0 a group has at most one transaction outstanding at that channel.
+set to do so). With the bit at 0 a group has at most one transaction outstanding at that channel. Each of
+the tracker's eight lanes reads a copy of its own, written with ``INORDER`` and kept apart in
+synthesis, so that placement puts each copy beside its lane. Synthesis merges the read-back
+register, which is equal to them, into one of the copies.
 Inside one channel each request carries its own tag, so an out-of-order target can reorder and
 interleave freely, and the slice sorts the responses out by tag.
 
@@ -444,6 +447,14 @@ the slice's target port outputs are registers of their own. A target port can th
 valid or ready at the first two edges of ``clk`` after ``rst_n`` falls and is quiet from the third. A
 handshake at those two edges is lost with the rest of the state, which is one reason why the targets
 are reset with the core.
+
+The port gates' release needs no timing. Every initiator port's readies and valids and every target
+port's valids and readies are ANDed with the core synchronizer's output, so they fall at once when
+``rst_n`` asserts. When the synchronizer releases, the other input of every such gate is still low:
+the ingress buffers leave reset at that edge and the slices one edge later. So no transition passes
+from the synchronizer's second stage through a gate to a port, and the functional constraints take
+those paths as false (Top constraints in the constraints document). The bench asserts the premise at
+the ports after every reset: each gated ready and valid is low in the cycle after the release.
 
 The core and AXI4-Lite domains meet in the configuration handshake. The slave passes one access at a
 time to ``mir_cfg`` by toggling a request bit with the command held, and ``mir_cfg`` toggles an

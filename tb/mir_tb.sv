@@ -440,6 +440,22 @@ module mir_tb;
       else fail("fault output high while the core is in reset");
       last_progress = cycle_count;
     end
+    // The cycle after the core reset synchronizer releases: the port gates are open, and every
+    // gated ready and valid is still low, since the ingress buffers and the slices left reset at
+    // the same edge or later. So the release never passes through a gate to a port, which the
+    // functional constraints' false path from the synchronizer to these ports rests on.
+    if (core_was_reset && core_high_edges == 3) begin
+      for (int i = 0; i < INITIATORS; i++) begin
+        assert (!ini_awready[i] && !ini_wready[i] && !ini_arready[i] && !ini_rvalid[i] && !ini_bvalid[i])
+        else fail($sformatf("ini%0d ready or valid high in the cycle after the core reset's release (aw %b w %b ar %b r %b b %b)",
+                            i, ini_awready[i], ini_wready[i], ini_arready[i], ini_rvalid[i], ini_bvalid[i]));
+      end
+      for (int c = 0; c < CHANNELS; c++) begin
+        assert (!tgt_awvalid[c] && !tgt_wvalid[c] && !tgt_arvalid[c] && !tgt_rready[c] && !tgt_bready[c])
+        else fail($sformatf("tgt%0d valid or ready high in the cycle after the core reset's release (aw %b w %b ar %b rready %b bready %b)",
+                            c, tgt_awvalid[c], tgt_wvalid[c], tgt_arvalid[c], tgt_rready[c], tgt_bready[c]));
+      end
+    end
   end
 
   // The AXI4-Lite readies fall at the second clk_cfg edge of a core reset at the latest.

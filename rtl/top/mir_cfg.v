@@ -39,7 +39,7 @@ module mir_cfg (
   output wire [23:0]   remap_b_data,
   input  wire [191:0]  remap_entries,
 
-  output wire [7:0]    inorder,
+  output wire [63:0]   inorder,
   output wire [7:0]    quarantine,
   input  wire          lockstep_error,
 

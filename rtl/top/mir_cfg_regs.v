@@ -31,7 +31,7 @@ module mir_cfg_regs (
   input  wire [191:0]  remap_entries,
 
   // to the steering, tracker and drain
-  output wire [7:0]    inorder,
+  output wire [63:0]   inorder,
   output wire [7:0]    quarantine,
   input  wire          lockstep_error,
 
@@ -127,7 +127,28 @@ module mir_cfg_regs (
     end
   end
 
-  assign inorder = inorder_bits;
+  // One copy of INORDER for each lane of the ordering tracker, written with the register, so that
+  // placement puts each copy beside the lane that reads it: the lanes lie up to 340 um apart, and
+  // one register for all of them missed setup into the split queues (runs top-cts-13 and
+  // top-place-25). The keep stops synthesis from merging the equal copies into one; inorder_bits
+  // stays the register that reads back.
+  genvar lane;
+  generate
+    for (lane = 0; lane < 8; lane = lane + 1) begin : g_inorder_copy
+      reg [7:0] bits;
+
+      (* keep *)
+      always @(posedge control_clk) begin
+        if (!rst_n) begin
+          bits <= 8'h00;
+        end else if (write_inorder & command_strb[0]) begin
+          bits <= command_data[7:0];
+        end
+      end
+
+      assign inorder[lane * 8 +: 8] = bits;
+    end
+  endgenerate
   assign cb_port_reset = port_reset;
 
   // slice status, registered at the top

@@ -14,7 +14,7 @@ module mir_order (
   input  wire [31:0]  piece_dest,
   input  wire [7:0]   queue_not_full,
   input  wire [3:0]   write_allow,
-  input  wire [7:0]   inorder,
+  input  wire [63:0]  inorder,
 
   // completions per initiator
   input  wire [3:0]   r_done,
@@ -25,8 +25,6 @@ module mir_order (
   output wire [7:0]   issue
 );
 
-  // the error responder is always in order
-  wire [8:0]   ordered = {1'b1, inorder};
   wire [7:0]   done = {b_done, r_done};
   wire [31:0]  done_id = {b_done_id, r_done_id};
   wire [7:0]   allow = {write_allow, 4'b1111};
@@ -39,6 +37,9 @@ module mir_order (
       wire [3:0]  dest = piece_dest[n * 4 +: 4];
       wire [15:0] idle;
       wire [63:0] last;
+
+      // the lane's own copy of INORDER; the error responder is always in order
+      wire [8:0]  ordered = {1'b1, inorder[n * 8 +: 8]};
 
       // group of the waiting piece
       wire        group_idle = idle[id];

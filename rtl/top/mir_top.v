@@ -1046,7 +1046,7 @@ module mir_top (
 
   // ordering tracker
   wire [3:0]    write_allow;
-  wire [7:0]    inorder;
+  wire [63:0]   inorder;
   wire [3:0]    r_done;
   wire [15:0]   r_done_id;
   wire [3:0]    b_done;
