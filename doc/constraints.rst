@@ -196,7 +196,7 @@ Exception                                        Reason
 to the gated readies and valids of the           cycle after the release the gates' other inputs are still
 initiator and target ports                       low (Resets in the plan). The bench asserts it at the
                                                  ports after every reset, and fails on an ingress buffer
-                                                 whose ready leaves reset high (run func-demo-1).
+                                                 whose ready leaves reset high (run bench-3).
 ===============================================  ===========================================================
 
 Without the false path, the one register that drives the 50 gates along the 785 um die missed the

@@ -95,10 +95,18 @@ block.
 Power
 -----
 
+The block has one supply, ``VDD`` and ``VSS``, on pins that are the M8 straps. The straps run east
+to west across the whole block in pairs (1.6 um wide, 0.8 um apart), four pairs for every slice pitch
+of about 99 um, so about 24.8 um from pair to pair, with one pair centred over each channel between
+two slices. The chip's grid must drop onto every pair. Below M8 the top has M5 straps (0.12 um at a
+10.8 um pitch) and the M1 and M2 rails, and each slice has its own M7 straps at 10.8 um, fed from
+the M8 pairs that cross it.
+
 The block's static IR drop is at most 3% per rail at SS, divided as 1% inside each slice and 2% in the
 top's grid, taken from the block's M8 pins with 3 mW for each of the 16 SRAMs. Whatever the chip's
 grid drops before those pins comes on top and must fit the chip's own budget. The block's power at
-the workload's activity is given with the sign-off results.
+the workload's activity is given with the sign-off results. Both figures are estimates, because the
+table SRAM has a typical view only and its 3 mW is taken, not characterized.
 
 Scan
 ----
@@ -180,10 +188,30 @@ the reset target owed, so the retired entries are freed and the slice becomes re
 answers are out. Without the hold, a target leaving reset would take the request that was still
 presented, and its data could reach a new read that had been given the same tag.
 
+Revisions
+---------
+
+Samples are built from the base revision and production from a second revision made by a timing
+ECO on the base revision's routed databases. The two share the RTL, the pins, the outline, the
+macros and the clock tree, so one LEF abstract and one integration serve both. The production
+revision adds, resizes and swaps cells only, with at most 2% of the instances of each level moved.
+
+==================================  ==================  ==================
+Target                              Base                Production
+==================================  ==================  ==================
+Hold uncertainty, SS and FF         5 ps                10 ps
+Setup uncertainty                   35 ps               35 ps
+Maximum transition, data nets       150 ps              100 ps
+Maximum transition, clock nets      100 ps              100 ps
+Port budgets                        as above            as above
+==================================  ==================  ==================
+
+The chip must take the timing views of the revision that it is built with.
+
 Hand-off views
 --------------
 
-``make handoff`` builds every view for both revisions, the base revision for samples and the
+``make views`` builds every view for both revisions, the base revision for samples and the
 production revision for the production stepping. Each comes from the routed database of its level.
 
 =============  ==============================================================================

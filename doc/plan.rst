@@ -800,6 +800,11 @@ fc307fa     Each initiator's write routing keeps its own count of the beats in  
                                                                                 its relay reached
                                                                                 its target after 8
                                                                                 cycles)
+db59dc3     Each lane of the ordering tracker reads its own copy of             top-cts-13 paths
+            ``INORDER``, written with the register and kept apart in            (400 endpoints,
+            synthesis.                                                          -231 ps from the
+                                                                                one register 340 um
+                                                                                from the lanes)
 ==========  ==================================================================  ===================
 
 Production revision
