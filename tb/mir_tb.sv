@@ -307,11 +307,14 @@ module mir_tb;
     );
   end
 
-  // Zero-strobe write beats taken at each target port
+  // Write beats taken at each target port, all and zero-strobe
+  int w_beats_taken [CHANNELS];
   int zero_strobe_beats [CHANNELS];
 
   for (genvar c = 0; c < CHANNELS; c++) begin : g_zero_strobe
+    initial w_beats_taken[c] = 0;
     initial zero_strobe_beats[c] = 0;
+    always @(posedge clk) if (tgt_wvalid[c] && tgt_wready[c]) w_beats_taken[c]++;
     always @(posedge clk) if (tgt_wvalid[c] && tgt_wready[c] && tgt_wstrb[c] == 8'h00) zero_strobe_beats[c]++;
   end
 
@@ -2251,6 +2254,81 @@ module mir_tb;
     restore_remap();
   endtask
 
+  // The write side of the relay case. ini0's 4-beat write for channel c is steered before c
+  // quarantines and waits in the tail of ini0's AW relay, behind its one-beat write for the other
+  // slice of the pair, whose target holds AWREADY low. The AW to c issues once the earlier WLAST is
+  // in the other slice's W queue, so its first beats wait in ini0's W queue for c in the same
+  // relay. Releases of c must be refused while it waits, and the quarantined slice answers it with
+  // SLVERR after taking and discarding its beats, so no request or beat reaches target c. With
+  // data_late the initiator keeps the data back until the AW has left the relay, and a release
+  // tried while the answer waits for them must be refused as well.
+  task automatic relay_write_case(int blocked, int c, bit data_late);
+    mir_transaction stuck;
+    mir_transaction held;
+    mir_transaction ahead;
+    mir_transaction filler[$];
+    logic [7:0] bit_c;
+    int beats_before;
+    bit_c = 8'(1 << c);
+    set_age(3, 64);
+    quarantine_allowed = bit_c;
+
+    // stuck read on c, about 256 cycles to its quarantine
+    target_hold_responses[c] = 1'b1;
+    stuck = read(1, 1, fresh_address(c), 0);
+    wait_seen(stuck);
+    beats_before = w_beats_taken[c];
+    cycles(120);
+
+    // The blocked slice fills its AW output stage and capture register with ini2's writes and
+    // then grants nobody. Its own stuck entry starts about 120 cycles after c's.
+    target_hold_aw[blocked] = 1'b1;
+    for (int n = 0; n < 8; n++) filler.push_back(write(2, n, fresh_address(blocked), 0));
+    cycles(30);
+    ahead = write(0, 4, fresh_address(blocked), 0);
+    held = write(0, 5, fresh_address(c), 3);
+    held.w_hold = data_late;
+    while (!held.accepted) @(posedge clk);
+
+    // Ageing stops once c is quarantined, so the blocked channel stays healthy.
+    wait_quarantine(c, 400);
+    set_age(3, 0);
+    while (!stuck.done) @(posedge clk);
+    expect_error_answer(stuck, "read at a stopped target behind a write relay");
+    target_hold_responses[c] = 1'b0;
+    wait_targets_idle(bit_c);
+    cycles(20);
+    if (held.done || held.pieces[0].seen) fail($sformatf("%s left the relay while channel %0d could not grant", held.describe(), blocked));
+    if (!data_late && held.w_taken < 2) begin
+      fail($sformatf("%s: %0d beats taken at ini0, expected its W queue for channel %0d to hold two", held.describe(),
+                     held.w_taken, c));
+    end
+    release_channels(bit_c, 1'b0, $sformatf("release while a write steered to channel %0d waits in a relay", c));
+    release_channels(bit_c, 1'b0, "second release while the write still waits in the relay");
+
+    // The quarantined slice takes the AW once the blocked slice grants the head of the relay.
+    target_hold_aw[blocked] = 1'b0;
+    if (data_late) begin
+      wait_seen(ahead);
+      cycles(20);
+      if (held.done) fail($sformatf("%s answered before its data", held.describe()));
+      release_channels(bit_c, 1'b0, "release while the write from the relay waits for its data");
+      held.w_hold = 1'b0;
+    end
+    wait_idle();
+    foreach (filler[n]) expect_clean_answer(filler[n], "write to the channel behind the relay");
+    expect_clean_answer(ahead, "write at the head of the relay");
+    expect_error_answer(held, $sformatf("write steered to channel %0d before its quarantine", c));
+    if (held.pieces[0].seen) fail($sformatf("write steered to channel %0d before its quarantine reached target %0d", c, c));
+    if (w_beats_taken[c] != beats_before) begin
+      fail($sformatf("%0d write beats reached target %0d while it held only a read", w_beats_taken[c] - beats_before, c));
+    end
+    release_channels(bit_c, 1'b0, "release once the write from the relay was answered");
+    quarantine_allowed = 8'h00;
+    set_age(1, 32);
+    restore_remap();
+  endtask
+
   // The write counters pause while a slice's B output holds an answer that the crossbar cannot
   // deliver. ini0 holds BREADY low with six answered writes on every in-order channel, so that
   // each slice's B output, build stage and input buffer keep answers for it, and a write whose B never comes waits at each
@@ -2844,6 +2922,10 @@ module mir_tb;
     relay_steering_case(7, 6);
     relay_steering_case(1, 0);
     relay_steering_case(0, 1);
+    relay_write_case(6, 7, 1'b0);
+    relay_write_case(7, 6, 1'b1);
+    relay_write_case(1, 0, 1'b0);
+    relay_write_case(0, 1, 1'b1);
     write_pause_case();
     held_data_case();
     held_answers_case();
