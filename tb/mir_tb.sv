@@ -1837,6 +1837,51 @@ module mir_tb;
     $display("FIGURE alternating_writes_per_cycle %0.3f", slowest);
   endtask
 
+  // The write routing keeps its own count of the beats in each outer W queue, so that a WLAST
+  // pushed into a queue with room frees the next AW of its initiator in the same cycle. A write
+  // to an inner slice that follows writes to an outer slice at once then has the uncontended
+  // latency, while a count above the queue's fill delays it a cycle and a count below it sends
+  // the earlier burst's last beat to the wrong slice. For each initiator and outer slice the
+  // probes find the queue empty, holding one beat, full behind a 4-beat burst, and empty again.
+  // The four initiators probe different outer and inner slices at once, so no slice is shared.
+  task automatic queue_count_probes();
+    int outer[4] = '{0, 1, 6, 7};
+    for (int step = 0; step < 4; step++) begin
+      for (int probe = 0; probe < 4; probe++) begin
+        mir_transaction row[INITIATORS][$];
+        int ahead;
+        int len;
+        ahead = (probe == 1) ? 2 : 1;
+        len = (probe == 2) ? 3 : 0;
+        for (int i = 0; i < INITIATORS; i++) begin
+          for (int n = 0; n < ahead; n++) row[i].push_back(write(i, n, fresh_address(outer[(step + i) % 4]), len));
+          row[i].push_back(write(i, 2, fresh_address(2 + i), 0));
+          foreach (row[i][n]) begin
+            row[i][n].w_together = 1'b1;
+            row[i][n].measure_limit = 1'b1;
+          end
+        end
+        wait_idle();
+        for (int i = 0; i < INITIATORS; i++) begin
+          foreach (row[i][n]) begin
+            mir_transaction t;
+            int expected;
+            int latency;
+            t = row[i][n];
+            expect_clean_answer(t, "write next to an outer W queue");
+            if (len > 0 && n == ahead) continue;
+            expected = model.outer_channel(t.pieces[0].channel) ? model.outer_request_latency : model.inner_request_latency;
+            latency = int'(t.pieces[0].issue_cycle - t.accept_cycle);
+            if (latency != expected) begin
+              fail($sformatf("W queue probe %0d of ini%0d at channel %0d: %s reached tgt%0d after %0d cycles, specified %0d",
+                             probe, i, outer[(step + i) % 4], t.describe(), t.pieces[0].channel, latency, expected));
+            end
+          end
+        end
+      end
+    end
+  endtask
+
   task automatic test_wdata();
     mir_transaction t;
     mir_transaction row[$];
@@ -1863,6 +1908,7 @@ module mir_tb;
     row.delete();
 
     alternating_writes();
+    queue_count_probes();
 
     // Every initiator writes distinct data to channel 6 at once
     for (int round = 0; round < 40; round++) begin
