@@ -307,11 +307,14 @@ module mir_tb;
     );
   end
 
-  // Zero-strobe write beats taken at each target port
+  // Write beats taken at each target port, all and zero-strobe
+  int w_beats_taken [CHANNELS];
   int zero_strobe_beats [CHANNELS];
 
   for (genvar c = 0; c < CHANNELS; c++) begin : g_zero_strobe
+    initial w_beats_taken[c] = 0;
     initial zero_strobe_beats[c] = 0;
+    always @(posedge clk) if (tgt_wvalid[c] && tgt_wready[c]) w_beats_taken[c]++;
     always @(posedge clk) if (tgt_wvalid[c] && tgt_wready[c] && tgt_wstrb[c] == 8'h00) zero_strobe_beats[c]++;
   end
 
@@ -1834,6 +1837,51 @@ module mir_tb;
     $display("FIGURE alternating_writes_per_cycle %0.3f", slowest);
   endtask
 
+  // The write routing keeps its own count of the beats in each outer W queue, so that a WLAST
+  // pushed into a queue with room frees the next AW of its initiator in the same cycle. A write
+  // to an inner slice that follows writes to an outer slice at once then has the uncontended
+  // latency, while a count above the queue's fill delays it a cycle and a count below it sends
+  // the earlier burst's last beat to the wrong slice. For each initiator and outer slice the
+  // probes find the queue empty, holding one beat, full behind a 4-beat burst, and empty again.
+  // The four initiators probe different outer and inner slices at once, so no slice is shared.
+  task automatic queue_count_probes();
+    int outer[4] = '{0, 1, 6, 7};
+    for (int step = 0; step < 4; step++) begin
+      for (int probe = 0; probe < 4; probe++) begin
+        mir_transaction row[INITIATORS][$];
+        int ahead;
+        int len;
+        ahead = (probe == 1) ? 2 : 1;
+        len = (probe == 2) ? 3 : 0;
+        for (int i = 0; i < INITIATORS; i++) begin
+          for (int n = 0; n < ahead; n++) row[i].push_back(write(i, n, fresh_address(outer[(step + i) % 4]), len));
+          row[i].push_back(write(i, 2, fresh_address(2 + i), 0));
+          foreach (row[i][n]) begin
+            row[i][n].w_together = 1'b1;
+            row[i][n].measure_limit = 1'b1;
+          end
+        end
+        wait_idle();
+        for (int i = 0; i < INITIATORS; i++) begin
+          foreach (row[i][n]) begin
+            mir_transaction t;
+            int expected;
+            int latency;
+            t = row[i][n];
+            expect_clean_answer(t, "write next to an outer W queue");
+            if (len > 0 && n == ahead) continue;
+            expected = model.outer_channel(t.pieces[0].channel) ? model.outer_request_latency : model.inner_request_latency;
+            latency = int'(t.pieces[0].issue_cycle - t.accept_cycle);
+            if (latency != expected) begin
+              fail($sformatf("W queue probe %0d of ini%0d at channel %0d: %s reached tgt%0d after %0d cycles, specified %0d",
+                             probe, i, outer[(step + i) % 4], t.describe(), t.pieces[0].channel, latency, expected));
+            end
+          end
+        end
+      end
+    end
+  endtask
+
   task automatic test_wdata();
     mir_transaction t;
     mir_transaction row[$];
@@ -1860,6 +1908,7 @@ module mir_tb;
     row.delete();
 
     alternating_writes();
+    queue_count_probes();
 
     // Every initiator writes distinct data to channel 6 at once
     for (int round = 0; round < 40; round++) begin
@@ -2246,6 +2295,81 @@ module mir_tb;
     expect_error_answer(held, $sformatf("read steered to channel %0d before its quarantine", c));
     if (held.pieces[0].seen) fail($sformatf("read steered to channel %0d before its quarantine reached target %0d", c, c));
     release_channels(bit_c, 1'b0, "release once the read from the relay was answered");
+    quarantine_allowed = 8'h00;
+    set_age(1, 32);
+    restore_remap();
+  endtask
+
+  // The write side of the relay case. ini0's 4-beat write for channel c is steered before c
+  // quarantines and waits in the tail of ini0's AW relay, behind its one-beat write for the other
+  // slice of the pair, whose target holds AWREADY low. The AW to c issues once the earlier WLAST is
+  // in the other slice's W queue, so its first beats wait in ini0's W queue for c in the same
+  // relay. Releases of c must be refused while it waits, and the quarantined slice answers it with
+  // SLVERR after taking and discarding its beats, so no request or beat reaches target c. With
+  // data_late the initiator keeps the data back until the AW has left the relay, and a release
+  // tried while the answer waits for them must be refused as well.
+  task automatic relay_write_case(int blocked, int c, bit data_late);
+    mir_transaction stuck;
+    mir_transaction held;
+    mir_transaction ahead;
+    mir_transaction filler[$];
+    logic [7:0] bit_c;
+    int beats_before;
+    bit_c = 8'(1 << c);
+    set_age(3, 64);
+    quarantine_allowed = bit_c;
+
+    // stuck read on c, about 256 cycles to its quarantine
+    target_hold_responses[c] = 1'b1;
+    stuck = read(1, 1, fresh_address(c), 0);
+    wait_seen(stuck);
+    beats_before = w_beats_taken[c];
+    cycles(120);
+
+    // The blocked slice fills its AW output stage and capture register with ini2's writes and
+    // then grants nobody. Its own stuck entry starts about 120 cycles after c's.
+    target_hold_aw[blocked] = 1'b1;
+    for (int n = 0; n < 8; n++) filler.push_back(write(2, n, fresh_address(blocked), 0));
+    cycles(30);
+    ahead = write(0, 4, fresh_address(blocked), 0);
+    held = write(0, 5, fresh_address(c), 3);
+    held.w_hold = data_late;
+    while (!held.accepted) @(posedge clk);
+
+    // Ageing stops once c is quarantined, so the blocked channel stays healthy.
+    wait_quarantine(c, 400);
+    set_age(3, 0);
+    while (!stuck.done) @(posedge clk);
+    expect_error_answer(stuck, "read at a stopped target behind a write relay");
+    target_hold_responses[c] = 1'b0;
+    wait_targets_idle(bit_c);
+    cycles(20);
+    if (held.done || held.pieces[0].seen) fail($sformatf("%s left the relay while channel %0d could not grant", held.describe(), blocked));
+    if (!data_late && held.w_taken < 2) begin
+      fail($sformatf("%s: %0d beats taken at ini0, expected its W queue for channel %0d to hold two", held.describe(),
+                     held.w_taken, c));
+    end
+    release_channels(bit_c, 1'b0, $sformatf("release while a write steered to channel %0d waits in a relay", c));
+    release_channels(bit_c, 1'b0, "second release while the write still waits in the relay");
+
+    // The quarantined slice takes the AW once the blocked slice grants the head of the relay.
+    target_hold_aw[blocked] = 1'b0;
+    if (data_late) begin
+      wait_seen(ahead);
+      cycles(20);
+      if (held.done) fail($sformatf("%s answered before its data", held.describe()));
+      release_channels(bit_c, 1'b0, "release while the write from the relay waits for its data");
+      held.w_hold = 1'b0;
+    end
+    wait_idle();
+    foreach (filler[n]) expect_clean_answer(filler[n], "write to the channel behind the relay");
+    expect_clean_answer(ahead, "write at the head of the relay");
+    expect_error_answer(held, $sformatf("write steered to channel %0d before its quarantine", c));
+    if (held.pieces[0].seen) fail($sformatf("write steered to channel %0d before its quarantine reached target %0d", c, c));
+    if (w_beats_taken[c] != beats_before) begin
+      fail($sformatf("%0d write beats reached target %0d while it held only a read", w_beats_taken[c] - beats_before, c));
+    end
+    release_channels(bit_c, 1'b0, "release once the write from the relay was answered");
     quarantine_allowed = 8'h00;
     set_age(1, 32);
     restore_remap();
@@ -2844,6 +2968,10 @@ module mir_tb;
     relay_steering_case(7, 6);
     relay_steering_case(1, 0);
     relay_steering_case(0, 1);
+    relay_write_case(6, 7, 1'b0);
+    relay_write_case(7, 6, 1'b1);
+    relay_write_case(1, 0, 1'b0);
+    relay_write_case(0, 1, 1'b1);
     write_pause_case();
     held_data_case();
     held_answers_case();
