@@ -9,6 +9,7 @@ module mir_issue_queue #(
   input  wire              rst_n,
   input  wire              scan_en,
   input  wire              push,
+  input  wire              push_valid,
   input  wire [WIDTH-1:0]  push_data,
   input  wire [8:0]        push_target,
   output wire              not_full,
@@ -34,22 +35,16 @@ module mir_issue_queue #(
   wire [9:0]       head_stay = head_full ? {1'b1, head_target} : (push ? {1'b1, push_target} : 10'd0);
   wire             tail_stay = tail_full | (push & head_full);
 
-  // A head loaded while the tail is full always takes the tail, and one loaded while the tail
-  // is empty always takes the push.
-  wire             load_on_pop = tail_full | push;
-  wire             load_on_hold = push & ~head_full;
-
   wire [9:0]       head_next;
-  wire             head_load;
   wire             tail_next;
 
   mir_late_select #(
-    .WIDTH (12)
+    .WIDTH (11)
   ) u_pop_select (
     .select     (pop),
-    .when_set   ({head_move & {10{rst_n}}, load_on_pop, 1'b0}),
-    .when_clear ({head_stay & {10{rst_n}}, load_on_hold, tail_stay & rst_n}),
-    .result     ({head_next, head_load, tail_next})
+    .when_set   ({head_move & {10{rst_n}}, 1'b0}),
+    .when_clear ({head_stay & {10{rst_n}}, tail_stay & rst_n}),
+    .result     ({head_next, tail_next})
   );
 
   // head and tail control
@@ -58,13 +53,14 @@ module mir_issue_queue #(
     tail_full <= tail_next;
   end
 
-  // Payload clock gates
-  // A gate's enable is due a whole gated-tree insertion delay before the registers' data, too
-  // early for the grant. So each gate opens on what is known before the grant, and the pop only
-  // selects the head payload's input. The head's gate opens on any load that a pop could cause.
-  // The tail's opens on every push into a full head, since an empty tail's payload is never read.
-  wire             head_open = tail_full | push;
-  wire             tail_open = push & head_full;
+  // Payload
+  // The late issue reaches only the flags. An entry that is empty, or a head that the grant
+  // empties, takes the pushed payload in every cycle whether or not the push comes, since an empty
+  // entry's payload is never read. So the head's input is chosen by its full flag and the pop, and
+  // the gates open on what is known before the issue (push_valid, a piece waiting at the lane).
+  wire             head_take = ~head_full | pop;
+  wire             head_open = head_full | push_valid;
+  wire             tail_open = ~tail_full & head_full & push_valid;
   wire             head_clk;
   wire             tail_clk;
 
@@ -83,7 +79,7 @@ module mir_issue_queue #(
   );
 
   always @(posedge head_clk) begin
-    if (head_load) begin
+    if (head_take) begin
       head_data <= tail_full ? tail_data : push_data;
     end
   end

@@ -170,6 +170,7 @@ module mir_split (
         .rst_n       (rst_n),
         .scan_en     (scan_en),
         .push        (issue[n]),
+        .push_valid  (piece_valid[n]),
         .push_data   ({piece_id[n * 4 +: 4], out_addr[n * 40 +: 40], out_len[n * 8 +: 8],
                        out_size[n * 3 +: 3], out_burst[n * 2 +: 2], out_cache[n * 4 +: 4],
                        out_prot[n * 3 +: 3], out_region[n * 6 +: 6], out_final[n]}),
