@@ -182,7 +182,10 @@ cycle 1 when nothing of the same initiator and direction waits ahead of it, and 
 and further pieces, which are steered from the remap table as it is when each piece is loaded.
 
 The issue queues hold two requests per initiator and direction, and their not-full flag comes from a
-register, so a queue fills at one request a cycle. Each slice forwards one request or write beat a
+register, so a queue fills at one request a cycle. The issue from the ordering stage comes late in the cycle,
+so it reaches only the queue's flags. An empty head or tail, and a head that the grant empties,
+takes the lane's payload in every cycle whether or not the issue comes, and the head's payload
+input is chosen by its full flag and the grant alone. Each slice forwards one request or write beat a
 cycle and each initiator port receives one response beat a cycle when the other side is always ready.
 The workload run measures both latencies and both rates.
 
@@ -805,6 +808,11 @@ db59dc3     Each lane of the ordering tracker reads its own copy of             
             synthesis.                                                          -231 ps from the
                                                                                 one register 340 um
                                                                                 from the lanes)
+0307bd9     The issue queue's payload no longer waits for the issue. Empty      top-cts-14 paths
+            entries take the lane's payload in every cycle, the head's input    (-216 ps after the
+            is chosen by its full flag and the grant, and the payload gates     tree, worst at the
+            open on the lane's valid, a register, instead of the issue.         head gate's enable
+                                                                                through the issue)
 ==========  ==================================================================  ===================
 
 Production revision
