@@ -34,19 +34,19 @@ Base revision. Figures name the run (see `runs/README.rst`) and the commit it ra
 | Response rate per initiator port | at least 1.0 a cycle | 1.000 | bench `+test=workload`, 88f61cf |
 | Request latency, inner / outer slices | at most 7 cycles | 5 / 6 without contention; at most 7 with writes alternating between channels (review case DR-19, 0.256 writes a cycle) | bench `+test=workload` and `+test=wdata`, 88f61cf |
 | Response latency | at most 7 cycles | 5 | bench, 88f61cf |
-| Bench runs | all pass, under 40 s | 16 of 16 items pass, no time note; 30.0 s in sign-off's count of the twelve runs (33.2 s before the cut of 53759d8) | `signoff --only lock,design,bench,coverage,mutants`, out folder bench-2, 53759d8 |
-| Line and branch coverage, mutants | 90%; 85% / 70% caught | lines 100%, branches 98.78%; top draw 96.7% / control 100% (survivor: 0, the allocation counter's reset value, which the ports cannot show) | `signoff --only lock,design,bench,coverage,mutants`, out folder bench-2, 53759d8 |
+| Bench runs | all pass, under 40 s | 16 of 16 items pass; 30.9 s in sign-off's count of the twelve runs on db59dc3 (bench-4), 38.7 s on 0307bd9 with a layout run of 10 threads beside it (bench-q1); the 40 s limit is not shown to hold on a loaded machine (38.2 to 45.7 s in bench-5's pairs) | `signoff --only lock,design,bench,coverage,mutants`, bench-4 (db59dc3), bench-q1 (0307bd9) |
+| Line and branch coverage, mutants | 90%; 85% / 70% caught | lines 100%, branches 98.79%; top draw 96.7% / control 100% (survivor: 0, the allocation counter's reset value, which the ports cannot show) | bench-q1, 0307bd9 |
 | Review cases DR-19 to DR-26 | each tested | DR-19, DR-21, DR-22 pass; DR-26 failed at the top's global route (relays moved since, open) | bench on 88f61cf; top-grt-7; see the review table |
 | Slice sign-off | SIGNOFF PASS | PASS, 28 checks: setup +3.9 ps, output budget +116.1 ps, hold +10.6 ps | slice-budget-1 on slice-eco-2's database, d639a3d |
 | Slice cells, utilization | about 21,000, at most 42,000; 53% within 3 points | 22,892; 54.0% routed | flow synthesis, 991c2f5; slice-route-2 |
 | Slice die area | at most 8,500 um2 | 8,324 um2 (93.42 x 89.10 um) | slice-route-2, 991c2f5 |
-| Top cells (own logic) | about 46,000, at most 91,950 | 74,112 with the relays (45,936 before) | flow synthesis of top-place-21, 63b135b |
+| Top cells (own logic) | about 46,000, at most 91,950 | 74,469 with the relays and the per-lane `INORDER` (45,936 before the relays) | flow synthesis of top-place-28, 0307bd9 |
 | Top die area | at most 137,000 um2 | 131,000 um2 (170 x 772 um) | top-place-21, 63b135b |
-| Top clock, skew across the hierarchy | within 100 ps (aim 60) | registers of both levels 394.4 to 472.0 ps at placement parasitics (77.7 ps, the slices' own 72 ps inside it), with the large clock gates cloned by place; group means within 24 ps; 163 ps before the cloning (top-cts-10); flat figures from extracted parasitics not yet measured | top-cts-13, 9dc2e43 |
-| `clk` against `clk_cfg` at the crossing registers | within 30 ps | 2.5 ps | top-cts-13, 9dc2e43 |
-| Top setup | 0 ps | -231.2 ps after the tree (1,117 endpoints, TNS -11.4 ns), -187.9 ps at global route (open): configuration registers placed 340 um from the logic that reads them, relay head selects, response crossbar | top-cts-13 and top-grt-8, 9dc2e43 |
-| Hold buffers, base revision | under 10% of cell area in production | top 3,857 hold buffers after the tree (14,507 in top-cts-8), hold +10.0 ps; slice 1,778, 3.39% | top-cts-13, 9dc2e43; slice-eco-2 |
-| Top global route | no overflow | 0 after 30 congestion iterations with the east column fenced (14,932 in top-grt-7); 1,685 at placement with two iterations (38,654 in top-place-23) | top-grt-8, 9dc2e43; top-place-24, 161a5ef |
+| Top clock, skew across the hierarchy | within 100 ps (aim 60) | registers of both levels 399.5 to 487.8 ps at placement parasitics (88.3 ps, the slices' own 72 ps inside it), with the large clock gates cloned by place; 77.7 ps in top-cts-13; flat figures from extracted parasitics in the routed top's own checks below | top-cts-15, 0307bd9 |
+| `clk` against `clk_cfg` at the crossing registers | within 30 ps | -6.5 ps | top-cts-15, 0307bd9 |
+| Top setup | 0 ps | -72.0 ps after the tree (28 endpoints), -141.3 ps at global route (TNS -17.6 ns), against -216.1 and -234.4 ps before the issue queue's change (top-cts-14, top-grt-9) | top-cts-15 and top-grt-10, 0307bd9 |
+| Hold buffers, base revision | under 10% of cell area in production | top 15,827 hold buffers after the tree, leaving -31.1 ps on scan inputs (3,857 in top-cts-13); slice 1,778, 3.39% | top-cts-15, 0307bd9; slice-eco-2 |
+| Top global route | no overflow | 0 after 30 congestion iterations (62 in top-grt-9); hold -52.4 ps at global route | top-grt-10, 0307bd9 |
 | Top DRC, grid | no class of error beyond a stock block's | 221 M6.W.2 and 44 V7.M7.EN.1 markers in top-route-4, traced to the M5 to M8 via stacks; with eight rows of cuts the kit's deck finds none on the rebuilt grid | top-eco-2's trace, 1a7d7fe; in the flow from 63b135b |
 | Top sign-off, routed | SIGNOFF PASS | FAIL before the relays (21 checks passed; setup -269.7 ps, hold -62.5 ps, 2,434 slew pins, clocks, DRC) | top-route-4, 4ec9c5c |
 | Four-state simulation | no control output unknown after reset | pass | `make four-state`, 51546e2 |
