@@ -131,3 +131,8 @@ set_false_path -hold -from [get_ports rst_cfg_n]
 set_false_path -from [get_pins u_rst_core/stage2*/CLK] -to [get_ports {
   ini*_awready ini*_wready ini*_arready ini*_rvalid ini*_bvalid
   tgt*_awvalid tgt*_wvalid tgt*_arvalid tgt*_rready tgt*_bready}]
+
+# The fault outputs are gated the same way, and their registers leave reset at the release edge,
+# so they are still low in the cycle after it; the bench asserts that too. Without the exception
+# these paths missed by up to 28.8 ps at placement (top-place-28).
+set_false_path -from [get_pins u_rst_core/stage2*/CLK] -to [get_ports flt_*]

@@ -194,10 +194,12 @@ Exception                                        Reason
                                                  synchronizers' own.
 ``set_false_path`` from ``u_rst_core/stage2``    The port gates' release never carries a transition: in the
 to the gated readies and valids of the           cycle after the release the gates' other inputs are still
-initiator and target ports                       low (Resets in the plan). The bench asserts it at the
-                                                 ports after every reset, and fails on an ingress buffer
-                                                 whose ready leaves reset high (run bench-3).
+initiator and target ports, and to the fault     low (Resets in the plan). The bench asserts it at the
+outputs                                          ports after every reset, and fails on an ingress buffer
+                                                 whose ready leaves reset high (run bench-3) and on
+                                                 quarantine bits that leave reset high (run bench-7).
 ===============================================  ===========================================================
 
 Without the false path, the one register that drives the 50 gates along the 785 um die missed the
-ports' output budgets by up to 93.8 ps (top-place-25, at placement) and 79.1 ps (top-cts-13).
+ports' output budgets by up to 93.8 ps (top-place-25, at placement) and 79.1 ps (top-cts-13), and
+the fault outputs by up to 28.8 ps (top-place-28).

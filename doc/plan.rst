@@ -451,13 +451,15 @@ valid or ready at the first two edges of ``clk`` after ``rst_n`` falls and is qu
 handshake at those two edges is lost with the rest of the state, which is one reason why the targets
 are reset with the core.
 
-The port gates' release needs no timing. Every initiator port's readies and valids and every target
-port's valids and readies are ANDed with the core synchronizer's output, so they fall at once when
-``rst_n`` asserts. When the synchronizer releases, the other input of every such gate is still low:
-the ingress buffers leave reset at that edge and the slices one edge later. So no transition passes
+The port gates' release needs no timing. Every initiator port's readies and valids, every target
+port's valids and readies and the fault outputs are ANDed with the core synchronizer's output, so
+they fall at once when ``rst_n`` asserts. When the synchronizer releases, the other input of every
+such gate is still low: the ingress buffers and the fault registers leave reset at that edge and
+the slices one edge later. So no transition passes
 from the synchronizer's second stage through a gate to a port, and the functional constraints take
 those paths as false (Top constraints in the constraints document). The bench asserts the premise at
-the ports after every reset: each gated ready and valid is low in the cycle after the release.
+the ports after every reset: each gated ready, valid and fault output is low in the cycle after
+the release.
 
 The core and AXI4-Lite domains meet in the configuration handshake. The slave passes one access at a
 time to ``mir_cfg`` by toggling a request bit with the command held, and ``mir_cfg`` toggles an

@@ -444,8 +444,8 @@ module mir_tb;
       last_progress = cycle_count;
     end
     // The cycle after the core reset synchronizer releases: the port gates are open, and every
-    // gated ready and valid is still low, since the ingress buffers and the slices left reset at
-    // the same edge or later. So the release never passes through a gate to a port, which the
+    // gated ready, valid and fault output is still low, since the ingress buffers, the registers
+    // and the slices left reset at the same edge or later. So the release never passes through a gate to a port, which the
     // functional constraints' false path from the synchronizer to these ports rests on.
     if (core_was_reset && core_high_edges == 3) begin
       for (int i = 0; i < INITIATORS; i++) begin
@@ -458,6 +458,9 @@ module mir_tb;
         else fail($sformatf("tgt%0d valid or ready high in the cycle after the core reset's release (aw %b w %b ar %b rready %b bready %b)",
                             c, tgt_awvalid[c], tgt_wvalid[c], tgt_arvalid[c], tgt_rready[c], tgt_bready[c]));
       end
+      assert (!flt_irq && flt_quarantine == 8'h00 && !flt_lockstep && !flt_uncorrectable)
+      else fail($sformatf("fault output high in the cycle after the core reset's release (irq %b quarantine %h lockstep %b uncorrectable %b)",
+                          flt_irq, flt_quarantine, flt_lockstep, flt_uncorrectable));
     end
   end
 
