@@ -14,12 +14,14 @@ The design is **not signed off**. The slice signs off in both revisions: the bas
 the port budgets of the amended spine (SIGNOFF PASS, slice-budget-1) and the production revision
 after its two-round timing ECO (SIGNOFF PASS, slice-prod-4). The top was redesigned after its first
 full pass: the outer slice pairs take their requests from relay queues, every slice hands its
-responses to a relay at the middle band, and the top's clock is a trunk placed by our own script.
-The relay top is placed with the east column fenced for the target ports, which takes the placed
-global route from 38,654 overflow to 1,685 (top-place-24). Its clock tree, with the large clock
-gates cloned by place, keeps the registers of both levels within 77.7 ps at placement parasitics
-(top-cts-13), but setup after the tree misses on paths from the configuration registers, which
-placement left about 340 um from the ingress and split logic that they feed. The relay top is not
+responses to a relay at the middle band, and the top's clock is a trunk placed by our own script
+with the large clock gates cloned by place. Two RTL changes took the top's worst setup classes
+away: each lane of the ordering tracker reads its own copy of `INORDER` (db59dc3), and the issue
+queue's payload no longer waits for the late issue (0307bd9). Placement now misses by 29.9 ps
+(top-place-28, against 94.7 ps in top-place-26), and after the clock tree by 72.0 ps with 28
+endpoints (top-cts-15, against 216.1 ps and 2,092). At global route the top has no overflow but
+misses setup by 141.3 ps and hold by 52.4 ps (top-grt-10), and its first detailed route was stopped
+in the second pass with 23,227 violations and 46.8 GB in use (top-route-5). So the relay top is not
 routed, and the top's last routed database and sign-off report are those of the top before the
 relays (top-route-4, SIGNOFF FAIL). The top's production revision and release 1.0 have not been
 made.
@@ -47,6 +49,7 @@ Base revision. Figures name the run (see `runs/README.rst`) and the commit it ra
 | Top setup | 0 ps | -72.0 ps after the tree (28 endpoints), -141.3 ps at global route (TNS -17.6 ns), against -216.1 and -234.4 ps before the issue queue's change (top-cts-14, top-grt-9) | top-cts-15 and top-grt-10, 0307bd9 |
 | Hold buffers, base revision | under 10% of cell area in production | top 15,827 hold buffers after the tree, leaving -31.1 ps on scan inputs (3,857 in top-cts-13); slice 1,778, 3.39% | top-cts-15, 0307bd9; slice-eco-2 |
 | Top global route | no overflow | 0 after 30 congestion iterations (62 in top-grt-9); hold -52.4 ps at global route | top-grt-10, 0307bd9 |
+| Top detailed route | no violations | stopped in the second pass at 23,227 violations (38,631 after the first), 46.8 GB at 6 threads | top-route-5, 0307bd9 |
 | Top DRC, grid | no class of error beyond a stock block's | 221 M6.W.2 and 44 V7.M7.EN.1 markers in top-route-4, traced to the M5 to M8 via stacks; with eight rows of cuts the kit's deck finds none on the rebuilt grid | top-eco-2's trace, 1a7d7fe; in the flow from 63b135b |
 | Top sign-off, routed | SIGNOFF PASS | FAIL before the relays (21 checks passed; setup -269.7 ps, hold -62.5 ps, 2,434 slew pins, clocks, DRC) | top-route-4, 4ec9c5c |
 | Four-state simulation | no control output unknown after reset | pass | `make four-state`, 51546e2 |
@@ -71,23 +74,24 @@ ordering models, the RTL of both levels at full size with the relays, the testbe
 reference model and latency figures per slice position, constraints for both modes and levels, the
 slice through routing, its ECO, GDS and a passing sign-off report, the slice's production
 revision (two ECO rounds, SIGNOFF PASS, views), the top's designed clock trunk with cloned clock
-gates and its balance step, the east column's fence, the test nets' buffer trees, the grid's via stacks, the top's post-route ECO stage
+gates and its balance step, the relays' write-side steering case and the W queue probes in the bench, the east column's fence, the test nets' buffer trees, the grid's via stacks, the top's post-route ECO stage
 (written, not yet run to the end), the production revision's configurations, ECO script, share
 checks and targets check, and the hand-off views target.
 
 Open, each listed in `signoff/pending` or in the runs record:
-- the relay top's setup: -187.9 ps at global route (top-grt-8), mostly from the configuration's
-  in-order bits, placed about 340 um from the ingress and split logic that reads them, then the
-  relays' head selects (about -48 ps), the response crossbar's oldest pick and `rst_core_n`, which
-  reaches every port's valid and ready gate through one tree that spans the die; placing the
-  configuration registers at the centre of their loads barely helped (top-place-25), since each
-  in-order bit feeds all eight lanes, so a copy per lane is the next step;
-- then the relay top's detailed routing, its ECO stage (written, never run to the end), sign-off
-  and the own checks (flat timing and skew from extracted parasitics, scan shift);
-- the top's production revision, release 1.0 and the top's record row;
-- the bench's runs take 30.0 s in sign-off's count (53759d8), within 40 s but with a margin of
-  about what the machine's load moves; the relays' write side has no steering case like the read
-  side's, and the write queues' count against their fill has no assertion;
+- the relay top's timing at global route: setup -141.3 ps and hold -52.4 ps (top-grt-10, 0307bd9),
+  with 15,827 hold buffers after the tree against 3,857 in top-cts-13; the fault outputs' reset
+  gating now has the ports' false path (49ee435), which no layout run has used yet;
+- the relay top's detailed route: 38,631 violations after the first pass, mostly end-of-line
+  keep-outs and shorts on M2 and M3, with the router at 46.8 GB of the machine's 47 (top-route-5,
+  stopped); then its ECO stage (written, never run to the end), sign-off with `--record` and the
+  own checks (flat timing and skew from extracted parasitics, scan shift);
+- the top's production revision, release 1.0 and the top's record row; `signoff run --release` has
+  been tried only on the slice's base configuration, whose run was stopped for memory beside the
+  route after 19 checks had passed;
+- the bench's runs take 30.9 s in sign-off's count on an idle machine (bench-4) but 38 to 46 s with
+  a layout run beside them (bench-5, bench-q1), so the 40 s limit is not shown to hold on a loaded
+  machine; the write queues' count is checked only where its compare with two reaches the ports;
 - the slice's production ECO takes about two hours, most of it in a detailed route that visits the
   whole slice for a few hundred nets.
 
