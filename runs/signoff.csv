@@ -1,7 +1,10 @@
 name,figure,value
+mir_slice,bench_alternating_writes_per_cycle,0.256
 mir_slice,bench_fwd_per_cycle,1
-mir_slice,bench_req_latency_cycles,5
-mir_slice,bench_resp_latency_cycles,4
+mir_slice,bench_req_latency_cycles,6
+mir_slice,bench_req_latency_inner_cycles,5
+mir_slice,bench_req_latency_outer_cycles,6
+mir_slice,bench_resp_latency_cycles,5
 mir_slice,bench_resp_per_cycle,1
 mir_slice,cell_area_um2,3825.02
 mir_slice,core_area_um2,8127.77
@@ -10,7 +13,7 @@ mir_slice,excepted_endpoints,0
 mir_slice,exceptions,2
 mir_slice,hold_slack_ns,0.010616
 mir_slice,period_ns,1.176
-mir_slice,power_mw,21.168
+mir_slice,power_mw,21.1615
 mir_slice,setup_slack_ns,0.003863
 mir_slice,synth_cells,22890
 mir_slice,timed_endpoints,21199
