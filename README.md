@@ -39,7 +39,7 @@ Base revision. Figures name the run (see `runs/README.rst`) and the commit it ra
 | Bench runs | all pass, under 40 s | 16 of 16 items pass; 30.9 s in sign-off's count of the twelve runs on db59dc3 (bench-4), 38.7 s on 0307bd9 with a layout run of 10 threads beside it (bench-q1); the 40 s limit is not shown to hold on a loaded machine (38.2 to 45.7 s in bench-5's pairs) | `signoff --only lock,design,bench,coverage,mutants`, bench-4 (db59dc3), bench-q1 (0307bd9) |
 | Line and branch coverage, mutants | 90%; 85% / 70% caught | lines 100%, branches 98.79%; top draw 96.7% / control 100% (survivor: 0, the allocation counter's reset value, which the ports cannot show) | bench-q1, 0307bd9 |
 | Review cases DR-19 to DR-26 | each tested | DR-19, DR-21, DR-22 pass; DR-26 failed at the top's global route (relays moved since, open) | bench on 88f61cf; top-grt-7; see the review table |
-| Slice sign-off | SIGNOFF PASS | PASS, 28 checks: setup +3.9 ps, output budget +116.1 ps, hold +10.6 ps; the row in `runs/signoff.csv` written again with the relay spine's latencies | slice-budget-1 on slice-eco-2's database, d639a3d; slice-record-2, f722843 |
+| Slice sign-off | SIGNOFF PASS | PASS, 28 checks: setup +3.9 ps, output budget +116.1 ps, hold +10.6 ps; the row in `runs/signoff.csv` written again with the relay spine's latencies | slice-budget-1 on slice-eco-2's database, d639a3d; slice-record-2 and release-slice-2 (`--release`, 29 checks), f722843 |
 | Slice cells, utilization | about 21,000, at most 42,000; 53% within 3 points | 22,892; 54.0% routed | flow synthesis, 991c2f5; slice-route-2 |
 | Slice die area | at most 8,500 um2 | 8,324 um2 (93.42 x 89.10 um) | slice-route-2, 991c2f5 |
 | Top cells (own logic) | about 46,000, at most 91,950 | 74,469 with the relays and the per-lane `INORDER` (45,936 before the relays) | flow synthesis of top-place-28, 0307bd9 |
@@ -60,7 +60,7 @@ Production revision.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Production targets in the configurations (DR-13) | 10 ps hold uncertainty, 100 ps data transition | pass on both production configurations; fails on the base ones | `make prod-targets-check`, 51546e2 |
-| Slice sign-off, production | SIGNOFF PASS | PASS, 30 checks | slice-prod-4, a7e3d31 (database of slice-prod-2) |
+| Slice sign-off, production | SIGNOFF PASS | PASS, 30 checks; also with `--release` | slice-prod-4, a7e3d31 (database of slice-prod-2); release-slice-prod-1, f722843 |
 | Slice setup at SS | 0 ps | +7.0 ps | slice-prod-4 |
 | Slice hold at FF, 10 ps uncertainty | 0 ps | +6.3 ps | slice-prod-4 |
 | Slice data slew | at most 100 ps | worst 94.3 ps | slice-prod-2's sign-off, 828c756 |
@@ -86,9 +86,9 @@ Open, each listed in `signoff/pending` or in the runs record:
   keep-outs and shorts on M2 and M3, with the router at 46.8 GB of the machine's 47 (top-route-5,
   stopped); then its ECO stage (written, never run to the end), sign-off with `--record` and the
   own checks (flat timing and skew from extracted parasitics, scan shift);
-- the top's production revision, release 1.0 and the top's record row; `signoff run --release` has
-  been tried only on the slice's base configuration, whose run was stopped for memory beside the
-  route after 19 checks had passed;
+- the top's production revision, release 1.0 and the top's record row; `signoff run --release`
+  passes on both of the slice's configurations (release-slice-2 and release-slice-prod-1, f722843)
+  and has not been tried on the top's, which have no routed database;
 - the bench's runs take 30.9 s in sign-off's count on an idle machine (bench-4) but 38 to 46 s with
   a layout run beside them (bench-5, bench-q1), so the 40 s limit is not shown to hold on a loaded
   machine; the write queues' count is checked only where its compare with two reaches the ports;
