@@ -17,10 +17,11 @@ full pass: the outer slice pairs take their requests from relay queues, every sl
 responses to a relay at the middle band, and the top's clock is a trunk placed by our own script
 with the large clock gates cloned by place. Two RTL changes took the top's worst setup classes
 away: each lane of the ordering tracker reads its own copy of `INORDER` (db59dc3), and the issue
-queue's payload no longer waits for the late issue (0307bd9). Placement now misses by 29.9 ps
-(top-place-28, against 94.7 ps in top-place-26), and after the clock tree by 72.0 ps with 28
-endpoints (top-cts-15, against 216.1 ps and 2,092). At global route the top has no overflow but
-misses setup by 141.3 ps and hold by 52.4 ps (top-grt-10), and its first detailed route was stopped
+queue's payload no longer waits for the late issue (0307bd9). With the fault outputs' reset gating
+also taken as false (49ee435), placement meets setup at ideal clocks (top-place-29, against
+-94.7 ps in top-place-26), and after the clock tree 16 endpoints miss by up to 75.3 ps (top-cts-16,
+against 216.1 ps and 2,092 endpoints in top-cts-14). At global route the 0307bd9 top had no overflow but
+missed setup by 141.3 ps and hold by 52.4 ps (top-grt-10), and its first detailed route was stopped
 in the second pass with 23,227 violations and 46.8 GB in use (top-route-5). So the relay top is not
 routed, and the top's last routed database and sign-off report are those of the top before the
 relays (top-route-4, SIGNOFF FAIL). The top's production revision and release 1.0 have not been
@@ -44,10 +45,10 @@ Base revision. Figures name the run (see `runs/README.rst`) and the commit it ra
 | Slice die area | at most 8,500 um2 | 8,324 um2 (93.42 x 89.10 um) | slice-route-2, 991c2f5 |
 | Top cells (own logic) | about 46,000, at most 91,950 | 74,469 with the relays and the per-lane `INORDER` (45,936 before the relays) | flow synthesis of top-place-28, 0307bd9 |
 | Top die area | at most 137,000 um2 | 131,000 um2 (170 x 772 um) | top-place-21, 63b135b |
-| Top clock, skew across the hierarchy | within 100 ps (aim 60) | registers of both levels 399.5 to 487.8 ps at placement parasitics (88.3 ps, the slices' own 72 ps inside it), with the large clock gates cloned by place; 77.7 ps in top-cts-13; flat figures from extracted parasitics in the routed top's own checks below | top-cts-15, 0307bd9 |
-| `clk` against `clk_cfg` at the crossing registers | within 30 ps | -6.5 ps | top-cts-15, 0307bd9 |
-| Top setup | 0 ps | -72.0 ps after the tree (28 endpoints), -141.3 ps at global route (TNS -17.6 ns), against -216.1 and -234.4 ps before the issue queue's change (top-cts-14, top-grt-9) | top-cts-15 and top-grt-10, 0307bd9 |
-| Hold buffers, base revision | under 10% of cell area in production | top 15,827 hold buffers after the tree, leaving -31.1 ps on scan inputs (3,857 in top-cts-13); slice 1,778, 3.39% | top-cts-15, 0307bd9; slice-eco-2 |
+| Top clock, skew across the hierarchy | within 100 ps (aim 60) | registers of both levels 394.0 to 471.7 ps at placement parasitics (77.7 ps, the slices' own 72 ps inside it), with the large clock gates cloned by place; flat figures from extracted parasitics not yet measured | top-cts-16, 49ee435 |
+| `clk` against `clk_cfg` at the crossing registers | within 30 ps | -9.6 ps | top-cts-16, 49ee435 |
+| Top setup | 0 ps | +0.06 ps at placement (top-place-29); -75.3 ps after the tree (16 endpoints, the configuration read data from the core reset); -141.3 ps at global route on 0307bd9 (top-grt-10), against -216.1 and -234.4 ps before the issue queue's change (top-cts-14, top-grt-9) | top-place-29 and top-cts-16, 49ee435; top-grt-10, 0307bd9 |
+| Hold buffers, base revision | under 10% of cell area in production | top 13,903 hold buffers after the tree, hold +4.4 ps (15,827 and -31.1 ps in top-cts-15, 3,857 in top-cts-13); slice 1,778, 3.39% | top-cts-16, 49ee435; slice-eco-2 |
 | Top global route | no overflow | 0 after 30 congestion iterations (62 in top-grt-9); hold -52.4 ps at global route | top-grt-10, 0307bd9 |
 | Top detailed route | no violations | stopped in the second pass at 23,227 violations (38,631 after the first), 46.8 GB at 6 threads | top-route-5, 0307bd9 |
 | Top DRC, grid | no class of error beyond a stock block's | 221 M6.W.2 and 44 V7.M7.EN.1 markers in top-route-4, traced to the M5 to M8 via stacks; with eight rows of cuts the kit's deck finds none on the rebuilt grid | top-eco-2's trace, 1a7d7fe; in the flow from 63b135b |
@@ -79,9 +80,10 @@ gates and its balance step, the relays' write-side steering case and the W queue
 checks and targets check, and the hand-off views target.
 
 Open, each listed in `signoff/pending` or in the runs record:
-- the relay top's timing at global route: setup -141.3 ps and hold -52.4 ps (top-grt-10, 0307bd9),
-  with 15,827 hold buffers after the tree against 3,857 in top-cts-13; the fault outputs' reset
-  gating now has the ports' false path (49ee435), which no layout run has used yet;
+- the relay top's timing: -75.3 ps after the tree on 16 endpoints, from the core reset into the
+  configuration read data (top-cts-16, 49ee435), and -141.3 ps with hold -52.4 ps at global route
+  on 0307bd9 (top-grt-10); the global route of 49ee435 (top-grt-11) was started at the end of the
+  session; hold needs 13,903 buffers after the tree, against 3,857 in top-cts-13;
 - the relay top's detailed route: 38,631 violations after the first pass, mostly end-of-line
   keep-outs and shorts on M2 and M3, with the router at 46.8 GB of the machine's 47 (top-route-5,
   stopped); then its ECO stage (written, never run to the end), sign-off with `--record` and the
