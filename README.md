@@ -82,8 +82,8 @@ checks and targets check, and the hand-off views target.
 Open, each listed in `signoff/pending` or in the runs record:
 - the relay top's timing: -75.3 ps after the tree on 16 endpoints, from the core reset into the
   configuration read data (top-cts-16, 49ee435), and -141.3 ps with hold -52.4 ps at global route
-  on 0307bd9 (top-grt-10); the global route of 49ee435 (top-grt-11) was started at the end of the
-  session; hold needs 13,903 buffers after the tree, against 3,857 in top-cts-13;
+  on 0307bd9 (top-grt-10); the global route of 49ee435 (top-grt-11) ends with 244 overflow, setup
+  -125.1 ps and hold -88.6 ps, paths not yet read; hold needs 13,903 buffers after the tree, against 3,857 in top-cts-13;
 - the relay top's detailed route: 38,631 violations after the first pass, mostly end-of-line
   keep-outs and shorts on M2 and M3, with the router at 46.8 GB of the machine's 47 (top-route-5,
   stopped); then its ECO stage (written, never run to the end), sign-off with `--record` and the
