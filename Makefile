@@ -5,7 +5,7 @@ export TMPDIR := /tmp
 SIGNOFF ?= signoff
 JOBS ?= 8
 
-.PHONY: all ci function early model signoff signoff-slice signoff-top scan-slice scan-top four-state hier-checks
+.PHONY: all ci function early model signoff signoff-slice signoff-top signoff-slice-prod signoff-top-prod scan-slice scan-top four-state hier-checks
 
 all: ci
 
@@ -57,11 +57,20 @@ signoff-slice: eco-slice
 signoff-top: finish-top
 	$(SIGNOFF) run signoff/mir_top.toml -j $(JOBS) --out build/signoff/mir_top
 
-# Every level from a clean checkout to GDS, the sign-off command on each, then the own checks.
-# Every step runs, and any miss fails the target at the end.
+# The production revision of each level, after its ECO on the base revision's routed database
+signoff-slice-prod: prod-slice
+	$(SIGNOFF) run signoff/mir_slice.prod.toml -j $(JOBS) --out build/signoff/mir_slice.prod
+
+signoff-top-prod: prod-top
+	$(SIGNOFF) run signoff/mir_top.prod.toml -j $(JOBS) --out build/signoff/mir_top.prod
+
+# Every level and revision from a clean checkout to GDS, the sign-off command on each
+# configuration, the own checks and the hand-off views. Every step runs, and any miss fails the
+# target at the end.
 signoff:
 	status=0; \
-	for target in signoff-slice signoff-top scan-slice scan-top four-state hier-checks; do \
+	for target in signoff-slice signoff-top signoff-slice-prod signoff-top-prod scan-slice scan-top four-state \
+	  hier-checks prod-shares-slice prod-shares-top prod-targets-check views; do \
 	  $(MAKE) $$target || { echo "make $$target: FAIL"; status=1; }; \
 	done; \
 	exit $$status
