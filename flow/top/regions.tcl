@@ -62,15 +62,10 @@ foreach copy {u_steer_a u_steer_b} {
 # u_slice6
 # Left to the placer, a relay would settle between the middle band and its slices, and its loop to
 # the slices' grant pins would run as far as the loop that it replaces. Each group is fenced
-# across the strip, centred on its channel, at the relay fill below. Between the slices of its own
+# across the strip, centred on its channel, at the fill used above. Between the slices of its own
 # pair (top-grt-7), the north relay sent its outputs back beside u_slice6 along its own inputs and
 # global route overflowed there by 14,932; next to the inner slices every request bit passes each
 # point of the strip once.
-# At the fill of 0.45 the relays' bins stood at 55 to 71% of their area after the tree and its
-# hold buffers (top-cts-16), and all 235 overflow markers of top-grt-11 lay in the south relay's
-# band, where the congestion iterations' detours made its registers' clock up to 44 ps later and
-# left hold at -88.6 ps. The relays get a third more room.
-set relay_fill 0.30
 foreach {group lower upper} {u_relay_south u_slice1 u_slice2 u_relay_north u_slice5 u_slice6} {
   set members {}
   set area 0
@@ -86,7 +81,7 @@ foreach {group lower upper} {u_relay_south u_slice1 u_slice2 u_relay_north u_sli
   }
   set channel_y [expr {([[[$block findInst $lower] getBBox] yMax] + [[[$block findInst $upper] getBBox] yMin]) / 2}]
   set width [expr {(($strip_xmax - $strip_xmin) / $site_width) * $site_width}]
-  set height [expr {int(ceil($area / $relay_fill / $width / $row_height)) * $row_height}]
+  set height [expr {int(ceil($area / $fill / $width / $row_height)) * $row_height}]
   set ymin [expr {[$core yMin] + (($channel_y - $height / 2 - [$core yMin]) / $row_height) * $row_height}]
   set ymin [expr {max($ymin, [$core yMin])}]
   set ymax [expr {min($ymin + $height, [$core yMax])}]
