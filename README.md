@@ -15,16 +15,14 @@ the port budgets of the amended spine (SIGNOFF PASS, slice-budget-1) and the pro
 after its two-round timing ECO (SIGNOFF PASS, slice-prod-4). The top was redesigned after its first
 full pass: the outer slice pairs take their requests from relay queues, every slice hands its
 responses to a relay at the middle band, and the top's clock is a trunk placed by our own script
-with the large clock gates cloned by place. Two RTL changes took the top's worst setup classes
-away: each lane of the ordering tracker reads its own copy of `INORDER` (db59dc3), and the issue
-queue's payload no longer waits for the late issue (0307bd9). With the fault outputs' reset gating
-also taken as false (49ee435), placement meets setup at ideal clocks (top-place-29, against
--94.7 ps in top-place-26), and after the clock tree 16 endpoints miss by up to 75.3 ps (top-cts-16,
-against 216.1 ps and 2,092 endpoints in top-cts-14). At global route the 0307bd9 top had no overflow but
-missed setup by 141.3 ps and hold by 52.4 ps (top-grt-10), and its first detailed route was stopped
-in the second pass with 23,227 violations and 46.8 GB in use (top-route-5). So the relay top is not
-routed, and the top's last routed database and sign-off report are those of the top before the
-relays (top-route-4, SIGNOFF FAIL). The top's production revision and release 1.0 have not been
+with the large clock gates cloned by place. Placement meets setup at ideal clocks (top-place-29,
+49ee435), and after the tree 16 endpoints miss by up to 75.3 ps with hold closed by 6,868 delay
+cells, 4.0% of the top's cell area (top-cts-18, 106888f). The relay top is still not routed: at
+global route it has 168 overflow, setup -104.0 ps and hold -85.6 ps (top-grt-14), and its detailed
+route has about 37,600 violations after the first pass, mostly on M2 and M3, where the top before the
+relays had 20,903, with the router at 44 GB of the machine's 47 (top-route-5 and top-route-6, both
+stopped). So the top's last routed database and sign-off report are those of the top before the
+relays (top-route-4, SIGNOFF FAIL), and the top's production revision and release 1.0 have not been
 made.
 
 ## Targets and results
@@ -47,10 +45,10 @@ Base revision. Figures name the run (see `runs/README.rst`) and the commit it ra
 | Top die area | at most 137,000 um2 | 131,000 um2 (170 x 772 um) | top-place-21, 63b135b |
 | Top clock, skew across the hierarchy | within 100 ps (aim 60) | registers of both levels 394.0 to 471.7 ps at placement parasitics (77.7 ps, the slices' own 72 ps inside it), with the large clock gates cloned by place; flat figures from extracted parasitics not yet measured | top-cts-16, 49ee435 |
 | `clk` against `clk_cfg` at the crossing registers | within 30 ps | -9.6 ps | top-cts-16, 49ee435 |
-| Top setup | 0 ps | +0.06 ps at placement (top-place-29); -75.3 ps after the tree (16 endpoints, the configuration read data from the core reset); -141.3 ps at global route on 0307bd9 (top-grt-10), against -216.1 and -234.4 ps before the issue queue's change (top-cts-14, top-grt-9) | top-place-29 and top-cts-16, 49ee435; top-grt-10, 0307bd9 |
-| Hold buffers, base revision | under 10% of cell area in production | top 13,903 hold buffers after the tree, hold +4.4 ps (15,827 and -31.1 ps in top-cts-15, 3,857 in top-cts-13); slice 1,778, 3.39% | top-cts-16, 49ee435; slice-eco-2 |
-| Top global route | no overflow | 0 after 30 congestion iterations (62 in top-grt-9); hold -52.4 ps at global route | top-grt-10, 0307bd9 |
-| Top detailed route | no violations | stopped in the second pass at 23,227 violations (38,631 after the first), 46.8 GB at 6 threads | top-route-5, 0307bd9 |
+| Top setup | 0 ps | +0.06 ps at placement (top-place-29); -75.3 ps after the tree (16 endpoints, the configuration read data from the core reset; top-cts-16 and top-cts-18); -104.0 ps at global route (top-grt-14) | top-place-29, 49ee435; top-cts-18 and top-grt-14, 106888f |
+| Hold buffers, base revision | under 10% of cell area in production | top 6,868 delay cells after the tree, 4.0% of its cell area, hold +10.0 ps at placement parasitics and -85.6 ps at global route (13,443 buffers, 5.5%, in top-cts-16); slice 1,778, 3.39% | top-cts-18 and top-grt-14, 106888f; slice-eco-2 |
+| Top global route | no overflow | 168 after 30 congestion iterations (244 in top-grt-11, 0 in top-grt-10 on 0307bd9) | top-grt-14, 106888f |
+| Top detailed route | no violations | 37,629 violations after the first pass (20,903 before the relays), stopped in the second pass at 28,646 and 44.4 GB at 6 threads | top-route-6, 106888f; top-route-5, 0307bd9 |
 | Top DRC, grid | no class of error beyond a stock block's | 221 M6.W.2 and 44 V7.M7.EN.1 markers in top-route-4, traced to the M5 to M8 via stacks; with eight rows of cuts the kit's deck finds none on the rebuilt grid | top-eco-2's trace, 1a7d7fe; in the flow from 63b135b |
 | Top sign-off, routed | SIGNOFF PASS | FAIL before the relays (21 checks passed; setup -269.7 ps, hold -62.5 ps, 2,434 slew pins, clocks, DRC) | top-route-4, 4ec9c5c |
 | Four-state simulation | no control output unknown after reset | pass | `make four-state`, 51546e2 |
@@ -81,13 +79,15 @@ checks and targets check, and the hand-off views target.
 
 Open, each listed in `signoff/pending` or in the runs record:
 - the relay top's timing: -75.3 ps after the tree on 16 endpoints, from the core reset into the
-  configuration read data (top-cts-16, 49ee435), and -141.3 ps with hold -52.4 ps at global route
-  on 0307bd9 (top-grt-10); the global route of 49ee435 (top-grt-11) ends with 244 overflow, setup
-  -125.1 ps and hold -88.6 ps, paths not yet read; hold needs 13,903 buffers after the tree, against 3,857 in top-cts-13;
-- the relay top's detailed route: 38,631 violations after the first pass, mostly end-of-line
-  keep-outs and shorts on M2 and M3, with the router at 46.8 GB of the machine's 47 (top-route-5,
-  stopped); then its ECO stage (written, never run to the end), sign-off with `--record` and the
-  own checks (flat timing and skew from extracted parasitics, scan shift);
+  configuration read data (top-cts-18, 106888f), and at global route setup -104.0 ps and hold
+  -85.6 ps with 168 overflow (top-grt-14), where a probe with 3 congestion iterations in place of 30
+  kept setup at the tree's figure and hold at -26.4 ps (top-grt-12), so the detours in the south
+  relay's band are the first cause;
+- the relay top's detailed route: about 37,600 violations after the first pass, mostly end-of-line
+  keep-outs and shorts on M2 and M3, with the router at 44 to 47 GB of the machine's 47
+  (top-route-5 and top-route-6, stopped); then its ECO stage (written, never run to the end),
+  sign-off with `--record` and the own checks (flat timing and skew from extracted parasitics,
+  scan shift);
 - the top's production revision, release 1.0 and the top's record row; `signoff run --release`
   passes on both of the slice's configurations (release-slice-2 and release-slice-prod-1, f722843)
   and has not been tried on the top's, which have no routed database;
