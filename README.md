@@ -18,10 +18,11 @@ responses to a relay at the middle band, and the top's clock is a trunk placed b
 with the large clock gates cloned by place. Placement meets setup at ideal clocks (top-place-29,
 49ee435), and after the tree 16 endpoints miss by up to 75.3 ps with hold closed by 6,868 delay
 cells, 4.0% of the top's cell area (top-cts-18, 106888f). The relay top is still not routed: at
-global route it has 168 overflow, setup -104.0 ps and hold -85.6 ps (top-grt-14), and its detailed
-route has about 37,600 violations after the first pass, mostly on M2 and M3, where the top before the
-relays had 20,903, with the router at 44 GB of the machine's 47 (top-route-5 and top-route-6, both
-stopped). So the top's last routed database and sign-off report are those of the top before the
+global route it has 168 overflow, setup -104.0 ps and hold -85.6 ps (top-grt-14). Its detailed route
+converges (37,629 violations after the first pass and 6,209 after the second, top-route-7, at a peak
+of 45.7 GB of the machine's 47), but the two full routes were stopped in their second pass on a
+misread of the router's progress line (top-route-5, top-route-6), and the whole route did not fit in
+the session after that was found. So the top's last routed database and sign-off report are those of the top before the
 relays (top-route-4, SIGNOFF FAIL), and the top's production revision and release 1.0 have not been
 made.
 
@@ -48,7 +49,7 @@ Base revision. Figures name the run (see `runs/README.rst`) and the commit it ra
 | Top setup | 0 ps | +0.06 ps at placement (top-place-29); -75.3 ps after the tree (16 endpoints, the configuration read data from the core reset; top-cts-16 and top-cts-18); -104.0 ps at global route (top-grt-14) | top-place-29, 49ee435; top-cts-18 and top-grt-14, 106888f |
 | Hold buffers, base revision | under 10% of cell area in production | top 6,868 delay cells after the tree, 4.0% of its cell area, hold +10.0 ps at placement parasitics and -85.6 ps at global route (13,443 buffers, 5.5%, in top-cts-16); slice 1,778, 3.39% | top-cts-18 and top-grt-14, 106888f; slice-eco-2 |
 | Top global route | no overflow | 168 after 30 congestion iterations (244 in top-grt-11, 0 in top-grt-10 on 0307bd9) | top-grt-14, 106888f |
-| Top detailed route | no violations | 37,629 violations after the first pass (20,903 before the relays), stopped in the second pass at 28,646 and 44.4 GB at 6 threads | top-route-6, 106888f; top-route-5, 0307bd9 |
+| Top detailed route | no violations | 37,629 violations after the first pass and 6,209 after the second (20,903 after the first before the relays), peak 45.7 GB at 6 threads; the full route not yet run to its end | top-route-7 on top-grt-14's database, 106888f |
 | Top DRC, grid | no class of error beyond a stock block's | 221 M6.W.2 and 44 V7.M7.EN.1 markers in top-route-4, traced to the M5 to M8 via stacks; with eight rows of cuts the kit's deck finds none on the rebuilt grid | top-eco-2's trace, 1a7d7fe; in the flow from 63b135b |
 | Top sign-off, routed | SIGNOFF PASS | FAIL before the relays (21 checks passed; setup -269.7 ps, hold -62.5 ps, 2,434 slew pins, clocks, DRC) | top-route-4, 4ec9c5c |
 | Four-state simulation | no control output unknown after reset | pass | `make four-state`, 51546e2 |
@@ -83,9 +84,10 @@ Open, each listed in `signoff/pending` or in the runs record:
   -85.6 ps with 168 overflow (top-grt-14), where a probe with 3 congestion iterations in place of 30
   kept setup at the tree's figure and hold at -26.4 ps (top-grt-12), so the detours in the south
   relay's band are the first cause;
-- the relay top's detailed route: about 37,600 violations after the first pass, mostly end-of-line
-  keep-outs and shorts on M2 and M3, with the router at 44 to 47 GB of the machine's 47
-  (top-route-5 and top-route-6, stopped); then its ECO stage (written, never run to the end),
+- the relay top's detailed route: it converges (37,629 violations after the first pass, 6,209 after
+  the second, mostly end-of-line keep-outs and shorts on M2 and M3 along the strip's east edge,
+  top-route-7) at a peak of 45.7 GB, so it must run alone, and has not yet been run to its end;
+  then its ECO stage (written, never run to the end),
   sign-off with `--record` and the own checks (flat timing and skew from extracted parasitics,
   scan shift);
 - the top's production revision, release 1.0 and the top's record row; `signoff run --release`
