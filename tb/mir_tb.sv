@@ -1025,6 +1025,13 @@ module mir_tb;
     model.set_age(prescale, limit);
   endtask
 
+  // AGE_LIMIT alone, with the prescaler's period kept
+  task automatic set_age_limit(int limit);
+    model.set_age_start();
+    write_reg(REG_AGE_LIMIT, 32'(limit));
+    model.set_age(model.age_prescale, limit);
+  endtask
+
   // PORT_RESET as the bench knows it. A bit that is cleared stops the hold checks at once, and
   // one that is set starts them a few cycles after the write's response.
   task automatic write_port_reset(logic [7:0] mask);
@@ -2996,14 +3003,15 @@ module mir_tb;
   endtask
 
   // Each channel's tables, one injected single-bit error each: it is counted once or once per
-  // beat on its own channel only, and the next entry written is clean.
+  // beat on its own channel only, and the next entry written is clean. Nothing runs between two
+  // injections, so the counts read after one are the counts before the next.
   task automatic ecc_every_channel();
     mir_transaction t;
     logic [31:0] counts_before[CHANNELS];
     logic [31:0] counts_after[CHANNELS];
+    read_chstat(counts_before);
     for (int c = 0; c < CHANNELS; c++) begin
       for (int table_select = 0; table_select < 2; table_select++) begin
-        read_chstat(counts_before);
         write_reg(REG_ECC_INJECT, 32'(table_select * 16 + c));
         if (table_select == 0) t = read(c % 4, 5, fresh_address(c), 1);
         else t = write(c % 4, 5, fresh_address(c), 1);
@@ -3027,6 +3035,7 @@ module mir_tb;
             fail($sformatf("CHSTAT%0d counted %0d corrected errors for one injected into channel %0d", k, corrected, c));
           end
         end
+        counts_before = counts_after;
       end
     end
     if (flt_uncorrectable) fail("flt_uncorrectable counts_after single-bit errors");
@@ -3125,11 +3134,16 @@ module mir_tb;
 
   // Every entry of both tables of every channel in turn as the first one stuck, on all channels
   // at once. In round s the channels' entries 0 to s are taken by single-beat reads and writes to
-  // in-order targets, which answer 180 cycles after each AR and each WLAST until the releases
-  // start. Read s and write s are never answered, and the one of them that is caught
+  // in-order targets, which answer each AR and each WLAST after the round's latency until the
+  // releases start. Read s and write s are never answered, and the one of them that is caught
   // first must quarantine its channel within the window, while the other entries' responses
   // arrive during its wait. The other one starts at least 20 cycles later, so a first one that
-  // does not age shows as a late quarantine. The way entry s waits (its kind) is:
+  // does not age shows as a late quarantine. The initiators need about 2s cycles for the
+  // requests below entry s, so the targets answer 2s + 55 cycles after each AR and WLAST (2s + 70
+  // in the second pass, whose kinds 1 and 3 put 30 cycles between write s and read s), at most
+  // 180, and the lower entries are still allocated when entry s is granted. At one tick a cycle
+  // the window is 20 cycles longer, so their answers all come before the quarantine. The way
+  // entry s waits (its kind) is:
   //   0: read s is taken by the target and gets no data; write s has its data held back by the
   //      initiator until read s is at the port;
   //   1: write s sends its data and gets no B; read s comes 30 cycles after its WLAST;
@@ -3142,6 +3156,12 @@ module mir_tb;
   // initiator's queue. The target keeps the B of write s, so a release must wait for it. In the
   // last round of the first pass four younger reads and writes are stuck as well, allocated below
   // entry 63, and every answer must follow the allocation order.
+  function automatic int sweep_latency(int s, int pass);
+    int latency;
+    latency = 2 * s + ((pass == 0) ? 55 : 70);
+    return (latency < 180) ? latency : 180;
+  endfunction
+
   function automatic int sweep_kind(int s, int c, int pass);
     int partner;
     if (pass == 0) return 0;
@@ -3165,9 +3185,10 @@ module mir_tb;
     int kind[CHANNELS];
     bit waiting;
     longint start;
+    if (model.age_limit != sweep_latency(s, pass) + 20) set_age_limit(sweep_latency(s, pass) + 20);
     for (int c = 0; c < CHANNELS; c++) begin
       kind[c] = sweep_kind(s, c, pass);
-      target_latency[c] = 180;
+      target_latency[c] = sweep_latency(s, pass);
       target_stuck_read_tag[c] = s;
       target_stuck_b_tag[c] = s;
       model.watch_reads[c] = 1'b1;
@@ -3333,15 +3354,14 @@ module mir_tb;
     int late_expected[CHANNELS];
     restore_remap();
     set_inorder(8'hFF);
-    set_age(0, 200);
     for (int c = 0; c < CHANNELS; c++) begin
       late_count(c, late_before[c]);
       late_expected[c] = 0;
     end
     quarantine_allowed = 8'hFF;
 
-    // The prescaler finishes its old period of 1,024 cycles first.
-    cycles(1030);
+    // Entries that start before the prescaler's old period has run out are not judged.
+    while (cycle_count <= model.age_changed) @(posedge clk);
     for (int pass = 0; pass < 2; pass++) begin
       for (int s = 0; s < 64; s++) sweep_round(s, pass, late_expected);
     end
@@ -3794,6 +3814,10 @@ module mir_tb;
     end
     wait_idle();
     for (int c = 0; c < CHANNELS; c++) expect_reg(REG_CHSTAT + 12'(4 * c), 32'h0);
+
+    // One tick a cycle from here on. The model judges no entry until the prescaler's reset period
+    // of 1,024 cycles has run out, which then falls in the ECC case rather than in the entry sweep.
+    set_age(0, 255);
     ecc_every_channel();
     entry_sweep();
     walk_timing_case();
