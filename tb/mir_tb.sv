@@ -2013,11 +2013,11 @@ module mir_tb;
     restore_region(c);
 
     // Stuck with bursts partly returned: every read entry holds a 4-beat read that gets two
-    // beats, then the target stops. The window of 320 cycles lets all 64 reads have their two
-    // beats first, so each answer must count the beats already returned for its own entry. The
-    // answers of one initiator's reads come in allocation order, which is the order in which the
-    // reads reached the target port.
-    set_age(3, 80);
+    // beats, then the target stops. The window of 200 cycles lets all 64 reads have their two
+    // beats first, which takes them about 150 cycles, so each answer must count the beats already
+    // returned for its own entry. The answers of one initiator's reads come in allocation order,
+    // which is the order in which the reads reached the target port.
+    set_age(3, 50);
     quarantine_allowed = bit_c;
     target_r_beat_cap[c] = 2;
     target_b_gap[c] = 80;
@@ -2052,12 +2052,11 @@ module mir_tb;
     set_age(1, 32);
 
     // A remap entry written back to the quarantined channel keeps its value and sends its requests
-    // to the error responder.
-    cycles(100);
+    // to the error responder. A drain started again would rewrite it within its 64 cycles.
     word = model.remap_word(0);
     word[4 * c +: 4] = 4'(c);
     write_reg(REG_REMAP, word);
-    cycles(150);
+    cycles(80);
     expect_remap();
     t = read(c % 4, 14, address_in_region(fresh_page(0), 6'(c)), 0);
     wait_idle();
@@ -2154,7 +2153,7 @@ module mir_tb;
     logic [7:0] bit_c;
     c = 2;
     bit_c = 8'(1 << c);
-    set_age(3, 64);
+    set_age(3, 40);
     set_inorder(bit_c);
     quarantine_allowed = bit_c;
     late_count(c, late_before);
@@ -2267,17 +2266,17 @@ module mir_tb;
     mir_transaction filler[$];
     logic [7:0] bit_c;
     bit_c = 8'(1 << c);
-    set_age(3, 64);
+    set_age(3, 40);
     quarantine_allowed = bit_c;
 
-    // stuck read on c, about 256 cycles to its quarantine
+    // stuck read on c, about 160 cycles to its quarantine
     target_hold_responses[c] = 1'b1;
     stuck = read(1, 1, fresh_address(c), 0);
     wait_seen(stuck);
-    cycles(120);
+    cycles(80);
 
     // Fill the blocked slice's AR path from ini2 first, so that the slice grants nobody when
-    // ini0's reads reach the relay. Its own stuck entry starts about 120 cycles after c's.
+    // ini0's reads reach the relay. Its own stuck entry starts about 80 cycles after c's.
     target_hold_ar[blocked] = 1'b1;
     for (int n = 0; n < 8; n++) filler.push_back(read(2, n, fresh_address(blocked), 0));
     cycles(30);
@@ -2326,18 +2325,18 @@ module mir_tb;
     logic [7:0] bit_c;
     int beats_before;
     bit_c = 8'(1 << c);
-    set_age(3, 64);
+    set_age(3, 40);
     quarantine_allowed = bit_c;
 
-    // stuck read on c, about 256 cycles to its quarantine
+    // stuck read on c, about 160 cycles to its quarantine
     target_hold_responses[c] = 1'b1;
     stuck = read(1, 1, fresh_address(c), 0);
     wait_seen(stuck);
     beats_before = w_beats_taken[c];
-    cycles(120);
+    cycles(80);
 
     // The blocked slice fills its AW output stage and capture register with ini2's writes and
-    // then grants nobody. Its own stuck entry starts about 120 cycles after c's.
+    // then grants nobody. Its own stuck entry starts about 80 cycles after c's.
     target_hold_aw[blocked] = 1'b1;
     for (int n = 0; n < 8; n++) filler.push_back(write(2, n, fresh_address(blocked), 0));
     cycles(30);
@@ -2523,7 +2522,7 @@ module mir_tb;
   // used before on every channel. Once the earlier writes are answered, a stuck read quarantines
   // the channel.
   task automatic held_data_case();
-    set_age(3, 64);
+    set_age(3, 40);
     for (int round = 0; round < 4; round++) begin
       mir_transaction earlier[$];
       mir_transaction held[$];
@@ -3050,7 +3049,7 @@ module mir_tb;
     mir_transaction row[$];
     int c;
     logic [7:0] bit_c;
-    set_age(1, 32);
+    set_age(0, 32);
     for (int step = 0; step < 3 * CHANNELS; step++) begin
       int variant;
       variant = step % 3;
@@ -3086,7 +3085,7 @@ module mir_tb;
       model.watch_writes[c] = 1'b0;
       target_recovered(c);
       wait_targets_idle(bit_c);
-      cycles(20);
+      cycles(8);
       release_channels(bit_c, 1'b0, "release once the target took what it had held");
       quarantine_allowed = 8'h00;
       restore_region(c);
