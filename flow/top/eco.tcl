@@ -71,13 +71,21 @@ foreach {name value} $held {
 }
 
 # Setup, then hold at every loaded corner
+# Hold repair may use the kit's delay cells HB1xp67 to HB4xp67, as after the tree (top-cts-18: 6,868
+# cells, 4.0% of cell area, against 13,443 BUFx2 at 5.5%); they stay barred for every other repair.
 repair_timing -setup -setup_margin $::env(MIR_ECO_SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -verbose
+set mir_delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+if {[llength $mir_delay_cells] < 4} {
+  utl::error FLW 953 "the kit's LVT delay cells HB1xp67 to HB4xp67 were not found"
+}
+unset_dont_use $mir_delay_cells
 repair_timing -hold -hold_margin $::env(MIR_ECO_HOLD_MARGIN) -verbose
 
 # Hold leftovers
 # repair_timing -hold can stop with a few endpoints still short (RSZ-0064). Each of them gets a
 # hold buffer right at its pin, as long as its setup slack can pay for one.
-set hold_buffer [lindex $::env(HOLD_BUF_CELL) 0]
+# The leftovers get the largest delay cell.
+set hold_buffer HB4xp67_ASAP7_75t_L
 for {set round 0} {$round < 3} {incr round} {
   # Path ends die with the next timing update, so their pins are named first.
   set short {}
@@ -96,6 +104,7 @@ for {set round 0} {$round < 3} {incr round} {
   utl::report "Hold round $round: [llength $short] endpoints short, $inserted buffers"
   if {$inserted == 0} break
 }
+set_dont_use $mir_delay_cells
 eco_report after
 
 # Legalize only what changed
