@@ -60,7 +60,7 @@ prod-slice: prod-slice-1
 	$(STAMP) record $(SLICE_PROD_RESULTS)/prod2.stamp $(SLICE_PROD_OUT) -- $(SLICE_PROD2_IN)
 
 # Top ECO in the same two rounds, prod1 and prod, timed with the slice's production views
-TOP_PROD_BASE ?= $(TOP_RESULTS)
+TOP_PROD_BASE ?= $(TOP_ECO_RESULTS)
 TOP_PROD1_RESULTS = $(TOP_WORK)/results/asap7/mir_top/prod1
 TOP_PROD_RESULTS = $(TOP_WORK)/results/asap7/mir_top/prod
 TOP_PROD_SDC = $(MIR_ROOT)/constraints/mir_top.prod.func.sdc
@@ -86,7 +86,7 @@ TOP_PROD_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(MIR_ROOT)/flow/top/confi
 	NUM_CORES=$(PROD_THREADS) DONT_USE_CELLS="$(TOP_DONT_USE)" SDC_FILE=$(TOP_PROD_SDC) \
 	MIR_SLICE_VIEWS=$(TOP_PROD_SLICE_VIEWS) MIR_SLICE_GDS=$(SLICE_PROD_RESULTS)/6_final.gds
 
-prod-top-1: finish-top views-mir_slice-prod
+prod-top-1: eco-top views-mir_slice-prod
 	mkdir -p $(TOP_PROD1_RESULTS)
 	$(TOP_STAMP) check $(TOP_PROD1_RESULTS)/prod.stamp $(TOP_PROD1_OUT) -- $(TOP_PROD1_IN)
 	if ! ls $(TOP_PROD1_OUT) > /dev/null 2>&1; then \
@@ -155,8 +155,8 @@ views-mir_slice-prod: prod-slice
 	  "$(VIEW_SLICE_MACROS)" $(addprefix $(MIR_ROOT)/constraints/,mir_slice.func.sdc mir_slice.shift.sdc \
 	  mir_slice.prod.func.sdc mir_slice.prod.shift.sdc)
 
-views-mir_top-base: finish-top views-mir_slice-base
-	$(WRITE_VIEWS) mir_top $(TOP_RESULTS) $(VIEWS)/mir_top/base $(TOP_SDC) \
+views-mir_top-base: eco-top views-mir_slice-base
+	$(WRITE_VIEWS) mir_top $(TOP_ECO_RESULTS) $(VIEWS)/mir_top/base $(TOP_SDC) \
 	  "$(call VIEW_TOP_MACROS,base)" $(addprefix $(MIR_ROOT)/constraints/,mir_top.func.sdc mir_top.shift.sdc)
 
 views-mir_top-prod: prod-top views-mir_slice-prod

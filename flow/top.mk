@@ -149,8 +149,8 @@ picture-top: place-top
 	PICTURE_ODB=$(TOP_RESULTS)/3_place.odb PICTURE_PNG=$(TOP_WORK)/mir_top_placed.png \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init $(MIR_ROOT)/flow/top/picture.tcl
 
-# Layout picture of the finished top, from its GDS
-picture-top-final: finish-top
-	BOX="$$(awk '/^DIEAREA/ { print $$3 / 1000, $$4 / 1000, $$7 / 1000, $$8 / 1000; exit }' $(TOP_RESULTS)/6_final.def)" \
-	  GDS=$(TOP_RESULTS)/6_final.gds PNG=$(TOP_WORK)/mir_top_final.png WIDTH=180 \
+# Layout picture of the finished top (after its post-route ECO), from its GDS
+picture-top-final: eco-top
+	BOX="$$(awk '/^DIEAREA/ { print $$3 / 1000, $$4 / 1000, $$7 / 1000, $$8 / 1000; exit }' $(TOP_ECO_RESULTS)/6_final.def)" \
+	  GDS=$(TOP_ECO_RESULTS)/6_final.gds PNG=$(TOP_WORK)/mir_top_final.png WIDTH=180 \
 	  klayout -zz -r $(MIR_ROOT)/flow/common/gds_picture.py

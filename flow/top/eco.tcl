@@ -118,9 +118,12 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+# New cells inside a fence belong to no group and must leave it, which takes more than the
+# legalizer's default reach from the middle of a relay fence (DPL-0036 in top-cts-7), so the reach
+# is the one after the tree.
 source $::env(MIR_ROOT)/flow/top/east_column.tcl
 mir_east_absorb
-detailed_placement
+detailed_placement -max_displacement {500 300}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
