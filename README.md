@@ -36,7 +36,7 @@ Base revision. Figures name the run (see `runs/README.rst`) and the commit it ra
 | Response rate per initiator port | at least 1.0 a cycle | 1.000 | bench `+test=workload`, 88f61cf |
 | Request latency, inner / outer slices | at most 7 cycles | 5 / 6 without contention; at most 7 with writes alternating between channels (review case DR-19, 0.256 writes a cycle) | bench `+test=workload` and `+test=wdata`, 88f61cf |
 | Response latency | at most 7 cycles | 5 | bench, 88f61cf |
-| Bench runs | all pass, under 40 s | 16 of 16 items pass; 27.8 s for the twelve runs on a lightly loaded machine (bench-9, against 31.6 s in bench-8 a minute before), 30.9 s on db59dc3 (bench-4); the 40 s limit is not shown to hold on a loaded machine (38.2 to 45.7 s in bench-5's pairs before the change) | `signoff --only lock,design,bench`, bench-8 (65cc034) and bench-9 (faf9c06); bench-4, bench-5 |
+| Bench runs | all pass, under 40 s | 16 of 16 items pass; 29.4 s for the twelve runs with the top's detailed route at 6 threads beside them (bench-10), 27.8 s on a lightly loaded machine (bench-9, against 31.6 s in bench-8 a minute before); 38.2 to 45.7 s in bench-5's pairs before the shorter waits | `signoff --only lock,design,bench`, bench-10 (d1c0ec9, bench as in faf9c06), bench-8 (65cc034), bench-9 (faf9c06); bench-5 |
 | Line and branch coverage, mutants | 90%; 85% / 70% caught | lines 100%, branches 98.79%; top draw 96.7% / control 100% (survivor: 0, the allocation counter's reset value, which the ports cannot show) | bench-q1, 0307bd9 |
 | Review cases DR-19 to DR-26 | each tested | DR-19, DR-21, DR-22 pass; DR-26 failed at the top's global route (relays moved since, open) | bench on 88f61cf; top-grt-7; see the review table |
 | Slice sign-off | SIGNOFF PASS | PASS, 28 checks: setup +3.9 ps, output budget +116.1 ps, hold +10.6 ps; the row in `runs/signoff.csv` written again with the relay spine's latencies | slice-budget-1 on slice-eco-2's database, d639a3d; slice-record-2 and release-slice-2 (`--release`, 29 checks), f722843 |
@@ -93,9 +93,8 @@ Open, each listed in `signoff/pending` or in the runs record:
 - the top's production revision, release 1.0 and the top's record row; `signoff run --release`
   passes on both of the slice's configurations (release-slice-2 and release-slice-prod-1, f722843)
   and has not been tried on the top's, which have no routed database;
-- the bench's runs take 27.8 s on a lightly loaded machine (bench-9) but took 38 to 46 s with a
-  layout run beside them before the shorter waits (bench-5, bench-q1), so the 40 s limit is not
-  shown to hold on a loaded machine; the write queues' count is checked only where its compare with two reaches the ports;
+- the bench's runs take 29.4 s with the top's detailed route beside them (bench-10); a heavier load
+  was not tried; the write queues' count is checked only where its compare with two reaches the ports;
 - the slice's production ECO takes about two hours, most of it in a detailed route that visits the
   whole slice for a few hundred nets.
 
