@@ -104,6 +104,33 @@ for {set round 0} {$round < 3} {incr round} {
   utl::report "Hold round $round: [llength $short] endpoints short, $inserted buffers"
   if {$inserted == 0} break
 }
+
+# Reset inputs in scan shift
+# The tester's budget in shift mode gives rst_n and rst_cfg_n a minimum input delay of 0 at the
+# registers' mean clock arrival, and their synchronizers' flops are clocked later than that mean,
+# so removal missed at every corner in top-route-8's sign-off (rst_n into u_rst_core by 64 ps at FF
+# and 103 ps at SS, rst_cfg_n into u_rst_cfg_core and u_rst_cfg by up to 57 ps at FF). The pins
+# wire straight into the flops' reset pins. Functional mode times no hold from either input (the
+# release is synchronized), so the repair above cannot see these checks. Each input gets four
+# HB4xp67 in front of its loads: about 118 ps at FF (29.6 ps each, measured on the slice's routed
+# database), against the 74 ps that the worst miss and a 10 ps margin need; the functional bound on
+# the reset inputs (1,176 ps and 2,352 ps from the pin) and shift mode's 10 ns leave room for them.
+set reset_delay_cells 4
+foreach port {rst_n rst_cfg_n} {
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    utl::error FLW 954 "reset input $port is missing or unconnected"
+  }
+  set loads [get_pins -quiet -of_objects [get_nets [[$bterm getNet] getName]] -filter "direction == input"]
+  if {[llength $loads] == 0} {
+    utl::error FLW 955 "reset input $port drives no cell"
+  }
+  for {set i 0} {$i < $reset_delay_cells} {incr i} {
+    insert_buffer -buffer_cell $hold_buffer -load_pins $loads \
+      -buffer_name mir_eco_${port}_delay_$i -net_name mir_eco_${port}_delay_net_$i
+  }
+  utl::report "Reset input $port: $reset_delay_cells delay cells in front of [llength $loads] pins"
+}
 set_dont_use $mir_delay_cells
 eco_report after
 
