@@ -197,6 +197,10 @@ foreach net [dict values $changed] {
 utl::report "[dict size $changed] nets to route again"
 global_route -end_incremental -congestion_iterations 30 -allow_congestion -verbose
 
+# The router visits the whole top even for a few thousand nets, and with the session's timing data
+# beside it top-eco-3 grew to 49 GB at 6 threads in its first pass and was killed for memory. The
+# route stage's own peak at 6 threads was 45 GiB (top-route-8), so the ECO routes at fewer threads.
+set_thread_count $::env(MIR_ECO_DRT_THREADS)
 source_step_tcl PRE DETAIL_ROUTE
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
   -droute_end_iter $::env(MIR_ECO_DRT_ITERATIONS) -verbose 1
