@@ -197,22 +197,11 @@ foreach net [dict values $changed] {
 utl::report "[dict size $changed] nets to route again"
 global_route -end_incremental -congestion_iterations 30 -allow_congestion -verbose
 
-# The router visits the whole top even for a few thousand nets, and with the session's timing data
-# beside it top-eco-3 grew to 49 GB at 6 threads in its first pass and was killed for memory. The
-# route stage's own peak at 6 threads was 45 GiB (top-route-8), so the ECO routes at fewer threads.
-set_thread_count $::env(MIR_ECO_DRT_THREADS)
-source_step_tcl PRE DETAIL_ROUTE
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
-  -droute_end_iter $::env(MIR_ECO_DRT_ITERATIONS) -verbose 1
-if {![design_is_routed]} {
-  utl::error FLW 952 "the ECO left unrouted nets"
-}
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+# The detailed route runs in a session of its own (flow/top/eco_route.tcl). In top-route-8 the
+# router's first pass over the whole top took it from 4.8 to 42.3 GB, which it kept to the end, and
+# top-eco-4, which routed in this session beside its timing data, reached 49 GB at 6 threads and
+# was killed for memory. The route guides and
+# the constraints go with the database.
+write_guides $::env(RESULTS_DIR)/5_4_eco.guide
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_grt.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_4_eco_grt.sdc
