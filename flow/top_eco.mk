@@ -12,7 +12,7 @@ TOP_ECO_CORNERS = WC TC BC
 TOP_ECO_TC_LIBS = $$(TC_NLDM_LIB_FILES) $(TOP_SLICE_VIEWS)/mir_slice_tt.lib
 
 TOP_ECO_IN = $(addprefix $(TOP_RESULTS)/,6_final.odb 6_final.sdc) $(TOP_SDC) $(TOP_SETTINGS) \
-	$(TOP_SLICE_VIEWS)/mir_slice_tt.lib $(TOP_FLOW_DIR)/eco.tcl $(TOP_FLOW_DIR)/eco_route.tcl $(TOP_FLOW_DIR)/east_column.tcl $(TOP_FLOW_DIR)/layer_rc.tcl \
+	$(TOP_SLICE_VIEWS)/mir_slice_tt.lib $(TOP_FLOW_DIR)/eco.tcl $(TOP_FLOW_DIR)/eco_route.tcl $(TOP_FLOW_DIR)/clock_slew.tcl $(TOP_FLOW_DIR)/east_column.tcl $(TOP_FLOW_DIR)/layer_rc.tcl \
 	$(MIR_ROOT)/flow/common/dont_use.tcl $(SLICE_ECO)/6_final.gds \
 	"=$(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_DRT_ITERATIONS) $(TOP_ECO_CORNERS) $(TOP_ECO_DRT_THREADS)"
 TOP_ECO_OUT = $(addprefix $(TOP_ECO_RESULTS)/,5_route.odb 5_route.sdc 6_1_fill.odb 6_1_fill.sdc 6_final.odb 6_final.sdc \

@@ -70,6 +70,15 @@ foreach {name value} $held {
   set_case_analysis $value [get_ports $name]
 }
 
+# Clock pins over the aim at the worst loaded corner, which is the slow one (see clock_slew.tcl).
+# Sign-off holds clock pins to 60 ps at TT, and top-route-8's pins read 1.05 to 1.13 times their TT
+# slew at SS, so a pin over 60 ps at TT is over 63 ps at SS. An aim of 55 ps (top-eco-probe-1) put
+# buffers on 28 leaves with 181 pins, most of them leaves of u_slice5's gated tap that pass at TT,
+# and setup after repair fell from 0.0 to -34.6 ps by the resizer's estimate.
+source $::env(MIR_ROOT)/flow/top/clock_slew.tcl
+set clock_buffers [mir_fix_clock_slew 62 BUFx12f_ASAP7_75t_L]
+utl::report "Clock slew: $clock_buffers buffers"
+
 # Setup, then hold at every loaded corner
 # Hold repair may use the kit's delay cells HB1xp67 to HB4xp67, as after the tree (top-cts-18: 6,868
 # cells, 4.0% of cell area, against 13,443 BUFx2 at 5.5%); they stay barred for every other repair.
