@@ -8,23 +8,22 @@ ingress, two compared steering copies, the ordering tracker, the drain controlle
 crossbar; eight copies of the hardened slice `mir_slice` each hold two 1R1W 128x64 SRAM tables under
 SEC-DED.
 
-<img src="runs/mir_top_final.png" width="90" alt="mir_top from its GDS (top-route-4, before the relays)"> <img src="runs/mir_slice_final.png" width="260" alt="mir_slice after its ECO (slice-eco-2)">
+<img src="runs/mir_top_final.png" width="90" alt="mir_top from its GDS (top-route-8, the relay top before its ECO)"> <img src="runs/mir_slice_final.png" width="260" alt="mir_slice after its ECO (slice-eco-2)">
 
 The design is **not signed off**. The slice signs off in both revisions: the base revision under
 the port budgets of the amended spine (SIGNOFF PASS, slice-budget-1) and the production revision
 after its two-round timing ECO (SIGNOFF PASS, slice-prod-4). The top was redesigned after its first
 full pass: the outer slice pairs take their requests from relay queues, every slice hands its
 responses to a relay at the middle band, and the top's clock is a trunk placed by our own script
-with the large clock gates cloned by place. Placement meets setup at ideal clocks (top-place-29,
-49ee435), and after the tree 16 endpoints miss by up to 75.3 ps with hold closed by 6,868 delay
-cells, 4.0% of the top's cell area (top-cts-18, 106888f). The relay top is still not routed: at
-global route it has 168 overflow, setup -104.0 ps and hold -85.6 ps (top-grt-14). Its detailed route
-converges (37,629 violations after the first pass and 6,209 after the second, top-route-7, at a peak
-of 45.7 GB of the machine's 47), but the two full routes were stopped in their second pass on a
-misread of the router's progress line (top-route-5, top-route-6), and the whole route did not fit in
-the session after that was found. So the top's last routed database and sign-off report are those of the top before the
-relays (top-route-4, SIGNOFF FAIL), and the top's production revision and release 1.0 have not been
-made.
+with the large clock gates cloned by place. The relay top is routed to GDS with no router
+violations (top-route-8, 5f3c224, flow as in 106888f). Its sign-off (top-route-8c) passes 25 checks,
+among them drc on the windows it drew, levels, goals, lvs, ir, gatesim and port register skew, and
+leaves open setup (-151.1 ps at SS), hold (-61.5 ps at FF), removal of the reset inputs in shift
+mode, 4,569 slew pins, 26 clock pins over 60 ps at TT and the record row, each listed in
+`signoff/pending`. The post-route ECO that repairs these (setup to 0.0 ps and hold to +6.7 ps by
+the resizer's estimate, top-eco-5) cannot yet be routed on this machine: its detailed route grew to
+49 GB twice and was killed for memory (top-eco-4, top-eco-5). So the top's production revision and
+release 1.0 have not been made.
 
 ## Targets and results
 
@@ -44,14 +43,17 @@ Base revision. Figures name the run (see `runs/README.rst`) and the commit it ra
 | Slice die area | at most 8,500 um2 | 8,324 um2 (93.42 x 89.10 um) | slice-route-2, 991c2f5 |
 | Top cells (own logic) | about 46,000, at most 91,950 | 74,469 with the relays and the per-lane `INORDER` (45,936 before the relays) | flow synthesis of top-place-28, 0307bd9 |
 | Top die area | at most 137,000 um2 | 131,000 um2 (170 x 772 um) | top-place-21, 63b135b |
-| Top clock, skew across the hierarchy | within 100 ps (aim 60) | registers of both levels 394.0 to 471.7 ps at placement parasitics (77.7 ps, the slices' own 72 ps inside it), with the large clock gates cloned by place; flat figures from extracted parasitics not yet measured | top-cts-16, 49ee435 |
-| `clk` against `clk_cfg` at the crossing registers | within 30 ps | -9.6 ps | top-cts-16, 49ee435 |
-| Top setup | 0 ps | +0.06 ps at placement (top-place-29); -75.3 ps after the tree (16 endpoints, the configuration read data from the core reset; top-cts-16 and top-cts-18); -104.0 ps at global route (top-grt-14) | top-place-29, 49ee435; top-cts-18 and top-grt-14, 106888f |
-| Hold buffers, base revision | under 10% of cell area in production | top 6,868 delay cells after the tree, 4.0% of its cell area, hold +10.0 ps at placement parasitics and -85.6 ps at global route (13,443 buffers, 5.5%, in top-cts-16); slice 1,778, 3.39% | top-cts-18 and top-grt-14, 106888f; slice-eco-2 |
+| Top clock, skew across the hierarchy | within 100 ps (aim 60) | flat, from extracted parasitics: 127.7 ps at SS and 110.0 ps at FF over 48,272 sinks, the latest behind the slow leaf nets of the clock pin slew row (top-route-8); 77.7 ps at placement parasitics after the tree (top-cts-16) | `make hier-checks` on top-route-8, 5f3c224; top-cts-16, 49ee435 |
+| Top clock pin slew at TT, port register skew | at most 60 ps; sign-off's limit | 115.3 ps, 26 of 16,243 pins over 60 ps, on leaf nets whose driver lies far from its loads (the ECO's clock-slew step, from a1ab4f3, is not yet routed); port register skew passes | top-route-8c |
+| `clk` against `clk_cfg` at the crossing registers | within 30 ps | -9.6 ps between the two clocks at the crossings after the tree (top-cts-16); flat, the crossing registers of both clocks lie within 80.5 ps at SS and 89.6 ps at FF (top-route-8) | top-cts-16, 49ee435; `make hier-checks` on top-route-8 |
+| Top setup | 0 ps | -151.1 ps at SS routed (1,184 endpoints, split lanes through `u_steer_b`; flat the same), 0.0 ps after the ECO's repair by the resizer's estimate, not routed; -104.0 ps at global route (top-grt-14), -75.3 ps after the tree (top-cts-18), +0.06 ps at placement (top-place-29) | top-route-8c on 5f3c224; top-eco-5, 1fc3d61; 106888f; 49ee435 |
+| Top slew and capacitance | 150 ps on data nets | 4,569 pins over at SS (the clock gates' enables in `u_split/g_lane[4].u_queue` at 824 ps), one capacitance pin; 183 left after the ECO's repair by estimate, not routed | top-route-8c; top-eco-5 |
+| Removal of the reset inputs in shift mode | 0 ps | -102.8 ps at SS from `rst_n` and `rst_cfg_n` into their synchronizers; the ECO puts four delay cells in front of each (from f78c9c2), not routed | top-route-8c |
+| Hold buffers, base revision | under 10% of cell area in production | top 6,868 delay cells after the tree, 4.0% of its cell area; routed hold -61.5 ps at FF in sign-off and -70.6 ps flat (top-route-8), which the ECO repairs by estimate; slice 1,778, 3.39% | top-cts-18, 106888f; top-route-8c; slice-eco-2 |
 | Top global route | no overflow | 168 after 30 congestion iterations (244 in top-grt-11, 0 in top-grt-10 on 0307bd9) | top-grt-14, 106888f |
-| Top detailed route | no violations | 37,629 violations after the first pass and 6,209 after the second (20,903 after the first before the relays), peak 45.7 GB at 6 threads; the full route not yet run to its end | top-route-7 on top-grt-14's database, 106888f |
-| Top DRC, grid | no class of error beyond a stock block's | 221 M6.W.2 and 44 V7.M7.EN.1 markers in top-route-4, traced to the M5 to M8 via stacks; with eight rows of cuts the kit's deck finds none on the rebuilt grid | top-eco-2's trace, 1a7d7fe; in the flow from 63b135b |
-| Top sign-off, routed | SIGNOFF PASS | FAIL before the relays (21 checks passed; setup -269.7 ps, hold -62.5 ps, 2,434 slew pins, clocks, DRC) | top-route-4, 4ec9c5c |
+| Top detailed route | no violations | 0 after seven passes, 81 minutes at 6 threads, router peak 46.0 GB (top-route-8); the ECO's route was killed for memory at 49 GB (top-eco-4, top-eco-5) | top-route-8 on top-grt-14's database, 5f3c224; 1fc3d61 |
+| Top DRC, grid | no class of error beyond a stock block's | nothing to judge in the 266 of 1,326 windows drawn (90,046 markers in 19 rules that stock blocks break too); the grid's via stacks of 63b135b hold | top-route-8c |
+| Top sign-off, routed | SIGNOFF PASS | FAIL on a stale pending row (drc, since removed), OPEN otherwise: 25 checks pass; slack, clocks, electrical and record open | top-route-8c on top-route-8, d27b720 |
 | Four-state simulation | no control output unknown after reset | pass | `make four-state`, 51546e2 |
 | Ordering models | pass within five minutes each | pass, 74 s and 97 s | `make model`, 51546e2 |
 
@@ -74,25 +76,27 @@ ordering models, the RTL of both levels at full size with the relays, the testbe
 reference model and latency figures per slice position, constraints for both modes and levels, the
 slice through routing, its ECO, GDS and a passing sign-off report, the slice's production
 revision (two ECO rounds, SIGNOFF PASS, views), the top's designed clock trunk with cloned clock
-gates and its balance step, the relays' write-side steering case and the W queue probes in the bench, the east column's fence, the test nets' buffer trees, the grid's via stacks, the top's post-route ECO stage
-(written, not yet run to the end), the production revision's configurations, ECO script, share
+gates and its balance step, the relays' write-side steering case and the W queue probes in the bench, the east column's fence, the test nets' buffer trees, the grid's via stacks (clean in the routed
+top's DRC windows), the relay top routed to GDS with its sign-off report (top-route-8c), the top's
+post-route ECO stage (its repair runs; its route does not fit in memory), the production revision's configurations, ECO script, share
 checks and targets check, and the hand-off views target.
 
 Open, each listed in `signoff/pending` or in the runs record:
-- the relay top's timing: -75.3 ps after the tree on 16 endpoints, from the core reset into the
-  configuration read data (top-cts-18, 106888f), and at global route setup -104.0 ps and hold
-  -85.6 ps with 168 overflow (top-grt-14), where a probe with 3 congestion iterations in place of 30
-  kept setup at the tree's figure and hold at -26.4 ps (top-grt-12), so the detours in the south
-  relay's band are the first cause;
-- the relay top's detailed route: it converges (37,629 violations after the first pass, 6,209 after
-  the second, mostly end-of-line keep-outs and shorts on M2 and M3 along the strip's east edge,
-  top-route-7) at a peak of 45.7 GB, so it must run alone, and has not yet been run to its end;
-  then its ECO stage (written, never run to the end),
-  sign-off with `--record` and the own checks (flat timing and skew from extracted parasitics,
-  scan shift);
+- the relay top's timing, slew and clock pin slew after routing (top-route-8c): setup -151.1 ps
+  at SS on the split lanes' paths through `u_steer_b`, 77 ps of the worst one the spread between two
+  clock taps; hold -61.5 ps at FF; removal of the reset inputs in shift mode; 4,569 slew pins;
+  26 clock pins over 60 ps at TT; flat skew 127.7 ps at SS and 110.0 ps at FF (hier-checks);
+- the top's post-route ECO: its repair reaches setup 0.0 ps and hold +6.7 ps by the resizer's
+  estimate, adds delay cells on the reset inputs and buffers beside slow clock loads, but its
+  detailed route grew to 49 GB in its first pass, in the ECO's session at 6 threads (top-eco-4)
+  and in a session of its own at 4 threads (top-eco-5), and was killed for memory on this 47 GB
+  machine. The full route of the same top peaks at 46.0 GB. A likely cause, not yet shown, is that
+  new and moved cells land under wires of nets that are not rerouted; repair before the detailed
+  route, with global-route parasitics, would leave the post-route ECO little to do;
+- the top's scan shift through every chain on the routed top (`make scan-top`; see runs);
 - the top's production revision, release 1.0 and the top's record row; `signoff run --release`
   passes on both of the slice's configurations (release-slice-2 and release-slice-prod-1, f722843)
-  and has not been tried on the top's, which have no routed database;
+  and has not been tried on the top's, whose base revision is not closed;
 - the bench's runs take 29.4 s with the top's detailed route beside them (bench-10); a heavier load
   was not tried; the write queues' count is checked only where its compare with two reaches the ports;
 - the slice's production ECO takes about two hours, most of it in a detailed route that visits the
