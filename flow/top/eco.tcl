@@ -142,6 +142,10 @@ foreach port {rst_n rst_cfg_n} {
 }
 set_dont_use $mir_delay_cells
 eco_report after
+# The worst setup paths after repair at the slow corner, so that a miss can be traced to its cause
+set slow_corner [lindex $::env(CORNERS) 0]
+report_checks -path_delay max -corner $slow_corner -group_path_count 10 -endpoint_path_count 1 -format end
+report_checks -path_delay max -corner $slow_corner -fields {slew cap fanout} -digits 1
 
 # Legalize only what changed
 # Cells that kept their master and place are locked, so that only new and resized cells move.
