@@ -86,9 +86,11 @@ Open, each listed in `signoff/pending` or in the runs record:
   at SS on the split lanes' paths through `u_steer_b`, 77 ps of the worst one the spread between two
   clock taps; hold -61.5 ps at FF; removal of the reset inputs in shift mode; 4,569 slew pins;
   26 clock pins over 60 ps at TT; flat skew 127.7 ps at SS and 110.0 ps at FF (hier-checks);
-- the top's post-route ECO: its repair reaches setup 0.0 ps and hold +6.7 ps by the resizer's
-  estimate, adds delay cells on the reset inputs and buffers beside slow clock loads, but its
-  detailed route grew to 49 GB in its first pass, in the ECO's session at 6 threads (top-eco-4)
+- the top's post-route ECO: its repair reached setup 0.0 ps and hold +6.7 ps by the resizer's
+  estimate (top-eco-5); with the clock-slew step added, -34.6 ps remains on the north relay's AW
+  head registers, where hold repair put its delay cell on the long path from `u_slice7`'s grant
+  as well as on the short one from the tail register that the relay's own clock gates make short
+  (top-eco-probe-3). Its detailed route grew to 49 GB in its first pass, in the ECO's session at 6 threads (top-eco-4)
   and in a session of its own at 4 threads (top-eco-5), and was killed for memory on this 47 GB
   machine. The full route of the same top peaks at 46.0 GB. A likely cause, not yet shown, is that
   new and moved cells land under wires of nets that are not rerouted; repair before the detailed
