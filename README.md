@@ -95,7 +95,8 @@ Open, each listed in `signoff/pending` or in the runs record:
   machine. The full route of the same top peaks at 46.0 GB. A likely cause, not yet shown, is that
   new and moved cells land under wires of nets that are not rerouted; repair before the detailed
   route, with global-route parasitics, would leave the post-route ECO little to do;
-- the top's scan shift through every chain on the routed top (`make scan-top`; see runs);
+- the top's scan shift through every chain on the routed relay top: its model's compile had not
+  ended after 84 minutes of CPU time and was stopped (scan-route-8);
 - the top's production revision, release 1.0 and the top's record row; `signoff run --release`
   passes on both of the slice's configurations (release-slice-2 and release-slice-prod-1, f722843)
   and has not been tried on the top's, whose base revision is not closed;
