@@ -34,7 +34,7 @@ SLICE_PROD2_IN = $(addprefix $(SLICE_PROD1_RESULTS)/,6_final.odb 6_final.spef) $
 SLICE_PROD_OUT = $(addprefix $(SLICE_PROD_RESULTS)/,5_route.odb 5_route.sdc 6_1_fill.odb 6_1_fill.sdc 6_final.odb \
 	6_final.sdc 6_final.v 6_final.def 6_final.spef 6_final.gds)
 
-.PHONY: prod-slice prod-slice-1 prod-estimate-gap-slice prod-top prod-top-1 prod-shares-slice prod-shares-top prod-targets-check views
+.PHONY: prod-slice prod-slice-1 prod-estimate-gap-slice prod-top prod-shares-slice prod-shares-top prod-targets-check views
 
 prod-slice-1: eco-slice
 	$(STAMP) check $(SLICE_PROD1_RESULTS)/prod.stamp $(SLICE_PROD1_OUT) -- $(SLICE_PROD1_IN)
@@ -59,57 +59,51 @@ prod-slice: prod-slice-1
 	fi
 	$(STAMP) record $(SLICE_PROD_RESULTS)/prod2.stamp $(SLICE_PROD_OUT) -- $(SLICE_PROD2_IN)
 
-# Top ECO in the same two rounds, prod1 and prod, timed with the slice's production views
+# Top ECO in one round, in the variant prod: the slice's second round (setup, slew and hold) on the
+# base revision's routed top with its extracted parasitics, timed with the slice's production views,
+# with hold on short branches first and no route in its session (flow/top/eco_prod.tcl). Every
+# signal net is routed again, globally and in detail, in sessions of their own (flow/top/eco_grt.tcl,
+# flow/top/eco_route.tcl), as in
+# the base revision's ECO: an incremental route of the top did not fit in the machine's memory, and
+# each full route takes about 80 minutes and 46 GB, so the top gets one round where the slice gets
+# two. Its slew margin is the slice's second round's.
 TOP_PROD_BASE ?= $(TOP_ECO_RESULTS)
-TOP_PROD1_RESULTS = $(TOP_WORK)/results/asap7/mir_top/prod1
 TOP_PROD_RESULTS = $(TOP_WORK)/results/asap7/mir_top/prod
 TOP_PROD_SDC = $(MIR_ROOT)/constraints/mir_top.prod.func.sdc
 TOP_PROD_SLICE_VIEWS = $(MIR_ROOT)/build/views/mir_slice/prod
+TOP_PROD_SETUP_MARGIN = 10
 TOP_PROD_SLEW_MARGIN = 20
 TOP_PROD_HOLD_MARGIN = 10
 TOP_PROD_VIEWS_IN = $(TOP_PROD_SDC) $(TOP_SDC) $(TOP_SETTINGS) \
 	$(addprefix $(TOP_PROD_SLICE_VIEWS)/,mir_slice_ss.lib mir_slice_ff.lib mir_slice.lef) $(SLICE_PROD_RESULTS)/6_final.gds \
 	$(MIR_ROOT)/flow/top/layer_rc.tcl
-TOP_PROD1_IN = $(addprefix $(TOP_PROD_BASE)/,6_final.odb 6_final.spef) $(TOP_PROD_VIEWS_IN) \
-	$(MIR_ROOT)/flow/common/eco_prod.tcl "=$(TOP_PROD_SLEW_MARGIN) $(TOP_PROD_HOLD_MARGIN)"
-TOP_PROD1_OUT = $(addprefix $(TOP_PROD1_RESULTS)/,5_route.odb 5_route.sdc 6_1_fill.odb 6_1_fill.sdc 6_final.odb \
-	6_final.sdc 6_final.v 6_final.def 6_final.spef 6_final.gds)
-TOP_PROD2_SETUP_MARGIN = 10
-TOP_PROD2_SLEW_MARGIN = 20
-TOP_PROD2_HOLD_MARGIN = 10
-TOP_PROD2_IN = $(addprefix $(TOP_PROD1_RESULTS)/,6_final.odb 6_final.spef) $(TOP_PROD_VIEWS_IN) \
-	$(MIR_ROOT)/flow/common/eco_prod_timing.tcl \
-	"=$(TOP_PROD2_SETUP_MARGIN) $(TOP_PROD2_SLEW_MARGIN) $(TOP_PROD2_HOLD_MARGIN)"
+TOP_PROD_IN = $(addprefix $(TOP_PROD_BASE)/,6_final.odb 6_final.spef) $(TOP_PROD_VIEWS_IN) \
+	$(TOP_FLOW_DIR)/eco_prod.tcl $(TOP_FLOW_DIR)/hold_branch.tcl $(MIR_ROOT)/flow/common/eco_prod_timing.tcl \
+	$(MIR_ROOT)/flow/common/dont_use.tcl $(TOP_FLOW_DIR)/eco_grt.tcl $(TOP_FLOW_DIR)/eco_route.tcl \
+	"=$(TOP_PROD_SETUP_MARGIN) $(TOP_PROD_SLEW_MARGIN) $(TOP_PROD_HOLD_MARGIN) $(TOP_ECO_DRT_ITERATIONS) $(TOP_ECO_DRT_THREADS)"
 TOP_PROD_OUT = $(addprefix $(TOP_PROD_RESULTS)/,5_route.odb 5_route.sdc 6_1_fill.odb 6_1_fill.sdc 6_final.odb \
 	6_final.sdc 6_final.v 6_final.def 6_final.spef 6_final.gds)
 TOP_PROD_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(MIR_ROOT)/flow/top/config.mk WORK_HOME=$(TOP_WORK) \
 	NUM_CORES=$(PROD_THREADS) DONT_USE_CELLS="$(TOP_DONT_USE)" SDC_FILE=$(TOP_PROD_SDC) \
 	MIR_SLICE_VIEWS=$(TOP_PROD_SLICE_VIEWS) MIR_SLICE_GDS=$(SLICE_PROD_RESULTS)/6_final.gds
 
-prod-top-1: eco-top views-mir_slice-prod
-	mkdir -p $(TOP_PROD1_RESULTS)
-	$(TOP_STAMP) check $(TOP_PROD1_RESULTS)/prod.stamp $(TOP_PROD1_OUT) -- $(TOP_PROD1_IN)
-	if ! ls $(TOP_PROD1_OUT) > /dev/null 2>&1; then \
-	  $(TOP_PROD_ORFS) FLOW_VARIANT=prod1 run RUN_SCRIPT=$(MIR_ROOT)/flow/common/eco_prod.tcl \
-	    RUN_LOG_NAME_STEM=5_4_eco_prod MIR_PROD_BASE=$(TOP_PROD_BASE) MIR_PROD_SLEW_MARGIN=$(TOP_PROD_SLEW_MARGIN) \
-	    MIR_PROD_HOLD_MARGIN=$(TOP_PROD_HOLD_MARGIN) && \
-	  test -f $(TOP_PROD1_RESULTS)/6_1_fill.odb && \
-	  $(TOP_PROD_ORFS) FLOW_VARIANT=prod1 do-6_report do-6_final.sdc do-gds; \
-	fi
-	$(TOP_STAMP) record $(TOP_PROD1_RESULTS)/prod.stamp $(TOP_PROD1_OUT) -- $(TOP_PROD1_IN)
-
-prod-top: prod-top-1
+prod-top: eco-top views-mir_slice-prod
 	mkdir -p $(TOP_PROD_RESULTS)
-	$(TOP_STAMP) check $(TOP_PROD_RESULTS)/prod2.stamp $(TOP_PROD_OUT) -- $(TOP_PROD2_IN)
+	$(TOP_STAMP) check $(TOP_PROD_RESULTS)/prod.stamp $(TOP_PROD_OUT) -- $(TOP_PROD_IN)
 	if ! ls $(TOP_PROD_OUT) > /dev/null 2>&1; then \
-	  $(TOP_PROD_ORFS) FLOW_VARIANT=prod run RUN_SCRIPT=$(MIR_ROOT)/flow/common/eco_prod_timing.tcl \
-	    RUN_LOG_NAME_STEM=5_5_eco_prod_timing MIR_PROD_BASE=$(TOP_PROD1_RESULTS) \
-	    MIR_PROD_SETUP_MARGIN=$(TOP_PROD2_SETUP_MARGIN) MIR_PROD_SLEW_MARGIN=$(TOP_PROD2_SLEW_MARGIN) \
-	    MIR_PROD_HOLD_MARGIN=$(TOP_PROD2_HOLD_MARGIN) && \
+	  $(TOP_PROD_ORFS) FLOW_VARIANT=prod run RUN_SCRIPT=$(TOP_FLOW_DIR)/eco_prod.tcl \
+	    RUN_LOG_NAME_STEM=5_4_eco_prod MIR_PROD_BASE=$(TOP_PROD_BASE) \
+	    MIR_PROD_SETUP_MARGIN=$(TOP_PROD_SETUP_MARGIN) MIR_PROD_SLEW_MARGIN=$(TOP_PROD_SLEW_MARGIN) \
+	    MIR_PROD_HOLD_MARGIN=$(TOP_PROD_HOLD_MARGIN) && \
+	  $(TOP_PROD_ORFS) FLOW_VARIANT=prod run RUN_SCRIPT=$(TOP_FLOW_DIR)/eco_grt.tcl \
+	    RUN_LOG_NAME_STEM=5_5_eco_prod_grt MIR_ECO_STEM=5_4_eco_prod && \
+	  $(TOP_PROD_ORFS) FLOW_VARIANT=prod run RUN_SCRIPT=$(TOP_FLOW_DIR)/eco_route.tcl \
+	    RUN_LOG_NAME_STEM=5_6_eco_prod_route MIR_ECO_STEM=5_4_eco_prod \
+	    MIR_ECO_DRT_ITERATIONS=$(TOP_ECO_DRT_ITERATIONS) MIR_ECO_DRT_THREADS=$(TOP_ECO_DRT_THREADS) && \
 	  test -f $(TOP_PROD_RESULTS)/6_1_fill.odb && \
 	  $(TOP_PROD_ORFS) FLOW_VARIANT=prod do-6_report do-6_final.sdc do-gds; \
 	fi
-	$(TOP_STAMP) record $(TOP_PROD_RESULTS)/prod2.stamp $(TOP_PROD_OUT) -- $(TOP_PROD2_IN)
+	$(TOP_STAMP) record $(TOP_PROD_RESULTS)/prod.stamp $(TOP_PROD_OUT) -- $(TOP_PROD_IN)
 
 # Own checks of each ECO: moved instances and hold buffers. Both run, and either miss fails.
 define prod_shares

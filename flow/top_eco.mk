@@ -4,15 +4,18 @@ TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/mir_top/eco
 TOP_ECO_SETUP_MARGIN = 10
 TOP_ECO_HOLD_MARGIN = 10
 TOP_ECO_DRT_ITERATIONS = $(TOP_DRT_ITERATIONS)
-# Threads of the ECO's detailed route (see flow/top/eco.tcl and flow/top/eco_route.tcl)
-TOP_ECO_DRT_THREADS = 4
+# Threads of the ECO's detailed route (see flow/top/eco_route.tcl). The router's memory grows with
+# the share of its first pass done, not with its threads (top-drt-mem-probe: 2.6 and 3.0 GB at a
+# tenth of the slice's first pass at 2 and 4 threads), so the top's ECOs route at the 6 threads of
+# top-route-8, whose peak was 46.0 GB.
+TOP_ECO_DRT_THREADS = 6
 # The typical corner is loaded beside the flow's two, so that the stage reports what sign-off
 # reads at TT. Hold repair works on the worst of the three, which is the fast one.
 TOP_ECO_CORNERS = WC TC BC
 TOP_ECO_TC_LIBS = $$(TC_NLDM_LIB_FILES) $(TOP_SLICE_VIEWS)/mir_slice_tt.lib
 
 TOP_ECO_IN = $(addprefix $(TOP_RESULTS)/,6_final.odb 6_final.sdc) $(TOP_SDC) $(TOP_SETTINGS) \
-	$(TOP_SLICE_VIEWS)/mir_slice_tt.lib $(TOP_FLOW_DIR)/eco.tcl $(TOP_FLOW_DIR)/eco_route.tcl $(TOP_FLOW_DIR)/clock_slew.tcl $(TOP_FLOW_DIR)/east_column.tcl $(TOP_FLOW_DIR)/layer_rc.tcl \
+	$(TOP_SLICE_VIEWS)/mir_slice_tt.lib $(TOP_FLOW_DIR)/eco.tcl $(TOP_FLOW_DIR)/eco_grt.tcl $(TOP_FLOW_DIR)/eco_route.tcl $(TOP_FLOW_DIR)/clock_slew.tcl $(TOP_FLOW_DIR)/hold_branch.tcl $(TOP_FLOW_DIR)/east_column.tcl $(TOP_FLOW_DIR)/layer_rc.tcl \
 	$(MIR_ROOT)/flow/common/dont_use.tcl $(SLICE_ECO)/6_final.gds \
 	"=$(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_DRT_ITERATIONS) $(TOP_ECO_CORNERS) $(TOP_ECO_DRT_THREADS)"
 TOP_ECO_OUT = $(addprefix $(TOP_ECO_RESULTS)/,5_route.odb 5_route.sdc 6_1_fill.odb 6_1_fill.sdc 6_final.odb 6_final.sdc \
@@ -31,8 +34,8 @@ eco-top: finish-top
 	    CORNERS="$(TOP_ECO_CORNERS)" TC_LIB_FILES='$(TOP_ECO_TC_LIBS)' \
 	    MIR_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) MIR_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 	    && \
-	  $(TOP_ECO_ORFS) run RUN_SCRIPT=$(TOP_FLOW_DIR)/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route \
-	    CORNERS="$(TOP_ECO_CORNERS)" TC_LIB_FILES='$(TOP_ECO_TC_LIBS)' \
+	  $(TOP_ECO_ORFS) run RUN_SCRIPT=$(TOP_FLOW_DIR)/eco_grt.tcl RUN_LOG_NAME_STEM=5_5_eco_grt MIR_ECO_STEM=5_4_eco && \
+	  $(TOP_ECO_ORFS) run RUN_SCRIPT=$(TOP_FLOW_DIR)/eco_route.tcl RUN_LOG_NAME_STEM=5_6_eco_route MIR_ECO_STEM=5_4_eco \
 	    MIR_ECO_DRT_ITERATIONS=$(TOP_ECO_DRT_ITERATIONS) MIR_ECO_DRT_THREADS=$(TOP_ECO_DRT_THREADS) && \
 	  test -f $(TOP_ECO_RESULTS)/6_1_fill.odb && \
 	  $(TOP_ECO_ORFS) do-6_report do-6_final.sdc do-gds; \

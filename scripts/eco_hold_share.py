@@ -2,8 +2,11 @@
 
 Usage: openroad -python -exit eco_hold_share.py BASE.odb ECO.odb [LIMIT_PERCENT]
 
-A hold buffer is an instance that repair_timing -hold created: it names them hold<N>, and each
-must be a buffer or delay cell. The area counts every standard cell except fill, taps and
+A hold buffer is an instance that repair_timing -hold created, which it names hold<N>, or one
+that the top's ECO scripts insert for hold or removal: mir_eco_branch_<N> (flow/top/hold_branch.tcl),
+mir_eco_hold_<R>_<N> (the base revision's leftovers) and mir_eco_rst_n_delay_<N> and
+mir_eco_rst_cfg_n_delay_<N> (the reset inputs), where insert_buffer appends a number to each
+name. Each must be a buffer or delay cell. The area counts every standard cell except fill, taps and
 end caps, and leaves the macros out, which gives the larger share.
 """
 import re
@@ -14,7 +17,7 @@ import odb
 
 PHYSICAL_TYPES = {"CORE_SPACER", "CORE_WELLTAP", "ENDCAP", "ENDCAP_PRE", "ENDCAP_POST", "ENDCAP_TOPLEFT",
                   "ENDCAP_TOPRIGHT", "ENDCAP_BOTTOMLEFT", "ENDCAP_BOTTOMRIGHT"}
-HOLD_NAME = re.compile(r"hold\d+$")
+HOLD_NAME = re.compile(r"(hold\d+|mir_eco_branch_\d+|mir_eco_hold_\d+_\d+|mir_eco_rst(_cfg)?_n_delay_\d+)$")
 BUFFER_MASTER = re.compile(r"(BUF|HB)")
 
 

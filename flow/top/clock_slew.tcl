@@ -1,4 +1,4 @@
-# Clock pin slew repair of the top's post-route ECO
+# Clock pin slew repair and late capture clocks of the top's post-route ECO
 #
 # Leaf clock nets whose driver lies far from its loads, or whose wire winds, gave clock pins up to
 # 115 ps at TT against sign-off's 60 (top-route-8: 26 pins, at SS 1.05 to 1.13 times their TT
@@ -32,5 +32,65 @@ proc mir_fix_clock_slew {aim buffer_cell} {
     utl::report "Clock slew: [llength $pins] pins of $net_name over $aim ps, buffer at $location"
     incr count
   }
+  return $count
+}
+
+# Late capture clocks for setup misses that repair leaves
+#
+# After setup repair, the top's worst path (top-eco-6a, by estimate) ran from the north relay's AW
+# queue of initiator 3 through u_slice7's grant back into the AW head registers of initiator 2,
+# whose clock arrived 63 ps before the launching register's. Each register that still misses setup
+# after repair gets a clock buffer in front of its clock pin, shared with the other such registers
+# on its leaf net and placed at their centre, so that it captures later by the buffer's delay; a
+# register whose own outputs lack the setup slack for that delay is left alone. Hold repair runs
+# after this and sees the changed clocks. Arguments: the buffer's delay to allow for at the slow
+# corner (ps), the setup slack to keep on the outputs (ps), the buffer cell. Returns the number of
+# buffers.
+proc mir_delay_late_captures {delay keep buffer_cell} {
+  set block [ord::get_db_block]
+  # Path ends die with the next timing update, so the endpoints are named first.
+  set endpoints {}
+  foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+    lappend endpoints [get_full_name [get_property $path_end endpoint]]
+  }
+  set groups {}
+  set left 0
+  foreach name $endpoints {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} { incr left; continue }
+    set inst [get_cells -of_objects $pin]
+    set clock_pin [get_pins -quiet [get_full_name $inst]/CLK]
+    set master [get_property $inst ref_name]
+    if {$clock_pin eq "" || !([string match "DFF*" $master] || [string match "SDF*" $master])} {
+      incr left
+      continue
+    }
+    set room 1
+    foreach out [get_pins -of_objects $inst -filter "direction == output"] {
+      set slack [get_property $out slack_max]
+      if {$slack ne "" && $slack ne "INF" && $slack < $delay + $keep} { set room 0 }
+    }
+    if {!$room} { incr left; continue }
+    set net [[sta::sta_to_db_pin $clock_pin] getNet]
+    if {$net eq "NULL"} { incr left; continue }
+    dict lappend groups [$net getName] $clock_pin
+  }
+  set count 0
+  set dbu [$block getDbUnitsPerMicron]
+  dict for {net_name pins} $groups {
+    set x 0
+    set y 0
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found px py
+      set x [expr {$x + $px}]
+      set y [expr {$y + $py}]
+    }
+    set location [list [expr {$x / [llength $pins] / double($dbu)}] [expr {$y / [llength $pins] / double($dbu)}]]
+    insert_buffer -buffer_cell $buffer_cell -load_pins $pins -location $location \
+      -buffer_name mir_eco_capture_$count -net_name mir_eco_capture_net_$count
+    utl::report "Late capture: [llength $pins] clock pins of $net_name, buffer at $location"
+    incr count
+  }
+  utl::report "Late capture: $count buffers; $left of [llength $endpoints] setup misses left as they are"
   return $count
 }

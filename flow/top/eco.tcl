@@ -43,14 +43,13 @@ foreach net [$block getNets] {
   dict set pins [$net getName] [$net getITermCount]
 }
 
-# Global route as the route stage left it
-# A fresh session routes on every layer, so the layers are set as the route stage had them. The
-# platform's 25% adjustment is left out, because the route stage ran without it: with it, the
-# incremental route of top-eco-2 took 43 minutes and ended with 47,813 overflow.
+# Fill aside
+# No global route runs in this session: every signal net is routed again, globally and in detail,
+# in a session of its own after it (flow/top/eco_route.tcl). With an incremental global route
+# started here, the resizer's estimates of changed nets went through it, and setup repair stopped,
+# on global-route parasitics with DPL-0036 in its legalization of three buffers (top-eco-6b), on
+# Steiner parasitics with GRT-0703 (top-eco-6c).
 remove_fillers
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-global_route -start_incremental
 
 # Slew, capacitance and fanout
 # repair_design passes over nets that the constraints hold constant, which left test_mode
@@ -65,6 +64,13 @@ foreach port [all_inputs] {
   }
 }
 utl::report "Case values lifted for repair_design: $held"
+# Nets that repair changes have no extracted parasitics. Without a source the resizer timed them
+# without wires (EST-0027 in top-eco-6a); here they are estimated from Steiner trees, and all other
+# nets keep the extraction. Global routes serve neither repair at the top: rebuffering from them
+# stops on a net whose guides miss a pin (RSZ-0074 in the slice's production ECO), and setup repair
+# on them legalizes each change at the legalizer's default reach, which stopped on three buffers
+# in top-eco-6b (DPL-0036).
+est::set_parasitics_src placement
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
 foreach {name value} $held {
   set_case_analysis $value [get_ports $name]
@@ -83,11 +89,22 @@ utl::report "Clock slew: $clock_buffers buffers"
 # Hold repair may use the kit's delay cells HB1xp67 to HB4xp67, as after the tree (top-cts-18: 6,868
 # cells, 4.0% of cell area, against 13,443 BUFx2 at 5.5%); they stay barred for every other repair.
 repair_timing -setup -setup_margin $::env(MIR_ECO_SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -verbose
+# Registers still short of setup capture later by a clock buffer where their outputs allow it (see
+# clock_slew.tcl), and setup repair runs once more on what is left.
+set late_buffers [mir_delay_late_captures 25 $::env(MIR_ECO_SETUP_MARGIN) BUFx12f_ASAP7_75t_L]
+if {$late_buffers > 0} {
+  repair_timing -setup -setup_margin $::env(MIR_ECO_SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -verbose
+}
 set mir_delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 if {[llength $mir_delay_cells] < 4} {
   utl::error FLW 953 "the kit's LVT delay cells HB1xp67 to HB4xp67 were not found"
 }
 unset_dont_use $mir_delay_cells
+# Endpoints whose shortest path has a branch with setup slack to spare get their delay cells there
+# first (see hold_branch.tcl). HB4xp67's delays are 29.6 ps at FF (the slice's routed database) and
+# 83.5 ps at SS (top-eco-probe-3); the slow figure is rounded up.
+source $::env(MIR_ROOT)/flow/top/hold_branch.tcl
+mir_fix_hold_branches $::env(MIR_ECO_HOLD_MARGIN) $::env(MIR_ECO_SETUP_MARGIN) HB4xp67_ASAP7_75t_L 29.6 84
 repair_timing -hold -hold_margin $::env(MIR_ECO_HOLD_MARGIN) -verbose
 
 # Hold leftovers
@@ -197,24 +214,22 @@ foreach name [dict keys $routed] {
 utl::report "ECO cells: $added added, $resized resized, $removed removed"
 
 # Nets to route again
-# A removed buffer leaves its input net with new loads and an old wire that ends on an empty
-# site, so every net whose pin count changed goes too.
+# Every signal net's wire goes, and the route session routes the whole top. The ECO's changes reach
+# about 9,000 nets, and routed incrementally beside the wires that stay, the router's first pass
+# grew from 5.9 to 49 GB before a tenth of it was done (top-eco-4 at 6 threads, top-eco-5 at 4),
+# with most of its 626 'marker bloat' warnings on the rebuilt scan_en leaf nets; the full route of
+# the same top has a known profile (top-route-8: 46.0 GB at 6 threads, 81 minutes).
+set destroyed 0
 foreach net [$block getNets] {
-  set name [$net getName]
-  if {[dict exists $pins $name] && [dict get $pins $name] == [$net getITermCount]} continue
-  if {![$net isSpecial]} { dict set changed $name $net }
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
 }
-foreach net [dict values $changed] {
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-utl::report "[dict size $changed] nets to route again"
-global_route -end_incremental -congestion_iterations 30 -allow_congestion -verbose
+utl::report "Wires of $destroyed signal nets removed"
 
-# The detailed route runs in a session of its own (flow/top/eco_route.tcl). In top-route-8 the
-# router's first pass over the whole top took it from 4.8 to 42.3 GB, which it kept to the end, and
-# top-eco-4, which routed in this session beside its timing data, reached 49 GB at 6 threads and
-# was killed for memory. The route guides and
-# the constraints go with the database.
-write_guides $::env(RESULTS_DIR)/5_4_eco.guide
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco_grt.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_4_eco_grt.sdc
+# The route session starts from the placed database and its constraints.
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_place.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_4_eco_place.sdc

@@ -1,9 +1,12 @@
-# Detailed route of the top's post-route ECO, run by the flow's 'make run' in the variant eco after
-# flow/top/eco.tcl, in a session without the ECO's timing data
+# Detailed route of the top's ECOs, run by the flow's 'make run' in the ECO's variant after their
+# global route (flow/top/eco_grt.tcl), in a session of its own: in top-route-8 the router's first
+# pass over the whole top took it from 4.8 to 42.3 GB and its peak was 46.0 GB, on a machine of
+# 47 GB. MIR_ECO_STEM names the globally routed database and its constraints.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_4_eco_grt.odb 5_4_eco_grt.sdc
+set stem $::env(MIR_ECO_STEM)
+load_design ${stem}_grt.odb ${stem}_grt.sdc
 if {![grt::have_routes]} {
-  read_guides $::env(RESULTS_DIR)/5_4_eco.guide
+  read_guides $::env(RESULTS_DIR)/${stem}.guide
 }
 if {![grt::have_routes]} {
   utl::error FLW 956 "the ECO's database has no route guides"

@@ -1,0 +1,72 @@
+# Production ECO of the top, in one round, run by the flow's 'make run' in the variant prod
+#
+# The round is the slice's second round (flow/common/eco_prod_timing.tcl: setup, slew and hold on
+# the base revision's routed database with its extracted parasitics, the clock tree frozen), with
+# five of its commands wrapped here so that the slice's script stays as its production revision
+# was built:
+# - est::set_parasitics_src takes Steiner trees where the script asks for global routes: at the top,
+#   setup repair on global routes legalizes each change at the legalizer's default reach, which
+#   stopped on three buffers in the base revision's ECO (DPL-0036 in top-eco-6b);
+# - repair_timing -hold first puts delay cells on the short branch of each endpoint that lacks hold
+#   (flow/top/hold_branch.tcl), as the base revision's ECO does, so that a long path into the same
+#   pin does not pay for them;
+# - detailed_placement reaches as far as after the top's tree and in its base revision's ECO (500 um
+#   across, 300 um up and down), since a new cell that lands in a relay fence without joining its
+#   group took more than the legalizer's default reach to leave it (DPL-0036 in top-cts-7);
+# - global_route does nothing: with an incremental global route open, the resizer's estimates of
+#   changed nets went through it and setup repair stopped (DPL-0036 in top-eco-6b, GRT-0703 in
+#   top-eco-6c), and every signal net is routed again after this session anyway;
+# - detailed_route does not run in this session. It writes the placed database and its constraints
+#   under the stem 5_4_eco_prod and ends the session; every signal net is then routed, globally and
+#   in detail, in sessions of their own (flow/top/eco_grt.tcl, flow/top/eco_route.tcl).
+source $::env(MIR_ROOT)/flow/top/hold_branch.tcl
+
+rename repair_timing mir_repair_timing
+proc repair_timing {args} {
+  if {[lsearch -exact $args -hold] >= 0} {
+    set delay_cells [get_lib_cells {*/HB4xp67_ASAP7_75t_L}]
+    if {[llength $delay_cells] != 1} {
+      utl::error FLW 957 "the kit's delay cell HB4xp67_ASAP7_75t_L was not found"
+    }
+    # HB4xp67: 29.6 ps at FF (the slice's routed database), 83.5 ps at SS (top-eco-probe-3)
+    mir_fix_hold_branches $::env(MIR_PROD_HOLD_MARGIN) $::env(MIR_PROD_SETUP_MARGIN) \
+      HB4xp67_ASAP7_75t_L 29.6 84
+  }
+  uplevel 1 [list mir_repair_timing {*}$args]
+}
+
+rename est::set_parasitics_src est::mir_set_parasitics_src
+proc est::set_parasitics_src {source} {
+  if {$source eq "global_routing"} {
+    utl::report "Production ECO: changed nets are estimated from Steiner trees, not global routes"
+    set source placement
+  }
+  est::mir_set_parasitics_src $source
+}
+
+rename detailed_placement mir_detailed_placement
+proc detailed_placement {args} {
+  if {[lsearch -exact $args -max_displacement] < 0} {
+    lappend args -max_displacement {500 300}
+  }
+  uplevel 1 [list mir_detailed_placement {*}$args]
+}
+
+rename global_route mir_global_route
+proc global_route {args} {
+  utl::report "Production ECO: global_route $args left to the route sessions"
+}
+
+proc detailed_route {args} {
+  set stem 5_4_eco_prod
+  orfs_write_db $::env(RESULTS_DIR)/${stem}_place.odb
+  write_sdc -no_timestamp $::env(RESULTS_DIR)/${stem}_place.sdc
+  utl::report "Production ECO: placed database written as ${stem}_place.odb; the route follows in\
+    sessions of their own"
+  exit
+}
+
+source $::env(MIR_ROOT)/flow/common/eco_prod_timing.tcl
+# eco_prod_timing.tcl calls detailed_route only when the round changed a net. With nothing changed
+# it writes the final databases itself, and flow/top/eco_grt.tcl then stops on the missing placed
+# database.
