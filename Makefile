@@ -39,8 +39,10 @@ TOP_FINAL = build/flow_top/results/asap7/mir_top/eco
 scan-slice:
 	bash scripts/scan_shift.sh mir_slice $(SLICE_FINAL)/6_final.v $(SLICE_FINAL)/6_final.odb
 
+# The top's scan shift runs in Icarus: Verilator's compile of the top's model had not ended after
+# 84 minutes of CPU time (scan-route-8), and Icarus took 2.6 hours (scan-route-8b).
 scan-top:
-	bash scripts/scan_shift.sh mir_top $(TOP_FINAL)/6_final.v $(TOP_FINAL)/6_final.odb \
+	SCAN_SIM=icarus bash scripts/scan_shift.sh mir_top $(TOP_FINAL)/6_final.v $(TOP_FINAL)/6_final.odb \
 	  $(SLICE_FINAL)/6_final.v $(SLICE_FINAL)/6_final.odb
 
 four-state:

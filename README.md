@@ -8,22 +8,23 @@ ingress, two compared steering copies, the ordering tracker, the drain controlle
 crossbar; eight copies of the hardened slice `mir_slice` each hold two 1R1W 128x64 SRAM tables under
 SEC-DED.
 
-<img src="runs/mir_top_final.png" width="90" alt="mir_top from its GDS (top-route-8, the relay top before its ECO)"> <img src="runs/mir_slice_final.png" width="260" alt="mir_slice after its ECO (slice-eco-2)">
+<img src="runs/mir_top_final.png" width="90" alt="mir_top from its GDS (top-eco-6d, the relay top after its post-route ECO)"> <img src="runs/mir_slice_final.png" width="260" alt="mir_slice after its ECO (slice-eco-2)">
 
 The design is **not signed off**. The slice signs off in both revisions: the base revision under
 the port budgets of the amended spine (SIGNOFF PASS, slice-budget-1) and the production revision
 after its two-round timing ECO (SIGNOFF PASS, slice-prod-4). The top was redesigned after its first
 full pass: the outer slice pairs take their requests from relay queues, every slice hands its
 responses to a relay at the middle band, and the top's clock is a trunk placed by our own script
-with the large clock gates cloned by place. The relay top is routed to GDS with no router
-violations (top-route-8, 5f3c224, flow as in 106888f). Its sign-off (top-route-8c) passes 25 checks,
-among them drc on the windows it drew, levels, goals, lvs, ir, gatesim and port register skew, and
-leaves open setup (-151.1 ps at SS), hold (-61.5 ps at FF), removal of the reset inputs in shift
-mode, 4,569 slew pins, 26 clock pins over 60 ps at TT and the record row, each listed in
-`signoff/pending`. The post-route ECO that repairs these (setup to 0.0 ps and hold to +6.7 ps by
-the resizer's estimate, top-eco-5) cannot yet be routed on this machine: its detailed route grew to
-49 GB twice and was killed for memory (top-eco-4, top-eco-5). So the top's production revision and
-release 1.0 have not been made.
+with the large clock gates cloned by place. The relay top is routed to GDS (top-route-8), and its
+post-route ECO now routes too: it repairs on the routed database, then routes every signal net
+again, globally and in detail, in sessions of their own, with no router violations and a peak of
+46.3 GB (top-eco-6d, 99e0786). That database is the base revision's hand-off, and its sign-off
+(top-eco-6d) passes drc on the windows it drew, lvs, gatesim, equiv, ir, power and removal of the
+reset inputs, but reads SIGNOFF OPEN: setup -221.1 ps at SS, hold -43.6 ps at FF, 550 slew pins
+and 46 unbuffered ports, clock pin slew, each listed in `signoff/pending`. The ECO's repair had
+estimated +8.7 ps of setup on Steiner wires, and the full route gave every net, the clock nets
+among them, a new wire; on global-route parasitics the same database reads -187.1 ps
+(top-eco-grt-probe). The top's production revision and release 1.0 have not been made.
 
 ## Targets and results
 
@@ -43,16 +44,16 @@ Base revision. Figures name the run (see `runs/README.rst`) and the commit it ra
 | Slice die area | at most 8,500 um2 | 8,324 um2 (93.42 x 89.10 um) | slice-route-2, 991c2f5 |
 | Top cells (own logic) | about 46,000, at most 91,950 | 74,469 with the relays and the per-lane `INORDER` (45,936 before the relays) | flow synthesis of top-place-28, 0307bd9 |
 | Top die area | at most 137,000 um2 | 131,000 um2 (170 x 772 um) | top-place-21, 63b135b |
-| Top clock, skew across the hierarchy | within 100 ps (aim 60) | flat, from extracted parasitics: 127.7 ps at SS and 110.0 ps at FF over 48,272 sinks, the latest behind the slow leaf nets of the clock pin slew row (top-route-8); 77.7 ps at placement parasitics after the tree (top-cts-16) | `make hier-checks` on top-route-8, 5f3c224; top-cts-16, 49ee435 |
+| Top clock, skew across the hierarchy | within 100 ps (aim 60) | flat, from extracted parasitics after the ECO: 211.6 ps at SS and 175.0 ps at FF over 48,272 sinks, the latest behind a leaf whose clock-slew buffer sits about 100 um from its clock gate (top-eco-6d); 127.7 ps and 110.0 ps before the ECO (top-route-8); 77.7 ps at placement parasitics after the tree (top-cts-16) | `make hier-checks` on top-eco-6d, 99e0786; top-route-8, 5f3c224; top-cts-16, 49ee435 |
 | Top clock pin slew at TT, port register skew | at most 60 ps; sign-off's limit | 115.3 ps, 26 of 16,243 pins over 60 ps, on leaf nets whose driver lies far from its loads (the ECO's clock-slew step, from a1ab4f3, is not yet routed); port register skew passes | top-route-8c |
-| `clk` against `clk_cfg` at the crossing registers | within 30 ps | -9.6 ps between the two clocks at the crossings after the tree (top-cts-16); flat, the crossing registers of both clocks lie within 80.5 ps at SS and 89.6 ps at FF (top-route-8) | top-cts-16, 49ee435; `make hier-checks` on top-route-8 |
-| Top setup | 0 ps | -151.1 ps at SS routed (1,184 endpoints, split lanes through `u_steer_b`; flat the same), 0.0 ps after the ECO's repair by the resizer's estimate, not routed; -104.0 ps at global route (top-grt-14), -75.3 ps after the tree (top-cts-18), +0.06 ps at placement (top-place-29) | top-route-8c on 5f3c224; top-eco-5, 1fc3d61; 106888f; 49ee435 |
-| Top slew and capacitance | 150 ps on data nets | 4,569 pins over at SS (the clock gates' enables in `u_split/g_lane[4].u_queue` at 824 ps), one capacitance pin; 183 left after the ECO's repair by estimate, not routed | top-route-8c; top-eco-5 |
-| Removal of the reset inputs in shift mode | 0 ps | -102.8 ps at SS from `rst_n` and `rst_cfg_n` into their synchronizers; the ECO puts four delay cells in front of each (from f78c9c2), not routed | top-route-8c |
-| Hold buffers, base revision | under 10% of cell area in production | top 6,868 delay cells after the tree, 4.0% of its cell area; routed hold -61.5 ps at FF in sign-off and -70.6 ps flat (top-route-8), which the ECO repairs by estimate; slice 1,778, 3.39% | top-cts-18, 106888f; top-route-8c; slice-eco-2 |
-| Top global route | no overflow | 168 after 30 congestion iterations (244 in top-grt-11, 0 in top-grt-10 on 0307bd9) | top-grt-14, 106888f |
-| Top detailed route | no violations | 0 after seven passes, 81 minutes at 6 threads, router peak 46.0 GB (top-route-8); the ECO's route was killed for memory at 49 GB (top-eco-4, top-eco-5) | top-route-8 on top-grt-14's database, 5f3c224; 1fc3d61 |
-| Top DRC, grid | no class of error beyond a stock block's | nothing to judge in the 266 of 1,326 windows drawn (90,046 markers in 19 rules that stock blocks break too); the grid's via stacks of 63b135b hold | top-route-8c |
+| `clk` against `clk_cfg` at the crossing registers | within 30 ps | -9.6 ps between the two clocks at the crossings after the tree (top-cts-16); flat, the crossing registers of both clocks lie within 74.5 ps at SS and 90.6 ps at FF after the ECO (top-eco-6d) | top-cts-16, 49ee435; `make hier-checks` on top-eco-6d |
+| Top setup | 0 ps | -221.1 ps at SS after the ECO and its full route (1,029 endpoints, 35.16 ns; from a W relay's `tail_full` into a payload clock gate's enable in `u_split`), against +8.7 ps by the repair's estimate on Steiner wires and -187.1 ps on the ECO's global routes; -151.1 ps before the ECO (top-route-8); -104.0 ps at global route (top-grt-14), +0.06 ps at placement (top-place-29) | top-eco-6d on 99e0786; top-eco-grt-probe; top-route-8c on 5f3c224; 106888f; 49ee435 |
+| Top slew and capacitance | 150 ps on data nets | 550 pins over at SS after the ECO (worst 448 ps), 4,569 before it; no capacitance pin; 46 ports meet logic with no buffer (48 in top-route-8c) | top-eco-6d; top-route-8c |
+| Removal of the reset inputs in shift mode | 0 ps | passes after the ECO's four delay cells on each input; -102.8 ps at SS before it | top-eco-6d; top-route-8c |
+| Hold buffers, base revision | under 10% of cell area in production | top 7,762 hold and delay cells after the ECO, 4.51% of its cell area (6,868 and 4.13% before it); routed hold -43.6 ps at FF (85 endpoints) after the ECO, against +6.7 ps by its estimate; slice 1,778, 3.39% | `scripts/eco_hold_share.py` and top-eco-6d, 99e0786; slice-eco-2 |
+| Top global route | no overflow | 295 after 30 congestion iterations in the ECO's global route of every net (top-eco-6d); 168 in top-grt-14 | top-eco-6d; top-grt-14, 106888f |
+| Top detailed route | no violations | 0 after eight passes of the ECO's full route, 81 minutes at 6 threads, router peak 46.3 GB with 751 MB in a swap file (top-eco-6d); 0 in top-route-8 (46.0 GB); the ECO's incremental route was killed for memory at 49 GB (top-eco-4, top-eco-5) | top-eco-6d, 99e0786; top-route-8, 5f3c224 |
+| Top DRC, grid | no class of error beyond a stock block's | nothing to judge in the 266 of 1,326 windows drawn (93,986 markers in 19 rules that stock blocks break too) | top-eco-6d |
 | Top sign-off, routed | SIGNOFF PASS | FAIL on a stale pending row (drc, since removed), OPEN otherwise: 25 checks pass; slack, clocks, electrical and record open | top-route-8c on top-route-8, d27b720 |
 | Four-state simulation | no control output unknown after reset | pass | `make four-state`, 51546e2 |
 | Ordering models | pass within five minutes each | pass, 74 s and 97 s | `make model`, 51546e2 |
@@ -76,30 +77,33 @@ ordering models, the RTL of both levels at full size with the relays, the testbe
 reference model and latency figures per slice position, constraints for both modes and levels, the
 slice through routing, its ECO, GDS and a passing sign-off report, the slice's production
 revision (two ECO rounds, SIGNOFF PASS, views), the top's designed clock trunk with cloned clock
-gates and its balance step, the relays' write-side steering case and the W queue probes in the bench, the east column's fence, the test nets' buffer trees, the grid's via stacks (clean in the routed
-top's DRC windows), the relay top routed to GDS with its sign-off report (top-route-8c), the top's
-post-route ECO stage (its repair runs; its route does not fit in memory), the production revision's configurations, ECO script, share
-checks and targets check, and the hand-off views target.
+gates and its balance step, the relays' write-side steering case and the W queue probes in the
+bench, the east column's fence, the test nets' buffer trees, the grid's via stacks (clean in the
+routed top's DRC windows), the relay top routed to GDS, the top's post-route ECO routed on this
+machine (every signal net routed again in sessions of their own, 0 router violations, top-eco-6d)
+with a complete sign-off report and the top's record row, the relay top's scan shift through all
+twenty chains (scan-route-8b, in Icarus), the production revision's configurations, ECO scripts,
+share checks and targets check, and the hand-off views target.
 
 Open, each listed in `signoff/pending` or in the runs record:
-- the relay top's timing, slew and clock pin slew after routing (top-route-8c): setup -151.1 ps
-  at SS on the split lanes' paths through `u_steer_b`, 77 ps of the worst one the spread between two
-  clock taps; hold -61.5 ps at FF; removal of the reset inputs in shift mode; 4,569 slew pins;
-  26 clock pins over 60 ps at TT; flat skew 127.7 ps at SS and 110.0 ps at FF (hier-checks);
-- the top's post-route ECO: its repair reached setup 0.0 ps and hold +6.7 ps by the resizer's
-  estimate (top-eco-5); with the clock-slew step added, -34.6 ps remains on the north relay's AW
-  head registers, where hold repair put its delay cell on the long path from `u_slice7`'s grant
-  as well as on the short one from the tail register that the relay's own clock gates make short
-  (top-eco-probe-3). Its detailed route grew to 49 GB in its first pass, in the ECO's session at 6 threads (top-eco-4)
-  and in a session of its own at 4 threads (top-eco-5), and was killed for memory on this 47 GB
-  machine. The full route of the same top peaks at 46.0 GB. A likely cause, not yet shown, is that
-  new and moved cells land under wires of nets that are not rerouted; repair before the detailed
-  route, with global-route parasitics, would leave the post-route ECO little to do;
-- the top's scan shift through every chain on the routed relay top: its model's compile had not
-  ended after 84 minutes of CPU time and was stopped (scan-route-8);
-- the top's production revision, release 1.0 and the top's record row; `signoff run --release`
-  passes on both of the slice's configurations (release-slice-2 and release-slice-prod-1, f722843)
-  and has not been tried on the top's, whose base revision is not closed;
+- the top's timing, slew and clock after its ECO (top-eco-6d): setup -221.1 ps at SS (1,029
+  endpoints), hold -43.6 ps at FF (85 endpoints), 550 slew pins, 46 ports with no buffer, and skew
+  across the hierarchy 211.6 ps at SS and 175.0 ps at FF (hier-checks). The ECO's repair timed
+  its changed nets on Steiner trees and kept the rest on top-route-8's extraction, but the full
+  route then gave every net, the clock nets among them, a new wire: on the ECO's own global routes
+  the database reads -187.1 ps (top-eco-grt-probe), and a repair on them reached -24.2 ps before
+  the incremental global route failed under it (GRT-0228, top-eco-grt-repair-probe). The clock-slew
+  step's buffer at the loads of a leaf whose gate lies 100 um away made that leaf the latest sink.
+  The next attempt must keep the clock nets' wires, or repair on global-route parasitics after the
+  global route of every net and before the detailed route;
+- the router's memory: the top's full route peaks at 46.3 GB on this 47 GB machine (a 16 GB swap
+  file took 751 MB); what it keeps per net (about 300 kB) was not found, and an incremental route
+  of the top does not fit (top-eco-4, top-eco-5);
+- the scan shift on the ECO's database (`make scan-top`, now in Icarus, about 2.6 hours);
+- the top's production revision (its first session crashed in the global router's callback,
+  top-prod-1, and it waits for a base revision that meets timing), its views, release 1.0, and
+  `signoff run --release` on the top's configurations; it passes on both of the slice's
+  (release-slice-2 and release-slice-prod-1, f722843);
 - the bench's runs take 29.4 s with the top's detailed route beside them (bench-10); a heavier load
   was not tried; the write queues' count is checked only where its compare with two reaches the ports;
 - the slice's production ECO takes about two hours, most of it in a detailed route that visits the
