@@ -37,3 +37,23 @@ mir_slice.prod,setup_slack_ns,0.007046
 mir_slice.prod,synth_cells,22890
 mir_slice.prod,timed_endpoints,21199
 mir_slice.prod,wire_length_um,167935
+mir_top,bench_alternating_writes_per_cycle,0.256
+mir_top,bench_fwd_per_cycle,1
+mir_top,bench_req_latency_cycles,6
+mir_top,bench_req_latency_inner_cycles,5
+mir_top,bench_req_latency_outer_cycles,6
+mir_top,bench_resp_latency_cycles,5
+mir_top,bench_resp_per_cycle,1
+mir_top,cell_area_um2,17538.2
+mir_top,core_area_um2,128897
+mir_top,die_area_um2,130926
+mir_top,excepted_endpoints,95
+mir_top,exceptions,10
+mir_top,hold_slack_ns,-0.04359
+mir_top,max_delays_ns,3.528
+mir_top,period_ns,1.176
+mir_top,power_mw,187.266
+mir_top,setup_slack_ns,-0.221142
+mir_top,synth_cells,74461
+mir_top,timed_endpoints,88029
+mir_top,wire_length_um,1.93494e+06

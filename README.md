@@ -20,8 +20,9 @@ post-route ECO now routes too: it repairs on the routed database, then routes ev
 again, globally and in detail, in sessions of their own, with no router violations and a peak of
 46.3 GB (top-eco-6d, 99e0786). That database is the base revision's hand-off, and its sign-off
 (top-eco-6d) passes drc on the windows it drew, lvs, gatesim, equiv, ir, power and removal of the
-reset inputs, but reads SIGNOFF OPEN: setup -221.1 ps at SS, hold -43.6 ps at FF, 550 slew pins
-and 46 unbuffered ports, clock pin slew, each listed in `signoff/pending`. The ECO's repair had
+reset inputs, 26 checks in all, but reads SIGNOFF OPEN: setup -221.1 ps at SS, hold -43.6 ps at FF,
+550 slew pins, 46 unbuffered ports and 9 clock pins over 60 ps at TT, each listed in
+`signoff/pending`. The ECO's repair had
 estimated +8.7 ps of setup on Steiner wires, and the full route gave every net, the clock nets
 among them, a new wire; on global-route parasitics the same database reads -187.1 ps
 (top-eco-grt-probe). The top's production revision and release 1.0 have not been made.
@@ -45,7 +46,7 @@ Base revision. Figures name the run (see `runs/README.rst`) and the commit it ra
 | Top cells (own logic) | about 46,000, at most 91,950 | 74,469 with the relays and the per-lane `INORDER` (45,936 before the relays) | flow synthesis of top-place-28, 0307bd9 |
 | Top die area | at most 137,000 um2 | 131,000 um2 (170 x 772 um) | top-place-21, 63b135b |
 | Top clock, skew across the hierarchy | within 100 ps (aim 60) | flat, from extracted parasitics after the ECO: 211.6 ps at SS and 175.0 ps at FF over 48,272 sinks, the latest behind a leaf whose clock-slew buffer sits about 100 um from its clock gate (top-eco-6d); 127.7 ps and 110.0 ps before the ECO (top-route-8); 77.7 ps at placement parasitics after the tree (top-cts-16) | `make hier-checks` on top-eco-6d, 99e0786; top-route-8, 5f3c224; top-cts-16, 49ee435 |
-| Top clock pin slew at TT, port register skew | at most 60 ps; sign-off's limit | 115.3 ps, 26 of 16,243 pins over 60 ps, on leaf nets whose driver lies far from its loads (the ECO's clock-slew step, from a1ab4f3, is not yet routed); port register skew passes | top-route-8c |
+| Top clock pin slew at TT, port register skew | at most 60 ps; sign-off's limit | 109.2 ps after the ECO, 9 of 16,243 pins over 60 ps (115.3 ps and 26 pins before its clock-slew step); port register skew passes | top-eco-6d; top-route-8c |
 | `clk` against `clk_cfg` at the crossing registers | within 30 ps | -9.6 ps between the two clocks at the crossings after the tree (top-cts-16); flat, the crossing registers of both clocks lie within 74.5 ps at SS and 90.6 ps at FF after the ECO (top-eco-6d) | top-cts-16, 49ee435; `make hier-checks` on top-eco-6d |
 | Top setup | 0 ps | -221.1 ps at SS after the ECO and its full route (1,029 endpoints, 35.16 ns; from a W relay's `tail_full` into a payload clock gate's enable in `u_split`), against +8.7 ps by the repair's estimate on Steiner wires and -187.1 ps on the ECO's global routes; -151.1 ps before the ECO (top-route-8); -104.0 ps at global route (top-grt-14), +0.06 ps at placement (top-place-29) | top-eco-6d on 99e0786; top-eco-grt-probe; top-route-8c on 5f3c224; 106888f; 49ee435 |
 | Top slew and capacitance | 150 ps on data nets | 550 pins over at SS after the ECO (worst 448 ps), 4,569 before it; no capacitance pin; 46 ports meet logic with no buffer (48 in top-route-8c) | top-eco-6d; top-route-8c |
@@ -54,7 +55,7 @@ Base revision. Figures name the run (see `runs/README.rst`) and the commit it ra
 | Top global route | no overflow | 295 after 30 congestion iterations in the ECO's global route of every net (top-eco-6d); 168 in top-grt-14 | top-eco-6d; top-grt-14, 106888f |
 | Top detailed route | no violations | 0 after eight passes of the ECO's full route, 81 minutes at 6 threads, router peak 46.3 GB with 751 MB in a swap file (top-eco-6d); 0 in top-route-8 (46.0 GB); the ECO's incremental route was killed for memory at 49 GB (top-eco-4, top-eco-5) | top-eco-6d, 99e0786; top-route-8, 5f3c224 |
 | Top DRC, grid | no class of error beyond a stock block's | nothing to judge in the 266 of 1,326 windows drawn (93,986 markers in 19 rules that stock blocks break too) | top-eco-6d |
-| Top sign-off, routed | SIGNOFF PASS | FAIL on a stale pending row (drc, since removed), OPEN otherwise: 25 checks pass; slack, clocks, electrical and record open | top-route-8c on top-route-8, d27b720 |
+| Top sign-off, routed | SIGNOFF PASS | SIGNOFF OPEN after the ECO: 26 checks pass (drc, lvs, gatesim, equiv, rtl, ir, power, routing, crossings, levels, goals among them); slack, clocks and electrical open; its 20 figures written to `runs/signoff.csv` | top-eco-6d, 99e0786 (`--record`, 103 minutes at -j 10) |
 | Four-state simulation | no control output unknown after reset | pass | `make four-state`, 51546e2 |
 | Ordering models | pass within five minutes each | pass, 74 s and 97 s | `make model`, 51546e2 |
 
@@ -81,7 +82,7 @@ gates and its balance step, the relays' write-side steering case and the W queue
 bench, the east column's fence, the test nets' buffer trees, the grid's via stacks (clean in the
 routed top's DRC windows), the relay top routed to GDS, the top's post-route ECO routed on this
 machine (every signal net routed again in sessions of their own, 0 router violations, top-eco-6d)
-with a complete sign-off report and the top's record row, the relay top's scan shift through all
+with a complete sign-off report (SIGNOFF OPEN) and the top's rows in `runs/signoff.csv`, the relay top's scan shift through all
 twenty chains (scan-route-8b, in Icarus), the production revision's configurations, ECO scripts,
 share checks and targets check, and the hand-off views target.
 
