@@ -56,6 +56,7 @@ Base revision. Figures name the run (see `runs/README.rst`) and the commit it ra
 | Top detailed route | no violations | 0 after eight passes of the ECO's full route, 81 minutes at 6 threads, router peak 46.3 GB with 751 MB in a swap file (top-eco-6d); 0 in top-route-8 (46.0 GB); the ECO's incremental route was killed for memory at 49 GB (top-eco-4, top-eco-5) | top-eco-6d, 99e0786; top-route-8, 5f3c224 |
 | Top DRC, grid | no class of error beyond a stock block's | nothing to judge in the 266 of 1,326 windows drawn (93,986 markers in 19 rules that stock blocks break too) | top-eco-6d |
 | Top sign-off, routed | SIGNOFF PASS | SIGNOFF OPEN after the ECO: 26 checks pass (drc, lvs, gatesim, equiv, rtl, ir, power, routing, crossings, levels, goals among them); slack, clocks and electrical open; its 20 figures written to `runs/signoff.csv` | top-eco-6d, 99e0786 (`--record`, 103 minutes at -j 10) |
+| Scan shift of the top, every chain | each chain shifts | SCAN PASS, twenty chains, on the ECO's database (9,290 s in Icarus) | `make scan-top`, scan-eco-6d (99e0786 with run records) |
 | Four-state simulation | no control output unknown after reset | pass | `make four-state`, 51546e2 |
 | Ordering models | pass within five minutes each | pass, 74 s and 97 s | `make model`, 51546e2 |
 
@@ -82,8 +83,8 @@ gates and its balance step, the relays' write-side steering case and the W queue
 bench, the east column's fence, the test nets' buffer trees, the grid's via stacks (clean in the
 routed top's DRC windows), the relay top routed to GDS, the top's post-route ECO routed on this
 machine (every signal net routed again in sessions of their own, 0 router violations, top-eco-6d)
-with a complete sign-off report (SIGNOFF OPEN) and the top's rows in `runs/signoff.csv`, the relay top's scan shift through all
-twenty chains (scan-route-8b, in Icarus), the production revision's configurations, ECO scripts,
+with a complete sign-off report (SIGNOFF OPEN) and the top's rows in `runs/signoff.csv`, the scan shift through all twenty chains of the
+ECO's database (scan-eco-6d, in Icarus, 2.6 hours), the production revision's configurations, ECO scripts,
 share checks and targets check, and the hand-off views target.
 
 Open, each listed in `signoff/pending` or in the runs record:
@@ -100,7 +101,6 @@ Open, each listed in `signoff/pending` or in the runs record:
 - the router's memory: the top's full route peaks at 46.3 GB on this 47 GB machine (a 16 GB swap
   file took 751 MB); what it keeps per net (about 300 kB) was not found, and an incremental route
   of the top does not fit (top-eco-4, top-eco-5);
-- the scan shift on the ECO's database (`make scan-top`, now in Icarus, about 2.6 hours);
 - the top's production revision (its first session crashed in the global router's callback,
   top-prod-1, and it waits for a base revision that meets timing), its views, release 1.0, and
   `signoff run --release` on the top's configurations; it passes on both of the slice's
