@@ -1,8 +1,10 @@
 # Post-route timing ECO of the top, in the flow variant eco
 
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/mir_top/eco
-TOP_ECO_SETUP_MARGIN = 10
-TOP_ECO_HOLD_MARGIN = 10
+# Margins of the repair, against the wires that the changed nets get from their own global route
+# where the repair timed them on Steiner trees
+TOP_ECO_SETUP_MARGIN = 20
+TOP_ECO_HOLD_MARGIN = 15
 TOP_ECO_DRT_ITERATIONS = $(TOP_DRT_ITERATIONS)
 # Threads of the ECO's detailed route (see flow/top/eco_route.tcl). The router's memory grows with
 # the share of its first pass done, not with its threads (top-drt-mem-probe: 2.6 and 3.0 GB at a
@@ -14,8 +16,9 @@ TOP_ECO_DRT_THREADS = 6
 TOP_ECO_CORNERS = WC TC BC
 TOP_ECO_TC_LIBS = $$(TC_NLDM_LIB_FILES) $(TOP_SLICE_VIEWS)/mir_slice_tt.lib
 
-TOP_ECO_IN = $(addprefix $(TOP_RESULTS)/,6_final.odb 6_final.sdc) $(TOP_SDC) $(TOP_SETTINGS) \
+TOP_ECO_IN = $(addprefix $(TOP_RESULTS)/,6_final.odb 6_final.sdc route.guide) $(TOP_SDC) $(TOP_SETTINGS) \
 	$(TOP_SLICE_VIEWS)/mir_slice_tt.lib $(TOP_FLOW_DIR)/eco.tcl $(TOP_FLOW_DIR)/eco_grt.tcl $(TOP_FLOW_DIR)/eco_route.tcl $(TOP_FLOW_DIR)/clock_slew.tcl $(TOP_FLOW_DIR)/hold_branch.tcl $(TOP_FLOW_DIR)/east_column.tcl $(TOP_FLOW_DIR)/layer_rc.tcl \
+	$(TOP_FLOW_DIR)/port_buffers.tcl $(MIR_ROOT)/scripts/guide_merge.py \
 	$(MIR_ROOT)/flow/common/dont_use.tcl $(SLICE_ECO)/6_final.gds \
 	"=$(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_DRT_ITERATIONS) $(TOP_ECO_CORNERS) $(TOP_ECO_DRT_THREADS)"
 TOP_ECO_OUT = $(addprefix $(TOP_ECO_RESULTS)/,5_route.odb 5_route.sdc 6_1_fill.odb 6_1_fill.sdc 6_final.odb 6_final.sdc \
@@ -34,7 +37,7 @@ eco-top: finish-top
 	    CORNERS="$(TOP_ECO_CORNERS)" TC_LIB_FILES='$(TOP_ECO_TC_LIBS)' \
 	    MIR_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) MIR_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 	    && \
-	  $(TOP_ECO_ORFS) run RUN_SCRIPT=$(TOP_FLOW_DIR)/eco_grt.tcl RUN_LOG_NAME_STEM=5_5_eco_grt MIR_ECO_STEM=5_4_eco \
+	  $(TOP_ECO_ORFS) run RUN_SCRIPT=$(TOP_FLOW_DIR)/eco_grt.tcl RUN_LOG_NAME_STEM=5_5_eco_grt MIR_ECO_STEM=5_4_eco MIR_ECO_KEEP_GUIDES=$(TOP_RESULTS)/route.guide \
 	    CORNERS="$(TOP_ECO_CORNERS)" TC_LIB_FILES='$(TOP_ECO_TC_LIBS)' && \
 	  $(TOP_ECO_ORFS) run RUN_SCRIPT=$(TOP_FLOW_DIR)/eco_route.tcl RUN_LOG_NAME_STEM=5_6_eco_route MIR_ECO_STEM=5_4_eco \
 	    CORNERS="$(TOP_ECO_CORNERS)" TC_LIB_FILES='$(TOP_ECO_TC_LIBS)' \

@@ -3,8 +3,12 @@
 # Leaf clock nets whose driver lies far from its loads, or whose wire winds, gave clock pins up to
 # 115 ps at TT against sign-off's 60 (top-route-8: 26 pins, at SS 1.05 to 1.13 times their TT
 # figure). Every clock pin over the aim at the worst loaded corner gets, with the other such pins
-# on its net, a buffer at their centre. The buffer adds about 20 ps to their clock, which the
-# setup and hold repair after it then see. Returns the number of buffers.
+# on its net, a buffer beside the net's driver, a tenth of the way towards their centre, so that
+# the buffer, not the driver, drives the long wire. In top-eco-6d the buffer stood at the pins'
+# centre, about 100 um from the clock gate of u_order/g_lane[5].g_group[0], which still drove the
+# long wire: that leaf became the latest sink of the hierarchy (676.9 ps at SS against 583.9 before
+# the ECO). The setup and hold repair after this step see the changed clocks. Returns the number
+# of buffers.
 proc mir_fix_clock_slew {aim buffer_cell} {
   set block [ord::get_db_block]
   set groups {}
@@ -26,7 +30,17 @@ proc mir_fix_clock_slew {aim buffer_cell} {
       set y [expr {$y + $py}]
     }
     set dbu [$block getDbUnitsPerMicron]
-    set location [list [expr {$x / [llength $pins] / double($dbu)}] [expr {$y / [llength $pins] / double($dbu)}]]
+    set x [expr {$x / [llength $pins]}]
+    set y [expr {$y / [llength $pins]}]
+    set driver ""
+    foreach iterm [[$block findNet $net_name] getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} { set driver $iterm }
+    }
+    if {$driver eq ""} {
+      utl::error FLW 958 "clock net $net_name has no driving cell"
+    }
+    lassign [$driver getAvgXY] found dx dy
+    set location [list [expr {($dx + 0.1 * ($x - $dx)) / double($dbu)}] [expr {($dy + 0.1 * ($y - $dy)) / double($dbu)}]]
     insert_buffer -buffer_cell $buffer_cell -load_pins $pins -location $location \
       -buffer_name mir_eco_clock_$count -net_name mir_eco_clock_net_$count
     utl::report "Clock slew: [llength $pins] pins of $net_name over $aim ps, buffer at $location"

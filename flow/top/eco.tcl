@@ -38,9 +38,16 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] isFiller]} continue
   dict set routed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
+# Each net's pins as routed, so that the nets whose pins the ECO changes can be listed for the
+# route session (see 'Nets to route again' below)
 set pins {}
 foreach net [$block getNets] {
-  dict set pins [$net getName] [$net getITermCount]
+  if {[$net isSpecial]} continue
+  set names {}
+  foreach iterm [$net getITerms] {
+    lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  dict set pins [$net getName] [lsort $names]
 }
 
 # Fill aside
@@ -75,6 +82,10 @@ repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -v
 foreach {name value} $held {
   set_case_analysis $value [get_ports $name]
 }
+
+# Ports that meet logic get a buffer of their own (see port_buffers.tcl)
+source $::env(MIR_ROOT)/flow/top/port_buffers.tcl
+mir_buffer_ports BUFx4f_ASAP7_75t_L
 
 # Clock pins over the aim at the worst loaded corner, which is the slow one (see clock_slew.tcl).
 # Sign-off holds clock pins to 60 ps at TT, and top-route-8's pins read 1.05 to 1.13 times their TT
@@ -213,8 +224,30 @@ foreach name [dict keys $routed] {
 }
 utl::report "ECO cells: $added added, $resized resized, $removed removed"
 
+# Nets whose pins changed: new nets, nets whose pins differ from the routed database's (buffers
+# inserted or removed, pins swapped), and nets on a cell that was added, resized or moved. The route
+# session gives these nets guides of their own global route and keeps the routed revision's guides
+# for every other net (see scripts/guide_merge.py).
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {[dict exists $changed $name]} continue
+  set names {}
+  foreach iterm [$net getITerms] {
+    lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  if {![dict exists $pins $name] || [dict get $pins $name] ne [lsort $names]} {
+    dict set changed $name $net
+  }
+}
+set handle [open $::env(RESULTS_DIR)/5_4_eco_changed.txt w]
+puts $handle [join [lsort [dict keys $changed]] "\n"]
+close $handle
+utl::report "ECO nets with changed pins: [dict size $changed]"
+
 # Nets to route again
-# Every signal net's wire goes, and the route session routes the whole top. The ECO's changes reach
+# Every signal net's wire goes, and the route session routes the whole top, on the routed revision's
+# guides for the nets listed above as unchanged. The ECO's changes reach
 # about 9,000 nets, and routed incrementally beside the wires that stay, the router's first pass
 # grew from 5.9 to 49 GB before a tenth of it was done (top-eco-4 at 6 threads, top-eco-5 at 4),
 # with most of its 626 'marker bloat' warnings on the rebuilt scan_en leaf nets; the full route of

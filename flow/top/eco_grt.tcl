@@ -29,6 +29,18 @@ pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/${stem}_congestion.rpt -congestion_iterations 30 \
   -allow_congestion -verbose
 write_guides $::env(RESULTS_DIR)/${stem}.guide
+
+# Guides kept
+# With MIR_ECO_KEEP_GUIDES naming the routed revision's guides, every net that the repair session
+# left as it was (it lists the others in ${stem}_changed.txt) gets its routed guides back, so that
+# the detailed route gives it the wire that the repair timed; the changed nets keep this session's
+# global route (scripts/guide_merge.py). The detailed route reads the guides from the database.
+if {[info exists ::env(MIR_ECO_KEEP_GUIDES)] && $::env(MIR_ECO_KEEP_GUIDES) ne ""} {
+  set merged $::env(RESULTS_DIR)/${stem}_merged.guide
+  utl::report [exec python3 $::env(MIR_ROOT)/scripts/guide_merge.py $::env(MIR_ECO_KEEP_GUIDES) \
+    $::env(RESULTS_DIR)/${stem}.guide $::env(RESULTS_DIR)/${stem}_changed.txt $merged]
+  read_guides $merged
+}
 orfs_write_db $::env(RESULTS_DIR)/${stem}_grt.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/${stem}_grt.sdc
 
