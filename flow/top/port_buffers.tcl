@@ -38,9 +38,14 @@ proc mir_buffer_ports {buffer_cell} {
       insert_buffer -buffer_cell $buffer_cell -load_pins [get_ports $port] -location $location \
         -buffer_name mir_eco_port_$count -net_name mir_eco_port_net_$count
     }
-    set inst [$block findInst mir_eco_port_$count]
-    if {$inst eq "NULL"} {
-      utl::error FLW 957 "the buffer of port $port was not inserted"
+    # insert_buffer appends a number to the names that it is given, so the buffer is found as the
+    # cell on the port's net.
+    set inst NULL
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[string match "mir_eco_port_${count}*" [[$iterm getInst] getName]]} { set inst [$iterm getInst] }
+    }
+    if {$inst eq "NULL" || [[$bterm getNet] getITermCount] != 1} {
+      utl::error FLW 959 "the buffer of port $port was not inserted"
     }
     $inst setDoNotTouch 1
     lappend names $port
