@@ -85,7 +85,7 @@ foreach {name value} $held {
 
 # Ports that meet logic get a buffer of their own (see port_buffers.tcl)
 source $::env(MIR_ROOT)/flow/top/port_buffers.tcl
-mir_buffer_ports BUFx4f_ASAP7_75t_L
+mir_buffer_ports BUFx4f_ASAP7_75t_L {rst_n rst_cfg_n}
 
 # Clock pins over the aim at the worst loaded corner, which is the slow one (see clock_slew.tcl).
 # Sign-off holds clock pins to 60 ps at TT, and top-route-8's pins read 1.05 to 1.13 times their TT

@@ -10,8 +10,11 @@
 # output's drives the port alone. A port's net counts as buffered when every cell on it is a
 # buffer, an inverter, a delay cell or a tie cell.
 #
-# Arguments: the buffer cell. Returns the number of buffers.
-proc mir_buffer_ports {buffer_cell} {
+# Arguments: the buffer cell, and the ports left to a later step. The reset inputs are among them:
+# the ECO puts a chain of delay cells in front of their loads (see eco.tcl), and it could not with
+# a dont_touch buffer there (RSZ-3017 in the first session of top-eco-7). Returns the number of
+# buffers.
+proc mir_buffer_ports {buffer_cell skip} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set count 0
@@ -21,6 +24,7 @@ proc mir_buffer_ports {buffer_cell} {
     if {$net eq "NULL" || [$net isSpecial]} continue
     set type [$bterm getIoType]
     if {$type ne "INPUT" && $type ne "OUTPUT"} continue
+    if {[$bterm getName] in $skip} continue
     set logic 0
     foreach iterm [$net getITerms] {
       set master [[[$iterm getInst] getMaster] getName]
