@@ -77,9 +77,9 @@ TOP_PROD_HOLD_MARGIN = 10
 TOP_PROD_VIEWS_IN = $(TOP_PROD_SDC) $(TOP_SDC) $(TOP_SETTINGS) \
 	$(addprefix $(TOP_PROD_SLICE_VIEWS)/,mir_slice_ss.lib mir_slice_ff.lib mir_slice.lef) $(SLICE_PROD_RESULTS)/6_final.gds \
 	$(MIR_ROOT)/flow/top/layer_rc.tcl
-TOP_PROD_IN = $(addprefix $(TOP_PROD_BASE)/,6_final.odb 6_final.spef) $(TOP_PROD_VIEWS_IN) \
+TOP_PROD_IN = $(addprefix $(TOP_PROD_BASE)/,6_final.odb 6_final.spef 5_4_eco_merged.guide) $(TOP_PROD_VIEWS_IN) \
 	$(TOP_FLOW_DIR)/eco_prod.tcl $(TOP_FLOW_DIR)/hold_branch.tcl $(MIR_ROOT)/flow/common/eco_prod_timing.tcl \
-	$(MIR_ROOT)/flow/common/dont_use.tcl $(TOP_FLOW_DIR)/eco_grt.tcl $(TOP_FLOW_DIR)/eco_route.tcl \
+	$(MIR_ROOT)/flow/common/dont_use.tcl $(TOP_FLOW_DIR)/eco_grt.tcl $(TOP_FLOW_DIR)/eco_route.tcl $(MIR_ROOT)/scripts/guide_merge.py \
 	"=$(TOP_PROD_SETUP_MARGIN) $(TOP_PROD_SLEW_MARGIN) $(TOP_PROD_HOLD_MARGIN) $(TOP_ECO_DRT_ITERATIONS) $(TOP_ECO_DRT_THREADS)"
 TOP_PROD_OUT = $(addprefix $(TOP_PROD_RESULTS)/,5_route.odb 5_route.sdc 6_1_fill.odb 6_1_fill.sdc 6_final.odb \
 	6_final.sdc 6_final.v 6_final.def 6_final.spef 6_final.gds)
@@ -96,7 +96,8 @@ prod-top: eco-top views-mir_slice-prod
 	    MIR_PROD_SETUP_MARGIN=$(TOP_PROD_SETUP_MARGIN) MIR_PROD_SLEW_MARGIN=$(TOP_PROD_SLEW_MARGIN) \
 	    MIR_PROD_HOLD_MARGIN=$(TOP_PROD_HOLD_MARGIN) && \
 	  $(TOP_PROD_ORFS) FLOW_VARIANT=prod run RUN_SCRIPT=$(TOP_FLOW_DIR)/eco_grt.tcl \
-	    RUN_LOG_NAME_STEM=5_5_eco_prod_grt MIR_ECO_STEM=5_4_eco_prod && \
+	    RUN_LOG_NAME_STEM=5_5_eco_prod_grt MIR_ECO_STEM=5_4_eco_prod \
+	    MIR_ECO_KEEP_GUIDES=$(TOP_PROD_BASE)/5_4_eco_merged.guide && \
 	  $(TOP_PROD_ORFS) FLOW_VARIANT=prod run RUN_SCRIPT=$(TOP_FLOW_DIR)/eco_route.tcl \
 	    RUN_LOG_NAME_STEM=5_6_eco_prod_route MIR_ECO_STEM=5_4_eco_prod \
 	    MIR_ECO_DRT_ITERATIONS=$(TOP_ECO_DRT_ITERATIONS) MIR_ECO_DRT_THREADS=$(TOP_ECO_DRT_THREADS) && \

@@ -2,8 +2,16 @@
 #
 # The round is the slice's second round (flow/common/eco_prod_timing.tcl: setup, slew and hold on
 # the base revision's routed database with its extracted parasitics, the clock tree frozen), with
-# five of its commands wrapped here so that the slice's script stays as its production revision
+# five of its commands wrapped here (repair_timing in two ways) so that the slice's script stays as its production revision
 # was built:
+# - the first repair_timing is preceded by the round's repair_design, with the round's margins: in
+#   top-prod-1 the first setup move (a threshold-voltage swap) crashed the session with signal 11 in
+#   the global router's database callback (grt::GlobalRouter::addDirtyNet, from dbInst::swapMaster),
+#   with no global route run or open. The same session with repair_design first ran its setup repair
+#   (top-prod-probe-3), as the base revision's ECO (flow/top/eco.tcl) always did; single swaps by
+#   odb after each of the session's earlier commands did not crash (top-prod-probe-1). The cause
+#   inside the tool is not known. repair_design runs again later in the round, as the slice's script
+#   has it.
 # - est::set_parasitics_src takes Steiner trees where the script asks for global routes: at the top,
 #   setup repair on global routes legalizes each change at the legalizer's default reach, which
 #   stopped on three buffers in the base revision's ECO (DPL-0036 in top-eco-6b);
@@ -22,7 +30,12 @@
 source $::env(MIR_ROOT)/flow/top/hold_branch.tcl
 
 rename repair_timing mir_repair_timing
+set ::mir_prod_design_repaired 0
 proc repair_timing {args} {
+  if {!$::mir_prod_design_repaired} {
+    set ::mir_prod_design_repaired 1
+    repair_design -slew_margin $::env(MIR_PROD_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+  }
   if {[lsearch -exact $args -hold] >= 0} {
     set delay_cells [get_lib_cells {*/HB4xp67_ASAP7_75t_L}]
     if {[llength $delay_cells] != 1} {
@@ -59,6 +72,33 @@ proc global_route {args} {
 
 proc detailed_route {args} {
   set stem 5_4_eco_prod
+  # Nets whose pins, or whose cells' masters or places, the round changed, against the routed
+  # database as the script recorded it (its dicts routed and connections): the route session gives
+  # these nets a global route of their own and keeps the base revision's guides for all others
+  # (flow/top/eco_grt.tcl, scripts/guide_merge.py).
+  set block [ord::get_db_block]
+  set changed {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $::connections $name] || [dict get $::connections $name] ne [net_terms $net]} {
+      lappend changed $name
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set inst_name [$inst getName]
+      if {![dict exists $::routed $inst_name]
+          || [dict get $::routed $inst_name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        lappend changed $name
+        break
+      }
+    }
+  }
+  set handle [open $::env(RESULTS_DIR)/${stem}_changed.txt w]
+  puts $handle [join $changed "\n"]
+  close $handle
+  utl::report "Production ECO: [llength $changed] nets with changed pins"
   orfs_write_db $::env(RESULTS_DIR)/${stem}_place.odb
   write_sdc -no_timestamp $::env(RESULTS_DIR)/${stem}_place.sdc
   utl::report "Production ECO: placed database written as ${stem}_place.odb; the route follows in\
