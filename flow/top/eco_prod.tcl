@@ -2,7 +2,7 @@
 #
 # The round is the slice's second round (flow/common/eco_prod_timing.tcl: setup, slew and hold on
 # the base revision's routed database with its extracted parasitics, the clock tree frozen), with
-# five of its commands wrapped here (repair_timing in two ways) so that the slice's script stays as its production revision
+# six of its commands wrapped here (repair_timing in two ways) so that the slice's script stays as its production revision
 # was built:
 # - the first repair_timing is preceded by the round's repair_design, with the round's margins: in
 #   top-prod-1 the first setup move (a threshold-voltage swap) crashed the session with signal 11 in
@@ -12,6 +12,8 @@
 #   odb after each of the session's earlier commands did not crash (top-prod-probe-1). The cause
 #   inside the tool is not known. repair_design runs again later in the round, as the slice's script
 #   has it.
+# - repair_design, and repair_timing -hold, may buffer in front of the base revision's port buffers
+#   (see mir_port_buffers_touchable below);
 # - est::set_parasitics_src takes Steiner trees where the script asks for global routes: at the top,
 #   setup repair on global routes legalizes each change at the legalizer's default reach, which
 #   stopped on three buffers in the base revision's ECO (DPL-0036 in top-eco-6b);
@@ -29,6 +31,22 @@
 #   in detail, in sessions of their own (flow/top/eco_grt.tcl, flow/top/eco_route.tcl).
 source $::env(MIR_ROOT)/flow/top/hold_branch.tcl
 
+# The base revision's ECO marks its port buffers dont_touch (flow/top/port_buffers.tcl), so that
+# setup repair keeps them. repair_design and hold repair stop on a net whose load is one of them
+# (RSZ-3006 on mir_eco_port_net_4486725 in top-prod-2), so the mark is lifted around those two and
+# set again after them; neither removes a buffer.
+proc mir_port_buffers_touchable {touchable} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match "mir_eco_port_*" [$inst getName]]} { $inst setDoNotTouch [expr {!$touchable}] }
+  }
+}
+rename repair_design mir_repair_design
+proc repair_design {args} {
+  mir_port_buffers_touchable 1
+  uplevel 1 [list mir_repair_design {*}$args]
+  mir_port_buffers_touchable 0
+}
+
 rename repair_timing mir_repair_timing
 set ::mir_prod_design_repaired 0
 proc repair_timing {args} {
@@ -42,8 +60,12 @@ proc repair_timing {args} {
       utl::error FLW 957 "the kit's delay cell HB4xp67_ASAP7_75t_L was not found"
     }
     # HB4xp67: 29.6 ps at FF (the slice's routed database), 83.5 ps at SS (top-eco-probe-3)
+    mir_port_buffers_touchable 1
     mir_fix_hold_branches $::env(MIR_PROD_HOLD_MARGIN) $::env(MIR_PROD_SETUP_MARGIN) \
       HB4xp67_ASAP7_75t_L 29.6 84
+    uplevel 1 [list mir_repair_timing {*}$args]
+    mir_port_buffers_touchable 0
+    return
   }
   uplevel 1 [list mir_repair_timing {*}$args]
 }
