@@ -79,7 +79,8 @@ TOP_PROD_VIEWS_IN = $(TOP_PROD_SDC) $(TOP_SDC) $(TOP_SETTINGS) \
 	$(MIR_ROOT)/flow/top/layer_rc.tcl
 TOP_PROD_IN = $(addprefix $(TOP_PROD_BASE)/,6_final.odb 6_final.spef 5_4_eco_merged.guide) $(TOP_PROD_VIEWS_IN) \
 	$(TOP_FLOW_DIR)/eco_prod.tcl $(TOP_FLOW_DIR)/hold_branch.tcl $(MIR_ROOT)/flow/common/eco_prod_timing.tcl \
-	$(MIR_ROOT)/flow/common/dont_use.tcl $(TOP_FLOW_DIR)/eco_grt.tcl $(TOP_FLOW_DIR)/eco_route.tcl $(MIR_ROOT)/scripts/guide_merge.py \
+	$(MIR_ROOT)/flow/common/dont_use.tcl $(TOP_FLOW_DIR)/eco_grt.tcl $(TOP_FLOW_DIR)/eco_route.tcl $(TOP_FLOW_DIR)/eco_connect.tcl \
+	$(MIR_ROOT)/scripts/guide_merge.py \
 	"=$(TOP_PROD_SETUP_MARGIN) $(TOP_PROD_SLEW_MARGIN) $(TOP_PROD_HOLD_MARGIN) $(TOP_ECO_DRT_ITERATIONS) $(TOP_ECO_DRT_THREADS)"
 TOP_PROD_OUT = $(addprefix $(TOP_PROD_RESULTS)/,5_route.odb 5_route.sdc 6_1_fill.odb 6_1_fill.sdc 6_final.odb \
 	6_final.sdc 6_final.v 6_final.def 6_final.spef 6_final.gds)
@@ -102,6 +103,8 @@ prod-top: eco-top views-mir_slice-prod
 	    RUN_LOG_NAME_STEM=5_6_eco_prod_route MIR_ECO_STEM=5_4_eco_prod \
 	    MIR_ECO_DRT_ITERATIONS=$(TOP_ECO_DRT_ITERATIONS) MIR_ECO_DRT_THREADS=$(TOP_ECO_DRT_THREADS) && \
 	  test -f $(TOP_PROD_RESULTS)/6_1_fill.odb && \
+	  $(TOP_PROD_ORFS) FLOW_VARIANT=prod run RUN_SCRIPT=$(TOP_FLOW_DIR)/eco_connect.tcl \
+	    RUN_LOG_NAME_STEM=5_7_eco_prod_connect && \
 	  $(TOP_PROD_ORFS) FLOW_VARIANT=prod do-6_report do-6_final.sdc do-gds; \
 	fi
 	$(TOP_STAMP) record $(TOP_PROD_RESULTS)/prod.stamp $(TOP_PROD_OUT) -- $(TOP_PROD_IN)

@@ -18,7 +18,7 @@ TOP_ECO_TC_LIBS = $$(TC_NLDM_LIB_FILES) $(TOP_SLICE_VIEWS)/mir_slice_tt.lib
 
 TOP_ECO_IN = $(addprefix $(TOP_RESULTS)/,6_final.odb 6_final.sdc route.guide) $(TOP_SDC) $(TOP_SETTINGS) \
 	$(TOP_SLICE_VIEWS)/mir_slice_tt.lib $(TOP_FLOW_DIR)/eco.tcl $(TOP_FLOW_DIR)/eco_grt.tcl $(TOP_FLOW_DIR)/eco_route.tcl $(TOP_FLOW_DIR)/clock_slew.tcl $(TOP_FLOW_DIR)/hold_branch.tcl $(TOP_FLOW_DIR)/east_column.tcl $(TOP_FLOW_DIR)/layer_rc.tcl \
-	$(TOP_FLOW_DIR)/port_buffers.tcl $(MIR_ROOT)/scripts/guide_merge.py \
+	$(TOP_FLOW_DIR)/port_buffers.tcl $(TOP_FLOW_DIR)/eco_connect.tcl $(MIR_ROOT)/scripts/guide_merge.py \
 	$(MIR_ROOT)/flow/common/dont_use.tcl $(SLICE_ECO)/6_final.gds \
 	"=$(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_DRT_ITERATIONS) $(TOP_ECO_CORNERS) $(TOP_ECO_DRT_THREADS)"
 TOP_ECO_OUT = $(addprefix $(TOP_ECO_RESULTS)/,5_route.odb 5_route.sdc 6_1_fill.odb 6_1_fill.sdc 6_final.odb 6_final.sdc \
@@ -43,6 +43,8 @@ eco-top: finish-top
 	    CORNERS="$(TOP_ECO_CORNERS)" TC_LIB_FILES='$(TOP_ECO_TC_LIBS)' \
 	    MIR_ECO_DRT_ITERATIONS=$(TOP_ECO_DRT_ITERATIONS) MIR_ECO_DRT_THREADS=$(TOP_ECO_DRT_THREADS) && \
 	  test -f $(TOP_ECO_RESULTS)/6_1_fill.odb && \
+	  $(TOP_ECO_ORFS) run RUN_SCRIPT=$(TOP_FLOW_DIR)/eco_connect.tcl RUN_LOG_NAME_STEM=5_7_eco_connect \
+	    CORNERS="$(TOP_ECO_CORNERS)" TC_LIB_FILES='$(TOP_ECO_TC_LIBS)' && \
 	  $(TOP_ECO_ORFS) do-6_report do-6_final.sdc do-gds; \
 	fi
 	$(TOP_STAMP) record $(TOP_ECO_RESULTS)/eco.stamp $(TOP_ECO_OUT) -- $(TOP_ECO_IN)
