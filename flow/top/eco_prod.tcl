@@ -55,8 +55,9 @@ proc repair_timing {args} {
     repair_design -slew_margin $::env(MIR_PROD_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
   }
   if {[lsearch -exact $args -hold] >= 0} {
+    # One library cell per loaded corner
     set delay_cells [get_lib_cells {*/HB4xp67_ASAP7_75t_L}]
-    if {[llength $delay_cells] != 1} {
+    if {[llength $delay_cells] == 0} {
       utl::error FLW 957 "the kit's delay cell HB4xp67_ASAP7_75t_L was not found"
     }
     # HB4xp67: 29.6 ps at FF (the slice's routed database), 83.5 ps at SS (top-eco-probe-3)
