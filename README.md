@@ -8,7 +8,7 @@ ingress, two compared steering copies, the ordering tracker, the drain controlle
 crossbar; eight copies of the hardened slice `mir_slice` each hold two 1R1W 128x64 SRAM tables under
 SEC-DED.
 
-<img src="runs/mir_top_final.png" width="90" alt="mir_top from its GDS (top-eco-6d, the relay top after its post-route ECO)"> <img src="runs/mir_slice_final.png" width="260" alt="mir_slice after its ECO (slice-eco-2)">
+<img src="runs/mir_top_final.png" width="90" alt="mir_top from its GDS (top-eco-7, the relay top after its post-route ECO)"> <img src="runs/mir_slice_final.png" width="260" alt="mir_slice after its ECO (slice-eco-2)">
 
 The design is **not signed off**. The slice signs off in both revisions: the base revision under
 the port budgets of the amended spine (SIGNOFF PASS, slice-budget-1) and the production revision
@@ -16,16 +16,18 @@ after its two-round timing ECO (SIGNOFF PASS, slice-prod-4). The top was redesig
 full pass: the outer slice pairs take their requests from relay queues, every slice hands its
 responses to a relay at the middle band, and the top's clock is a trunk placed by our own script
 with the large clock gates cloned by place. The relay top is routed to GDS (top-route-8), and its
-post-route ECO now routes too: it repairs on the routed database, then routes every signal net
-again, globally and in detail, in sessions of their own, with no router violations and a peak of
-46.3 GB (top-eco-6d, 99e0786). That database is the base revision's hand-off, and its sign-off
-(top-eco-6d) passes drc on the windows it drew, lvs, gatesim, equiv, ir, power and removal of the
-reset inputs, 26 checks in all, but reads SIGNOFF OPEN: setup -221.1 ps at SS, hold -43.6 ps at FF,
-550 slew pins, 46 unbuffered ports and 9 clock pins over 60 ps at TT, each listed in
-`signoff/pending`. The ECO's repair had
-estimated +8.7 ps of setup on Steiner wires, and the full route gave every net, the clock nets
-among them, a new wire; on global-route parasitics the same database reads -187.1 ps
-(top-eco-grt-probe). The top's production revision and release 1.0 have not been made.
+post-route ECO repairs on the routed database and then routes every signal net again, globally and
+in detail, in sessions of their own. In its latest run (top-eco-7, f1e2bf3) the route keeps
+top-route-8's global-route guides for every net that the repair left as it was, the ports that met
+logic have buffers, and the clock-slew buffers stand beside their leaves' drivers; it routes with no
+router violations at a peak of 47.1 GB. That database is the base revision's hand-off. Its sign-off
+(top-eco-7) passes hold at every corner, drc on the windows it drew, lvs, gatesim, equiv, power and
+the port buffers, but misses setup by 162.8 ps at SS (1,102 endpoints), leaves 152 slew pins, and
+found the 47 port buffers with no supply net (grid, ir); a session of its own now connects them
+(`flow/top/eco_connect.tcl`), and grid and ir were run again on the connected database (see the
+targets table). Every miss is listed in `signoff/pending`. The repair had estimated -6.8 ps of
+setup; the worst routed path runs through a relay's head multiplexer select net and its buffer
+chain. The top's production revision and release 1.0 have not been made.
 
 ## Targets and results
 
@@ -45,18 +47,18 @@ Base revision. Figures name the run (see `runs/README.rst`) and the commit it ra
 | Slice die area | at most 8,500 um2 | 8,324 um2 (93.42 x 89.10 um) | slice-route-2, 991c2f5 |
 | Top cells (own logic) | about 46,000, at most 91,950 | 74,469 with the relays and the per-lane `INORDER` (45,936 before the relays) | flow synthesis of top-place-28, 0307bd9 |
 | Top die area | at most 137,000 um2 | 131,000 um2 (170 x 772 um) | top-place-21, 63b135b |
-| Top clock, skew across the hierarchy | within 100 ps (aim 60) | flat, from extracted parasitics after the ECO: 211.6 ps at SS and 175.0 ps at FF over 48,272 sinks, the latest behind a leaf whose clock-slew buffer sits about 100 um from its clock gate (top-eco-6d); 127.7 ps and 110.0 ps before the ECO (top-route-8); 77.7 ps at placement parasitics after the tree (top-cts-16) | `make hier-checks` on top-eco-6d, 99e0786; top-route-8, 5f3c224; top-cts-16, 49ee435 |
-| Top clock pin slew at TT, port register skew | at most 60 ps; sign-off's limit | 109.2 ps after the ECO, 9 of 16,243 pins over 60 ps (115.3 ps and 26 pins before its clock-slew step); port register skew passes | top-eco-6d; top-route-8c |
-| `clk` against `clk_cfg` at the crossing registers | within 30 ps | -9.6 ps between the two clocks at the crossings after the tree (top-cts-16); flat, the crossing registers of both clocks lie within 74.5 ps at SS and 90.6 ps at FF after the ECO (top-eco-6d) | top-cts-16, 49ee435; `make hier-checks` on top-eco-6d |
-| Top setup | 0 ps | -221.1 ps at SS after the ECO and its full route (1,029 endpoints, 35.16 ns; from a W relay's `tail_full` into a payload clock gate's enable in `u_split`), against +8.7 ps by the repair's estimate on Steiner wires and -187.1 ps on the ECO's global routes; -151.1 ps before the ECO (top-route-8); -104.0 ps at global route (top-grt-14), +0.06 ps at placement (top-place-29) | top-eco-6d on 99e0786; top-eco-grt-probe; top-route-8c on 5f3c224; 106888f; 49ee435 |
-| Top slew and capacitance | 150 ps on data nets | 550 pins over at SS after the ECO (worst 448 ps), 4,569 before it; no capacitance pin; 46 ports meet logic with no buffer (48 in top-route-8c) | top-eco-6d; top-route-8c |
-| Removal of the reset inputs in shift mode | 0 ps | passes after the ECO's four delay cells on each input; -102.8 ps at SS before it | top-eco-6d; top-route-8c |
-| Hold buffers, base revision | under 10% of cell area in production | top 7,762 hold and delay cells after the ECO, 4.51% of its cell area (6,868 and 4.13% before it); routed hold -43.6 ps at FF (85 endpoints) after the ECO, against +6.7 ps by its estimate; slice 1,778, 3.39% | `scripts/eco_hold_share.py` and top-eco-6d, 99e0786; slice-eco-2 |
-| Top global route | no overflow | 295 after 30 congestion iterations in the ECO's global route of every net (top-eco-6d); 168 in top-grt-14 | top-eco-6d; top-grt-14, 106888f |
-| Top detailed route | no violations | 0 after eight passes of the ECO's full route, 81 minutes at 6 threads, router peak 46.3 GB with 751 MB in a swap file (top-eco-6d); 0 in top-route-8 (46.0 GB); the ECO's incremental route was killed for memory at 49 GB (top-eco-4, top-eco-5) | top-eco-6d, 99e0786; top-route-8, 5f3c224 |
-| Top DRC, grid | no class of error beyond a stock block's | nothing to judge in the 266 of 1,326 windows drawn (93,986 markers in 19 rules that stock blocks break too) | top-eco-6d |
-| Top sign-off, routed | SIGNOFF PASS | SIGNOFF OPEN after the ECO: 26 checks pass (drc, lvs, gatesim, equiv, rtl, ir, power, routing, crossings, levels, goals among them); slack, clocks and electrical open; its 20 figures written to `runs/signoff.csv` | top-eco-6d, 99e0786 (`--record`, 103 minutes at -j 10) |
-| Scan shift of the top, every chain | each chain shifts | SCAN PASS, twenty chains, on the ECO's database (9,290 s in Icarus) | `make scan-top`, scan-eco-6d (99e0786 with run records) |
+| Top clock, skew across the hierarchy | within 100 ps (aim 60) | flat, from extracted parasitics after the ECO: 135.4 ps at SS and 107.0 ps at FF over 48,272 sinks (top-eco-7, with the clock-slew buffers beside their leaves' drivers); 211.6 and 175.0 ps in top-eco-6d, whose buffer at the loads of a far leaf made it the latest sink; 127.7 and 110.0 ps before the ECO (top-route-8); 77.7 ps at placement parasitics after the tree (top-cts-16) | `make hier-checks` on top-eco-7, f1e2bf3; top-eco-6d, 99e0786; top-route-8, 5f3c224; top-cts-16, 49ee435 |
+| Top clock pin slew at TT, port register skew | at most 60 ps; sign-off's limit | 99.8 ps after the ECO, 7 of 16,243 pins over 60 ps (109.2 ps and 9 pins in top-eco-6d, 115.3 ps and 26 pins before the clock-slew step); port register skew passes | top-eco-7; top-eco-6d; top-route-8c |
+| `clk` against `clk_cfg` at the crossing registers | within 30 ps | -9.6 ps between the two clocks at the crossings after the tree (top-cts-16); flat, the crossing registers of both clocks lie within 76.4 ps at SS and 84.6 ps at FF after the ECO (top-eco-7) | top-cts-16, 49ee435; `make hier-checks` on top-eco-7 |
+| Top setup | 0 ps | -162.8 ps at SS after the ECO with the routed guides kept (1,102 endpoints, 37.9 ns; through a relay's head multiplexer select and its buffer chain), against -6.8 ps by the repair's estimate; -221.1 ps after the ECO with every net routed afresh (top-eco-6d); -151.1 ps before the ECO (top-route-8); -104.0 ps at global route (top-grt-14), +0.06 ps at placement (top-place-29) | top-eco-7 on f1e2bf3; top-eco-6d on 99e0786; top-route-8c on 5f3c224; 106888f; 49ee435 |
+| Top slew and capacitance | 150 ps on data nets | 152 pins over at SS after the ECO (worst 332 ps; among them leaf clock buffer inputs of `u_slice6`'s gated tap at up to 227 ps); 550 in top-eco-6d, 4,569 before the ECO; no capacitance pin; every port has a buffer (46 ports met logic in top-eco-6d) | top-eco-7; top-eco-6d; top-route-8c |
+| Removal of the reset inputs in shift mode | 0 ps | passes after the ECO's four delay cells on each input; -102.8 ps at SS before it | top-eco-7; top-eco-6d; top-route-8c |
+| Hold buffers, base revision | under 10% of cell area in production | top 10,190 hold and delay cells after the ECO, 5.83% of its cell area (6,868 and 4.13% before it); routed hold passes at every corner in sign-off, flat -14.9 ps at FF (hier-checks); moved instances 0.21%; slice 1,778, 3.39% | `scripts/eco_hold_share.py` and `scripts/eco_moved_share.py` on top-eco-7, f1e2bf3; slice-eco-2 |
+| Top global route | no overflow | 284 after 30 congestion iterations in the ECO's global route of every net, whose guides serve only the 14,224 changed nets (top-eco-7); 295 in top-eco-6d; 168 in top-grt-14 | top-eco-7; top-eco-6d; top-grt-14, 106888f |
+| Top detailed route | no violations | 0 after eight passes of the ECO's full route on top-route-8's guides for the unchanged nets, 89.9 minutes at 6 threads, router peak 47.07 GB (top-eco-7); 0 in top-eco-6d (81 minutes, 46.3 GB, 751 MB in a swap file) and top-route-8 (46.0 GB); the ECO's incremental route was killed for memory at 49 GB (top-eco-4, top-eco-5) | top-eco-7, f1e2bf3; top-eco-6d, 99e0786; top-route-8, 5f3c224 |
+| Top DRC, grid | no class of error beyond a stock block's | drc: nothing to judge in the 266 of 1,326 windows drawn (91,723 markers in 19 rules that stock blocks break too); grid: 94 supply pins of the 47 port buffers on no net in top-eco-7 (global_connect skips dont_touch cells), connected since by `flow/top/eco_connect.tcl`, see the next row | top-eco-7 |
+| Top sign-off, routed | SIGNOFF PASS | SIGNOFF FAIL on top-eco-7's route: grid and ir failed on the unconnected port buffers; slack (setup only), clocks and electrical open; lvs, gatesim, equiv, rtl, drc, power, crossings, placement, routing, levels, goals among the passes. Grid and ir on the connected database: SIGNOFF_CONNECT_RESULT | top-eco-7 (`--record`, f1e2bf3); top-eco-7-connect |
+| Scan shift of the top, every chain | each chain shifts | SCAN PASS, twenty chains, on top-eco-6d's database (9,290 s in Icarus); not run on top-eco-7, which adds no flop and no chain link but buffers on six scan ports | `make scan-top`, scan-eco-6d (99e0786 with run records) |
 | Four-state simulation | no control output unknown after reset | pass | `make four-state`, 51546e2 |
 | Ordering models | pass within five minutes each | pass, 74 s and 97 s | `make model`, 51546e2 |
 
@@ -70,7 +72,7 @@ Production revision.
 | Slice hold at FF, 10 ps uncertainty | 0 ps | +6.3 ps | slice-prod-4 |
 | Slice data slew | at most 100 ps | worst 94.3 ps | slice-prod-2's sign-off, 828c756 |
 | Slice moved instances, hold buffers, SLVT | at most 2%, under 10% of area, at most 35% | 0.35%, 3.41%, 3.2% | `make prod-shares-slice` on slice-prod-2, 828c756 |
-| Top production revision | SIGNOFF PASS | not run | |
+| Top production revision | SIGNOFF PASS | not built: its repair session on top-eco-7 (top-prod-4) estimates setup -41.8 ps at SS and hold +10.0 ps at FF with 11,430 buffers for the 100 ps data transition, and leaf clock buffer inputs at up to 231 ps that the frozen clock tree keeps; not routed | top-prod-4, 80cc6a9 |
 
 ## Closed and open
 
@@ -82,27 +84,31 @@ revision (two ECO rounds, SIGNOFF PASS, views), the top's designed clock trunk w
 gates and its balance step, the relays' write-side steering case and the W queue probes in the
 bench, the east column's fence, the test nets' buffer trees, the grid's via stacks (clean in the
 routed top's DRC windows), the relay top routed to GDS, the top's post-route ECO routed on this
-machine (every signal net routed again in sessions of their own, 0 router violations, top-eco-6d)
-with a complete sign-off report (SIGNOFF OPEN) and the top's rows in `runs/signoff.csv`, the scan shift through all twenty chains of the
-ECO's database (scan-eco-6d, in Icarus, 2.6 hours), the production revision's configurations, ECO scripts,
-share checks and targets check, and the hand-off views target.
+machine with the routed guides kept for unchanged nets (0 router violations, top-eco-7), its port
+buffers, hold at every corner in sign-off, and a complete sign-off report with the top's rows in
+`runs/signoff.csv`, the scan shift through all twenty chains of top-eco-6d's database (scan-eco-6d,
+in Icarus, 2.6 hours), the production revision's configurations, ECO scripts, share checks and
+targets check, and the hand-off views target.
 
 Open, each listed in `signoff/pending` or in the runs record:
-- the top's timing, slew and clock after its ECO (top-eco-6d): setup -221.1 ps at SS (1,029
-  endpoints), hold -43.6 ps at FF (85 endpoints), 550 slew pins, 46 ports with no buffer, and skew
-  across the hierarchy 211.6 ps at SS and 175.0 ps at FF (hier-checks). The ECO's repair timed
-  its changed nets on Steiner trees and kept the rest on top-route-8's extraction, but the full
-  route then gave every net, the clock nets among them, a new wire: on the ECO's own global routes
-  the database reads -187.1 ps (top-eco-grt-probe), and a repair on them reached -24.2 ps before
-  the incremental global route failed under it (GRT-0228, top-eco-grt-repair-probe). The clock-slew
-  step's buffer at the loads of a leaf whose gate lies 100 um away made that leaf the latest sink.
-  The next attempt must keep the clock nets' wires, or repair on global-route parasitics after the
-  global route of every net and before the detailed route;
-- the router's memory: the top's full route peaks at 46.3 GB on this 47 GB machine (a 16 GB swap
+- the top's setup, slew and clock after its ECO (top-eco-7): setup -162.8 ps at SS (1,102
+  endpoints), 152 slew pins, 7 clock pins over 60 ps at TT, and skew across the hierarchy 135.4 ps
+  at SS and 107.0 ps at FF (hier-checks, which also read hold -14.9 ps at FF flat where sign-off,
+  timing the slices by their views, passes hold). The repair estimated -6.8 ps: the changed nets,
+  timed on Steiner trees, are slower once routed, above all the relays' head multiplexer selects
+  with their buffer chains. The next attempt is a second ECO round on top-eco-7's routed database
+  (fewer changed nets, each timed on the real wires of the others), and buffering the relay select
+  nets as trees rather than chains;
+- grid and ir on top-eco-7's route failed on the 47 port buffers' supply pins; `eco_connect.tcl`
+  connects them (see the targets table for its sign-off);
+- the scan shift on top-eco-7's database (not run; the ECO adds no flop or chain link);
+- the router's memory: the top's full route peaks at 46.3 to 47.1 GB on this 47 GB machine (a 16 GB swap
   file took 751 MB); what it keeps per net (about 300 kB) was not found, and an incremental route
   of the top does not fit (top-eco-4, top-eco-5);
-- the top's production revision (its first session crashed in the global router's callback,
-  top-prod-1, and it waits for a base revision that meets timing), its views, release 1.0, and
+- the top's production revision: its repair session now runs (top-prod-4: setup -41.8 ps and hold
+  +10.0 ps by estimate, 11,430 buffers for the 100 ps data transition, leaf clock buffer inputs at
+  up to 231 ps under the frozen tree), but it is not routed, and it waits for a base revision that
+  meets timing; its views, release 1.0, and
   `signoff run --release` on the top's configurations; it passes on both of the slice's
   (release-slice-2 and release-slice-prod-1, f722843);
 - the bench's runs take 29.4 s with the top's detailed route beside them (bench-10); a heavier load
