@@ -23,9 +23,9 @@ logic have buffers, and the clock-slew buffers stand beside their leaves' driver
 router violations at a peak of 47.1 GB. That database is the base revision's hand-off. Its sign-off
 (top-eco-7) passes hold at every corner, drc on the windows it drew, lvs, gatesim, equiv, power and
 the port buffers, but misses setup by 162.8 ps at SS (1,102 endpoints), leaves 152 slew pins, and
-found the 47 port buffers with no supply net (grid, ir); a session of its own now connects them
-(`flow/top/eco_connect.tcl`), and grid and ir were run again on the connected database (see the
-targets table). Every miss is listed in `signoff/pending`. The repair had estimated -6.8 ps of
+found the 47 port buffers with no supply net (grid, ir), so that run reads SIGNOFF FAIL; a session
+of its own now connects them (`flow/top/eco_connect.tcl`), and on the connected database grid and
+ir pass (top-eco-7-connect, an `--only grid,ir` run, so SIGNOFF PARTIAL). Every miss is listed in `signoff/pending`. The repair had estimated -6.8 ps of
 setup; the worst routed path runs through a relay's head multiplexer select net and its buffer
 chain. The top's production revision and release 1.0 have not been made.
 
@@ -57,7 +57,7 @@ Base revision. Figures name the run (see `runs/README.rst`) and the commit it ra
 | Top global route | no overflow | 284 after 30 congestion iterations in the ECO's global route of every net, whose guides serve only the 14,224 changed nets (top-eco-7); 295 in top-eco-6d; 168 in top-grt-14 | top-eco-7; top-eco-6d; top-grt-14, 106888f |
 | Top detailed route | no violations | 0 after eight passes of the ECO's full route on top-route-8's guides for the unchanged nets, 89.9 minutes at 6 threads, router peak 47.07 GB (top-eco-7); 0 in top-eco-6d (81 minutes, 46.3 GB, 751 MB in a swap file) and top-route-8 (46.0 GB); the ECO's incremental route was killed for memory at 49 GB (top-eco-4, top-eco-5) | top-eco-7, f1e2bf3; top-eco-6d, 99e0786; top-route-8, 5f3c224 |
 | Top DRC, grid | no class of error beyond a stock block's | drc: nothing to judge in the 266 of 1,326 windows drawn (91,723 markers in 19 rules that stock blocks break too); grid: 94 supply pins of the 47 port buffers on no net in top-eco-7 (global_connect skips dont_touch cells), connected since by `flow/top/eco_connect.tcl`, see the next row | top-eco-7 |
-| Top sign-off, routed | SIGNOFF PASS | SIGNOFF FAIL on top-eco-7's route: grid and ir failed on the unconnected port buffers; slack (setup only), clocks and electrical open; lvs, gatesim, equiv, rtl, drc, power, crossings, placement, routing, levels, goals among the passes. Grid and ir on the connected database: SIGNOFF_CONNECT_RESULT | top-eco-7 (`--record`, f1e2bf3); top-eco-7-connect |
+| Top sign-off, routed | SIGNOFF PASS | SIGNOFF FAIL on top-eco-7's route: grid and ir failed on the unconnected port buffers; slack (setup only), clocks and electrical open; lvs, gatesim, equiv, rtl, drc, power, crossings, placement, routing, levels, goals among the passes. Grid and ir on the connected database: both pass (IR drop 1.83% on VDD and 1.64% on VSS, at most 2%), SIGNOFF PARTIAL as an `--only` run | top-eco-7 (`--record`, f1e2bf3); top-eco-7-connect |
 | Scan shift of the top, every chain | each chain shifts | SCAN PASS, twenty chains, on top-eco-6d's database (9,290 s in Icarus); not run on top-eco-7, which adds no flop and no chain link but buffers on six scan ports | `make scan-top`, scan-eco-6d (99e0786 with run records) |
 | Four-state simulation | no control output unknown after reset | pass | `make four-state`, 51546e2 |
 | Ordering models | pass within five minutes each | pass, 74 s and 97 s | `make model`, 51546e2 |
@@ -99,8 +99,9 @@ Open, each listed in `signoff/pending` or in the runs record:
   with their buffer chains. The next attempt is a second ECO round on top-eco-7's routed database
   (fewer changed nets, each timed on the real wires of the others), and buffering the relay select
   nets as trees rather than chains;
-- grid and ir on top-eco-7's route failed on the 47 port buffers' supply pins; `eco_connect.tcl`
-  connects them (see the targets table for its sign-off);
+- a whole sign-off run on the connected database: grid and ir failed on top-eco-7's route before
+  `eco_connect.tcl` and pass after it in an `--only grid,ir` run (top-eco-7-connect); the other
+  checks were judged on the database before the connection, which changed no wire, cell or place;
 - the scan shift on top-eco-7's database (not run; the ECO adds no flop or chain link);
 - the router's memory: the top's full route peaks at 46.3 to 47.1 GB on this 47 GB machine (a 16 GB swap
   file took 751 MB); what it keeps per net (about 300 kB) was not found, and an incremental route
