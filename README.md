@@ -139,9 +139,9 @@ slice's hand-off), `make signoff-slice`, `make finish-top`, `make scan-slice`,
 `make prod-shares-top` (moved instances and hold buffers against the base database),
 `make prod-targets-check` (review case DR-13) and `make views` (GDS, LEF, Liberty per corner,
 netlist, SPEF and SDC of each level and revision, into `build/views/`). Every flow stage is kept while the content of its inputs is
-unchanged and rebuilt when it changes. The top's detailed route needs about 47 GB (46.3 GB peak in
-top-eco-6d, 81 minutes at 6 threads) and runs alone; on the 47 GB build machine a 16 GB swap file
-took the last 751 MB. Build results go to
+unchanged and rebuilt when it changes. The top's detailed route needs about 47 GB (47.07 GB peak in
+top-eco-7, 90 minutes at 6 threads; 46.3 GB in top-eco-6d) and runs alone; on the 47 GB build
+machine a 16 GB swap file takes the rest (751 MB in top-eco-6d). Build results go to
 `build/`, which is not committed.
 
 ## Layout of the repository
