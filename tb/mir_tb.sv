@@ -3708,6 +3708,98 @@ module mir_tb;
     write_reg(REG_FAULT, 32'h4);
   endtask
 
+  // CHSTATC change since the values given, judged exactly
+  task automatic expect_chstat_change(int channel, logic [31:0] status_before, int corrected, int late, string what);
+    logic [31:0] status_after;
+    read_reg(REG_CHSTAT + 12'(4 * channel), status_after);
+    if (int'(status_after[15:0]) - int'(status_before[15:0]) != corrected || int'(status_after[31:16]) - int'(status_before[31:16]) != late) begin
+      fail($sformatf("%s: CHSTAT%0d went from %h to %h, %0d corrected and %0d late, expected %0d and %0d", what,
+                     channel, status_before, status_after, int'(status_after[15:0]) - int'(status_before[15:0]),
+                     int'(status_after[31:16]) - int'(status_before[31:16]), corrected, late));
+    end
+  endtask
+
+  // Late responses two a cycle. Target 3 stops with four 32-beat reads and 24 single-beat writes
+  // outstanding, and once the walk has answered all 28, it sends its 128 beats one a cycle and
+  // its 24 Bs in the same cycles. Each beat and each B is counted once.
+  task automatic late_burst_case();
+    mir_transaction row[$];
+    logic [31:0] status_before;
+    int c;
+    logic [7:0] bit_c;
+    c = 3;
+    bit_c = 8'(1 << c);
+    set_age(7, 40);
+    quarantine_allowed = bit_c;
+    target_hold_responses[c] = 1'b1;
+    for (int i = 0; i < INITIATORS; i++) row.push_back(read(i, 14, fresh_address(c), 31));
+    for (int n = 0; n < 24; n++) row.push_back(write(n % 4, n / 4, fresh_address(c), 0));
+    foreach (row[n]) wait_seen(row[n], 2000);
+    wait_quarantine(c, 1000);
+    wait_idle();
+    foreach (row[n]) expect_error_answer(row[n], "late burst");
+    read_reg(REG_CHSTAT + 12'(4 * c), status_before);
+    target_hold_responses[c] = 1'b0;
+    wait_targets_idle(bit_c);
+    cycles(20);
+    expect_chstat_change(c, status_before, 0, 152, "128 late beats and 24 late Bs");
+    release_channels(bit_c, 1'b0, "release after the late burst");
+    quarantine_allowed = 8'h00;
+    restore_remap();
+    write_reg(REG_FAULT, 32'h4);
+    set_age(0, 255);
+  endtask
+
+  // Responses for tags that are not outstanding, an R beat and a B in each cycle, 40 and then 20
+  // of each on a healthy channel
+  task automatic stray_burst_case();
+    logic [31:0] status_before;
+    int c;
+    c = 6;
+    for (int round = 0; round < 2; round++) begin
+      int count;
+      count = round ? 20 : 40;
+      read_reg(REG_CHSTAT + 12'(4 * c), status_before);
+      target_strays_expected[c] = 1'b1;
+      target_stray_r[c] = count;
+      target_stray_b[c] = count;
+      while (target_stray_r[c] > 0 || target_stray_b[c] > 0 || tgt_rvalid[c] || tgt_bvalid[c]) @(posedge clk);
+      cycles(20);
+      target_strays_expected[c] = 1'b0;
+      expect_chstat_change(c, status_before, 0, 2 * count, $sformatf("%0d stray beats and %0d stray Bs", count, count));
+    end
+  endtask
+
+  // Corrected errors two a cycle. On channel 5 a 32-beat read and 24 single-beat writes are each
+  // stored with a single-bit error, and the target returns the read's beats one a cycle and the
+  // Bs in the same cycles. Each beat and each B reads its entry once and is counted once.
+  task automatic corrected_burst_case();
+    mir_transaction t;
+    mir_transaction row[$];
+    logic [31:0] status_before;
+    int c;
+    c = 5;
+    set_age(15, 255);
+    target_hold_responses[c] = 1'b1;
+    read_reg(REG_CHSTAT + 12'(4 * c), status_before);
+    write_reg(REG_ECC_INJECT, 32'(c));
+    t = read(0, 9, fresh_address(c), 31);
+    wait_seen(t);
+    row.push_back(t);
+    for (int n = 0; n < 24; n++) begin
+      write_reg(REG_ECC_INJECT, 32'h010 | 32'(c));
+      t = write(n % 4, n / 4, fresh_address(c), 0);
+      wait_seen(t);
+      row.push_back(t);
+    end
+    target_hold_responses[c] = 1'b0;
+    wait_idle();
+    foreach (row[n]) expect_clean_answer(row[n], "transaction with a corrected table entry");
+    expect_chstat_change(c, status_before, 56, 0, "32 read beats and 24 Bs with corrected entries");
+    if (flt_uncorrectable) fail("flt_uncorrectable after single-bit errors");
+    set_age(0, 255);
+  endtask
+
   task automatic test_faults();
     mir_transaction t;
     mir_transaction good;
@@ -3824,6 +3916,9 @@ module mir_tb;
     queued_answer_case();
     walk_corrected_case();
     idle_entry_limit_case();
+    stray_burst_case();
+    late_burst_case();
+    corrected_burst_case();
     walk_ecc_case();
   endtask
 
