@@ -322,11 +322,15 @@ module mir_tb;
   // Clocks. clk_cfg toggles on every rising edge of clk in the same time step, so its rising
   // edges coincide with every other rising edge of clk.
 
+  realtime cfg_edge_time;
+
   initial begin
     period_ns = 1.176;
+    cfg_edge_time = 0;
     void'($value$plusargs("period_ns=%f", period_ns));
     forever begin
       #(period_ns / 2.0 * 1ns);
+      if (!clk_cfg) cfg_edge_time = $realtime;
       clk = 1'b1;
       clk_cfg = !clk_cfg;
       #(period_ns / 2.0 * 1ns);
@@ -335,6 +339,11 @@ module mir_tb;
   end
 
   always @(posedge clk) cycle_count <= cycle_count + 1;
+
+  // A string condition on string operands, which keeps the shorter one free of padding
+  function automatic string choose(bit condition, string chosen, string other);
+    return condition ? chosen : other;
+  endfunction
 
   // ---------------------------------------------------------------------------------------------
   // Reset behaviour at the ports
@@ -412,10 +421,6 @@ module mir_tb;
                      cfg_low_edges + 1, cfg_awvalid, cfg_awready, cfg_wvalid, cfg_wready, cfg_arvalid, cfg_arready,
                      cfg_bvalid, cfg_bready, cfg_rvalid, cfg_rready));
     end
-    if (!rst_n && core_pin_released && ((cfg_awvalid && cfg_awready) || (cfg_wvalid && cfg_wready) || (cfg_arvalid && cfg_arready))) begin
-      fail($sformatf("cfg request taken at a clk_cfg edge of a core reset (aw %b%b w %b%b ar %b%b)", cfg_awvalid,
-                     cfg_awready, cfg_wvalid, cfg_wready, cfg_arvalid, cfg_arready));
-    end
   end
 
   always @(posedge clk) begin
@@ -464,11 +469,42 @@ module mir_tb;
     end
   end
 
-  // The AXI4-Lite readies fall at the second clk_cfg edge of a core reset at the latest.
+  // Core reset as the cfg_ port sees it. The slave takes rst_n from a synchronizer on clk_cfg that
+  // samples the assertion, so its readies fall at the second or third rising edge of clk_cfg after
+  // rst_n falls, never at the first, and stay low until the second or third edge after rst_n rises.
+  // A request may be taken up to the edge at which they fall. cfg_core_reset_edge numbers that
+  // edge, from a ready that was high before it, or is 3 where none was.
   int core_low_cfg_edges;
-  initial core_low_cfg_edges = 0;
+  int core_high_cfg_edges;
+  int cfg_core_reset_edge;
+  longint cfg_core_edge_cycle[5];
+  logic [2:0] cfg_readies_before;
+  logic [2:0] cfg_takes_before;
+  bit cfg_reset_fell;
+
+  initial begin
+    core_low_cfg_edges = 0;
+    core_high_cfg_edges = 0;
+    cfg_core_reset_edge = 3;
+    cfg_readies_before = 3'b000;
+    cfg_takes_before = 3'b000;
+    cfg_reset_fell = 1'b0;
+    for (int k = 0; k < 5; k++) cfg_core_edge_cycle[k] = 0;
+  end
+
+  always @(negedge rst_cfg_n) cfg_reset_fell = 1'b1;
+
+  // Cycle of the clk_cfg edge after the one at which the slave entered the last core reset. A
+  // response first seen at a later edge belongs to a transfer that the reset cut short.
+  function automatic longint cfg_core_abort_cycle();
+    return cfg_core_edge_cycle[cfg_core_reset_edge + 1];
+  endfunction
 
   always @(posedge clk_cfg) begin
+    logic [2:0] readies;
+    logic [2:0] takes;
+    readies = {cfg_awready, cfg_wready, cfg_arready};
+    takes = {cfg_awvalid && cfg_awready, cfg_wvalid && cfg_wready, cfg_arvalid && cfg_arready};
     if (!rst_cfg_n) begin
       cfg_low_edges++;
       cfg_high_edges = 0;
@@ -477,18 +513,103 @@ module mir_tb;
       cfg_high_edges++;
       cfg_low_edges = 0;
     end
-    if (!rst_n) core_low_cfg_edges++;
-    else core_low_cfg_edges = 0;
+    if (!rst_n) begin
+      core_low_cfg_edges++;
+      core_high_cfg_edges = 0;
+    end else begin
+      core_high_cfg_edges++;
+      core_low_cfg_edges = 0;
+    end
     if ((cfg_low_edges >= 2) || (cfg_was_reset && cfg_high_edges >= 1 && cfg_high_edges <= 2)) begin
       assert (!cfg_awready && !cfg_wready && !cfg_arready && !cfg_bvalid && !cfg_rvalid)
       else fail($sformatf("cfg ready or valid high while the AXI4-Lite port is in reset (aw %b w %b ar %b b %b r %b)",
                           cfg_awready, cfg_wready, cfg_arready, cfg_bvalid, cfg_rvalid));
     end
-    if (core_low_cfg_edges >= 2 || (core_was_reset && rst_n && core_high_edges <= 2 && core_high_edges >= 1)) begin
-      assert (!cfg_awready && !cfg_wready && !cfg_arready)
-      else fail($sformatf("cfg ready high while the core is in reset (aw %b w %b ar %b)", cfg_awready,
-                          cfg_wready, cfg_arready));
+
+    // A ready that was high at the last edge, was not taken there and is low now fell at that edge.
+    if (core_low_cfg_edges == 1) cfg_core_reset_edge = 3;
+    if (core_low_cfg_edges >= 1 && core_low_cfg_edges <= 4) cfg_core_edge_cycle[core_low_cfg_edges] = cycle_count;
+    if (core_low_cfg_edges >= 2 && core_low_cfg_edges <= 4 && rst_cfg_n && !cfg_reset_fell && core_pin_released &&
+        cfg_pin_released && (cfg_readies_before & ~cfg_takes_before & ~readies) != 3'b000) begin
+      if (core_low_cfg_edges == 2) begin
+        fail($sformatf("cfg ready fell at the first clk_cfg edge of a core reset (aw %b w %b ar %b before, %b %b %b after)",
+                       cfg_readies_before[2], cfg_readies_before[1], cfg_readies_before[0], readies[2], readies[1], readies[0]));
+      end else if (core_low_cfg_edges - 1 < cfg_core_reset_edge) begin
+        cfg_core_reset_edge = core_low_cfg_edges - 1;
+      end
     end
+    if (core_pin_released && core_low_cfg_edges > cfg_core_reset_edge && takes != 3'b000) begin
+      fail($sformatf("cfg request taken at clk_cfg edge %0d of a core reset, after the slave entered it at edge %0d (aw %b w %b ar %b)",
+                     core_low_cfg_edges, cfg_core_reset_edge, takes[2], takes[1], takes[0]));
+    end
+    if (core_low_cfg_edges > cfg_core_reset_edge) begin
+      assert (!cfg_awready && !cfg_wready && !cfg_arready)
+      else fail($sformatf("cfg ready high at clk_cfg edge %0d of a core reset, after the slave entered it at edge %0d (aw %b w %b ar %b)",
+                          core_low_cfg_edges, cfg_core_reset_edge, cfg_awready, cfg_wready, cfg_arready));
+    end
+    if (core_was_reset && rst_n && core_high_cfg_edges >= 1 && core_high_cfg_edges <= 2) begin
+      assert (!cfg_awready && !cfg_wready && !cfg_arready)
+      else fail($sformatf("cfg ready high at clk_cfg edge %0d after rst_n rose, before the second (aw %b w %b ar %b)",
+                          core_high_cfg_edges, cfg_awready, cfg_wready, cfg_arready));
+    end
+    cfg_readies_before = readies;
+    cfg_takes_before = takes;
+    cfg_reset_fell = 1'b0;
+  end
+
+  // The cfg_ outputs come from clk_cfg registers, so they change only at rising edges of clk_cfg,
+  // but for the readies and valids, which fall at the instant rst_cfg_n does. The slave sees the
+  // core reset only through its synchronizer, so rst_n acts on them at an edge as well. A change
+  // away from an edge is noted as it happens and judged at the next edge, when every fall of
+  // rst_cfg_n in its time step is known.
+  realtime cfg_off_edge[$];
+  realtime cfg_off_edge_offset[$];
+  string cfg_off_edge_state[$];
+  realtime cfg_reset_falls[$];
+  logic [40:0] cfg_outputs_last;
+
+  initial cfg_outputs_last = '0;
+
+  always @(cfg_awready or cfg_wready or cfg_arready or cfg_bvalid or cfg_bresp or cfg_rvalid or cfg_rdata or cfg_rresp) begin
+    logic [40:0] outputs;
+    string changed;
+    outputs = {cfg_awready, cfg_wready, cfg_arready, cfg_bvalid, cfg_bresp, cfg_rvalid, cfg_rresp, cfg_rdata};
+    if ($realtime != cfg_edge_time) begin
+      changed = "";
+      if (outputs[40] !== cfg_outputs_last[40]) changed = {changed, $sformatf(" awready %b to %b", cfg_outputs_last[40], outputs[40])};
+      if (outputs[39] !== cfg_outputs_last[39]) changed = {changed, $sformatf(" wready %b to %b", cfg_outputs_last[39], outputs[39])};
+      if (outputs[38] !== cfg_outputs_last[38]) changed = {changed, $sformatf(" arready %b to %b", cfg_outputs_last[38], outputs[38])};
+      if (outputs[37:35] !== cfg_outputs_last[37:35]) changed = {changed, $sformatf(" bvalid bresp %b %b to %b %b", cfg_outputs_last[37],
+                                                                                   cfg_outputs_last[36:35], outputs[37], outputs[36:35])};
+      if (outputs[34:0] !== cfg_outputs_last[34:0]) changed = {changed, $sformatf(" rvalid rresp rdata %b %b %h to %b %b %h",
+                                                                                 cfg_outputs_last[34], cfg_outputs_last[33:32],
+                                                                                 cfg_outputs_last[31:0], outputs[34], outputs[33:32],
+                                                                                 outputs[31:0])};
+      cfg_off_edge.push_back($realtime);
+      cfg_off_edge_offset.push_back($realtime - cfg_edge_time);
+      cfg_off_edge_state.push_back($sformatf("%s, rst_n %b rst_cfg_n %b", changed.substr(1, changed.len() - 1), rst_n, rst_cfg_n));
+    end
+    cfg_outputs_last = outputs;
+  end
+
+  always @(negedge rst_cfg_n) cfg_reset_falls.push_back($realtime);
+
+  always @(posedge clk_cfg) begin
+    if (core_pin_released && cfg_pin_released) begin
+      foreach (cfg_off_edge[n]) begin
+        bit at_reset;
+        at_reset = 1'b0;
+        foreach (cfg_reset_falls[k]) if (cfg_reset_falls[k] == cfg_off_edge[n]) at_reset = 1'b1;
+        if (!at_reset) begin
+          fail($sformatf("cfg output changed %0.3f ns after a rising edge of clk_cfg, between edges (%s)",
+                         cfg_off_edge_offset[n], cfg_off_edge_state[n]));
+        end
+      end
+    end
+    cfg_off_edge.delete();
+    cfg_off_edge_offset.delete();
+    cfg_off_edge_state.delete();
+    cfg_reset_falls.delete();
   end
 
   // ---------------------------------------------------------------------------------------------
@@ -4001,9 +4122,11 @@ module mir_tb;
   endtask
 
   // A handshake is offered at every port group in the cycle in which a reset pin falls; nothing
-  // may be taken at the edge at which the reset is first seen. The core reset gets offers at the
-  // initiator ports (AR, AW and W on each), the target ports (AR on 2, W on 6, R from 5 and B
-  // from 7) and the cfg_ port; the AXI4-Lite reset gets offers on every cfg_ request channel.
+  // may be taken at the edge at which the reset is first seen, but for the cfg_ port under the
+  // core reset alone, which takes requests until the slave's synchronizer passes the reset on.
+  // The core reset gets offers at the initiator ports (AR, AW and W on each), the target ports (AR
+  // on 2, W on 6, R from 5 and B from 7) and the cfg_ port; the AXI4-Lite reset gets offers on
+  // every cfg_ request channel.
   task automatic reset_edge_case(bit core, bit lite);
     mir_transaction row[$];
     bit ready;
@@ -4074,51 +4197,165 @@ module mir_tb;
       port_reset_mask = 8'h00;
     end
     if (lite) rst_cfg_n = 1'b0;
-    @(posedge clk_cfg);
-    if (lite) begin
-      settle();
-      cfg_arvalid = 1'b0;
-      cfg_awvalid = 1'b0;
-      cfg_wvalid = 1'b0;
-    end
-    repeat (16) @(posedge clk);
-    settle();
-    rst_n = 1'b1;
-    rst_cfg_n = 1'b1;
-    repeat (3) @(posedge clk);
-    settle();
-    core_reset_flag = 1'b0;
-    model.in_reset = 1'b0;
-    target_defaults();
 
-    // With the core reset alone the register read stays offered and is taken after the release.
-    if (!lite) begin
-      waited = 0;
-      while (!(cfg_arvalid && cfg_arready) && waited < 40) begin
+    // With the core reset alone the register read stays offered. The port may take it at the
+    // edges before the slave enters the reset, and then answers SLVERR with zero data, or else it
+    // takes the read after the release and answers it.
+    fork
+      begin
         @(posedge clk_cfg);
-        waited++;
+        if (lite) begin
+          settle();
+          cfg_arvalid = 1'b0;
+          cfg_awvalid = 1'b0;
+          cfg_wvalid = 1'b0;
+        end
+        repeat (16) @(posedge clk);
+        settle();
+        rst_n = 1'b1;
+        rst_cfg_n = 1'b1;
+        repeat (3) @(posedge clk);
+        settle();
+        core_reset_flag = 1'b0;
+        model.in_reset = 1'b0;
+        target_defaults();
       end
-      settle();
-      cfg_arvalid = 1'b0;
-      while (!cfg_rvalid && waited < 80) begin
+      if (!lite) begin
+        bit ar_hit;
+        bit in_reset;
+        waited = 0;
+        do begin
+          @(posedge clk_cfg);
+          waited++;
+          ar_hit = cfg_arvalid && cfg_arready;
+        end while (!ar_hit && waited < 60);
+        in_reset = !rst_n;
+        settle();
+        cfg_arvalid = 1'b0;
+        do begin
+          @(posedge clk_cfg);
+          waited++;
+        end while (!cfg_rvalid && waited < 120);
+        if (!ar_hit || !cfg_rvalid) begin
+          fail("register read offered as a core reset fell was never taken or answered");
+        end else if (in_reset && (cfg_rdata !== 32'd0 || cfg_rresp !== RESP_SLVERR)) begin
+          fail($sformatf("register read taken at the start of a core reset answered %h resp %b, expected SLVERR and zero",
+                         cfg_rdata, cfg_rresp));
+        end else if (!in_reset && (cfg_rdata !== 32'h4D49_5201 || cfg_rresp !== RESP_OKAY)) begin
+          fail($sformatf("register read offered through a core reset answered %h resp %b", cfg_rdata, cfg_rresp));
+        end
         @(posedge clk_cfg);
-        waited++;
       end
-      if (!cfg_rvalid || cfg_rdata !== 32'h4D49_5201 || cfg_rresp !== RESP_OKAY) begin
-        fail($sformatf("register read offered at a core reset's first edge answered %h resp %b", cfg_rdata, cfg_rresp));
-      end
-      @(posedge clk_cfg);
-    end
+    join
     cycles(4);
     if (lite && !core) expect_reg(REG_AGE_LIMIT, 32'hFF, 32'hFF);
     traffic_check(2);
+  endtask
+
+  // A core reset that falls between edges of clk_cfg, at four points of a clk_cfg cycle, while a
+  // register read or a register write is offered on the cfg_ port. A transfer that the port takes
+  // after the reset falls ends with SLVERR, read data zero, and has no effect. Otherwise it is
+  // taken once the port's readies rise after the release and done as usual.
+  task automatic cfg_core_reset_between_edges_case();
+    real points[4] = '{0.25, 0.95, 1.25, 1.95};
+    logic [31:0] data;
+    write_reg(REG_IRQ_ENABLE, 32'h3);
+    for (int point = 0; point < 4; point++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        bit taken;
+        bit in_reset;
+        bit answered;
+        int waited;
+        logic [1:0] response;
+        logic [31:0] response_data;
+        @(posedge clk_cfg);
+        settle();
+        if (kind == 0) begin
+          cfg_araddr = REG_IRQ_ENABLE;
+          cfg_arvalid = 1'b1;
+        end else begin
+          cfg_awaddr = REG_IRQ_ENABLE;
+          cfg_wdata = 32'h6;
+          cfg_wstrb = 4'hF;
+          cfg_awvalid = 1'b1;
+          cfg_wvalid = 1'b1;
+        end
+        fork
+          begin
+            #((points[point] - 0.2) * period_ns * 1ns);
+            rst_n = 1'b0;
+            core_reset_flag = 1'b1;
+            targets_follow_core = 1'b1;
+            model.in_reset = 1'b1;
+            model.reset();
+            port_reset_mask = 8'h00;
+            repeat (16) @(posedge clk);
+            settle();
+            rst_n = 1'b1;
+            repeat (3) @(posedge clk);
+            settle();
+            core_reset_flag = 1'b0;
+            model.in_reset = 1'b0;
+          end
+          begin
+            taken = 1'b0;
+            in_reset = 1'b0;
+            waited = 0;
+            while (!taken && waited < 40) begin
+              @(posedge clk_cfg);
+              waited++;
+              if (kind == 0 ? (cfg_arvalid && cfg_arready) : (cfg_awvalid && cfg_awready && cfg_wvalid && cfg_wready)) begin
+                taken = 1'b1;
+                in_reset = core_reset_flag;
+              end else if (kind == 1 && (cfg_awready || cfg_wready)) begin
+                fail("register write offered as a core reset fell: AW and W taken at different edges");
+              end
+            end
+            settle();
+            cfg_arvalid = 1'b0;
+            cfg_awvalid = 1'b0;
+            cfg_wvalid = 1'b0;
+            answered = 1'b0;
+            while (taken && !answered && waited < 80) begin
+              @(posedge clk_cfg);
+              waited++;
+              if (kind == 0 ? (cfg_rvalid && cfg_rready) : (cfg_bvalid && cfg_bready)) begin
+                answered = 1'b1;
+                response = kind == 0 ? cfg_rresp : cfg_bresp;
+                response_data = kind == 0 ? cfg_rdata : 32'd0;
+              end
+            end
+          end
+        join
+        if (verbose) begin
+          note($sformatf("register %s offered as a core reset fell %0.2f clk cycles after a clk_cfg edge: taken %0d %s the reset, slave in reset from edge %0d, answered %b",
+                         choose(kind, "write", "read"), points[point], taken, choose(in_reset, "in", "after"), cfg_core_reset_edge, response));
+        end
+        if (!taken || !answered) begin
+          fail($sformatf("register %s offered as a core reset fell %0.2f clk cycles after a clk_cfg edge: %s",
+                         choose(kind, "write", "read"), points[point], choose(taken, "no response", "never taken")));
+        end else if (in_reset && (response !== RESP_SLVERR || response_data !== 32'd0)) begin
+          fail($sformatf("register %s taken after a core reset fell %0.2f clk cycles after a clk_cfg edge answered %b data %h, expected SLVERR and zero",
+                         choose(kind, "write", "read"), points[point], response, response_data));
+        end else if (!in_reset && response !== RESP_OKAY) begin
+          fail($sformatf("register %s taken after a core reset answered %b", choose(kind, "write", "read"), response));
+        end
+        cycles(4);
+        read_reg(REG_IRQ_ENABLE, data);
+        if (data !== ((kind == 1 && !in_reset) ? 32'h6 : 32'h0)) begin
+          fail($sformatf("IRQ_ENABLE reads %h after a register %s %s a core reset", data, choose(kind, "write", "read"),
+                         choose(in_reset, "taken in", "offered through")));
+        end
+        write_reg(REG_IRQ_ENABLE, 32'h3);
+      end
+    end
+    write_reg(REG_IRQ_ENABLE, 32'h0);
   endtask
 
   task automatic test_resets();
     logic [31:0] data;
     logic [31:0] previous;
     logic [31:0] value;
-    longint asserted;
     longint response_cycle;
     logic [1:0] response;
     logic [31:0] response_data;
@@ -4224,13 +4461,7 @@ module mir_tb;
             model.in_reset = 1'b1;
             model.reset();
             port_reset_mask = 8'h00;
-            fork
-              begin
-                @(posedge clk_cfg);
-                asserted = cycle_count;
-              end
-              repeat (16) @(posedge clk);
-            join
+            repeat (16) @(posedge clk);
             settle();
             rst_n = 1'b1;
             repeat (3) @(posedge clk);
@@ -4256,17 +4487,20 @@ module mir_tb;
         if (!responded) begin
           fail($sformatf("register %s cut by a core reset %0d cycles after it was taken got no response",
                          kind == 0 ? "write" : "read", k));
-        end else if (response_cycle > asserted) begin
-          // first visible after the first clk_cfg edge of the reset
+        end else if (response_cycle > cfg_core_abort_cycle()) begin
+          // first visible after the edge at which the slave entered the reset
           if (response !== RESP_SLVERR || (kind == 1 && response_data !== 32'd0)) begin
             fail($sformatf("register %s cut by a core reset %0d cycles after it was taken answered %b data %h in cycle %0d, expected SLVERR from cycle %0d on",
-                           kind == 0 ? "write" : "read", k, response, response_data, response_cycle, asserted + 1));
+                           kind == 0 ? "write" : "read", k, response, response_data, response_cycle, cfg_core_abort_cycle() + 1));
           end
         end
         cycles(4);
         expect_reg(REG_AGE_LIMIT, 32'hFF, 32'hFF);
       end
     end
+    traffic_check(4);
+
+    cfg_core_reset_between_edges_case();
     traffic_check(4);
   endtask
 
