@@ -4252,6 +4252,71 @@ module mir_tb;
     traffic_check(2);
   endtask
 
+  // A core reset while a register write waits for its B under a held BREADY. The reset falls in
+  // each clk cycle from the one after the write was taken to one after its B was taken. BREADY
+  // stays low for six clk_cfg cycles, and on through a reset that has started by then. A write
+  // that the reset cuts ends with SLVERR, and the next write, offered ten cycles after that B,
+  // is done and answered OKAY.
+  task automatic core_reset_held_b_case();
+    logic [31:0] data;
+    for (int k = 0; k < 18; k++) begin
+      bit taken;
+      bit reset_done;
+      int b_count;
+      logic [1:0] b_response;
+      longint b_shown;
+      bit reset_seen;
+      reset_done = 1'b0;
+      reset_seen = 1'b0;
+      b_count = 0;
+      b_shown = -1;
+      settle();
+      cfg_bready = 1'b0;
+      cfg_offer_write(REG_IRQ_ENABLE, 32'h5, 4'hF, taken);
+      fork
+        begin
+          repeat (k) @(posedge clk);
+          core_reset(16);
+          reset_done = 1'b1;
+        end
+        begin
+          repeat (6) @(posedge clk_cfg);
+          while (core_reset_flag) @(posedge clk_cfg);
+          settle();
+          cfg_bready = 1'b1;
+        end
+        begin
+          int waited;
+          waited = 0;
+          while (!(reset_done && b_count > 0) && waited < 200) begin
+            @(posedge clk_cfg);
+            waited++;
+            if (!rst_n) reset_seen = 1'b1;
+            if (cfg_bvalid && b_shown < 0) b_shown = cycle_count;
+            if (cfg_bvalid && cfg_bready) begin
+              b_count++;
+              b_response = cfg_bresp;
+            end
+          end
+        end
+      join
+      if (b_count != 1) begin
+        fail($sformatf("register write with a core reset %0d cycles after it was taken got %0d Bs", k + 1, b_count));
+      end else if (reset_seen && b_shown > cfg_core_abort_cycle() && b_response !== RESP_SLVERR) begin
+        fail($sformatf("register write cut by a core reset %0d cycles after it was taken answered %b in cycle %0d, expected SLVERR from cycle %0d on",
+                       k + 1, b_response, b_shown, cfg_core_abort_cycle() + 1));
+      end
+      cycles(10);
+      write_reg(REG_IRQ_ENABLE, 32'h1);
+      read_reg(REG_IRQ_ENABLE, data);
+      if (data !== 32'h1) begin
+        fail($sformatf("IRQ_ENABLE reads %h after a write of 1 that followed a core reset %0d cycles into a write", data, k + 1));
+      end
+      write_reg(REG_IRQ_ENABLE, 32'h0);
+    end
+    cfg_bready = 1'b1;
+  endtask
+
   // A core reset that falls between edges of clk_cfg, at four points of a clk_cfg cycle, while a
   // register read or a register write is offered on the cfg_ port. A transfer that the port takes
   // after the reset falls ends with SLVERR, read data zero, and has no effect. Otherwise it is
@@ -4361,6 +4426,9 @@ module mir_tb;
     logic [31:0] response_data;
     bit responded;
     bit taken;
+
+    // Core reset while a register write waits for its B
+    core_reset_held_b_case();
 
     // Handshakes offered as each reset falls, alone and together
     reset_edge_case(1'b1, 1'b0);
@@ -4500,6 +4568,7 @@ module mir_tb;
     end
     traffic_check(4);
 
+    // Resets that fall between clock edges
     cfg_core_reset_between_edges_case();
     traffic_check(4);
   endtask
