@@ -4417,6 +4417,95 @@ module mir_tb;
     write_reg(REG_IRQ_ENABLE, 32'h0);
   endtask
 
+  // Each lane of the ordering stage issues the second request of a group to channel c while the
+  // first is still owed only if its own copy of INORDER has bit c set. Target c holds its
+  // responses, so the second request reaches it only in that case.
+  task automatic probe_inorder_lanes(int c, string what);
+    mir_transaction first[2 * INITIATORS];
+    mir_transaction second[2 * INITIATORS];
+    for (int i = 0; i < INITIATORS; i++) begin
+      first[i] = read(i, 11, fresh_address(c), 0);
+      first[INITIATORS + i] = write(i, 11, fresh_address(c), 0);
+      second[i] = read(i, 11, fresh_address(c), 0);
+      second[INITIATORS + i] = write(i, 11, fresh_address(c), 0);
+    end
+    target_hold_responses[c] = 1'b1;
+    foreach (first[lane]) wait_seen(first[lane]);
+    cycles(24);
+    if (verbose) begin
+      string seen;
+      seen = "";
+      foreach (second[lane]) seen = {seen, choose(second[lane].pieces[0].seen, "1", "0")};
+      note($sformatf("%s: INORDER %h, second requests to channel %0d seen %s", what, model.inorder, c, seen));
+    end
+    foreach (second[lane]) begin
+      if (second[lane].pieces[0].seen != model.inorder[c]) begin
+        fail($sformatf("%s: INORDER reads %h, but the %s lane of ini%0d %s a second request to channel %0d while the first was owed",
+                       what, model.inorder, choose(lane < INITIATORS, "read", "write"), lane % INITIATORS,
+                       choose(second[lane].pieces[0].seen, "issued", "held back"), c));
+      end
+    end
+    target_hold_responses[c] = 1'b0;
+    wait_idle();
+  endtask
+
+  // An AXI4-Lite reset that falls between clock edges in each clk cycle of a write of INORDER or
+  // of a REMAP word, a quarter of a cycle after an edge of clk or just before the next one. The
+  // write takes effect in every copy or in none: INORDER reads back the old or the new value and
+  // every lane of the ordering stage follows it, and both steering copies of each entry agree,
+  // which lookups of every region of the word show without flt_lockstep.
+  task automatic cfg_reset_between_edges_case();
+    real points[2] = '{0.25, 0.95};
+    logic [31:0] previous;
+    logic [31:0] value;
+    logic [31:0] data;
+    set_inorder(8'h00);
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int k = 0; k < 12; k++) begin
+        for (int point = 0; point < 2; point++) begin
+          bit taken;
+          string what;
+          mir_transaction row[$];
+          if (kind == 0) begin
+            previous = {24'd0, model.inorder};
+            value = {24'd0, ~model.inorder};
+          end else begin
+            previous = model.remap_word(1);
+            value = previous + 32'h1111_1111;
+            for (int n = 0; n < 8; n++) value[4 * n + 3] = 1'b0;
+          end
+          what = $sformatf("%s write met by an AXI4-Lite reset %0.2f cycles after edge %0d of clk", choose(kind, "REMAP1", "INORDER"),
+                           points[point], k + 1);
+          cfg_offer_write(kind ? REG_REMAP + 12'h4 : REG_INORDER, value, 4'hF, taken);
+          repeat (k + 1) @(posedge clk);
+          #(points[point] * period_ns * 1ns);
+          rst_cfg_n = 1'b0;
+          repeat (8) @(posedge clk_cfg);
+          settle();
+          rst_cfg_n = 1'b1;
+          cycles(6);
+          if (kind == 0) begin
+            read_reg(REG_INORDER, data);
+            if (data !== previous && data !== value) fail($sformatf("%s: INORDER reads %h, neither %h nor %h", what, data, previous, value));
+            model.inorder = data[7:0];
+            for (int c = 0; c < CHANNELS; c++) target_mode[c] = data[c] ? TARGET_INORDER : TARGET_REORDER;
+            probe_inorder_lanes((k + point) % CHANNELS, what);
+          end else begin
+            read_reg(REG_REMAP + 12'h4, data);
+            if (data !== previous && data !== value) fail($sformatf("%s: REMAP1 reads %h, neither %h nor %h", what, data, previous, value));
+            model.write_remap(1, data, 4'hF, cycle_count);
+            cycles(4);
+            for (int r = 8; r < 16; r++) row.push_back(read(r % 4, 10 + r / 4, address_in_region(fresh_page(0), 6'(r)), 0));
+            wait_idle();
+            foreach (row[n]) expect_clean_answer(row[n], what);
+          end
+        end
+      end
+    end
+    set_inorder(8'h00);
+    write_reg(REG_REMAP + 12'h4, 32'h7654_3210);
+  endtask
+
   task automatic test_resets();
     logic [31:0] data;
     logic [31:0] previous;
@@ -4570,6 +4659,7 @@ module mir_tb;
 
     // Resets that fall between clock edges
     cfg_core_reset_between_edges_case();
+    cfg_reset_between_edges_case();
     traffic_check(4);
   endtask
 
