@@ -107,14 +107,18 @@ set_output_delay {*}$lite -min 0 [get_ports {scan_out[19]}]
 set_input_delay 0 -clock clk [get_ports rst_n]
 set_input_delay 0 -clock clk_cfg [get_ports rst_cfg_n]
 
-# rst_n is asserted asynchronously and, in functional mode, reaches only the core reset
-# synchronizer, whose two stages take care of the release. The bound keeps the assertion within
-# one clk period wherever the synchronizer is placed.
+# rst_n is asserted asynchronously. In functional mode it reaches two places: the clear pins of
+# both stages of u_rst_core, the core reset synchronizer on clk, and the data pin of the first stage
+# of u_rst_core_cfg, which samples the reset on clk_cfg for the AXI4-Lite slave and the
+# configuration registers. Both are synchronizers, so the pin only needs a bound that keeps the
+# assertion within one clk period wherever they are placed.
 set_max_delay -ignore_clock_latency 1176 -from [get_ports rst_n]
-# Removal and hold have no meaning for an asynchronous assertion.
+# Hold and removal have no meaning here: the pin has no edge relation to either clock, and each
+# place that it reaches resolves a late or early arrival itself.
 set_false_path -hold -from [get_ports rst_n]
 
-# rst_cfg_n reaches only the AXI4-Lite reset synchronizer, bounded by one clk_cfg period.
+# rst_cfg_n reaches only the clear pins of u_rst_cfg, the AXI4-Lite reset synchronizer, bounded by
+# one clk_cfg period. It never reaches the core domain.
 set_max_delay -ignore_clock_latency 2352 -from [get_ports rst_cfg_n]
 # Removal and hold have no meaning for an asynchronous assertion.
 set_false_path -hold -from [get_ports rst_cfg_n]
@@ -132,7 +136,8 @@ set_false_path -from [get_pins u_rst_core/stage2*/CLK] -to [get_ports {
   ini*_awready ini*_wready ini*_arready ini*_rvalid ini*_bvalid
   tgt*_awvalid tgt*_wvalid tgt*_arvalid tgt*_rready tgt*_bready}]
 
-# The fault outputs are gated the same way, and their registers leave reset at the release edge,
-# so they are still low in the cycle after it; the bench asserts that too. Without the exception
+# The fault outputs are gated the same way. Their registers take the core reset from u_rst_core_cfg
+# and leave it at a clk_cfg edge after u_rst_core's release, so they are still low in the cycle
+# after it; the bench asserts that too. Without the exception
 # these paths missed by up to 28.8 ps at placement (top-place-28).
 set_false_path -from [get_pins u_rst_core/stage2*/CLK] -to [get_ports flt_*]

@@ -189,9 +189,15 @@ related clocks and hold ``test_mode`` at 0. Their exceptions, each with its reas
 ===============================================  ===========================================================
 Exception                                        Reason
 ===============================================  ===========================================================
-``set_max_delay 1176`` and ``2352`` from         Asynchronous assertion into each synchronizer, bounded by
-``rst_n`` and ``rst_cfg_n``, no hold             one period of its domain; the release is the
-                                                 synchronizers' own.
+``set_max_delay 1176`` and ``2352`` from         Each pin reaches synchronizers only, and the bound keeps
+``rst_n`` and ``rst_cfg_n``, no hold             its arrival within one period of their domain. ``rst_n``
+                                                 clears both stages of ``u_rst_core`` (``clk``) and is
+                                                 sampled by the first stage of ``u_rst_core_cfg``
+                                                 (``clk_cfg``), which the AXI4-Lite slave and the
+                                                 configuration registers take it from. ``rst_cfg_n``
+                                                 clears both stages of ``u_rst_cfg`` and reaches nothing
+                                                 in the core domain. The pins have no edge relation to
+                                                 either clock, so hold and removal have no meaning.
 ``set_false_path`` from ``u_rst_core/stage2``    The port gates' release never carries a transition: in the
 to the gated readies and valids of the           cycle after the release the gates' other inputs are still
 initiator and target ports, and to the fault     low (Resets in the plan). The bench asserts it at the

@@ -39,22 +39,26 @@ clocks running. The resets may be asserted in any cycle and in any order, alone 
 
 A core reset (``rst_n`` alone) returns every register of the core domain to its reset value: the remap
 table, ``INORDER``, the fault flags, the counters, the tracker, the queues and the tables of every
-slice. The reset reaches the slices through two register stages, so the whole core domain is in reset
-from the third rising edge of ``clk`` after ``rst_n`` falls. No port accepts a transfer while the logic
-behind it is in reset. Every ready and valid output of every port is gated by the synchronizer output
-of its reset, which asserts asynchronously, so the outputs fall as soon as the reset pin does and no
-handshake completes at the clock edge at which a reset is first seen. Until the synchronizers release
-the reset:
+slice. The reset reaches the slices through two register stages, so the core domain is in reset from
+the third rising edge of ``clk`` after ``rst_n`` falls. The configuration registers and the AXI4-Lite
+slave take the core reset from a synchronizer on ``clk_cfg`` that samples its assertion as well as its
+release, so that the slave and its master agree on every handshake. They are in reset from the second
+or third rising edge of ``clk_cfg`` after ``rst_n`` falls until the second or third after it rises. No
+port accepts a transfer while the logic behind it is in reset. Every ready and valid output of the
+``ini`` and ``tgt`` ports is gated by the output of the core reset synchronizer, which asserts
+asynchronously, and every ready and valid output of the ``cfg_`` port by the AXI4-Lite reset
+synchronizer's, so these outputs fall as soon as the reset pin does and no handshake completes at the
+clock edge at which a reset is first seen. Until the synchronizers release the reset:
 
 * every ``ini*_awready``, ``ini*_wready``, ``ini*_arready``, ``ini*_rvalid`` and ``ini*_bvalid`` is low;
 * every ``tgt*_awvalid``, ``tgt*_wvalid``, ``tgt*_arvalid``, ``tgt*_rready`` and ``tgt*_bready`` is low.
   The targets are still reset with the core, because what they hold would meet tables that no longer
   know their tags;
-* ``cfg_awready``, ``cfg_wready`` and ``cfg_arready`` are low, because the registers behind the
-  AXI4-Lite port are in the core domain. A ``cfg_`` transfer that was accepted before the core reset
-  completes with SLVERR (read data zero) and has no effect. This includes a write of which only the
-  address or only the data was accepted before the core reset. It ends with SLVERR once its other
-  half has been accepted.
+* ``cfg_awready``, ``cfg_wready`` and ``cfg_arready`` are low from the ``clk_cfg`` edge at which the
+  configuration registers enter reset. A ``cfg_`` transfer accepted before that edge that has not
+  completed by then completes with SLVERR (read data zero) and has no effect. This includes a write of
+  which only the address or only the data was accepted. It ends with SLVERR once its other half has
+  been accepted.
 * ``flt_irq``, ``flt_quarantine``, ``flt_lockstep`` and ``flt_uncorrectable`` are low.
 
 A core reset abandons every transaction in flight at every port. Targets must be reset with the core,
@@ -63,8 +67,8 @@ or be idle, because a target's late response would otherwise meet a table that n
 
 An AXI4-Lite reset (``rst_cfg_n`` alone) clears the AXI4-Lite slave only. Every ``cfg_`` ready and valid
 output is low while it lasts. A register write that was accepted on the ``cfg_`` port before the reset
-either takes effect exactly once or not at all, and its response is lost. Nothing else in the core
-domain changes, and traffic on the AXI4 ports goes on.
+either takes effect exactly once or not at all, and its response is lost. The reset never reaches the
+core domain, so nothing else there changes, and traffic on the AXI4 ports goes on.
 
 The first transfer after a reset ends may be offered in the first cycle in which the port's ready is
 high, and is accepted then.
@@ -491,9 +495,9 @@ Port                   Dir    Width   Description
 ``cb_quarantine``      out    1       the slice is quarantined
 ``cb_releasable``      out    1       no allocated entry, nothing presented at the target port, no
                                       write burst owed to it and both answer queues empty
-``cb_ecc_corrected``   out    1       one-cycle pulse per corrected table read
-``cb_ecc_fatal``       out    1       one-cycle pulse per uncorrectable error
-``cb_late_drop``       out    1       one-cycle pulse per dropped response beat
+``cb_ecc_corrected``   out    3       number of table reads corrected in the previous cycle, 0 to 4
+``cb_ecc_fatal``       out    1       high in the cycle after one with an uncorrectable error
+``cb_late_drop``       out    2       number of response beats dropped in the previous cycle, 0 to 2
 ``tgt_*``                             the target port, as ``tgtC_`` above without the number
 =====================  =====  ======  =====================================================================
 

@@ -21,13 +21,15 @@ Levels and names
 =====================  =================================================================================
 Item                   Name and value
 =====================  =================================================================================
-top level              ``mir_top``, a sign-off level, planned at 46,000 cells of its own
+top level              ``mir_top``, a sign-off level, estimated at 17,000 cells of its own (ceiling
+                       34,050), synthesized at 74,469, a miss (see Area)
 partition              ``mir_slice``, hardened once and placed eight times, estimated at 21,000 cells
 slice instances        ``u_slice0`` to ``u_slice7``, where ``u_sliceC`` serves target port C
 table SRAM             ``fakeregfile_128x64`` (1R1W, 128 x 64, 8.36 x 33.6 um), two per slice, behind
                        the wrapper ``mir_table_ram``
-wrappers               ``mir_clock_gate`` (ICG), ``mir_reset_sync`` (reset synchronizer), ``mir_skid``
-                       (two-entry skid buffer)
+wrappers               ``mir_clock_gate`` (ICG), ``mir_reset_sync`` (reset synchronizer),
+                       ``mir_sampled_reset`` (reset synchronizer that also samples the assertion),
+                       ``mir_skid`` (two-entry skid buffer)
 top ports              ``ini0_`` to ``ini3_``, ``tgt0_`` to ``tgt7_``, ``cfg_``, ``flt_``, scan and test,
                        ``clk``, ``clk_cfg``, ``rst_n``, ``rst_cfg_n``
 slice port groups      ``sp_`` (spine, west edge), ``cb_`` (configuration and status, west edge),
@@ -440,7 +442,7 @@ Resets
 ------
 
 Each reset is asserted asynchronously and released through a two-stage ``mir_reset_sync`` in its own
-domain. Behind the synchronizers every register that needs a reset has a synchronous one, because
+domain. The core reset also reaches the AXI4-Lite side through ``u_rst_core_cfg``, described below. Behind the synchronizers every register that needs a reset has a synchronous one, because
 the kit's scan flip-flops have no asynchronous reset. Control registers are reset and datapath
 registers are not. The tables' SRAMs are not cleared. The free bitmaps are, so no stale entry is read
 again. While a domain is in reset and until its synchronizer releases it, every ready and valid output
@@ -466,30 +468,38 @@ the release.
 The core and AXI4-Lite domains meet in the configuration handshake. The slave passes one access at a
 time to ``mir_cfg`` by toggling a request bit with the command held, and ``mir_cfg`` toggles an
 acknowledge bit when the access is done. The clocks are synchronous, so both bits cross as timed paths
-with no synchronizer flops. Each half sees the other domain's reset through a reset synchronizer on
-its own clock, asserted asynchronously, and a reset of either domain clears both halves. Afterwards
-both bits are zero, and an accepted write takes effect once or not at all. The minimum lengths come
-from what each reset must clear.
+with no synchronizer flops. A reset must reach both halves at clock edges, because a half that saw it
+between edges could take an access in some of its registers and not in others, or disagree with the
+AXI4-Lite master on a handshake. So the core reset reaches the slave and the configuration registers
+through ``u_rst_core_cfg``, a two-stage synchronizer on ``clk_cfg`` that samples the assertion as well
+as the release (``mir_sampled_reset``). Both halves see it at the same ``clk_cfg`` edge. The slave's
+readies fall there, it answers its pending access with SLVERR and clears its request bit, and the
+configuration registers clear the acknowledge bit. The AXI4-Lite reset never reaches the core domain.
+It clears the slave but not its request bit, so an access that the slave had passed on is done once in
+the core, and the slave starts the next access only once the acknowledge bit equals the request bit.
+The request bit's next state comes from the slave's registers alone, so an AXI4-Lite reset that
+asserts between edges reaches it a cycle later, like the second stage of a synchronizer. The minimum
+lengths come from what each reset must clear.
 
 =================================================================  ===========================
 ``rst_n`` must clear                                               edges of ``clk`` after fall
 =================================================================  ===========================
-top registers and the core half of the handshake                   1
+top registers outside ``mir_cfg``                                  1
 slice registers, through the slice's reset register                2
 target port outputs                                                3
-slave answers its pending access with SLVERR, drops its request    2 (first ``clk_cfg`` edge)
+configuration registers and the slave's handshake, through         6 (third ``clk_cfg`` edge)
+``u_rst_core_cfg``
 =================================================================  ===========================
 
-The synchronizer adds two more edges after ``rst_n`` rises, so 3 cycles of ``rst_n`` would do. The
-minimum is 16 cycles of ``clk``, which covers that chain with margin and is the same time as the
-AXI4-Lite reset's 8 cycles of ``clk_cfg``.
+The synchronizers add two or three more edges of ``clk_cfg`` after ``rst_n`` rises, so 6 cycles of
+``rst_n`` would do. The minimum is 16 cycles of ``clk``, which covers that chain with margin and is the
+same time as the AXI4-Lite reset's 8 cycles of ``clk_cfg``.
 
 =================================================================  ===========================
 ``rst_cfg_n`` must clear                                           edges of ``clk_cfg`` after
                                                                    fall
 =================================================================  ===========================
 slave registers, from the synchronizer's asynchronous output       1
-core half of the handshake, through its own ``clk`` synchronizer   1
 =================================================================  ===========================
 
 With two more edges of synchronizer release, 3 cycles would do, and the minimum is 8 cycles of
@@ -499,13 +509,15 @@ A reset of one domain alone acts as follows.
 
 * ``rst_n`` alone returns the whole core to its reset values, including the remap table, ``INORDER``,
   the fault flags, the tracker, the queues and every slice's tables, and abandons every transaction in
-  flight. The AXI4-Lite slave sees the core in reset, holds its ready outputs low, and answers an
+  flight. The AXI4-Lite slave sees the core in reset from the second or third rising edge of
+  ``clk_cfg`` after ``rst_n`` falls. From then on it holds its ready outputs low, and it answers an
   access that it has already accepted with SLVERR. A write of which only the address or only the data
   was accepted before the reset also ends with SLVERR, when its other half arrives, and has no
   effect. Targets must be reset with the core or be idle,
   since a late response would meet a table that no longer knows its tag.
-* ``rst_cfg_n`` alone clears the AXI4-Lite slave. A write that ``mir_cfg`` has already taken is done
-  once, and one it has not taken is not done, and either way its response is lost. AXI4 traffic goes
+* ``rst_cfg_n`` alone clears the AXI4-Lite slave. A write that the slave has already passed to
+  ``mir_cfg`` is done there once, and one it has not passed on is not done, and either way its
+  response is lost. AXI4 traffic goes
   on.
 
 In ``test_mode`` the synchronizers pass the reset pins straight through, so the tester controls reset.
@@ -523,7 +535,9 @@ which only the address or only the data has arrived. In the write-only registers
 ``STEER_DIAG`` act when any strobe is set. The age tick, the age limit and the injection's table and
 double-error bits are each driven to all slices from one register, and the per-channel pulses
 (one release pulse for either kind, injection) and the ``PORT_RESET`` bits are registered per slice.
-``CHSTATC`` counts per beat, as described in Faults. ``ini*_arlock`` and ``ini*_awlock`` are read by
+``CHSTATC`` counts per beat, as described in Faults. A slice can see up to four corrected table reads
+in a cycle (two response reads and two walk answers) and two dropped beats (an R beat and a B), so it
+sends the counts of each cycle, and the counters add them whatever the rate. ``ini*_arlock`` and ``ini*_awlock`` are read by
 nothing, since exclusive access is not supported. AxLOCK leaves as 0 and an exclusive access is
 answered OKAY.
 
@@ -739,15 +753,18 @@ Level                                  First run   Gated       Gated, without   
                                                                buffers and ties
 =====================================  ==========  ==========  ===================  ==========  ==========
 ``mir_slice`` (``TABLE_DEPTH`` 64)     26,126      25,366      23,506               21,000      42,000
-``mir_top``, own logic                 50,960      44,634      40,383               46,000      92,000
+``mir_top``, own logic                 50,960      44,634      40,383               17,000      34,050
 =====================================  ==========  ==========  ===================  ==========  ==========
 
 The slice is within its ceiling, 21% over its estimate, and needs the larger outline given in
-Floorplan. The top's first estimate of 17,000 cells was low, since every unit at its specified
-size gave 45,936, so the top is planned at 46,000 cells with a ceiling of 92,000. Its largest units are the tracker
-(``mir_order``, about 9,600 cells), each steering copy (``mir_steer``, 4,511), the ingress skid
-buffers (about 5,000), the crossbar (``mir_rxbar``, 3,121) and the registers (``mir_cfg_regs``,
-3,086).
+Floorplan. The top misses its ceiling. The size check allows 1.5 times the planned 22,700 cells, that
+is 34,050, twice the estimate of 17,000, and every unit at its specified size already gave 45,936.
+Its largest units are the tracker (``mir_order``, about 9,600 cells), each steering copy
+(``mir_steer``, 4,511), the ingress skid buffers (about 5,000), the crossbar (``mir_rxbar``, 3,121)
+and the registers (``mir_cfg_regs``, 3,086). The relays between the initiators and the slices and
+the per-lane copies of ``INORDER``, added to meet timing at the top, took it to 74,469 cells in the
+flow's synthesis, 4.4 times the estimate. No function can be dropped to close the gap, so the size
+is listed as a miss.
 
 RTL freeze
 ----------

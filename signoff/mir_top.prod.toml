@@ -55,7 +55,7 @@ reason = "scan flops are swapped in and chains stitched by the flow after synthe
 [[allow]]
 what = "unread_input"
 names = ["ini*_arlock", "ini*_awlock"]
-reason = "exclusive access is not supported, so AxLOCK is forwarded as 0 and an exclusive access is answered OKAY"
+reason = "exclusive access is not supported, so AxLOCK is forwarded as 0: an exclusive access goes to the target as a normal access and gets its response, never EXOKAY"
 
 [[allow]]
 what = "constant_output"
@@ -72,18 +72,26 @@ what = "unread_input"
 names = ["cfg_wdata[19]", "cfg_wdata[23]", "cfg_wdata[27]", "cfg_wdata[31]"]
 reason = "no register holds these bits: only REMAPk uses bits 16 to 31, and the fourth bit of each of its nibbles reads zero (interface specification, Registers)"
 
-# Resets: each reset port asserts asynchronously and is released through a two-stage
-# synchronizer in each clock domain (the specification, Resets).
+# Resets: each reset port asserts asynchronously and is released through a two-stage synchronizer
+# in its own domain. The core reset reaches the clk_cfg side through a synchronizer that samples
+# its assertion too (interface specification, Clocks and resets).
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_rst_core.stage1", "u_rst_core.stage2", "u_rst_core_cfg.stage1", "u_rst_core_cfg.stage2"]
+to = ["u_rst_core.stage1", "u_rst_core.stage2"]
 modes = ["func"]
-reason = "rst_n asserts at once and is released through u_rst_core (clk) and u_rst_core_cfg (clk_cfg), two stages each"
+reason = "rst_n clears u_rst_core (clk) at once and is released through its two stages"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+to = ["u_rst_core_cfg.stage1"]
+modes = ["func"]
+reason = "u_rst_core_cfg samples rst_n on clk_cfg in two stages, its assertion as well as its release, so that the AXI4-Lite slave and the configuration registers see the core reset at the same clk_cfg edge"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_cfg_n"]
-to = ["u_rst_cfg.stage1", "u_rst_cfg.stage2", "u_rst_cfg_core.stage1", "u_rst_cfg_core.stage2"]
+to = ["u_rst_cfg.stage1", "u_rst_cfg.stage2"]
 modes = ["func"]
-reason = "rst_cfg_n asserts at once and is released through u_rst_cfg (clk_cfg) and u_rst_cfg_core (clk), two stages each"
+reason = "rst_cfg_n clears u_rst_cfg (clk_cfg) at once and is released through its two stages; it never reaches the core domain"

@@ -1,4 +1,4 @@
-// Quarantine: stuck-target state, SLVERR answers, retirement, release and the status pulses
+// Quarantine: stuck-target state, SLVERR answers, retirement, release and the status counts
 //
 // When an age counter reaches the limit the slice is quarantined, and every allocated entry is
 // marked for an answer. The two walks answer them oldest first, a write only once its data has been
@@ -88,9 +88,9 @@ module mir_quarantine #(
   input  wire             write_corrected,
   input  wire             read_fatal,
   input  wire             write_fatal,
-  output reg              cb_ecc_corrected,
+  output reg  [2:0]       cb_ecc_corrected,
   output reg              cb_ecc_fatal,
-  output reg              cb_late_drop
+  output reg  [1:0]       cb_late_drop
 );
 
   localparam INDEX_BITS = DEPTH > 64 ? 7 : 6;
@@ -299,37 +299,25 @@ module mir_quarantine #(
     end
   end
 
-  // status pulses, one a cycle, with a small backlog for events that coincide
-  reg [3:0] corrected_backlog;
-  reg [3:0] fatal_backlog;
-  reg [3:0] drop_backlog;
-
+  // Status events, registered and passed on as counts, so that the CHSTAT counters add every one
+  // whatever the rate: up to four corrected errors a cycle (two response reads and two walk
+  // answers) and up to two dropped response beats (an R beat and a B). An uncorrectable error only
+  // sets a fault flag, so one pulse serves any number in a cycle.
   wire [2:0] corrected_events = {2'd0, read_corrected} + {2'd0, write_corrected}
                               + {2'd0, read_walk_taken & read_answer_corrected}
                               + {2'd0, write_walk_taken & write_answer_corrected};
-  wire [2:0] fatal_events = {2'd0, read_fatal} + {2'd0, write_fatal}
-                          + {2'd0, read_walk_fatal} + {2'd0, write_walk_fatal};
-  wire [2:0] drop_events = {2'd0, read_dropped} + {2'd0, write_dropped};
-
-  wire [4:0] corrected_total = {1'b0, corrected_backlog} + {2'd0, corrected_events};
-  wire [4:0] fatal_total = {1'b0, fatal_backlog} + {2'd0, fatal_events};
-  wire [4:0] drop_total = {1'b0, drop_backlog} + {2'd0, drop_events};
+  wire       fatal_event = read_fatal | write_fatal | read_walk_fatal | write_walk_fatal;
+  wire [1:0] drop_events = {1'b0, read_dropped} + {1'b0, write_dropped};
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      corrected_backlog <= 4'd0;
-      fatal_backlog <= 4'd0;
-      drop_backlog <= 4'd0;
-      cb_ecc_corrected <= 1'b0;
+      cb_ecc_corrected <= 3'd0;
       cb_ecc_fatal <= 1'b0;
-      cb_late_drop <= 1'b0;
+      cb_late_drop <= 2'd0;
     end else begin
-      cb_ecc_corrected <= corrected_total != 5'd0;
-      cb_ecc_fatal <= fatal_total != 5'd0;
-      cb_late_drop <= drop_total != 5'd0;
-      corrected_backlog <= (corrected_total > 5'd15) ? 4'd15 : corrected_total[3:0] - {3'd0, corrected_total != 5'd0};
-      fatal_backlog <= (fatal_total > 5'd15) ? 4'd15 : fatal_total[3:0] - {3'd0, fatal_total != 5'd0};
-      drop_backlog <= (drop_total > 5'd15) ? 4'd15 : drop_total[3:0] - {3'd0, drop_total != 5'd0};
+      cb_ecc_corrected <= corrected_events;
+      cb_ecc_fatal <= fatal_event;
+      cb_late_drop <= drop_events;
     end
   end
 

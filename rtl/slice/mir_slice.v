@@ -74,9 +74,9 @@ module mir_slice #(
   input  wire         cb_inject_double,
   output wire         cb_quarantine,
   output wire         cb_releasable,
-  output wire         cb_ecc_corrected,
+  output wire [2:0]   cb_ecc_corrected,
   output wire         cb_ecc_fatal,
-  output wire         cb_late_drop,
+  output wire [1:0]   cb_late_drop,
 
   // target port
   output wire [6:0]   tgt_awid,

@@ -3,7 +3,6 @@ module mir_cfg (
   input  wire          clk,
   input  wire          clk_cfg,
   input  wire          rst_n,
-  input  wire          rst_cfg_core_n,
   input  wire          rst_cfg_n,
   input  wire          rst_core_cfg_n,
   input  wire          scan_en,
@@ -53,9 +52,9 @@ module mir_cfg (
   output wire [7:0]    cb_inject_double,
   input  wire [7:0]    cb_quarantine,
   input  wire [7:0]    cb_releasable,
-  input  wire [7:0]    cb_ecc_corrected,
+  input  wire [23:0]   cb_ecc_corrected,
   input  wire [7:0]    cb_ecc_fatal,
-  input  wire [7:0]    cb_late_drop,
+  input  wire [15:0]   cb_late_drop,
   input  wire [7:0]    steered,
 
   // faults
@@ -107,8 +106,8 @@ module mir_cfg (
 
   mir_cfg_regs u_regs (
     .clk               (clk),
-    .rst_n             (rst_n),
-    .rst_cfg_core_n    (rst_cfg_core_n),
+    .rst_n             (rst_core_cfg_n),
+    .rst_port_n        (rst_n),
     .scan_en           (scan_en),
     .test_mode         (test_mode),
     .request           (request),

@@ -1,11 +1,12 @@
 // Configuration and status registers in the core domain, with the core's half of the handshake.
 // An access is done in the cycle in which the request bit differs from the acknowledge bit, which
-// then toggles. The AXI4-Lite reset also clears this half, so after a reset of either domain both
-// bits are zero and an accepted write takes effect once or not at all.
+// then toggles. These registers take the core reset from the AXI4-Lite slave's synchronizer, which
+// samples its assertion, so the slave and this half see it at the same clk_cfg edge. The AXI4-Lite
+// reset does not reach them: an access that the slave passed on before it is done here once.
 module mir_cfg_regs (
   input  wire          clk,
   input  wire          rst_n,
-  input  wire          rst_cfg_core_n,
+  input  wire          rst_port_n,
   input  wire          scan_en,
   input  wire          test_mode,
 
@@ -45,9 +46,9 @@ module mir_cfg_regs (
   output wire [7:0]    cb_inject_double,
   input  wire [7:0]    cb_quarantine,
   input  wire [7:0]    cb_releasable,
-  input  wire [7:0]    cb_ecc_corrected,
+  input  wire [23:0]   cb_ecc_corrected,
   input  wire [7:0]    cb_ecc_fatal,
-  input  wire [7:0]    cb_late_drop,
+  input  wire [15:0]   cb_late_drop,
   input  wire [7:0]    steered,
 
   // fault outputs
@@ -60,8 +61,7 @@ module mir_cfg_regs (
   localparam [31:0] IDENTITY = 32'h4D495201;
 
   // access decode
-  wire         handshake_up = rst_n & rst_cfg_core_n;
-  wire         access = handshake_up & (request != acknowledge);
+  wire         access = rst_n & (request != acknowledge);
   wire [9:0]   word = command_addr[11:2];
   wire         aligned = (command_addr[1:0] == 2'b00);
   wire         in_control = (word <= 10'd10);
@@ -155,18 +155,18 @@ module mir_cfg_regs (
   reg  [7:0]   quarantine_bits;
   reg  [7:0]   quarantine_seen;
   reg  [7:0]   releasable;
-  reg  [7:0]   corrected;
+  reg  [23:0]  corrected;
   reg  [7:0]   fatal;
-  reg  [7:0]   late;
+  reg  [15:0]  late;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       quarantine_bits <= 8'd0;
       quarantine_seen <= 8'd0;
       releasable <= 8'd0;
-      corrected <= 8'd0;
+      corrected <= 24'd0;
       fatal <= 8'd0;
-      late <= 8'd0;
+      late <= 16'd0;
     end else begin
       quarantine_bits <= cb_quarantine;
       quarantine_seen <= quarantine_bits;
@@ -195,12 +195,12 @@ module mir_cfg_regs (
     end
   end
 
-  // Every fault output is masked with the synchronized reset, so it is low from the moment the
-  // reset asserts rather than from the first clock edge.
-  assign flt_irq = irq & rst_n;
-  assign flt_quarantine = quarantine_bits & {8{rst_n}};
-  assign flt_lockstep = fault[0] & rst_n;
-  assign flt_uncorrectable = fault[1] & rst_n;
+  // Every fault output is masked with the core synchronizer's output, so it is low from the moment
+  // rst_n asserts rather than from a clock edge.
+  assign flt_irq = irq & rst_port_n;
+  assign flt_quarantine = quarantine_bits & {8{rst_port_n}};
+  assign flt_lockstep = fault[0] & rst_port_n;
+  assign flt_uncorrectable = fault[1] & rst_port_n;
 
   // age prescaler; ticks stop in test mode
   reg  [15:0]  tick_count;
@@ -261,7 +261,9 @@ module mir_cfg_regs (
   assign cb_inject_table = {8{inject_table}};
   assign cb_inject_double = {8{inject_double}};
 
-  // CHSTAT counters, saturating, one clock gate per channel
+  // CHSTAT counters, saturating, one clock gate per channel. Each slice reports how many events of
+  // each kind it saw in a cycle (up to four corrected errors and two dropped beats), and the
+  // counters add them all.
   wire [255:0] channel_status;
 
   genvar n;
@@ -270,10 +272,14 @@ module mir_cfg_regs (
       reg  [15:0] corrected_count;
       reg  [15:0] late_count;
       wire        status_clk;
+      wire [2:0]  corrected_step = corrected[n * 3 +: 3];
+      wire [1:0]  late_step = late[n * 2 +: 2];
+      wire [16:0] corrected_sum = {1'b0, corrected_count} + {14'd0, corrected_step};
+      wire [16:0] late_sum = {1'b0, late_count} + {15'd0, late_step};
 
       mir_clock_gate u_status_gate (
         .clk         (clk),
-        .enable      (corrected[n] | late[n] | ~rst_n),
+        .enable      ((|corrected_step) | (|late_step) | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (status_clk)
       );
@@ -283,12 +289,8 @@ module mir_cfg_regs (
           corrected_count <= 16'd0;
           late_count <= 16'd0;
         end else begin
-          if (corrected[n] & ~(&corrected_count)) begin
-            corrected_count <= corrected_count + 16'd1;
-          end
-          if (late[n] & ~(&late_count)) begin
-            late_count <= late_count + 16'd1;
-          end
+          corrected_count <= corrected_sum[16] ? 16'hffff : corrected_sum[15:0];
+          late_count <= late_sum[16] ? 16'hffff : late_sum[15:0];
         end
       end
 
@@ -368,7 +370,7 @@ module mir_cfg_regs (
 
   // handshake
   always @(posedge clk) begin
-    if (!handshake_up) begin
+    if (!rst_n) begin
       acknowledge <= 1'b0;
       response_data <= 32'd0;
       response_error <= 1'b0;

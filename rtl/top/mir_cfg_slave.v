@@ -1,7 +1,9 @@
 // AXI4-Lite slave on clk_cfg and its half of the handshake into the core domain. It passes one
 // access at a time by toggling a request bit with the command held, and the core toggles its
-// acknowledge when done. The clocks are synchronous, so both bits cross as timed paths. While the
-// core is in reset the port takes nothing and an access already accepted ends with SLVERR.
+// acknowledge when done. The clocks are synchronous, so both bits cross as timed paths. The core
+// reset reaches this side through a synchronizer that samples its assertion, so the readies and the
+// handshake change only at clk_cfg edges. While the core is in reset the port takes nothing, and an
+// access accepted before it ends with SLVERR.
 module mir_cfg_slave (
   input  wire         clk_cfg,
   input  wire         rst_n,
@@ -55,7 +57,7 @@ module mir_cfg_slave (
   reg  [31:0] r_data;
   reg  [1:0]  r_resp;
 
-  // core reset, synchronized into this domain
+  // core reset, sampled in this domain
   wire        core_up = rst_core_n;
   wire        open_port = rst_n & core_up;
 
@@ -74,11 +76,13 @@ module mir_cfg_slave (
   wire        b_done = b_valid & cfg_bready;
   wire        r_done = r_valid & cfg_rready;
 
-  // writes go first
+  // Writes go first. A new access starts only once the core has answered the last one, which an
+  // AXI4-Lite reset may have left behind.
+  wire        core_idle = (acknowledge == request);
   wire        write_waiting = aw_full & w_full & ~b_valid & ~busy;
   wire        read_waiting = ar_full & ~r_valid & ~busy;
-  wire        start_write = write_waiting & core_up;
-  wire        start_read = read_waiting & ~write_waiting & core_up;
+  wire        start_write = write_waiting & core_up & core_idle;
+  wire        start_read = read_waiting & ~write_waiting & core_up & core_idle;
   wire        finished = busy & (acknowledge == request) & core_up;
 
   // accepted halves
@@ -119,24 +123,31 @@ module mir_cfg_slave (
     end
   end
 
+  // The request bit is cleared by the core reset only. The AXI4-Lite reset leaves it, and the access
+  // that it may still ask for, to the core, so the core never sees that reset. Its next state comes
+  // from registers alone, so an AXI4-Lite reset that asserts between edges reaches it a cycle later.
+  always @(posedge clk_cfg) begin
+    if (!core_up) begin
+      request <= 1'b0;
+    end else if ((start_write & ~write_abort) | start_read) begin
+      request <= ~request;
+    end
+  end
+
   // handshake
   always @(posedge clk_cfg) begin
     if (!rst_n) begin
-      request <= 1'b0;
       busy <= 1'b0;
       command_write <= 1'b0;
       write_abort <= 1'b0;
     end else if (!core_up) begin
-      request <= 1'b0;
       busy <= 1'b0;
-      write_abort <= write_abort | aw_full | w_full;
+      write_abort <= write_abort | ((aw_full | w_full) & ~(busy & command_write) & ~b_valid);
     end else begin
       if (start_write & ~write_abort) begin
-        request <= ~request;
         busy <= 1'b1;
         command_write <= 1'b1;
       end else if (start_read) begin
-        request <= ~request;
         busy <= 1'b1;
         command_write <= 1'b0;
       end else if (finished) begin
@@ -158,8 +169,8 @@ module mir_cfg_slave (
     end
   end
 
-  // A write whose halves were taken before a core reset, or an access that the reset cut
-  // short, ends with SLVERR and does nothing.
+  // A write with a half taken before a core reset and not yet started, or an access that the
+  // reset cut short, ends with SLVERR and does nothing.
   wire        abort_write = ~core_up & busy & command_write;
   wire        abort_read = ~core_up & ((busy & ~command_write) | read_waiting);
   wire        skip_write = start_write & write_abort;

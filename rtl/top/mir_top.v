@@ -484,7 +484,6 @@ module mir_top (
   wire         rst_core_n;
   wire         rst_cfg_sync_n;
   wire         rst_core_cfg_n;
-  wire         rst_cfg_core_n;
 
   mir_reset_sync u_rst_core (
     .clk       (clk),
@@ -500,20 +499,14 @@ module mir_top (
     .rst_out_n (rst_cfg_sync_n)
   );
 
-  // core reset seen by the AXI4-Lite slave
-  mir_reset_sync u_rst_core_cfg (
+  // Core reset seen by the AXI4-Lite slave and the configuration registers. Its assertion is
+  // sampled too, so both sides of every cfg_ handshake and of the core handshake see it at the same
+  // clk_cfg edge. The AXI4-Lite reset never reaches the core domain.
+  mir_sampled_reset u_rst_core_cfg (
     .clk       (clk_cfg),
     .rst_in_n  (rst_n),
     .test_mode (test_mode),
     .rst_out_n (rst_core_cfg_n)
-  );
-
-  // AXI4-Lite reset seen by the core half of the handshake
-  mir_reset_sync u_rst_cfg_core (
-    .clk       (clk),
-    .rst_in_n  (rst_cfg_n),
-    .test_mode (test_mode),
-    .rst_out_n (rst_cfg_core_n)
   );
 
   // One register per slice, so each slice's reset tree starts at its own west edge. The keep
@@ -1482,15 +1475,14 @@ module mir_top (
   wire [7:0]    cb_inject_double;
   wire [7:0]    cb_quarantine;
   wire [7:0]    cb_releasable;
-  wire [7:0]    cb_ecc_corrected;
+  wire [23:0]   cb_ecc_corrected;
   wire [7:0]    cb_ecc_fatal;
-  wire [7:0]    cb_late_drop;
+  wire [15:0]   cb_late_drop;
 
   mir_cfg u_cfg (
     .clk               (clk),
     .clk_cfg           (clk_cfg),
     .rst_n             (rst_core_n),
-    .rst_cfg_core_n    (rst_cfg_core_n),
     .rst_cfg_n         (rst_cfg_sync_n),
     .rst_core_cfg_n    (rst_core_cfg_n),
     .scan_en           (scan_en),
@@ -1745,9 +1737,9 @@ module mir_top (
     .cb_inject_double   (cb_inject_double[0]),
     .cb_quarantine      (cb_quarantine[0]),
     .cb_releasable      (cb_releasable[0]),
-    .cb_ecc_corrected   (cb_ecc_corrected[0]),
+    .cb_ecc_corrected   (cb_ecc_corrected[0 +: 3]),
     .cb_ecc_fatal       (cb_ecc_fatal[0]),
-    .cb_late_drop       (cb_late_drop[0]),
+    .cb_late_drop       (cb_late_drop[0 +: 2]),
     .tgt_awid           (slice0_awid),
     .tgt_awaddr         (tgt0_awaddr),
     .tgt_awlen          (tgt0_awlen),
@@ -1842,9 +1834,9 @@ module mir_top (
     .cb_inject_double   (cb_inject_double[1]),
     .cb_quarantine      (cb_quarantine[1]),
     .cb_releasable      (cb_releasable[1]),
-    .cb_ecc_corrected   (cb_ecc_corrected[1]),
+    .cb_ecc_corrected   (cb_ecc_corrected[3 +: 3]),
     .cb_ecc_fatal       (cb_ecc_fatal[1]),
-    .cb_late_drop       (cb_late_drop[1]),
+    .cb_late_drop       (cb_late_drop[2 +: 2]),
     .tgt_awid           (slice1_awid),
     .tgt_awaddr         (tgt1_awaddr),
     .tgt_awlen          (tgt1_awlen),
@@ -1939,9 +1931,9 @@ module mir_top (
     .cb_inject_double   (cb_inject_double[2]),
     .cb_quarantine      (cb_quarantine[2]),
     .cb_releasable      (cb_releasable[2]),
-    .cb_ecc_corrected   (cb_ecc_corrected[2]),
+    .cb_ecc_corrected   (cb_ecc_corrected[6 +: 3]),
     .cb_ecc_fatal       (cb_ecc_fatal[2]),
-    .cb_late_drop       (cb_late_drop[2]),
+    .cb_late_drop       (cb_late_drop[4 +: 2]),
     .tgt_awid           (slice2_awid),
     .tgt_awaddr         (tgt2_awaddr),
     .tgt_awlen          (tgt2_awlen),
@@ -2036,9 +2028,9 @@ module mir_top (
     .cb_inject_double   (cb_inject_double[3]),
     .cb_quarantine      (cb_quarantine[3]),
     .cb_releasable      (cb_releasable[3]),
-    .cb_ecc_corrected   (cb_ecc_corrected[3]),
+    .cb_ecc_corrected   (cb_ecc_corrected[9 +: 3]),
     .cb_ecc_fatal       (cb_ecc_fatal[3]),
-    .cb_late_drop       (cb_late_drop[3]),
+    .cb_late_drop       (cb_late_drop[6 +: 2]),
     .tgt_awid           (slice3_awid),
     .tgt_awaddr         (tgt3_awaddr),
     .tgt_awlen          (tgt3_awlen),
@@ -2133,9 +2125,9 @@ module mir_top (
     .cb_inject_double   (cb_inject_double[4]),
     .cb_quarantine      (cb_quarantine[4]),
     .cb_releasable      (cb_releasable[4]),
-    .cb_ecc_corrected   (cb_ecc_corrected[4]),
+    .cb_ecc_corrected   (cb_ecc_corrected[12 +: 3]),
     .cb_ecc_fatal       (cb_ecc_fatal[4]),
-    .cb_late_drop       (cb_late_drop[4]),
+    .cb_late_drop       (cb_late_drop[8 +: 2]),
     .tgt_awid           (slice4_awid),
     .tgt_awaddr         (tgt4_awaddr),
     .tgt_awlen          (tgt4_awlen),
@@ -2230,9 +2222,9 @@ module mir_top (
     .cb_inject_double   (cb_inject_double[5]),
     .cb_quarantine      (cb_quarantine[5]),
     .cb_releasable      (cb_releasable[5]),
-    .cb_ecc_corrected   (cb_ecc_corrected[5]),
+    .cb_ecc_corrected   (cb_ecc_corrected[15 +: 3]),
     .cb_ecc_fatal       (cb_ecc_fatal[5]),
-    .cb_late_drop       (cb_late_drop[5]),
+    .cb_late_drop       (cb_late_drop[10 +: 2]),
     .tgt_awid           (slice5_awid),
     .tgt_awaddr         (tgt5_awaddr),
     .tgt_awlen          (tgt5_awlen),
@@ -2327,9 +2319,9 @@ module mir_top (
     .cb_inject_double   (cb_inject_double[6]),
     .cb_quarantine      (cb_quarantine[6]),
     .cb_releasable      (cb_releasable[6]),
-    .cb_ecc_corrected   (cb_ecc_corrected[6]),
+    .cb_ecc_corrected   (cb_ecc_corrected[18 +: 3]),
     .cb_ecc_fatal       (cb_ecc_fatal[6]),
-    .cb_late_drop       (cb_late_drop[6]),
+    .cb_late_drop       (cb_late_drop[12 +: 2]),
     .tgt_awid           (slice6_awid),
     .tgt_awaddr         (tgt6_awaddr),
     .tgt_awlen          (tgt6_awlen),
@@ -2424,9 +2416,9 @@ module mir_top (
     .cb_inject_double   (cb_inject_double[7]),
     .cb_quarantine      (cb_quarantine[7]),
     .cb_releasable      (cb_releasable[7]),
-    .cb_ecc_corrected   (cb_ecc_corrected[7]),
+    .cb_ecc_corrected   (cb_ecc_corrected[21 +: 3]),
     .cb_ecc_fatal       (cb_ecc_fatal[7]),
-    .cb_late_drop       (cb_late_drop[7]),
+    .cb_late_drop       (cb_late_drop[14 +: 2]),
     .tgt_awid           (slice7_awid),
     .tgt_awaddr         (tgt7_awaddr),
     .tgt_awlen          (tgt7_awlen),
