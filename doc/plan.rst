@@ -22,7 +22,7 @@ Levels and names
 Item                   Name and value
 =====================  =================================================================================
 top level              ``mir_top``, a sign-off level, estimated at 17,000 cells of its own (ceiling
-                       34,050), synthesized at 74,469, a miss (see Area)
+                       34,050), synthesized at 74,303, a miss (see Area)
 partition              ``mir_slice``, hardened once and placed eight times, estimated at 21,000 cells
 slice instances        ``u_slice0`` to ``u_slice7``, where ``u_sliceC`` serves target port C
 table SRAM             ``fakeregfile_128x64`` (1R1W, 128 x 64, 8.36 x 33.6 um), two per slice, behind
@@ -762,7 +762,7 @@ is 34,050, twice the estimate of 17,000, and every unit at its specified size al
 Its largest units are the tracker (``mir_order``, about 9,600 cells), each steering copy
 (``mir_steer``, 4,511), the ingress skid buffers (about 5,000), the crossbar (``mir_rxbar``, 3,121)
 and the registers (``mir_cfg_regs``, 3,086). The relays between the initiators and the slices and
-the per-lane copies of ``INORDER``, added to meet timing at the top, took it to 74,469 cells in the
+the per-lane copies of ``INORDER``, added to meet timing at the top, took it to 74,303 cells in the
 flow's synthesis, 4.4 times the estimate. No function can be dropped to close the gap, so the size
 is listed as a miss.
 

@@ -46,7 +46,7 @@ Base revision. Figures name the run (see `runs/README.rst`) and the commit it ra
 | Slice sign-off | SIGNOFF PASS | PASS, 28 checks: setup +3.9 ps, output budget +116.1 ps, hold +10.6 ps; the row in `runs/signoff.csv` written again with the relay spine's latencies | slice-budget-1 on slice-eco-2's database, d639a3d; slice-record-2 and release-slice-2 (`--release`, 29 checks), f722843; rebuild-1 (rebuilt from an empty build on a new machine, SIGNOFF PASS with every recorded figure equal), e4927f7 |
 | Slice cells, utilization | about 21,000, at most 42,000; 53% within 3 points | 22,892; 54.0% routed | flow synthesis, 991c2f5; slice-route-2 |
 | Slice die area | at most 8,500 um2 | 8,324 um2 (93.42 x 89.10 um) | slice-route-2, 991c2f5 |
-| Top cells (own logic) | about 46,000, at most 91,950 | 74,469 with the relays and the per-lane `INORDER` (45,936 before the relays) | flow synthesis of top-place-28, 0307bd9 |
+| Top cells (own logic) | about 17,000, at most 34,050 | missed: 74,303 with the relays and the per-lane `INORDER` (45,936 before the relays, 74,469 before the reset and counter mends) | flow synthesis, synth-top-r1 on 40246b5; top-place-28, 0307bd9 |
 | Top die area | at most 137,000 um2 | 131,000 um2 (170 x 772 um) | top-place-21, 63b135b |
 | Top clock, skew across the hierarchy | within 100 ps (aim 60) | flat, from extracted parasitics after the ECO: 135.4 ps at SS and 107.0 ps at FF over 48,272 sinks (top-eco-7, with the clock-slew buffers beside their leaves' drivers); 211.6 and 175.0 ps in top-eco-6d, whose buffer at the loads of a far leaf made it the latest sink; 127.7 and 110.0 ps before the ECO (top-route-8); 77.7 ps at placement parasitics after the tree (top-cts-16) | `make hier-checks` on top-eco-7, f1e2bf3; top-eco-6d, 99e0786; top-route-8, 5f3c224; top-cts-16, 49ee435 |
 | Top clock pin slew at TT, port register skew | at most 60 ps; sign-off's limit | 99.8 ps after the ECO, 7 of 16,243 pins over 60 ps (109.2 ps and 9 pins in top-eco-6d, 115.3 ps and 26 pins before the clock-slew step); port register skew passes | top-eco-7; top-eco-6d; top-route-8c |
