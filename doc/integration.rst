@@ -40,10 +40,10 @@ Each target port sees a 7-bit ID, the index of the table entry that holds the re
 to ``TABLE_DEPTH`` - 1 can appear. A target may take as many requests as it likes and hold its ready low
 when it is full. A target that holds ARREADY, AWREADY or WREADY low for longer than the age limit is
 taken as stuck and quarantined, like one that stops answering. Set a channel's ``INORDER`` bit only for
-a target that returns every read burst whole and returns read bursts and write responses in the order in
-which it accepted their requests (an SRAM bank, or a memory-controller port set to do so). A bit set for
-a target that reorders breaks per-ID order silently. A bit at 0 is always safe but allows only one
-transaction per ID at that channel at a time.
+a target that returns every read burst whole, read bursts in the order of their ARs and write responses
+in the order of their AWs (an SRAM bank, or a memory-controller port set to do so). Reads and writes
+need no order between them. A bit set for a target that reorders breaks per-ID order silently. A bit
+at 0 is always safe but allows only one transaction per ID at that channel at a time.
 
 Latency
 -------

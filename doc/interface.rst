@@ -55,6 +55,7 @@ the reset:
   completes with SLVERR (read data zero) and has no effect. This includes a write of which only the
   address or only the data was accepted before the core reset. It ends with SLVERR once its other
   half has been accepted.
+  A response already shown when ``rst_n`` falls stays as shown until it is taken.
 * ``flt_irq``, ``flt_quarantine``, ``flt_lockstep`` and ``flt_uncorrectable`` are low.
 
 A core reset abandons every transaction in flight at every port. Targets must be reset with the core,
@@ -117,12 +118,16 @@ Port                 Dir    Width   Description
 
 Requests must be legal AXI4. An INCR burst may be up to 256 beats and must not cross a 4 KB boundary.
 The block does not reject an ``AxSIZE`` above 3, which is wider than the bus. Such a request is
-forwarded with its ``AxSIZE`` and cut into pieces by the rule of Burst pieces with 2\ :sup:`AxSIZE`
-bytes a beat, and each beat still carries 64 bits. Example: ``araddr`` 0x10F8, ``arlen`` 2, ``arsize``
-4 has its first piece at 0x10F8 with one beat (the start aligned down to 0x10F0) and a second piece of
-two beats at 0x1100.
+forwarded with its ``AxSIZE``. An INCR burst is cut into pieces by the rule of Burst pieces with
+2\ :sup:`AxSIZE` bytes a beat, and a WRAP or FIXED burst is never cut. Each beat still carries 64
+bits. Example: ``araddr`` 0x10F8, ``arlen`` 2, ``arsize`` 4 has its first piece at 0x10F8 with one beat
+(the start aligned down to 0x10F0) and a second piece of two beats at 0x1100.
 WRAP bursts have 2, 4, 8 or 16 beats and FIXED bursts at most 16. Write data may arrive before, with or
 after its AW, in AW order, as AXI4 requires. Every output of an initiator port comes from a register.
+
+An initiator may hold RREADY low until one of its own writes completes. Otherwise it must take every R
+beat and B response without waiting for another transaction, and it must never hold BREADY low
+waiting for read data.
 
 Target ports
 ------------
@@ -146,8 +151,9 @@ a tag that is new at the target port since the reset is therefore always the low
 Write beats leave in the order in which the slice granted their AWs, each burst whole, with ``wlast``
 on the last beat of each piece. A target may accept requests in any order relative to other ports,
 may reorder its responses, and may interleave read data of different IDs, unless its channel's
-``INORDER`` bit is set. With ``INORDER`` set, the target must return each read burst whole and return
-read bursts and write responses in the order in which it accepted their requests.
+``INORDER`` bit is set. With ``INORDER`` set, the target must return each read burst whole, read bursts
+in the order of their ARs and write responses in the order of their AWs. Reads and writes need no order
+between them.
 
 A response whose ID is not an outstanding entry of that channel, including any ID at or above
 ``TABLE_DEPTH``, is dropped and counted in ``CHSTATC``, once per beat.
@@ -174,7 +180,8 @@ An INCR burst that crosses a 256-byte granule boundary is cut at each boundary i
 has ``(256 - (aligned_start mod 256)) / size`` beats, or the whole burst if that is more, and each
 further piece starts at a granule boundary. Every piece is steered by its own address, so the pieces
 of one burst can go to different channels. Example: ``araddr`` 0x1000, ``arlen`` 63, ``arsize`` 3 is
-two pieces of 32 beats, at 0x1000 and 0x1100. WRAP and FIXED bursts never cross a granule.
+two pieces of 32 beats, at 0x1000 and 0x1100. WRAP and FIXED bursts are never cut. Each goes whole to
+the channel of its address, even where an ``AxSIZE`` above 3 makes it cross a granule.
 
 The initiator sees one burst. A read returns its beats in address order, with ``rlast`` only on the last
 beat of the final piece. A split write returns one B response, whose ``bresp`` is the worst of the
@@ -232,8 +239,8 @@ first write beat                              one more than  from the handshakes
 For example, a read accepted at ``ini1`` in cycle 10 for channel 6 shows ``tgt6_arvalid`` in cycle 16, and
 its first data beat taken by target 6 in cycle 20 shows ``ini1_rvalid`` in cycle 25. Write data follow
 their AW's path, one beat a cycle, through the W relay where the AW used one. Each target port forwards
-one request or write beat per cycle, and each initiator port receives one response beat per cycle, when
-the other side is always ready.
+one AR, one AW and one W beat per cycle, and each initiator port receives one R beat and one B response
+per cycle, when the other side is always ready.
 
 Faults
 ------
@@ -245,7 +252,9 @@ write waits while its AW is presented without ``awready``, while one of its W be
 without ``wready``, and from the handshake of its last W beat until its B arrives. Its counter restarts
 at each W beat that the target takes. A write does not age while the slice waits for its write data
 from the initiator. A read counter pauses while the slice's R response output holds a beat that the
-crossbar has not taken, and a write counter pauses while its B response output does. A counter that
+crossbar has not taken, and a write counter pauses while its B response output does.
+``flt_quarantine[C]`` rises between (``AGE_LIMIT`` - 1) x (``AGE_PRESCALE`` + 1) + 5 and ``AGE_LIMIT`` x
+(``AGE_PRESCALE`` + 1) + 4 cycles after the entry starts waiting, plus any pauses. A counter that
 is already past a newly lowered ``AGE_LIMIT`` is caught only after it wraps at 256. When a counter
 reaches ``AGE_LIMIT``, the channel is quarantined:
 
@@ -253,22 +262,28 @@ reaches ``AGE_LIMIT``, the channel is quarantined:
 * The slice forwards no new request. Every outstanding entry is answered with SLVERR in allocation
   order. A read gets its remaining beats with ``rdata`` zero, the last one with ``rlast`` (on the final
   piece). A write gets its B once its write beats have been taken from the initiator and discarded.
+  A response that the slice has taken from the target but still holds in its input buffer when it
+  quarantines is dropped and counted, and its entry is answered like the others.
 * Requests that reach the slice after the quarantine are answered the same way, after every
   outstanding entry and in the order in which the slice takes them. They need no table entry, so the
   slice keeps taking them when its table is full.
 * Unless the port is held in reset (below), a request already presented at the target port stays
-  presented until the target takes it. Every write whose AW the target has accepted is completed with
-  ``wstrb`` zero, whether or not its burst had started, so the target gets every beat it is owed and
-  can return its B.
+  presented until the target takes it, and every write whose AW the target has been shown gets all its
+  W beats, whether or not its burst had started, so the target can return its B. The W beats that the
+  slice already holds for the target when it quarantines, at most two, are sent unchanged. Every other
+  beat owed is sent with zero data and ``wstrb`` zero.
 * An answered entry stays allocated, retired, until the target's own last beat or B for its tag
   arrives. That late response is dropped and counted. An answered entry whose request was never
   presented at the target port is freed at once.
-* The answers come from a walk over the slice's table, one pass of ``TABLE_DEPTH`` + 2 cycles
-  (66) for each answer. With the initiators ready, the k-th answer of a direction (k = 1, 2 and so
-  on, in allocation order) reaches its initiator port within k x 66 + 24 cycles of the rise of
-  ``flt_quarantine[C]``. The order holds as long as no entry outlives 32,768 later allocations in its
-  table.
-* A corrected single-bit error in an entry that the walk answers is counted in ``CHSTATC``.
+* The answers come from a walk over the slice's table. With the initiators ready and taking no other
+  responses, the walk needs one pass of at most ``TABLE_DEPTH`` + 5 cycles (69) for each answer, and
+  the beats of a read answer follow the last beat of the read answer before it. The k-th answer of a
+  direction (k = 1, 2 and so on, in allocation order) then reaches its initiator port within
+  k x 69 + 24 cycles of the rise of ``flt_quarantine[C]``, plus one cycle for each beat of the earlier
+  read answers. A write's answer also waits until its write beats have been taken. The order holds as
+  long as no entry outlives 32,768 later allocations in its table.
+* A corrected single-bit error in an entry that the walk answers is counted in ``CHSTATC`` once,
+  when its answer is given.
 * Every remap entry that names the channel is rewritten to the next channel above it, in circular
   order, that is not quarantined. Both steering copies are rewritten in the same cycle. Until then, and
   when no channel is healthy, requests to the channel are answered by the error responder. The rewrite
@@ -299,11 +314,14 @@ accepted only when the channel is quarantined and all of these hold:
   stage, an issue queue or a relay queue.
 
 Such a waiting request was steered before the quarantine. The slice answers it with SLVERR when it
-arrives, so the last condition is met once it has been taken. A forced release (bit 8 + C) is accepted
-under the same conditions, and only while ``PORT_RESET[C]`` is set. Under the hold the answered entries
-are freed at once, so the channel can be released as soon as its answers are out. A release or forced
-release written at any other time has no effect and is not remembered, so software writes it again
-later. Remap entries are not restored.
+arrives, so the last condition is met once it has been taken. With the other conditions met, a
+release is accepted when its AW and W have both been taken on the ``cfg_`` port 2 or more cycles of
+``clk`` after the handshake, at the target port, of the last response that the slice waited for. A
+release whose AW and W were both taken by 1 cycle after that handshake is not. A forced release
+(bit 8 + C) is accepted under the same conditions, and only while ``PORT_RESET[C]`` is set. Under the
+hold the answered entries are freed at once, so the channel can be released as soon as its answers
+are out. A release or forced release written at any other time has no effect and is not remembered,
+so software writes it again later. Remap entries are not restored.
 
 **Lockstep.** The two steering copies look up every request, and the results are compared. On a
 mismatch the request is answered by the error responder with SLVERR, and ``flt_lockstep`` and
@@ -387,11 +405,12 @@ Offset   Name               Type  Reset        Description
  -0x09C  ``CHSTAT7``                           response beats of channel C; both saturate
 =======  =================  ====  ===========  ======================================================
 
+Bits outside a register's fields read zero.
+
 ``REMAPk`` holds remap entries 8k to 8k + 7. Entry r is in bits ``4(r mod 8) + 2`` down to
-``4(r mod 8)``, and the fourth bit of each nibble reads zero. After reset entry r holds ``r mod 8``. A
-write updates both steering copies in the same cycle. A read returns copy A. The drain controller
-pauses in every cycle of a configuration write, so a configuration write to an entry that is being
-drained wins.
+``4(r mod 8)``. After reset entry r holds ``r mod 8``. A write updates both steering copies in the same
+cycle. A read returns copy A. The drain controller pauses in every cycle of a configuration write, so a
+configuration write to an entry that is being drained wins.
 
 ``FAULT`` bits are set by hardware and cleared by writing 1. A bit that is set and cleared in the same
 cycle stays set.
@@ -404,6 +423,8 @@ strobe counts as zero. ``ECC_INJECT`` and ``STEER_DIAG`` act on a write with any
 
 ``CHSTATC`` counts events, not transactions. A corrected error counts once for each table read that
 corrects it, which is once per read beat or B, and a dropped late response counts once per beat.
+
+A corrected error in an entry that the quarantine walk answers counts once, when its answer is given.
 
 ``ECC_INJECT`` arms a one-shot error for test. Bits [2:0] choose the channel, bit 4 the table (0 read,
 1 write), and bit 8 the error: 0 flips codeword bit 0, 1 flips bits 0 and 1. The next entry written into

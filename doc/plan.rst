@@ -185,9 +185,9 @@ The issue queues hold two requests per initiator and direction, and their not-fu
 register, so a queue fills at one request a cycle. The issue from the ordering stage comes late in the cycle,
 so it reaches only the queue's flags. An empty head or tail, and a head that the grant empties,
 takes the lane's payload in every cycle whether or not the issue comes, and the head's payload
-input is chosen by its full flag and the grant alone. Each slice forwards one request or write beat a
-cycle and each initiator port receives one response beat a cycle when the other side is always ready.
-The workload run measures both latencies and both rates.
+input is chosen by its full flag and the grant alone. Each target port forwards one AR, one AW and one W
+beat a cycle, and each initiator port receives one R beat and one B response a cycle, when the other
+side is always ready. The workload run measures both latencies and these rates.
 
 Ordering
 --------
@@ -234,9 +234,10 @@ is not final ends after its length in beats, and the final piece ends on the ini
 to 4 pieces per initiator can be owed their data, and a fifth AW waits. Inside a slice, ``mir_worder``
 (8 entries) makes the W beats leave in AW grant order.
 
-Bursts that cross a granule are split by ``mir_split``. The pieces are requests of the same group, so
-they follow the issue rule. Only the final piece's last beat reaches the initiator with ``rlast``, and
-the B responses of a split write merge into one with the worst response. AxLOCK is forwarded as 0.
+INCR bursts that cross a granule are split by ``mir_split``, and WRAP and FIXED bursts are never cut.
+The pieces are requests of the same group, so they follow the issue rule. Only the final piece's last
+beat reaches the initiator with ``rlast``, and the B responses of a split write merge into one with the
+worst response. AxLOCK is forwarded as 0.
 
 The error responder is a ninth destination for the tracker, always in order. It answers lookups whose
 channel is quarantined, requests that arrive while every channel is quarantined, and requests whose
@@ -265,9 +266,18 @@ Every handshake in the block is a valid and ready pair. A valid never depends on
 cycle, and the only combinational paths from valid to ready are the spine loops from an issue queue
 or relay head to its slices and the crossbar's loops inside the middle band (see Timing plan).
 A target port presents AR, AW and W independently, so neither waits for the target to take the other,
-as AXI4 requires. Back-pressure stays local: a slice grants only when it has a free entry (in
-quarantine, room in its answer queue) and room in ``mir_worder``, and an initiator that holds its
-RREADY low stalls only its own output buffer.
+as AXI4 requires. A slice grants only when it has a free entry (in quarantine, room in its answer
+queue) and room in ``mir_worder``. An initiator that holds RREADY or BREADY low holds back the responses
+of each channel, and of the error responder, whose next beat is for it, so the other initiators'
+responses from those wait until it takes the beat. Responses from the other channels still reach their
+initiators.
+
+Because the initiators share the slices' response buffers and relays in this way, the interface
+specification (section Initiator ports) lets an initiator hold RREADY low only until one of its own
+writes completes, and otherwise requires it to take every R beat and B response without waiting for
+another transaction, and never to hold BREADY low waiting for read data. No initiator then holds
+BREADY low for another transaction, so every B response reaches its initiator, and an initiator that
+holds RREADY low for one of its writes takes its read data once that B has come.
 
 The rules above avoid these deadlocks.
 
@@ -280,8 +290,9 @@ The rules above avoid these deadlocks.
   would wait at a slice that expects the other initiator's data. Holding the second AW until the first
   slice has its data makes the orders agree.
 * Ordering waits. A waiting request depends only on completions entering its own initiator's output
-  buffer, and responses never wait for later requests, so a wait always ends. The exception is a
-  transaction lost to an uncorrectable table error (see Faults), after which only a core reset helps.
+  buffer, and with the initiators keeping the rule above, responses never wait for later requests, so
+  a wait always ends. The exception is a transaction lost to an uncorrectable table error (see
+  Faults), after which only a core reset helps.
 * Back-pressure and ageing. An entry ages only while it waits on its target. The read counters of a
   slice pause while the crossbar has not taken its head R beat, and the write counters while it has
   not taken its head B beat. An initiator that holds RREADY low, a crossbar hold or slow write data
@@ -296,11 +307,13 @@ Faults
 each port sees. The prescaler ticks every ``AGE_PRESCALE`` + 1 cycles, and an entry is stuck when its
 8-bit counter equals ``AGE_LIMIT``. The tick and the two crossbar-stall conditions, one for R and one
 for B, are registered before they reach the counters, so a counter moves one cycle after its tick.
-Since the first tick comes at any phase of the prescaler, an entry is found stuck between
-(``AGE_LIMIT`` - 1) x (``AGE_PRESCALE`` + 1) and ``AGE_LIMIT`` x (``AGE_PRESCALE`` + 1) cycles of
-waiting, plus one cycle and any pauses. At reset values that is 260,096 to 261,120 cycles, about
-307 us. Note that the compare is for equality. If ``AGE_LIMIT`` is lowered below a count that is
-already running, that entry is caught only after its counter wraps at 256.
+The compare with the limit is registered in the slice, then as ``cb_quarantine`` and again in the top
+for ``flt_quarantine``. Since the first tick comes at any phase of the prescaler,
+``flt_quarantine[C]`` rises between (``AGE_LIMIT`` - 1) x (``AGE_PRESCALE`` + 1) + 5 and
+``AGE_LIMIT`` x (``AGE_PRESCALE`` + 1) + 4 cycles after the entry starts waiting, plus any pauses. At
+reset values that is 260,101 to 261,124 cycles, about 307 us. Note that the compare is for equality.
+If ``AGE_LIMIT`` is lowered below a count that is already running, that entry is caught only after its
+counter wraps at 256.
 
 A read ages from the first cycle in which its AR is presented at the target port, so a target that
 holds ARREADY low is caught as well. A write ages while its AW or one of its W beats is presented and
@@ -319,9 +332,13 @@ and counted, so a tag is never reused while the target may still answer it. An a
 request the target was never shown, read or write, is freed at once.
 
 The answers come from a walk over the table. Each entry stores a 16-bit allocation number, and one
-pass reads every waiting entry and answers the oldest, then the next pass starts. An answer therefore
-takes about ``TABLE_DEPTH`` + 2 cycles, about 66 at a depth of 64, and the order holds as long as no
-entry outlives 32,768 later allocations. The allocation numbers count from 0 after a core reset. A
+pass reads every waiting entry and offers the oldest as the answer. The next pass starts once the
+answer has been taken. With the initiators ready a pass takes ``TABLE_DEPTH`` + 3 cycles, and up to
+two more when one of the table's last two entries waits, since its read and compare still run when
+the scan ends. The longest pass is therefore ``TABLE_DEPTH`` + 5 cycles, 69 at a depth of 64. A read
+answer is taken only when the answer stage is empty, that is once every beat of the answer before it
+has gone into the response output buffer, so read answers of n beats come at least n + 1 cycles
+apart. The order holds as long as no entry outlives 32,768 later allocations. The allocation numbers count from 0 after a core reset. A
 pass compares them only with each other, relative to the counter at its start, so the counter's
 starting value changes no output.
 
@@ -339,9 +356,10 @@ every initiator's reads to every channel would hang until the target answered.
 At the target port the output stage keeps presenting the request at its front until the target takes
 it, and a request queued behind it, which the target has never seen, is dropped. A W beat is forwarded
 only after its AW has entered the target output register, so dropping such an AW leaves no orphan
-write data. The W bursts still owed to the target, for AWs it has seen or is being shown, are
-completed with zero data and ``wstrb`` zero, so the target never sees half a burst. Every target beat
-for a retired or unallocated tag is dropped, and so is every response whose tag is at or above
+write data. The W output stage is not held, so the beats already in it, at most two, leave
+unchanged. The rest of every W burst still owed to the target, for AWs it has seen or is being shown,
+is completed with zero data and ``wstrb`` zero, so the target never sees half a burst. Every target
+beat for a retired or unallocated tag is dropped, and so is every response whose tag is at or above
 ``TABLE_DEPTH``.
 
 **Port reset.** A quarantined slice keeps a request presented until the target takes it and finishes
@@ -399,7 +417,8 @@ the error responder and ``FAULT.lockstep`` is set. A flipped remap register in o
 writing the remap table again, since every write goes to both copies.
 
 **Table ECC.** A single-bit error is corrected and counted in ``CHSTATC``, once for each table read
-that corrects it, which is once per response beat or B. A double-bit error sets
+that corrects it, which is once per response beat or B. The walk reads a waiting entry in every pass
+but counts its error once, when the entry's answer is given. A double-bit error sets
 ``FAULT.uncorrectable`` and the beat is dropped. The entry's initiator and ID are then unknown, so its
 response cannot be returned and its group never completes, although the entry itself is still freed
 by its last beat or B. Recovery is by core reset. Late beats are counted in ``CHSTATC`` one per beat.
@@ -444,14 +463,11 @@ domain. Behind the synchronizers every register that needs a reset has a synchro
 the kit's scan flip-flops have no asynchronous reset. Control registers are reset and datapath
 registers are not. The tables' SRAMs are not cleared. The free bitmaps are, so no stale entry is read
 again. While a domain is in reset and until its synchronizer releases it, every ready and valid output
-of the ports behind it is low, with the exception of the target ports described next.
+of the ports behind it is low.
 
 The core reset reaches the slices through two more register stages. The top has one reset register
 per slice, kept apart in synthesis so that each slice's reset tree starts at its own west edge, and
-the slice's target port outputs are registers of their own. A target port can therefore still show a
-valid or ready at the first two edges of ``clk`` after ``rst_n`` falls and is quiet from the third. A
-handshake at those two edges is lost with the rest of the state, which is one reason why the targets
-are reset with the core.
+the slice's target port outputs are registers of their own.
 
 The port gates' release needs no timing. Every initiator port's readies and valids, every target
 port's valids and readies and the fault outputs are ANDed with the core synchronizer's output, so
@@ -524,8 +540,8 @@ which only the address or only the data has arrived. In the write-only registers
 double-error bits are each driven to all slices from one register, and the per-channel pulses
 (one release pulse for either kind, injection) and the ``PORT_RESET`` bits are registered per slice.
 ``CHSTATC`` counts per beat, as described in Faults. ``ini*_arlock`` and ``ini*_awlock`` are read by
-nothing, since exclusive access is not supported. AxLOCK leaves as 0 and an exclusive access is
-answered OKAY.
+nothing, since exclusive access is not supported. AxLOCK leaves as 0. An exclusive access is forwarded
+as a normal access and gets the target's response, never EXOKAY.
 
 Scan
 ----
