@@ -538,10 +538,6 @@ module mir_tb;
         cfg_core_reset_edge = core_low_cfg_edges - 1;
       end
     end
-    if (core_pin_released && core_low_cfg_edges > cfg_core_reset_edge && takes != 3'b000) begin
-      fail($sformatf("cfg request taken at clk_cfg edge %0d of a core reset, after the slave entered it at edge %0d (aw %b w %b ar %b)",
-                     core_low_cfg_edges, cfg_core_reset_edge, takes[2], takes[1], takes[0]));
-    end
     if (core_low_cfg_edges > cfg_core_reset_edge) begin
       assert (!cfg_awready && !cfg_wready && !cfg_arready)
       else fail($sformatf("cfg ready high at clk_cfg edge %0d of a core reset, after the slave entered it at edge %0d (aw %b w %b ar %b)",
@@ -4199,8 +4195,8 @@ module mir_tb;
     if (lite) rst_cfg_n = 1'b0;
 
     // With the core reset alone the register read stays offered. The port may take it at the
-    // edges before the slave enters the reset, and then answers SLVERR with zero data, or else it
-    // takes the read after the release and answers it.
+    // edges before the slave enters the reset, and then answers SLVERR with zero data unless the
+    // answer shows by the edge after that one. Otherwise it takes the read after the release.
     fork
       begin
         @(posedge clk_cfg);
@@ -4223,6 +4219,10 @@ module mir_tb;
       if (!lite) begin
         bit ar_hit;
         bit in_reset;
+        bit answered;
+        longint response_cycle;
+        logic [1:0] response;
+        logic [31:0] response_data;
         waited = 0;
         do begin
           @(posedge clk_cfg);
@@ -4236,13 +4236,21 @@ module mir_tb;
           @(posedge clk_cfg);
           waited++;
         end while (!cfg_rvalid && waited < 120);
-        if (!ar_hit || !cfg_rvalid) begin
+        answered = cfg_rvalid;
+        response_cycle = cycle_count;
+        response = cfg_rresp;
+        response_data = cfg_rdata;
+
+        // The edges of the reset are numbered at this edge, so judge once it has passed.
+        settle();
+        if (in_reset && response_cycle <= cfg_core_abort_cycle()) in_reset = 1'b0;
+        if (!ar_hit || !answered) begin
           fail("register read offered as a core reset fell was never taken or answered");
-        end else if (in_reset && (cfg_rdata !== 32'd0 || cfg_rresp !== RESP_SLVERR)) begin
-          fail($sformatf("register read taken at the start of a core reset answered %h resp %b, expected SLVERR and zero",
-                         cfg_rdata, cfg_rresp));
-        end else if (!in_reset && (cfg_rdata !== 32'h4D49_5201 || cfg_rresp !== RESP_OKAY)) begin
-          fail($sformatf("register read offered through a core reset answered %h resp %b", cfg_rdata, cfg_rresp));
+        end else if (in_reset && (response_data !== 32'd0 || response !== RESP_SLVERR)) begin
+          fail($sformatf("register read taken at the start of a core reset answered %h resp %b in cycle %0d, expected SLVERR and zero from cycle %0d on",
+                         response_data, response, response_cycle, cfg_core_abort_cycle() + 1));
+        end else if (!in_reset && (response_data !== 32'h4D49_5201 || response !== RESP_OKAY)) begin
+          fail($sformatf("register read offered through a core reset answered %h resp %b", response_data, response));
         end
         @(posedge clk_cfg);
       end
@@ -4319,8 +4327,9 @@ module mir_tb;
 
   // A core reset that falls between edges of clk_cfg, at four points of a clk_cfg cycle, while a
   // register read or a register write is offered on the cfg_ port. A transfer that the port takes
-  // after the reset falls ends with SLVERR, read data zero, and has no effect. Otherwise it is
-  // taken once the port's readies rise after the release and done as usual.
+  // after the reset falls ends with SLVERR, read data zero, and has no effect, unless its response
+  // shows by the edge after the one at which the slave enters the reset. Otherwise it is taken
+  // once the port's readies rise after the release and done as usual.
   task automatic cfg_core_reset_between_edges_case();
     real points[4] = '{0.25, 0.95, 1.25, 1.95};
     logic [31:0] data;
@@ -4329,8 +4338,10 @@ module mir_tb;
       for (int kind = 0; kind < 2; kind++) begin
         bit taken;
         bit in_reset;
+        bit cut;
         bit answered;
         int waited;
+        longint response_cycle;
         logic [1:0] response;
         logic [31:0] response_data;
         @(posedge clk_cfg);
@@ -4386,12 +4397,14 @@ module mir_tb;
               waited++;
               if (kind == 0 ? (cfg_rvalid && cfg_rready) : (cfg_bvalid && cfg_bready)) begin
                 answered = 1'b1;
+                response_cycle = cycle_count;
                 response = kind == 0 ? cfg_rresp : cfg_bresp;
                 response_data = kind == 0 ? cfg_rdata : 32'd0;
               end
             end
           end
         join
+        cut = in_reset && response_cycle > cfg_core_abort_cycle();
         if (verbose) begin
           note($sformatf("register %s offered as a core reset fell %0.2f clk cycles after a clk_cfg edge: taken %0d %s the reset, slave in reset from edge %0d, answered %b",
                          choose(kind, "write", "read"), points[point], taken, choose(in_reset, "in", "after"), cfg_core_reset_edge, response));
@@ -4399,11 +4412,13 @@ module mir_tb;
         if (!taken || !answered) begin
           fail($sformatf("register %s offered as a core reset fell %0.2f clk cycles after a clk_cfg edge: %s",
                          choose(kind, "write", "read"), points[point], choose(taken, "no response", "never taken")));
-        end else if (in_reset && (response !== RESP_SLVERR || response_data !== 32'd0)) begin
-          fail($sformatf("register %s taken after a core reset fell %0.2f clk cycles after a clk_cfg edge answered %b data %h, expected SLVERR and zero",
-                         choose(kind, "write", "read"), points[point], response, response_data));
-        end else if (!in_reset && response !== RESP_OKAY) begin
-          fail($sformatf("register %s taken after a core reset answered %b", choose(kind, "write", "read"), response));
+        end else if (cut && (response !== RESP_SLVERR || response_data !== 32'd0)) begin
+          fail($sformatf("register %s taken after a core reset fell %0.2f clk cycles after a clk_cfg edge answered %b data %h in cycle %0d, expected SLVERR and zero from cycle %0d on",
+                         choose(kind, "write", "read"), points[point], response, response_data, response_cycle,
+                         cfg_core_abort_cycle() + 1));
+        end else if (!cut && (response !== RESP_OKAY || (kind == 0 && response_data !== 32'h3))) begin
+          fail($sformatf("register %s %s a core reset answered %b data %h, expected OKAY", choose(kind, "write", "read"),
+                         choose(in_reset, "taken in", "offered through"), response, response_data));
         end
         cycles(4);
         read_reg(REG_IRQ_ENABLE, data);
