@@ -3848,6 +3848,8 @@ module mir_tb;
     bit_c = 8'(1 << c);
     set_age(7, 40);
     quarantine_allowed = bit_c;
+
+    // Stopped target and walk answers
     target_hold_responses[c] = 1'b1;
     for (int i = 0; i < INITIATORS; i++) row.push_back(read(i, 14, fresh_address(c), 31));
     for (int n = 0; n < 24; n++) row.push_back(write(n % 4, n / 4, fresh_address(c), 0));
@@ -3855,11 +3857,15 @@ module mir_tb;
     wait_quarantine(c, 1000);
     wait_idle();
     foreach (row[n]) expect_error_answer(row[n], "late burst");
+
+    // Late responses
     read_reg(REG_CHSTAT + 12'(4 * c), status_before);
     target_hold_responses[c] = 1'b0;
     wait_targets_idle(bit_c);
     cycles(20);
     expect_chstat_change(c, status_before, 0, 152, "128 late beats and 24 late Bs");
+
+    // Release
     release_channels(bit_c, 1'b0, "release after the late burst");
     quarantine_allowed = 8'h00;
     restore_remap();
@@ -3899,6 +3905,8 @@ module mir_tb;
     set_age(15, 255);
     target_hold_responses[c] = 1'b1;
     read_reg(REG_CHSTAT + 12'(4 * c), status_before);
+
+    // One error per entry
     write_reg(REG_ECC_INJECT, 32'(c));
     t = read(0, 9, fresh_address(c), 31);
     wait_seen(t);
@@ -3909,6 +3917,8 @@ module mir_tb;
       wait_seen(t);
       row.push_back(t);
     end
+
+    // Responses together
     target_hold_responses[c] = 1'b0;
     wait_idle();
     foreach (row[n]) expect_clean_answer(row[n], "transaction with a corrected table entry");
@@ -4281,6 +4291,8 @@ module mir_tb;
       settle();
       cfg_bready = 1'b0;
       cfg_offer_write(REG_IRQ_ENABLE, 32'h5, 4'hF, taken);
+
+      // Reset, BREADY and the B
       fork
         begin
           repeat (k) @(posedge clk);
@@ -4314,6 +4326,8 @@ module mir_tb;
         fail($sformatf("register write cut by a core reset %0d cycles after it was taken answered %b in cycle %0d, expected SLVERR from cycle %0d on",
                        k + 1, b_response, b_shown, cfg_core_abort_cycle() + 1));
       end
+
+      // Next write
       cycles(10);
       write_reg(REG_IRQ_ENABLE, 32'h1);
       read_reg(REG_IRQ_ENABLE, data);
@@ -4344,6 +4358,8 @@ module mir_tb;
         longint response_cycle;
         logic [1:0] response;
         logic [31:0] response_data;
+
+        // Offer
         @(posedge clk_cfg);
         settle();
         if (kind == 0) begin
@@ -4356,6 +4372,8 @@ module mir_tb;
           cfg_awvalid = 1'b1;
           cfg_wvalid = 1'b1;
         end
+
+        // Reset, and the transfer's handshakes
         fork
           begin
             #((points[point] - 0.2) * period_ns * 1ns);
@@ -4404,6 +4422,8 @@ module mir_tb;
             end
           end
         join
+
+        // Response and effect
         cut = in_reset && response_cycle > cfg_core_abort_cycle();
         if (verbose) begin
           note($sformatf("register %s offered as a core reset fell %0.2f clk cycles after a clk_cfg edge: taken %0d %s the reset, slave in reset from edge %0d, answered %b",
@@ -4444,6 +4464,8 @@ module mir_tb;
       second[i] = read(i, 11, fresh_address(c), 0);
       second[INITIATORS + i] = write(i, 11, fresh_address(c), 0);
     end
+
+    // Second requests while the first are owed
     target_hold_responses[c] = 1'b1;
     foreach (first[lane]) wait_seen(first[lane]);
     cycles(24);
@@ -4460,6 +4482,8 @@ module mir_tb;
                        choose(second[lane].pieces[0].seen, "issued", "held back"), c));
       end
     end
+
+    // Drain
     target_hold_responses[c] = 1'b0;
     wait_idle();
   endtask
@@ -4481,6 +4505,8 @@ module mir_tb;
           bit taken;
           string what;
           mir_transaction row[$];
+
+          // Old and new values, every bit or entry changed
           if (kind == 0) begin
             previous = {24'd0, model.inorder};
             value = {24'd0, ~model.inorder};
@@ -4491,6 +4517,8 @@ module mir_tb;
           end
           what = $sformatf("%s write met by an AXI4-Lite reset %0.2f cycles after edge %0d of clk", choose(kind, "REMAP1", "INORDER"),
                            points[point], k + 1);
+
+          // Write and reset
           cfg_offer_write(kind ? REG_REMAP + 12'h4 : REG_INORDER, value, 4'hF, taken);
           repeat (k + 1) @(posedge clk);
           #(points[point] * period_ns * 1ns);
@@ -4499,6 +4527,8 @@ module mir_tb;
           settle();
           rst_cfg_n = 1'b1;
           cycles(6);
+
+          // Read back and probe
           if (kind == 0) begin
             read_reg(REG_INORDER, data);
             if (data !== previous && data !== value) fail($sformatf("%s: INORDER reads %h, neither %h nor %h", what, data, previous, value));
