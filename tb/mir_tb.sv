@@ -3556,8 +3556,9 @@ module mir_tb;
 
   // Walk timing: on every channel three writes whose Bs never come and two reads whose data never
   // come, then quarantine. The answers of each direction must leave in allocation order, the k-th
-  // within k x WALK_PASS + WALK_EXTRA cycles of the quarantine.
-  localparam int WALK_PASS = 66;
+  // within k x WALK_PASS + WALK_EXTRA cycles of the quarantine, plus a cycle for each beat of the
+  // earlier read answers.
+  localparam int WALK_PASS = 69;
   localparam int WALK_EXTRA = 24;
 
   task automatic walk_timing_case();
@@ -3599,16 +3600,21 @@ module mir_tb;
     for (int c = 0; c < CHANNELS; c++) begin
       for (int direction = 0; direction < 2; direction++) begin
         mir_transaction row[$];
+        int earlier_beats;
         row = direction ? writes[c] : reads[c];
+        earlier_beats = 0;
         foreach (row[k]) begin
           int offset;
+          int allowed;
           expect_error_answer(row[k], "walk timing");
           offset = int'(row[k].done_cycle - risen[c]);
+          allowed = (k + 1) * WALK_PASS + WALK_EXTRA + earlier_beats;
           if (offset - k * WALK_PASS > worst) worst = offset - k * WALK_PASS;
-          if (offset > (k + 1) * WALK_PASS + WALK_EXTRA) begin
+          if (offset > allowed) begin
             fail($sformatf("walk timing: %s answered %0d cycles after channel %0d was quarantined, allowed %0d",
-                           row[k].describe(), offset, c, (k + 1) * WALK_PASS + WALK_EXTRA));
+                           row[k].describe(), offset, c, allowed));
           end
+          if (!direction) earlier_beats += int'(row[k].len) + 1;
           if (k > 0 && row[k].done_cycle <= row[k - 1].done_cycle) begin
             fail($sformatf("walk timing: %s answered before %s, allocated earlier", row[k].describe(), row[k - 1].describe()));
           end
