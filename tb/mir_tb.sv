@@ -3879,24 +3879,25 @@ module mir_tb;
     set_age(0, 255);
   endtask
 
-  // Responses for tags that are not outstanding, an R beat and a B in each cycle, 40 and then 20
-  // of each on a healthy channel
-  task automatic stray_burst_case();
+  // Responses for tags that are not outstanding, an R beat and a B in each cycle
+  task automatic stray_burst(int c, int count);
     logic [31:0] status_before;
-    int c;
-    c = 6;
-    for (int round = 0; round < 2; round++) begin
-      int count;
-      count = round ? 20 : 40;
-      read_reg(REG_CHSTAT + 12'(4 * c), status_before);
-      target_strays_expected[c] = 1'b1;
-      target_stray_r[c] = count;
-      target_stray_b[c] = count;
-      while (target_stray_r[c] > 0 || target_stray_b[c] > 0 || tgt_rvalid[c] || tgt_bvalid[c]) @(posedge clk);
-      cycles(20);
-      target_strays_expected[c] = 1'b0;
-      expect_chstat_change(c, status_before, 0, 2 * count, $sformatf("%0d stray beats and %0d stray Bs", count, count));
-    end
+    read_reg(REG_CHSTAT + 12'(4 * c), status_before);
+    target_strays_expected[c] = 1'b1;
+    target_stray_r[c] = count;
+    target_stray_b[c] = count;
+    while (target_stray_r[c] > 0 || target_stray_b[c] > 0 || tgt_rvalid[c] || tgt_bvalid[c]) @(posedge clk);
+    cycles(20);
+    target_strays_expected[c] = 1'b0;
+    expect_chstat_change(c, status_before, 0, 2 * count, $sformatf("%0d stray beats and %0d stray Bs", count, count));
+  endtask
+
+  // Stray responses on healthy channels, 40 and then 20 of each on channel 6. Channel 0 gets 300
+  // of each, which takes its late count past 512 and sets bit 9.
+  task automatic stray_burst_case();
+    stray_burst(6, 40);
+    stray_burst(6, 20);
+    stray_burst(0, 300);
   endtask
 
   // Corrected errors two a cycle. On channel 5 a 32-beat read and 24 single-beat writes are each
