@@ -11,13 +11,13 @@ mir_slice,core_area_um2,8127.77
 mir_slice,die_area_um2,8323.72
 mir_slice,excepted_endpoints,0
 mir_slice,exceptions,2
-mir_slice,hold_slack_ns,0.010616
+mir_slice,hold_slack_ns,0.008673
 mir_slice,period_ns,1.176
-mir_slice,power_mw,21.1615
-mir_slice,setup_slack_ns,0.003863
-mir_slice,synth_cells,22890
+mir_slice,power_mw,21.1547
+mir_slice,setup_slack_ns,0.005853
+mir_slice,synth_cells,22584
 mir_slice,timed_endpoints,21199
-mir_slice,wire_length_um,166496
+mir_slice,wire_length_um,165909
 mir_slice.prod,bench_alternating_writes_per_cycle,0.256
 mir_slice.prod,bench_fwd_per_cycle,1
 mir_slice.prod,bench_req_latency_cycles,6

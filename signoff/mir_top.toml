@@ -6,10 +6,15 @@ patience = 3
 # clk_cfg is clk divided by two outside the block, rising edges aligned
 related_clocks = [["clk", "clk_cfg"]]
 
+# The flow variant judged: eco2, the second post-route ECO round, is the hand-off; -D variant=base
+# judges the routed database before the ECO.
+[vars]
+variant = "eco2"
+
 [files]
 synth = "build/flow_top/results/asap7/mir_top/base/1_2_yosys.v"
-odb = "build/flow_top/results/asap7/mir_top/eco2/6_final.odb"
-gds = "build/flow_top/results/asap7/mir_top/eco2/6_final.gds"
+odb = "build/flow_top/results/asap7/mir_top/$variant/6_final.odb"
+gds = "build/flow_top/results/asap7/mir_top/$variant/6_final.gds"
 
 [[mode]]
 name = "func"

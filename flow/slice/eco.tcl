@@ -134,6 +134,53 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL" && ![$net isSpecial]} { dict set changed [$net getName] $net }
   }
 }
+
+# Cells beside a new, resized or moved cell
+# The router finds new access points for their pins, and stopped with DRT-1231 on a scan input
+# beside a moved cell whose net kept its wires (run slice-eco-3a). Their nets are routed again
+# too: every cell within a micron of a changed cell, found through 5 um bins.
+set halo [$block getDbUnitsPerMicron]
+set bin [expr {5 * $halo}]
+set bins {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  for {set bx [expr {[$box xMin] / $bin}]} {$bx <= [$box xMax] / $bin} {incr bx} {
+    for {set by [expr {[$box yMin] / $bin}]} {$by <= [$box yMax] / $bin} {incr by} {
+      dict lappend bins $bx,$by $inst
+    }
+  }
+}
+set neighbours 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $routed $name]} {
+    lassign [dict get $routed $name] master location
+    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} continue
+  }
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $halo}]
+  set y0 [expr {[$box yMin] - $halo}]
+  set x1 [expr {[$box xMax] + $halo}]
+  set y1 [expr {[$box yMax] + $halo}]
+  for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+    for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+      if {![dict exists $bins $bx,$by]} continue
+      foreach other [dict get $bins $bx,$by] {
+        if {[[$other getMaster] getType] ne "CORE"} continue
+        set near [$other getBBox]
+        if {[$near xMax] < $x0 || [$near xMin] > $x1 || [$near yMax] < $y0 || [$near yMin] > $y1} continue
+        foreach iterm [$other getITerms] {
+          set net [$iterm getNet]
+          if {$net eq "NULL" || [$net isSpecial] || [dict exists $changed [$net getName]]} continue
+          dict set changed [$net getName] $net
+          incr neighbours
+        }
+      }
+    }
+  }
+}
+utl::report "$neighbours nets of cells beside changed cells"
+
 foreach net [dict values $changed] {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }

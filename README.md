@@ -8,27 +8,29 @@ ingress, two compared steering copies, the ordering tracker, the drain controlle
 crossbar; eight copies of the hardened slice `mir_slice` each hold two 1R1W 128x64 SRAM tables under
 SEC-DED.
 
-<img src="runs/mir_top_final.png" width="90" alt="mir_top from its GDS (top-eco-8, the relay top after its second post-route ECO round)"> <img src="runs/mir_slice_final.png" width="260" alt="mir_slice after its ECO (slice-eco-2)">
+<img src="runs/mir_top_final.png" width="90" alt="mir_top from its GDS (top-eco-8, the relay top after its second post-route ECO round, on the RTL before 40246b5)"> <img src="runs/mir_slice_final.png" width="260" alt="mir_slice after its ECO on the mended RTL (slice-eco-3)">
 
-The design is **not signed off**. The slice signs off in both revisions: the base revision under
-the port budgets of the amended spine (SIGNOFF PASS, slice-budget-1) and the production revision
-after its two-round timing ECO (SIGNOFF PASS, slice-prod-4). The top was redesigned after its first
-full pass: the outer slice pairs take their requests from relay queues, every slice hands its
-responses to a relay at the middle band, and the top's clock is a trunk placed by our own script
-with the large clock gates cloned by place. The relay top is routed to GDS (top-route-8), and its
-post-route ECO repairs on the routed database and then routes every signal net again, globally and
-in detail, keeping the earlier route's guides for every net that the repair left as it was. Its
-second round (top-eco-8, 7dda31a) repairs on the first round's extraction and routes with no router
-violations; the flow's report on it gives setup -55.8 ps at SS (TNS -5.1 ns, against -162.8 ps and
--37.9 ns after the first round), hold -3.0 ps at the fast corner on one input path, and 120 slew
-pins. That database (eco2) is the base revision's hand-off. Its sign-off run was cut off by a
-machine shutdown after 15 passing checks, before slack, clocks and electrical, so the last complete
-sign-off report is the first round's (top-eco-7: SIGNOFF FAIL, setup -162.8 ps, 152 slew pins, and
-grid and ir on the port buffers' supply pins, which pass since `flow/top/eco_connect.tcl`). Every
-miss is listed in `signoff/pending`. The top's production revision and release 1.0 have not been
-made. The build machine was then replaced and every database was lost: the slice was rebuilt from
-an empty build by `make` and signs off with every recorded figure equal (rebuild-1), and the top's
-flow was started again.
+The design is **not signed off**. The RTL was mended at 40246b5: the slices pass exact counts of
+corrected table reads and dropped response beats to the CHSTAT counters, a core reset no longer
+costs the next configuration write, and both resets reach the configuration handshake only at
+clock edges (the AXI4-Lite reset no longer reaches the core domain, and the core reset reaches the
+AXI4-Lite side through a synchronizer that samples its assertion). The bench has a case for each
+fault, which fails on the RTL before the mend (t25-1 to t25-4).
+
+On the mended RTL the slice is laid out again and signs off (slice-signoff-3: SIGNOFF PASS, setup
++5.9 ps, hold +8.7 ps, after its timing ECO, slice-eco-3). The top's flow runs on it: no overflow
+at global route with setup -123.2 ps at SS (top-grt-15), and its detailed route (top-route-9) had
+not ended when this was written. The top's post-route ECO rounds, its sign-off, both production
+revisions and release 1.0 are still to be made on the mended RTL. The top's own logic, 74,303
+cells, is over its ceiling of 34,050 (a miss, listed in `signoff/pending`).
+
+Rows of the tables below that name an earlier run were measured on the RTL before 40246b5. There
+the top was routed to GDS (top-route-8) and repaired in two post-route ECO rounds, the second
+(top-eco-8, 7dda31a) with no router violations and setup -55.8 ps at SS (TNS -5.1 ns), hold -3.0 ps
+at the fast corner on one input and 120 slew pins in the flow's report; its sign-off run was cut off
+by a machine shutdown, so the last complete sign-off report on that RTL is the first round's
+(top-eco-7: SIGNOFF FAIL, setup -162.8 ps, 152 slew pins). The slice's production revision signed
+off on that RTL (slice-prod-4). Those databases were lost with a replaced build machine.
 
 ## Targets and results
 
@@ -40,12 +42,12 @@ Base revision. Figures name the run (see `runs/README.rst`) and the commit it ra
 | Response rate per initiator port | at least 1.0 a cycle | 1.000 | bench `+test=workload`, 88f61cf |
 | Request latency, inner / outer slices | at most 7 cycles | 5 / 6 without contention; at most 7 with writes alternating between channels (review case DR-19, 0.256 writes a cycle) | bench `+test=workload` and `+test=wdata`, 88f61cf |
 | Response latency | at most 7 cycles | 5 | bench, 88f61cf |
-| Bench runs | all pass, under 40 s | 16 of 16 items pass; 34.9 s for the twelve runs with the fresh-entry check, beside the slice's detailed route (bench-mutant-1); 44 s in a CI run on a clean clone beside the slice's route and a mutants run of four threads (c8f1c60); 29.4 s for the twelve runs with the top's detailed route at 6 threads beside them (bench-10), 27.8 s on a lightly loaded machine (bench-9, against 31.6 s in bench-8 a minute before); 38.2 to 45.7 s in bench-5's pairs before the shorter waits | bench-mutant-1, b2c78e6; CI clone of c8f1c60; `signoff --only lock,design,bench`, bench-10 (d1c0ec9, bench as in faf9c06), bench-8 (65cc034), bench-9 (faf9c06); bench-5 |
-| Line and branch coverage, mutants | 90%; 85% / 70% caught | lines 100%, branches 98.79%; top draw 96.7% (29 of 30) / control 100% (survivor: 0, slice 7's allocation counter reset to 0x0020, which changes no output: every output hashes the same over all twelve runs, and the walk compares allocation numbers relative to the counter) | bench-q1, 0307bd9; bench-mutant-1, b2c78e6 |
+| Bench runs | all pass, under 40 s | 16 of 16 items pass on the mended RTL with a case for each of its faults; 18.8 s for the twelve runs (220,330 cycles) beside the slice's sign-off (mutant9-2); 34.9 s before those cases beside the slice's detailed route (bench-mutant-1); 44 s in a CI run on a clean clone beside the slice's route and a mutants run (c8f1c60) | mutant9-2, 0176e5c; bench-mutant-1, b2c78e6; CI clone of c8f1c60 |
+| Line and branch coverage, mutants | 90%; 85% / 70% caught | coverage passes; top draw 96.7% (29 of 30) / control 100% on the mended RTL (survivor: 0, slice 7's allocation counter reset to 0x0020, which changes no output: every output hashes the same over all twelve runs, and the walk compares allocation numbers relative to the counter; survivor 9 of fn-5, a bit of channel 0's late count, is caught since 0176e5c); lines 100%, branches 98.79% before the mend | mutant9-2, 0176e5c; fn-5, 30ce19c; bench-q1, 0307bd9 |
 | Review cases DR-19 to DR-26 | each tested | DR-19, DR-21, DR-22 pass; DR-26 failed at the top's global route (relays moved since, open) | bench on 88f61cf; top-grt-7; see the review table |
-| Slice sign-off | SIGNOFF PASS | PASS, 28 checks: setup +3.9 ps, output budget +116.1 ps, hold +10.6 ps; the row in `runs/signoff.csv` written again with the relay spine's latencies | slice-budget-1 on slice-eco-2's database, d639a3d; slice-record-2 and release-slice-2 (`--release`, 29 checks), f722843; rebuild-1 (rebuilt from an empty build on a new machine, SIGNOFF PASS with every recorded figure equal), e4927f7 |
-| Slice cells, utilization | about 21,000, at most 42,000; 53% within 3 points | 22,892; 54.0% routed | flow synthesis, 991c2f5; slice-route-2 |
-| Slice die area | at most 8,500 um2 | 8,324 um2 (93.42 x 89.10 um) | slice-route-2, 991c2f5 |
+| Slice sign-off | SIGNOFF PASS | PASS on the mended RTL, 29 checks: setup +5.9 ps, hold +8.7 ps, 165,909 um of wire, 3,789 um2 of cells, the row in `runs/signoff.csv` written again; before the mend PASS with setup +3.9 ps and hold +10.6 ps, also with `--release` | slice-signoff-3 on slice-eco-3 (layout of 40246b5), 0176e5c; slice-record-3; slice-budget-1, d639a3d; release-slice-2, f722843; rebuild-1, e4927f7 |
+| Slice cells, utilization | about 21,000, at most 42,000; 53% within 3 points | 22,586 (22,584 in sign-off); 53% routed | flow synthesis and slice-route-3, 40246b5 |
+| Slice die area | at most 8,500 um2 | 8,324 um2 (93.42 x 89.10 um) | slice-signoff-3 |
 | Top cells (own logic) | about 17,000, at most 34,050 | missed: 74,303 with the relays and the per-lane `INORDER` (45,936 before the relays, 74,469 before the reset and counter mends) | flow synthesis, synth-top-r1 on 40246b5; top-place-28, 0307bd9 |
 | Top die area | at most 137,000 um2 | 131,000 um2 (170 x 772 um) | top-place-21, 63b135b |
 | Top clock, skew across the hierarchy | within 100 ps (aim 60) | flat, from extracted parasitics after the ECO: 135.4 ps at SS and 107.0 ps at FF over 48,272 sinks (top-eco-7, with the clock-slew buffers beside their leaves' drivers); 211.6 and 175.0 ps in top-eco-6d, whose buffer at the loads of a far leaf made it the latest sink; 127.7 and 110.0 ps before the ECO (top-route-8); 77.7 ps at placement parasitics after the tree (top-cts-16) | `make hier-checks` on top-eco-7, f1e2bf3; top-eco-6d, 99e0786; top-route-8, 5f3c224; top-cts-16, 49ee435 |
@@ -60,7 +62,7 @@ Base revision. Figures name the run (see `runs/README.rst`) and the commit it ra
 | Top DRC, grid | no class of error beyond a stock block's | drc: nothing to judge in the 266 of 1,326 windows drawn (91,723 markers in 19 rules that stock blocks break too); grid: 94 supply pins of the 47 port buffers on no net in top-eco-7 (global_connect skips dont_touch cells), connected since by `flow/top/eco_connect.tcl`, see the next row | top-eco-7 |
 | Top sign-off, routed | SIGNOFF PASS | no verdict on top-eco-8: the run was cut off by a machine shutdown after 15 passing checks (lock to macros), before slack, clocks and electrical. SIGNOFF FAIL on top-eco-7's route: grid and ir failed on the unconnected port buffers; slack (setup only), clocks and electrical open; lvs, gatesim, equiv, rtl, drc, power, crossings, placement, routing, levels, goals among the passes. Grid and ir on the connected database: both pass (IR drop 1.83% on VDD and 1.64% on VSS, at most 2%), SIGNOFF PARTIAL as an `--only` run | top-eco-8-signoff, 65b3fb2; top-eco-7 (`--record`, f1e2bf3); top-eco-7-connect |
 | Scan shift of the top, every chain | each chain shifts | SCAN PASS, twenty chains, on top-eco-6d's database (9,290 s in Icarus); not run on top-eco-7 or top-eco-8 (a run on top-eco-8 was cut off by the machine's shutdown), which add no flop and no chain link but buffers on six scan ports | `make scan-top`, scan-eco-6d (99e0786 with run records) |
-| Four-state simulation | no control output unknown after reset | pass | `make four-state`, 51546e2 |
+| Four-state simulation | no control output unknown after reset | pass on the mended RTL | `make four-state`, four-state-1 on 40246b5 |
 | Ordering models | pass within five minutes each | pass, 74 s and 97 s | `make model`, 51546e2 |
 
 Production revision.
@@ -68,7 +70,7 @@ Production revision.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Production targets in the configurations (DR-13) | 10 ps hold uncertainty, 100 ps data transition | pass on both production configurations; fails on the base ones | `make prod-targets-check`, 51546e2 |
-| Slice sign-off, production | SIGNOFF PASS | PASS, 30 checks; also with `--release` | slice-prod-4, a7e3d31 (database of slice-prod-2); release-slice-prod-1, f722843 |
+| Slice sign-off, production | SIGNOFF PASS | not yet made on the mended RTL; PASS on the earlier RTL, 30 checks, also with `--release` | slice-prod-4, a7e3d31 (database of slice-prod-2); release-slice-prod-1, f722843 |
 | Slice setup at SS | 0 ps | +7.0 ps | slice-prod-4 |
 | Slice hold at FF, 10 ps uncertainty | 0 ps | +6.3 ps | slice-prod-4 |
 | Slice data slew | at most 100 ps | worst 94.3 ps | slice-prod-2's sign-off, 828c756 |
@@ -77,54 +79,46 @@ Production revision.
 
 ## Closed and open
 
-Closed: the specification with the relay amendment and the review table (DR-1 to DR-26), the
-ordering models, the RTL of both levels at full size with the relays, the testbench with its
-reference model and latency figures per slice position, constraints for both modes and levels, the
-slice through routing, its ECO, GDS and a passing sign-off report, the slice's production
-revision (two ECO rounds, SIGNOFF PASS, views), the top's designed clock trunk with cloned clock
-gates and its balance step, the relays' write-side steering case and the W queue probes in the
-bench, the east column's fence, the test nets' buffer trees, the grid's via stacks (clean in the
-routed top's DRC windows), the relay top routed to GDS, the top's post-route ECO routed on this
-machine with the routed guides kept for unchanged nets (0 router violations, top-eco-7 and top-eco-8), its port
-buffers, hold at every corner in sign-off, and a complete sign-off report with the top's rows in
-`runs/signoff.csv`, the scan shift through all twenty chains of top-eco-6d's database (scan-eco-6d,
-in Icarus, 2.6 hours), the production revision's configurations, ECO scripts, share checks and
-targets check, and the hand-off views target.
+Closed: the specification with the relay amendment, the review table (DR-1 to DR-26) and the
+corrections of the walk timing, back-pressure, initiator and release rules, the ordering models,
+the RTL of both levels at full size with the relays and the mends of 40246b5 (exact CHSTAT counts,
+the configuration handshake's resets), the testbench with its reference model, latency figures per
+slice position and a case for each mended fault, constraints for both modes and levels with what
+each reset pin reaches, the slice on the mended RTL through routing, its ECO, GDS and a passing
+sign-off report (slice-signoff-3), the top's designed clock trunk with cloned clock gates and its
+balance step, the east column's fence, the test nets' buffer trees and the grid's via stacks. On the
+earlier RTL: the relay top routed to GDS and its post-route ECO rounds routed with the routed guides
+kept for unchanged nets (0 router violations, top-eco-7 and top-eco-8), hold at every corner in
+sign-off and a complete sign-off report, the scan shift through all twenty chains (scan-eco-6d), the
+slice's production revision (SIGNOFF PASS, views), the production revision's configurations, ECO
+scripts, share checks and targets check, and the hand-off views target.
 
 Open, each listed in `signoff/pending` or in the runs record:
-- the top's setup, slew and clock after its ECO: the second round (top-eco-8) reads setup -55.8 ps
-  at SS (TNS -5.1 ns), hold -3.0 ps at the fast corner on the input `tgt1_awready`, and 120 slew
-  pins in the flow's report, where its repair estimated +0.7 ps; its 1,882 changed nets were timed
-  on Steiner trees and are slower once routed. Sign-off's last figures are the first round's
-  (top-eco-7): setup -162.8 ps, 152 slew pins, 7 clock pins over 60 ps at TT, and skew across the
-  hierarchy 135.4 ps at SS and 107.0 ps at FF (hier-checks, which also read hold -14.9 ps at FF flat
-  where sign-off, timing the slices by their views, passes hold). A third round with a clock-input
-  slew step (`make eco3-top`) estimated +5.6 ps of setup and +3.0 ps of hold at BC (top-eco-9) but
-  was not routed before the machine was shut down. Weaknesses of the rounds: the clock-slew step
-  stacks buffers each round on the same far leaf nets without curing them, every full route
-  detours some nets that keep their guides, one slew pin (`wire72994/A`) is left by repair_design,
-  and the clock nets route on M2 to M7;
-- the top's databases: lost with the replaced build machine; `make eco2-top` rebuilds them from
-  the committed files in about nine hours (synthesis to the second ECO round) and had reached
-  detailed placement when the session ended. The slice's rebuild repeated exactly (rebuild-1);
-  the top's has not yet been compared with top-eco-8;
-- a whole sign-off run on eco2's database (the run on top-eco-8 was cut off after 15 passing
-  checks), and the project's own checks on it (hier-checks, hold and moved shares);
-- the scan shift on the ECO rounds' databases (not run to its end; the ECO adds no flop or chain
-  link);
-- the router's memory: the top's full route peaks at 46.3 to 47.1 GB on this 47 GB machine (a 16 GB swap
-  file took 751 MB); what it keeps per net (about 300 kB) was not found, and an incremental route
-  of the top does not fit (top-eco-4, top-eco-5);
-- the top's production revision: its repair session now runs (top-prod-4: setup -41.8 ps and hold
-  +10.0 ps by estimate, 11,430 buffers for the 100 ps data transition, leaf clock buffer inputs at
-  up to 231 ps under the frozen tree), but it is not routed, and it waits for a base revision that
-  meets timing; its views, release 1.0, and
-  `signoff run --release` on the top's configurations; it passes on both of the slice's
-  (release-slice-2 and release-slice-prod-1, f722843);
-- the bench's runs take 29.4 s with the top's detailed route beside them (bench-10); a heavier load
-  was not tried; the write queues' count is checked only where its compare with two reaches the ports;
-- the slice's production ECO takes about two hours, most of it in a detailed route that visits the
-  whole slice for a few hundred nets.
+- the top on the mended RTL: its detailed route (top-route-9), then its post-route ECO rounds
+  (`make eco2-top`), its sign-off, hier-checks, the hold and moved shares and the scan shift.
+  Global placement split `g_resp_relay[1]` between the middle band and the south end and left
+  `g_resp_relay[5]` beside its slice, which cost -391.6 ps at placement (top-place-31); repair after
+  the tree recovered to -44.7 ps (top-cts-19) and global route reads -123.2 ps (top-grt-15). Why the
+  placement differs from top-place-29's was not found;
+- the top's size: 74,303 cells of its own logic against a ceiling of 34,050 (`mir_top:size`);
+- both production revisions on the mended RTL (the slice's signed off on the earlier RTL,
+  slice-prod-4), their views, release 1.0 and `signoff run --release` on the top's configurations;
+- on the earlier RTL the top's last figures were setup -55.8 ps at SS after the second ECO round
+  (top-eco-8, flow report) and -162.8 ps in sign-off after the first (top-eco-7), with 120 to 152
+  slew pins, 7 clock pins over 60 ps at TT and skew across the hierarchy of 135.4 ps at SS
+  (hier-checks). Weaknesses of those rounds, which the mended RTL's rounds will meet again: the
+  clock-slew step stacks buffers each round on the same far leaf nets, every full route detours some
+  nets that keep their guides, one slew pin (`wire72994/A`) was left by repair_design, and the clock
+  nets route on M2 to M7;
+- the router's memory: the top's full route peaks at about 47 GB on this 47 GB machine and runs
+  alone with swap; an incremental route of the top does not fit (top-eco-4, top-eco-5);
+- the slice's ECO routes again the nets of every cell within a micron of a changed cell (12,692 of
+  the slice's nets in slice-eco-3), since the router stopped on a pin beside a changed cell
+  (slice-eco-3a); which cell crowded that pin was not traced;
+- bench gaps: four corrected errors in one cycle are not reached (two a cycle are); the slave
+  entering reset at the third `clk_cfg` edge is shown only on a modified copy of the RTL; the case
+  that catches a stuck bit 9 of channel 0's late count relies on the count standing at 275 when it
+  starts; the write queues' count is checked only where its compare with two reaches the ports.
 
 ## Using it
 
