@@ -8,7 +8,7 @@ ingress, two compared steering copies, the ordering tracker, the drain controlle
 crossbar; eight copies of the hardened slice `mir_slice` each hold two 1R1W 128x64 SRAM tables under
 SEC-DED.
 
-<img src="runs/mir_top_final.png" width="90" alt="mir_top from its GDS (top-eco-8, the relay top after its second post-route ECO round, on the RTL before 40246b5)"> <img src="runs/mir_slice_final.png" width="260" alt="mir_slice after its ECO on the mended RTL (slice-eco-3)">
+<img src="runs/mir_top_routed.png" width="90" alt="mir_top from its GDS, routed on the mended RTL before its ECO rounds (top-route-9)"> <img src="runs/mir_slice_final.png" width="260" alt="mir_slice after its ECO on the mended RTL (slice-eco-3)">
 
 The design is **not signed off**. The RTL was mended at 40246b5: the slices pass exact counts of
 corrected table reads and dropped response beats to the CHSTAT counters, a core reset no longer
@@ -18,10 +18,11 @@ AXI4-Lite side through a synchronizer that samples its assertion). The bench has
 fault, which fails on the RTL before the mend (t25-1 to t25-4).
 
 On the mended RTL the slice is laid out again and signs off (slice-signoff-3: SIGNOFF PASS, setup
-+5.9 ps, hold +8.7 ps, after its timing ECO, slice-eco-3). The top's flow runs on it: no overflow
-at global route with setup -123.2 ps at SS (top-grt-15), and its detailed route (top-route-9) had
-not ended when this was written. The top's post-route ECO rounds, its sign-off, both production
-revisions and release 1.0 are still to be made on the mended RTL. The top's own logic, 74,303
++5.9 ps, hold +8.7 ps, after its timing ECO, slice-eco-3). The top is routed on it with no router
+violations (top-route-9). Before any ECO round, sign-off reads setup -138.8 ps at SS, hold -23.5 ps
+at FF, 3,994 slew pins and 11 clock pins over 60 ps at TT, and passes the crossings with the new
+reset synchronizer (top-route-9-signoff, an `--only` run). The top's post-route ECO rounds, its
+whole sign-off, both production revisions and release 1.0 are still to be made on the mended RTL. The top's own logic, 74,303
 cells, is over its ceiling of 34,050 (a miss, listed in `signoff/pending`).
 
 Rows of the tables below that name an earlier run were measured on the RTL before 40246b5. There
@@ -53,12 +54,12 @@ Base revision. Figures name the run (see `runs/README.rst`) and the commit it ra
 | Top clock, skew across the hierarchy | within 100 ps (aim 60) | flat, from extracted parasitics after the ECO: 135.4 ps at SS and 107.0 ps at FF over 48,272 sinks (top-eco-7, with the clock-slew buffers beside their leaves' drivers); 211.6 and 175.0 ps in top-eco-6d, whose buffer at the loads of a far leaf made it the latest sink; 127.7 and 110.0 ps before the ECO (top-route-8); 77.7 ps at placement parasitics after the tree (top-cts-16) | `make hier-checks` on top-eco-7, f1e2bf3; top-eco-6d, 99e0786; top-route-8, 5f3c224; top-cts-16, 49ee435 |
 | Top clock pin slew at TT, port register skew | at most 60 ps; sign-off's limit | 99.8 ps after the ECO, 7 of 16,243 pins over 60 ps (109.2 ps and 9 pins in top-eco-6d, 115.3 ps and 26 pins before the clock-slew step); port register skew passes | top-eco-7; top-eco-6d; top-route-8c |
 | `clk` against `clk_cfg` at the crossing registers | within 30 ps | -9.6 ps between the two clocks at the crossings after the tree (top-cts-16); flat, the crossing registers of both clocks lie within 76.4 ps at SS and 84.6 ps at FF after the ECO (top-eco-7) | top-cts-16, 49ee435; `make hier-checks` on top-eco-7 |
-| Top setup | 0 ps | -55.8 ps at SS (TNS -5.1 ns) in the flow's report after the second ECO round (top-eco-8), against +0.7 ps by its repair's estimate; sign-off's last figure: -162.8 ps at SS after the first ECO round with the routed guides kept (1,102 endpoints, 37.9 ns; through a relay's head multiplexer select and its buffer chain), against -6.8 ps by the repair's estimate; -221.1 ps after the ECO with every net routed afresh (top-eco-6d); -151.1 ps before the ECO (top-route-8); -104.0 ps at global route (top-grt-14), +0.06 ps at placement (top-place-29) | top-eco-8, 7dda31a; top-eco-7 on f1e2bf3; top-eco-6d on 99e0786; top-route-8c on 5f3c224; 106888f; 49ee435 |
-| Top slew and capacitance | 150 ps on data nets | 120 pins over in the flow's report after the second ECO round (top-eco-8); sign-off's last figure: 152 pins over at SS after the first ECO round (worst 332 ps; among them leaf clock buffer inputs of `u_slice6`'s gated tap at up to 227 ps); 550 in top-eco-6d, 4,569 before the ECO; no capacitance pin; every port has a buffer (46 ports met logic in top-eco-6d) | top-eco-8; top-eco-7; top-eco-6d; top-route-8c |
+| Top setup | 0 ps | On the mended RTL before its ECO rounds: -138.8 ps at SS in sign-off (743 endpoints, 24.4 ns; top-route-9-signoff), -123.2 ps at global route (top-grt-15). On the earlier RTL: -55.8 ps at SS (TNS -5.1 ns) in the flow's report after the second ECO round (top-eco-8), against +0.7 ps by its repair's estimate; sign-off's last figure: -162.8 ps at SS after the first ECO round with the routed guides kept (1,102 endpoints, 37.9 ns; through a relay's head multiplexer select and its buffer chain), against -6.8 ps by the repair's estimate; -221.1 ps after the ECO with every net routed afresh (top-eco-6d); -151.1 ps before the ECO (top-route-8); -104.0 ps at global route (top-grt-14), +0.06 ps at placement (top-place-29) | top-route-9-signoff, top-grt-15 on 31b38a6; top-eco-8, 7dda31a; top-eco-7 on f1e2bf3; top-eco-6d on 99e0786; top-route-8c on 5f3c224; 106888f; 49ee435 |
+| Top slew and capacitance | 150 ps on data nets | On the mended RTL before its ECO rounds: 3,994 slew pins and 2 capacitance pins at SS in sign-off. On the earlier RTL: 120 pins over in the flow's report after the second ECO round (top-eco-8); sign-off's last figure: 152 pins over at SS after the first ECO round (worst 332 ps; among them leaf clock buffer inputs of `u_slice6`'s gated tap at up to 227 ps); 550 in top-eco-6d, 4,569 before the ECO; no capacitance pin; every port has a buffer (46 ports met logic in top-eco-6d) | top-route-9-signoff; top-eco-8; top-eco-7; top-eco-6d; top-route-8c |
 | Removal of the reset inputs in shift mode | 0 ps | passes after the ECO's four delay cells on each input; -102.8 ps at SS before it | top-eco-7; top-eco-6d; top-route-8c |
 | Hold buffers, base revision | under 10% of cell area in production | top 10,190 hold and delay cells after the ECO, 5.83% of its cell area (6,868 and 4.13% before it); routed hold passes at every corner in sign-off, flat -14.9 ps at FF (hier-checks); moved instances 0.21%; slice 1,778, 3.39% | `scripts/eco_hold_share.py` and `scripts/eco_moved_share.py` on top-eco-7, f1e2bf3; slice-eco-2 |
-| Top global route | no overflow | 357 after 30 congestion iterations in the second ECO round (top-eco-8); 284 after 30 congestion iterations in the ECO's global route of every net, whose guides serve only the 14,224 changed nets (top-eco-7); 295 in top-eco-6d; 168 in top-grt-14 | top-eco-8; top-eco-7; top-eco-6d; top-grt-14, 106888f |
-| Top detailed route | no violations | 0 after eight passes of the second ECO round's route (82.4 minutes, 47.07 GB, top-eco-8); 0 after eight passes of the first ECO round's full route on top-route-8's guides for the unchanged nets, 89.9 minutes at 6 threads, router peak 47.07 GB (top-eco-7); 0 in top-eco-6d (81 minutes, 46.3 GB, 751 MB in a swap file) and top-route-8 (46.0 GB); the ECO's incremental route was killed for memory at 49 GB (top-eco-4, top-eco-5) | top-eco-8, 7dda31a; top-eco-7, f1e2bf3; top-eco-6d, 99e0786; top-route-8, 5f3c224 |
+| Top global route | no overflow | On the mended RTL: 0 overflow (top-grt-15). On the earlier RTL: 357 after 30 congestion iterations in the second ECO round (top-eco-8); 284 after 30 congestion iterations in the ECO's global route of every net, whose guides serve only the 14,224 changed nets (top-eco-7); 295 in top-eco-6d; 168 in top-grt-14 | top-grt-15; top-eco-8; top-eco-7; top-eco-6d; top-grt-14, 106888f |
+| Top detailed route | no violations | On the mended RTL: 0 after seven passes, 84 minutes at 6 threads, 44.7 GB peak (top-route-9). On the earlier RTL: 0 after eight passes of the second ECO round's route (82.4 minutes, 47.07 GB, top-eco-8); 0 after eight passes of the first ECO round's full route on top-route-8's guides for the unchanged nets, 89.9 minutes at 6 threads, router peak 47.07 GB (top-eco-7); 0 in top-eco-6d (81 minutes, 46.3 GB, 751 MB in a swap file) and top-route-8 (46.0 GB); the ECO's incremental route was killed for memory at 49 GB (top-eco-4, top-eco-5) | top-route-9; top-eco-8, 7dda31a; top-eco-7, f1e2bf3; top-eco-6d, 99e0786; top-route-8, 5f3c224 |
 | Top DRC, grid | no class of error beyond a stock block's | drc: nothing to judge in the 266 of 1,326 windows drawn (91,723 markers in 19 rules that stock blocks break too); grid: 94 supply pins of the 47 port buffers on no net in top-eco-7 (global_connect skips dont_touch cells), connected since by `flow/top/eco_connect.tcl`, see the next row | top-eco-7 |
 | Top sign-off, routed | SIGNOFF PASS | no verdict on top-eco-8: the run was cut off by a machine shutdown after 15 passing checks (lock to macros), before slack, clocks and electrical. SIGNOFF FAIL on top-eco-7's route: grid and ir failed on the unconnected port buffers; slack (setup only), clocks and electrical open; lvs, gatesim, equiv, rtl, drc, power, crossings, placement, routing, levels, goals among the passes. Grid and ir on the connected database: both pass (IR drop 1.83% on VDD and 1.64% on VSS, at most 2%), SIGNOFF PARTIAL as an `--only` run | top-eco-8-signoff, 65b3fb2; top-eco-7 (`--record`, f1e2bf3); top-eco-7-connect |
 | Scan shift of the top, every chain | each chain shifts | SCAN PASS, twenty chains, on top-eco-6d's database (9,290 s in Icarus); not run on top-eco-7 or top-eco-8 (a run on top-eco-8 was cut off by the machine's shutdown), which add no flop and no chain link but buffers on six scan ports | `make scan-top`, scan-eco-6d (99e0786 with run records) |
@@ -94,8 +95,10 @@ slice's production revision (SIGNOFF PASS, views), the production revision's con
 scripts, share checks and targets check, and the hand-off views target.
 
 Open, each listed in `signoff/pending` or in the runs record:
-- the top on the mended RTL: its detailed route (top-route-9), then its post-route ECO rounds
-  (`make eco2-top`), its sign-off, hier-checks, the hold and moved shares and the scan shift.
+- the top on the mended RTL: its post-route ECO rounds (`make eco2-top`) on top-route-9, whose
+  sign-off before them reads setup -138.8 ps at SS, hold -23.5 ps at FF, removal -97.1 ps in shift
+  mode on `rst_cfg_n`, 3,994 slew pins and 11 clock pins over 60 ps at TT; then its whole sign-off,
+  hier-checks, the hold and moved shares and the scan shift.
   Global placement split `g_resp_relay[1]` between the middle band and the south end and left
   `g_resp_relay[5]` beside its slice, which cost -391.6 ps at placement (top-place-31); repair after
   the tree recovered to -44.7 ps (top-cts-19) and global route reads -123.2 ps (top-grt-15). Why the
