@@ -30,8 +30,10 @@ Reset           Minimum assertion
 
 The targets must be reset together with ``rst_n``, or be idle (nothing outstanding) when it is
 asserted. A core reset forgets every transaction in flight, and a target that answers one afterwards
-would meet a table entry that may already serve a new request. While the core is in reset the
-AXI4-Lite port accepts nothing, since the registers behind it are in the core domain.
+would meet a table entry that may already serve a new request. The AXI4-Lite port sees the core
+reset from the second or third rising edge of ``clk_cfg`` after ``rst_n`` falls, and until it ends
+accepts nothing, since the registers behind it are in the core domain. A transfer that it accepted
+before and had not finished ends with SLVERR.
 
 Targets and ``INORDER``
 -----------------------
