@@ -21,8 +21,11 @@ On the mended RTL the slice is laid out again and signs off (slice-signoff-3: SI
 +5.9 ps, hold +8.7 ps, after its timing ECO, slice-eco-3). The top is routed on it with no router
 violations (top-route-9). Before any ECO round, sign-off reads setup -138.8 ps at SS, hold -23.5 ps
 at FF, 3,994 slew pins and 11 clock pins over 60 ps at TT, and passes the crossings with the new
-reset synchronizer (top-route-9-signoff, an `--only` run). The top's post-route ECO rounds, its
-whole sign-off, both production revisions and release 1.0 are still to be made on the mended RTL. The top's own logic, 74,303
+reset synchronizer (top-route-9-signoff, an `--only` run). The slice's production revision was
+made again by its two ECO rounds and misses sign-off on four output ports over its 100 ps slew
+limit, with setup +16.0 ps and hold +6.4 ps (slice-prod-5: SIGNOFF FAIL, electrical only). The top's
+post-route ECO rounds, its whole sign-off, its production revision and release 1.0 are still to be
+made on the mended RTL. The top's own logic, 74,303
 cells, is over its ceiling of 34,050 (a miss, listed in `signoff/pending`).
 
 Rows of the tables below that name an earlier run were measured on the RTL before 40246b5. There
@@ -71,11 +74,11 @@ Production revision.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Production targets in the configurations (DR-13) | 10 ps hold uncertainty, 100 ps data transition | pass on both production configurations; fails on the base ones | `make prod-targets-check`, 51546e2 |
-| Slice sign-off, production | SIGNOFF PASS | not yet made on the mended RTL; PASS on the earlier RTL, 30 checks, also with `--release` | slice-prod-4, a7e3d31 (database of slice-prod-2); release-slice-prod-1, f722843 |
-| Slice setup at SS | 0 ps | +7.0 ps | slice-prod-4 |
-| Slice hold at FF, 10 ps uncertainty | 0 ps | +6.3 ps | slice-prod-4 |
-| Slice data slew | at most 100 ps | worst 94.3 ps | slice-prod-2's sign-off, 828c756 |
-| Slice moved instances, hold buffers, SLVT | at most 2%, under 10% of area, at most 35% | 0.35%, 3.41%, 3.2% | `make prod-shares-slice` on slice-prod-2, 828c756 |
+| Slice sign-off, production | SIGNOFF PASS | missed on the mended RTL: SIGNOFF FAIL, 29 checks pass and electrical fails on 4 output ports over the 100 ps slew limit (next row); PASS on the earlier RTL, 30 checks, also with `--release` | slice-prod-5 on slice-prod-3, 0bb62f4; slice-prod-4, a7e3d31; release-slice-prod-1, f722843 |
+| Slice setup at SS | 0 ps | +16.0 ps on the mended RTL (+7.0 ps before) | slice-prod-5; slice-prod-4 |
+| Slice hold at FF, 10 ps uncertainty | 0 ps | +6.4 ps on the mended RTL (+6.3 ps before) | slice-prod-5; slice-prod-4 |
+| Slice data slew | at most 100 ps | missed on the mended RTL: 4 output ports over, worst `tgt_araddr[29]` at 112.2 ps, whose drivers sit about 40 um of wire from their pins (`mir_slice.prod:electrical`); worst 94.3 ps before | slice-prod-5; slice-prod-2, 828c756 |
+| Slice moved instances, hold buffers, SLVT | at most 2%, under 10% of area, at most 35% | 0.41% and 3.55% on the mended RTL (SLVT not read there); 0.35%, 3.41%, 3.2% | `make prod-shares-slice` on slice-prod-3; `make prod-shares-slice` on slice-prod-2, 828c756 |
 | Top production revision | SIGNOFF PASS | not built: its repair session on top-eco-7 (top-prod-4) estimates setup -41.8 ps at SS and hold +10.0 ps at FF with 11,430 buffers for the 100 ps data transition, and leaf clock buffer inputs at up to 231 ps that the frozen clock tree keeps; not routed | top-prod-4, 80cc6a9 |
 
 ## Closed and open
@@ -104,8 +107,11 @@ Open, each listed in `signoff/pending` or in the runs record:
   the tree recovered to -44.7 ps (top-cts-19) and global route reads -123.2 ps (top-grt-15). Why the
   placement differs from top-place-29's was not found;
 - the top's size: 74,303 cells of its own logic against a ceiling of 34,050 (`mir_top:size`);
-- both production revisions on the mended RTL (the slice's signed off on the earlier RTL,
-  slice-prod-4), their views, release 1.0 and `signoff run --release` on the top's configurations;
+- the slice's production revision on the mended RTL: 4 output ports over the 100 ps slew limit,
+  worst `tgt_araddr[29]` at 112.2 ps, whose drivers sit about 40 um of wire from their pins; the
+  production rounds move and resize no port driver (slice-prod-5, `mir_slice.prod:electrical`);
+- the top's production revision, the views of both revisions, release 1.0 and `signoff run
+  --release` on the mended RTL;
 - on the earlier RTL the top's last figures were setup -55.8 ps at SS after the second ECO round
   (top-eco-8, flow report) and -162.8 ps in sign-off after the first (top-eco-7), with 120 to 152
   slew pins, 7 clock pins over 60 ps at TT and skew across the hierarchy of 135.4 ps at SS
