@@ -23,7 +23,7 @@ violations (top-route-9). Before any ECO round, sign-off reads setup -138.8 ps a
 at FF, 3,994 slew pins and 11 clock pins over 60 ps at TT, and passes the crossings with the new
 reset synchronizer (top-route-9-signoff, an `--only` run). The slice's production revision was
 made again by its two ECO rounds and misses sign-off on four output ports over its 100 ps slew
-limit, with setup +16.0 ps and hold +6.4 ps (slice-prod-5: SIGNOFF FAIL, electrical only). The top's
+limit, with setup +16.0 ps and hold +6.4 ps (slice-prod-5: SIGNOFF FAIL on electrical alone, which reads OPEN since the miss is listed in `signoff/pending`, slice-prod-5-pending). The top's
 post-route ECO rounds, its whole sign-off, its production revision and release 1.0 are still to be
 made on the mended RTL. The top's own logic, 74,303
 cells, is over its ceiling of 34,050 (a miss, listed in `signoff/pending`).
@@ -74,7 +74,7 @@ Production revision.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Production targets in the configurations (DR-13) | 10 ps hold uncertainty, 100 ps data transition | pass on both production configurations; fails on the base ones | `make prod-targets-check`, 51546e2 |
-| Slice sign-off, production | SIGNOFF PASS | missed on the mended RTL: SIGNOFF FAIL, 29 checks pass and electrical fails on 4 output ports over the 100 ps slew limit (next row); PASS on the earlier RTL, 30 checks, also with `--release` | slice-prod-5 on slice-prod-3, 0bb62f4; slice-prod-4, a7e3d31; release-slice-prod-1, f722843 |
+| Slice sign-off, production | SIGNOFF PASS | missed on the mended RTL: SIGNOFF FAIL, 29 checks pass and electrical fails on 4 output ports over the 100 ps slew limit (row after next), OPEN once listed (slice-prod-5-pending); PASS on the earlier RTL, 30 checks, also with `--release` | slice-prod-5 on slice-prod-3, 0bb62f4; slice-prod-4, a7e3d31; release-slice-prod-1, f722843 |
 | Slice setup at SS | 0 ps | +16.0 ps on the mended RTL (+7.0 ps before) | slice-prod-5; slice-prod-4 |
 | Slice hold at FF, 10 ps uncertainty | 0 ps | +6.4 ps on the mended RTL (+6.3 ps before) | slice-prod-5; slice-prod-4 |
 | Slice data slew | at most 100 ps | missed on the mended RTL: 4 output ports over, worst `tgt_araddr[29]` at 112.2 ps, whose drivers sit about 40 um of wire from their pins (`mir_slice.prod:electrical`); worst 94.3 ps before | slice-prod-5; slice-prod-2, 828c756 |
