@@ -98,7 +98,8 @@ slice's production revision (SIGNOFF PASS, views), the production revision's con
 scripts, share checks and targets check, and the hand-off views target.
 
 Open, each listed in `signoff/pending` or in the runs record:
-- the top on the mended RTL: its post-route ECO rounds (`make eco2-top`) on top-route-9, whose
+- the top on the mended RTL: its post-route ECO rounds (`make eco2-top`; the first round's repair
+  estimates -13.2 ps at SS and its route was stopped unjudged, top-eco-10) on top-route-9, whose
   sign-off before them reads setup -138.8 ps at SS, hold -23.5 ps at FF, removal -97.1 ps in shift
   mode on `rst_cfg_n`, 3,994 slew pins and 11 clock pins over 60 ps at TT; then its whole sign-off,
   hier-checks, the hold and moved shares and the scan shift.
