@@ -23,10 +23,11 @@ violations (top-route-9). Before any ECO round, sign-off reads setup -138.8 ps a
 at FF, 3,994 slew pins and 11 clock pins over 60 ps at TT, and passes the crossings with the new
 reset synchronizer (top-route-9-signoff, an `--only` run). The slice's production revision was
 made again by its two ECO rounds and misses sign-off on four output ports over its 100 ps slew
-limit, with setup +16.0 ps and hold +6.4 ps (slice-prod-5: SIGNOFF FAIL on electrical alone, which reads OPEN since the miss is listed in `signoff/pending`, slice-prod-5-pending). The top's
-post-route ECO rounds, its whole sign-off, its production revision and release 1.0 are still to be
-made on the mended RTL. The top's own logic, 74,303
-cells, is over its ceiling of 34,050 (a miss, listed in `signoff/pending`).
+limit, with setup +16.0 ps and hold +6.4 ps (slice-prod-5: SIGNOFF FAIL on electrical alone, which reads
+OPEN since the miss is listed in `signoff/pending`, slice-prod-5-pending). The top's post-route ECO
+rounds (the first was started and stopped in its route, top-eco-10), its whole sign-off, its
+production revision and release 1.0 are still to be made on the mended RTL. The top's own logic,
+74,303 cells, is over its ceiling of 34,050 (a miss, listed in `signoff/pending`).
 
 Rows of the tables below that name an earlier run were measured on the RTL before 40246b5. There
 the top was routed to GDS (top-route-8) and repaired in two post-route ECO rounds, the second
