@@ -27,9 +27,15 @@ SLICE_PROD_ORFS = $(SLICE_ORFS) NUM_CORES=$(PROD_THREADS) DONT_USE_CELLS="$(MIR_
 SLICE_PROD2_SETUP_MARGIN = 10
 SLICE_PROD2_SLEW_MARGIN = 20
 SLICE_PROD2_HOLD_MARGIN = 10
+# Output ports whose slew reads over 80 ps (the production limit of 100 ps less the round's slew
+# margin of 20%) get a buffer at their pin (flow/common/port_slew.tcl). slice-prod-5 failed on four
+# ports at 102 to 112 ps; 49 ports read over 80 ps.
+PROD_PORT_SLEW = 80
+PROD_PORT_BUFFER = BUFx4f_ASAP7_75t_L
 SLICE_PROD2_IN = $(addprefix $(SLICE_PROD1_RESULTS)/,6_final.odb 6_final.spef) $(SLICE_PROD_SDC) $(SLICE_SDC) \
 	$(SLICE_SETTINGS) $(SLICE_LAYOUT) $(MIR_ROOT)/flow/common/eco_prod_timing.tcl $(MIR_ROOT)/flow/common/dont_use.tcl \
-	"=$(SLICE_PROD2_SETUP_MARGIN) $(SLICE_PROD2_SLEW_MARGIN) $(SLICE_PROD2_HOLD_MARGIN)" "=$(MIR_DONT_USE)" \
+	$(MIR_ROOT)/flow/common/port_slew.tcl \
+	"=$(SLICE_PROD2_SETUP_MARGIN) $(SLICE_PROD2_SLEW_MARGIN) $(SLICE_PROD2_HOLD_MARGIN) $(PROD_PORT_SLEW) $(PROD_PORT_BUFFER)" "=$(MIR_DONT_USE)" \
 	"$(OPENROAD_VERSION)"
 SLICE_PROD_OUT = $(addprefix $(SLICE_PROD_RESULTS)/,5_route.odb 5_route.sdc 6_1_fill.odb 6_1_fill.sdc 6_final.odb \
 	6_final.sdc 6_final.v 6_final.def 6_final.spef 6_final.gds)
@@ -53,7 +59,8 @@ prod-slice: prod-slice-1
 	  $(SLICE_PROD_ORFS) FLOW_VARIANT=prod run RUN_SCRIPT=$(MIR_ROOT)/flow/common/eco_prod_timing.tcl \
 	    RUN_LOG_NAME_STEM=5_5_eco_prod_timing MIR_PROD_BASE=$(SLICE_PROD1_RESULTS) \
 	    MIR_PROD_SETUP_MARGIN=$(SLICE_PROD2_SETUP_MARGIN) MIR_PROD_SLEW_MARGIN=$(SLICE_PROD2_SLEW_MARGIN) \
-	    MIR_PROD_HOLD_MARGIN=$(SLICE_PROD2_HOLD_MARGIN) && \
+	    MIR_PROD_HOLD_MARGIN=$(SLICE_PROD2_HOLD_MARGIN) MIR_PROD_PORT_SLEW=$(PROD_PORT_SLEW) \
+	    MIR_PROD_PORT_BUFFER=$(PROD_PORT_BUFFER) && \
 	  test -f $(SLICE_PROD_RESULTS)/6_1_fill.odb && \
 	  $(SLICE_PROD_ORFS) FLOW_VARIANT=prod do-6_report do-6_final.sdc do-gds; \
 	fi
@@ -79,9 +86,10 @@ TOP_PROD_VIEWS_IN = $(TOP_PROD_SDC) $(TOP_SDC) $(TOP_SETTINGS) \
 	$(MIR_ROOT)/flow/top/layer_rc.tcl
 TOP_PROD_IN = $(addprefix $(TOP_PROD_BASE)/,6_final.odb 6_final.spef 5_4_eco_merged.guide) $(TOP_PROD_VIEWS_IN) \
 	$(TOP_FLOW_DIR)/eco_prod.tcl $(TOP_FLOW_DIR)/hold_branch.tcl $(MIR_ROOT)/flow/common/eco_prod_timing.tcl \
+	$(MIR_ROOT)/flow/common/port_slew.tcl \
 	$(MIR_ROOT)/flow/common/dont_use.tcl $(TOP_FLOW_DIR)/eco_grt.tcl $(TOP_FLOW_DIR)/eco_route.tcl $(TOP_FLOW_DIR)/eco_connect.tcl \
 	$(MIR_ROOT)/scripts/guide_merge.py \
-	"=$(TOP_PROD_SETUP_MARGIN) $(TOP_PROD_SLEW_MARGIN) $(TOP_PROD_HOLD_MARGIN) $(TOP_ECO_DRT_ITERATIONS) $(TOP_ECO_DRT_THREADS)"
+	"=$(TOP_PROD_SETUP_MARGIN) $(TOP_PROD_SLEW_MARGIN) $(TOP_PROD_HOLD_MARGIN) $(TOP_ECO_DRT_ITERATIONS) $(TOP_ECO_DRT_THREADS) $(PROD_PORT_SLEW) $(PROD_PORT_BUFFER)"
 TOP_PROD_OUT = $(addprefix $(TOP_PROD_RESULTS)/,5_route.odb 5_route.sdc 6_1_fill.odb 6_1_fill.sdc 6_final.odb \
 	6_final.sdc 6_final.v 6_final.def 6_final.spef 6_final.gds)
 TOP_PROD_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(MIR_ROOT)/flow/top/config.mk WORK_HOME=$(TOP_WORK) \
@@ -95,7 +103,8 @@ prod-top: eco2-top views-mir_slice-prod
 	  $(TOP_PROD_ORFS) FLOW_VARIANT=prod run RUN_SCRIPT=$(TOP_FLOW_DIR)/eco_prod.tcl \
 	    RUN_LOG_NAME_STEM=5_4_eco_prod MIR_PROD_BASE=$(TOP_PROD_BASE) \
 	    MIR_PROD_SETUP_MARGIN=$(TOP_PROD_SETUP_MARGIN) MIR_PROD_SLEW_MARGIN=$(TOP_PROD_SLEW_MARGIN) \
-	    MIR_PROD_HOLD_MARGIN=$(TOP_PROD_HOLD_MARGIN) && \
+	    MIR_PROD_HOLD_MARGIN=$(TOP_PROD_HOLD_MARGIN) MIR_PROD_PORT_SLEW=$(PROD_PORT_SLEW) \
+	    MIR_PROD_PORT_BUFFER=$(PROD_PORT_BUFFER) && \
 	  $(TOP_PROD_ORFS) FLOW_VARIANT=prod run RUN_SCRIPT=$(TOP_FLOW_DIR)/eco_grt.tcl \
 	    RUN_LOG_NAME_STEM=5_5_eco_prod_grt MIR_ECO_STEM=5_4_eco_prod \
 	    MIR_ECO_KEEP_GUIDES=$(TOP_PROD_BASE)/5_4_eco_merged.guide && \

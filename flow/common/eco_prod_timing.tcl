@@ -62,6 +62,11 @@ global_route -start_incremental
 # (EST-0027), and sign-off then found 8 pins over the slew limit.
 est::set_parasitics_src global_routing
 
+# Output ports over the slew target get a buffer at their pin (see port_slew.tcl): repair_design
+# leaves port slews as it finds them. MIR_PROD_PORT_SLEW is the target, in the SDC's unit.
+source $::env(MIR_ROOT)/flow/common/port_slew.tcl
+mir_port_slew $::env(MIR_PROD_PORT_SLEW) $::env(MIR_PROD_PORT_BUFFER)
+
 # Setup: sizing and Vt swaps first, then buffering for what is left
 repair_timing -setup -setup_margin $::env(MIR_PROD_SETUP_MARGIN) -repair_tns 100 \
   -skip_buffering -skip_buffer_removal -skip_gate_cloning -verbose
