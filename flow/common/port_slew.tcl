@@ -6,14 +6,27 @@
 # logic about 40 um from the pins, since the cells beside the pins are taken, and the wire sets the
 # slew: a stronger driver brought tgt_araddr[29] only from 112 to 86 ps (BUFx16f). So each such port
 # gets a second buffer at its pin, which drives the port alone, and the port buffer drives the long
-# wire into it. The new buffer is marked dont_touch, so that later repair keeps it; the legalizer
-# puts it on the nearest free site.
+# wire into it. The new buffer is marked dont_touch, so that later repair keeps it.
 #
 # Arguments: the target in the SDC's time unit, and the buffer cell. Returns the number of
 # buffers.
 proc mir_port_slew {target buffer_cell} {
   set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set master [[ord::get_db] findMaster $buffer_cell]
+  if {$master eq "NULL"} {
+    utl::error FLW 976 "no buffer cell $buffer_cell"
+  }
+  set input {}
+  set output {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} continue
+    if {[$mterm getIoType] eq "INPUT"} { lappend input [$mterm getName] }
+    if {[$mterm getIoType] eq "OUTPUT"} { lappend output [$mterm getName] }
+  }
+  if {[llength $input] != 1 || [llength $output] != 1} {
+    utl::error FLW 977 "$buffer_cell is not a buffer with one input and one output"
+  }
   set count 0
   foreach bterm [$block getBTerms] {
     if {[$bterm getIoType] ne "OUTPUT"} continue
@@ -22,19 +35,30 @@ proc mir_port_slew {target buffer_cell} {
     set port [$bterm getName]
     set slew [mir_port_slew_value $port]
     if {$slew <= $target} continue
-    set box [$bterm getBBox]
-    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
-      [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-    insert_buffer -buffer_cell $buffer_cell -load_pins [get_ports $port] -location $location \
-      -buffer_name mir_port_slew_$count -net_name mir_port_slew_net_$count
-    # insert_buffer appends a number to the names that it is given, so the buffer is found as the
-    # cell on the port's net.
-    set inst NULL
-    foreach iterm [[$bterm getNet] getITerms] {
-      if {[string match "mir_port_slew_${count}*" [[$iterm getInst] getName]]} { set inst [$iterm getInst] }
+    # The buffer is made in the database: insert_buffer legalizes at once, and in the round's
+    # session, after remove_fillers, that crashed the detailed placer (a floating point exception
+    # in pointOffMacro, slice-prod-6a). The port keeps its net, which the new buffer drives, and
+    # the cells that were on it move to a new net into the buffer. The buffer goes on the core's
+    # edge beside the pin, and the round's detailed_placement legalizes it.
+    set inst [odb::dbInst_create $block $master mir_port_slew_$count]
+    set inner [odb::dbNet_create $block mir_port_slew_net_$count]
+    foreach iterm [$net getITerms] {
+      $iterm connect $inner
     }
-    if {$inst eq "NULL" || [[$bterm getNet] getITermCount] != 1} {
-      utl::error FLW 975 "the slew buffer of port $port was not inserted"
+    [$inst findITerm $input] connect $inner
+    [$inst findITerm $output] connect $net
+    set pin [$bterm getBBox]
+    set cell [$inst getBBox]
+    set width [expr {[$cell xMax] - [$cell xMin]}]
+    set height [expr {[$cell yMax] - [$cell yMin]}]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2 - $width / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2 - $height / 2}]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - $width)}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - $height)}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    if {[$net getITermCount] != 1 || [$inner getITermCount] < 2} {
+      utl::error FLW 975 "the slew buffer of port $port was not connected"
     }
     $inst setDoNotTouch 1
     utl::report [format "Port slew: %s read %.1f, buffer %s at its pin, now %.1f" $port $slew \
