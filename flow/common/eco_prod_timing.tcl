@@ -204,6 +204,11 @@ if {![design_is_routed]} {
 }
 
 filler_placement $::env(FILL_CELLS)
+# global_connect skips cells marked dont_touch (ODB-0383), which left the supply pins of the port
+# slew buffers on no net (slice-prod-6: grid failed on 98 pins). Their marks are lifted for it.
+foreach inst [$block getInsts] {
+  if {[string match mir_port_slew_* [$inst getName]]} { $inst setDoNotTouch 0 }
+}
 global_connect
 check_placement -verbose
 
