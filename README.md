@@ -8,7 +8,7 @@ ingress, two compared steering copies, the ordering tracker, the drain controlle
 crossbar; eight copies of the hardened slice `mir_slice` each hold two 1R1W 128x64 SRAM tables under
 SEC-DED.
 
-<img src="runs/mir_top_routed.png" width="90" alt="mir_top from its GDS, routed on the mended RTL before its ECO rounds (top-route-9)"> <img src="runs/mir_slice_final.png" width="260" alt="mir_slice after its ECO on the mended RTL (slice-eco-3)">
+<img src="runs/mir_top_routed.png" width="90" alt="mir_top from its GDS after its second ECO round on the mended RTL (top-eco-12)"> <img src="runs/mir_slice_final.png" width="260" alt="mir_slice after its ECO on the mended RTL (slice-eco-3)">
 
 The design is **not signed off**. The RTL was mended at 40246b5: the slices pass exact counts of
 corrected table reads and dropped response beats to the CHSTAT counters, a core reset no longer
@@ -18,16 +18,19 @@ AXI4-Lite side through a synchronizer that samples its assertion). The bench has
 fault, which fails on the RTL before the mend (t25-1 to t25-4).
 
 On the mended RTL the slice is laid out again and signs off (slice-signoff-3: SIGNOFF PASS, setup
-+5.9 ps, hold +8.7 ps, after its timing ECO, slice-eco-3). The top is routed on it with no router
-violations (top-route-9). Before any ECO round, sign-off reads setup -138.8 ps at SS, hold -23.5 ps
-at FF, 3,994 slew pins and 11 clock pins over 60 ps at TT, and passes the crossings with the new
-reset synchronizer (top-route-9-signoff, an `--only` run). The slice's production revision was
-made again by its two ECO rounds and misses sign-off on four output ports over its 100 ps slew
-limit, with setup +16.0 ps and hold +6.4 ps (slice-prod-5: SIGNOFF FAIL on electrical alone, which reads
-OPEN since the miss is listed in `signoff/pending`, slice-prod-5-pending). The top's post-route ECO
-rounds (the first was started and stopped in its route, top-eco-10), its whole sign-off, its
-production revision and release 1.0 are still to be made on the mended RTL. The top's own logic,
-74,303 cells, is over its ceiling of 34,050 (a miss, listed in `signoff/pending`).
++5.9 ps, hold +8.7 ps, after its timing ECO, slice-eco-3). The top is routed on it (top-route-9) and
+repaired by two post-route ECO rounds, both routed with no router violations (top-eco-11,
+top-eco-12). Sign-off of the second round's top reads setup -66.5 ps at SS (108 endpoints, 1.16 ns),
+hold -15.5 ps at FF on 3 endpoints, 38 slew pins over 150 ps, and passes crossings, equiv, gatesim,
+grid and corners among others (top-eco-12-signoff, a run without drc, bench, coverage, mutants and
+rtl; those RTL checks pass on the same RTL in top-rtl-1). Its worst setup and hold paths run through
+response relays 1 and 5, which global placement split (top-place-31). Flat timing of the hierarchy
+reads hold -46.8 ps at FF and clock skew of 191.7 ps at SS (hier-eco12). The slice's production
+revision now passes electrical, with a buffer at the pin of each slow output port
+(slice-prod-6-el: setup +16.2 ps, hold +6.2 ps); its whole sign-off after the grid mend is
+slice-prod-7. The top's production revision, the views and release 1.0 are still to be made on the
+mended RTL. The top's own logic, 74,303 cells, is over its ceiling of 34,050 (a miss, listed in
+`signoff/pending`).
 
 Rows of the tables below that name an earlier run were measured on the RTL before 40246b5. There
 the top was routed to GDS (top-route-8) and repaired in two post-route ECO rounds, the second
@@ -55,18 +58,18 @@ Base revision. Figures name the run (see `runs/README.rst`) and the commit it ra
 | Slice die area | at most 8,500 um2 | 8,324 um2 (93.42 x 89.10 um) | slice-signoff-3 |
 | Top cells (own logic) | about 17,000, at most 34,050 | missed: 74,303 with the relays and the per-lane `INORDER` (45,936 before the relays, 74,469 before the reset and counter mends) | flow synthesis, synth-top-r1 on 40246b5; top-place-28, 0307bd9 |
 | Top die area | at most 137,000 um2 | 131,000 um2 (170 x 772 um) | top-place-21, 63b135b |
-| Top clock, skew across the hierarchy | within 100 ps (aim 60) | flat, from extracted parasitics after the ECO: 135.4 ps at SS and 107.0 ps at FF over 48,272 sinks (top-eco-7, with the clock-slew buffers beside their leaves' drivers); 211.6 and 175.0 ps in top-eco-6d, whose buffer at the loads of a far leaf made it the latest sink; 127.7 and 110.0 ps before the ECO (top-route-8); 77.7 ps at placement parasitics after the tree (top-cts-16) | `make hier-checks` on top-eco-7, f1e2bf3; top-eco-6d, 99e0786; top-route-8, 5f3c224; top-cts-16, 49ee435 |
+| Top clock, skew across the hierarchy | within 100 ps (aim 60) | missed: flat, from extracted parasitics after the second ECO round on the mended RTL, 191.7 ps at SS and 111.7 ps at FF over 48,222 sinks (earliest the slices' table registers, latest the relays' registers). On the earlier RTL: 135.4 ps at SS and 107.0 ps at FF after the first ECO round (top-eco-7); 77.7 ps at placement parasitics after the tree (top-cts-16) | `make hier-checks`, hier-eco12 on top-eco-12 (0bfcd9a); hier-checks on top-eco-7, f1e2bf3; top-cts-16, 49ee435 |
 | Top clock pin slew at TT, port register skew | at most 60 ps; sign-off's limit | 99.8 ps after the ECO, 7 of 16,243 pins over 60 ps (109.2 ps and 9 pins in top-eco-6d, 115.3 ps and 26 pins before the clock-slew step); port register skew passes | top-eco-7; top-eco-6d; top-route-8c |
 | `clk` against `clk_cfg` at the crossing registers | within 30 ps | -9.6 ps between the two clocks at the crossings after the tree (top-cts-16); flat, the crossing registers of both clocks lie within 76.4 ps at SS and 84.6 ps at FF after the ECO (top-eco-7) | top-cts-16, 49ee435; `make hier-checks` on top-eco-7 |
-| Top setup | 0 ps | On the mended RTL before its ECO rounds: -138.8 ps at SS in sign-off (743 endpoints, 24.4 ns; top-route-9-signoff), -123.2 ps at global route (top-grt-15). On the earlier RTL: -55.8 ps at SS (TNS -5.1 ns) in the flow's report after the second ECO round (top-eco-8), against +0.7 ps by its repair's estimate; sign-off's last figure: -162.8 ps at SS after the first ECO round with the routed guides kept (1,102 endpoints, 37.9 ns; through a relay's head multiplexer select and its buffer chain), against -6.8 ps by the repair's estimate; -221.1 ps after the ECO with every net routed afresh (top-eco-6d); -151.1 ps before the ECO (top-route-8); -104.0 ps at global route (top-grt-14), +0.06 ps at placement (top-place-29) | top-route-9-signoff, top-grt-15 on 31b38a6; top-eco-8, 7dda31a; top-eco-7 on f1e2bf3; top-eco-6d on 99e0786; top-route-8c on 5f3c224; 106888f; 49ee435 |
-| Top slew and capacitance | 150 ps on data nets | On the mended RTL before its ECO rounds: 3,994 slew pins and 2 capacitance pins at SS in sign-off. On the earlier RTL: 120 pins over in the flow's report after the second ECO round (top-eco-8); sign-off's last figure: 152 pins over at SS after the first ECO round (worst 332 ps; among them leaf clock buffer inputs of `u_slice6`'s gated tap at up to 227 ps); 550 in top-eco-6d, 4,569 before the ECO; no capacitance pin; every port has a buffer (46 ports met logic in top-eco-6d) | top-route-9-signoff; top-eco-8; top-eco-7; top-eco-6d; top-route-8c |
-| Removal of the reset inputs in shift mode | 0 ps | passes after the ECO's four delay cells on each input; -102.8 ps at SS before it | top-eco-7; top-eco-6d; top-route-8c |
-| Hold buffers, base revision | under 10% of cell area in production | top 10,190 hold and delay cells after the ECO, 5.83% of its cell area (6,868 and 4.13% before it); routed hold passes at every corner in sign-off, flat -14.9 ps at FF (hier-checks); moved instances 0.21%; slice 1,778, 3.39% | `scripts/eco_hold_share.py` and `scripts/eco_moved_share.py` on top-eco-7, f1e2bf3; slice-eco-2 |
-| Top global route | no overflow | On the mended RTL: 0 overflow (top-grt-15). On the earlier RTL: 357 after 30 congestion iterations in the second ECO round (top-eco-8); 284 after 30 congestion iterations in the ECO's global route of every net, whose guides serve only the 14,224 changed nets (top-eco-7); 295 in top-eco-6d; 168 in top-grt-14 | top-grt-15; top-eco-8; top-eco-7; top-eco-6d; top-grt-14, 106888f |
-| Top detailed route | no violations | On the mended RTL: 0 after seven passes, 84 minutes at 6 threads, 44.7 GB peak (top-route-9). On the earlier RTL: 0 after eight passes of the second ECO round's route (82.4 minutes, 47.07 GB, top-eco-8); 0 after eight passes of the first ECO round's full route on top-route-8's guides for the unchanged nets, 89.9 minutes at 6 threads, router peak 47.07 GB (top-eco-7); 0 in top-eco-6d (81 minutes, 46.3 GB, 751 MB in a swap file) and top-route-8 (46.0 GB); the ECO's incremental route was killed for memory at 49 GB (top-eco-4, top-eco-5) | top-route-9; top-eco-8, 7dda31a; top-eco-7, f1e2bf3; top-eco-6d, 99e0786; top-route-8, 5f3c224 |
+| Top setup | 0 ps | missed on the mended RTL: -66.5 ps at SS in sign-off after the second ECO round (108 of 41,979 endpoints, 1.16 ns; from `g_resp_relay[1]` into `g_resp_relay[5]`), the same in the flow's report (TNS -1.25 ns) and in flat timing (TNS -3.02 ns); -92.0 ps after the first round (667 endpoints, 17.15 ns); -138.8 ps before the rounds (743 endpoints); -123.2 ps at global route. On the earlier RTL the flow read -55.8 ps after the second round (top-eco-8) and sign-off -162.8 ps after the first (top-eco-7) | top-eco-12-signoff, top-eco-12, hier-eco12 (0bfcd9a); top-eco-11-signoff; top-route-9-signoff, top-grt-15 on 31b38a6; top-eco-8, 7dda31a; top-eco-7, f1e2bf3 |
+| Top slew and capacitance | 150 ps on data nets | missed on the mended RTL: 38 pins over at SS in sign-off after the second ECO round (worst `_065_/A` at 262.4 ps), 71 after the first (worst 293.9 ps behind the `rst_n` delay cells), 3,994 before the rounds; no capacitance pin after the rounds; every port has a buffer. On the earlier RTL: 152 pins over after the first round (top-eco-7) | top-eco-12-signoff; top-eco-11-signoff; top-route-9-signoff; top-eco-7 |
+| Removal of the reset inputs in shift mode | 0 ps | passes after the ECO rounds' four delay cells on each input (top-eco-11-signoff, top-eco-12-signoff); -97.1 ps at SS on `rst_cfg_n` before them (top-route-9-signoff) | top-eco-12-signoff; top-route-9-signoff |
+| Hold buffers, base revision | under 10% of cell area in production | top 9,769 hold and delay cells after the second ECO round on the mended RTL, 5.63% of its cell area (6,463 and 3.92% before the rounds); moved instances 0.34%; sign-off hold -15.5 ps at FF on 3 endpoints of response relay 5, flat -46.8 ps at FF (TNS -2.38 ns, hier-eco12); slice 1,778, 3.39% | `scripts/eco_hold_share.py` and `scripts/eco_moved_share.py` on top-eco-12 against top-route-9 (top-shares-12); top-eco-12-signoff; slice-eco-2 |
+| Top global route | no overflow | 0 overflow on the mended RTL: before the rounds (top-grt-15), in the first round (top-eco-10, kept in top-eco-11) and the second (top-eco-12, 22 extra iterations). On the earlier RTL: 357 after 30 congestion iterations in the second ECO round (top-eco-8), 284 in the first (top-eco-7) | top-grt-15; top-eco-10; top-eco-12; top-eco-8; top-eco-7 |
+| Top detailed route | no violations | 0 on the mended RTL: 84 minutes at 6 threads, 44.7 GB peak (top-route-9); the first ECO round's route 83.6 minutes, 44.2 GB (top-eco-11); the second's 95.4 minutes, 46.5 GB (top-eco-12). On the earlier RTL: 0 in top-eco-8 (82.4 minutes, 47.07 GB) and top-eco-7 (89.9 minutes, 47.07 GB); the ECO's incremental route was killed for memory at 49 GB (top-eco-4, top-eco-5) | top-route-9; top-eco-11; top-eco-12 (0bfcd9a); top-eco-8, 7dda31a; top-eco-7, f1e2bf3 |
 | Top DRC, grid | no class of error beyond a stock block's | drc: nothing to judge in the 266 of 1,326 windows drawn (91,723 markers in 19 rules that stock blocks break too); grid: 94 supply pins of the 47 port buffers on no net in top-eco-7 (global_connect skips dont_touch cells), connected since by `flow/top/eco_connect.tcl`, see the next row | top-eco-7 |
 | Top sign-off, routed | SIGNOFF PASS | no verdict on top-eco-8: the run was cut off by a machine shutdown after 15 passing checks (lock to macros), before slack, clocks and electrical. SIGNOFF FAIL on top-eco-7's route: grid and ir failed on the unconnected port buffers; slack (setup only), clocks and electrical open; lvs, gatesim, equiv, rtl, drc, power, crossings, placement, routing, levels, goals among the passes. Grid and ir on the connected database: both pass (IR drop 1.83% on VDD and 1.64% on VSS, at most 2%), SIGNOFF PARTIAL as an `--only` run | top-eco-8-signoff, 65b3fb2; top-eco-7 (`--record`, f1e2bf3); top-eco-7-connect |
-| Scan shift of the top, every chain | each chain shifts | SCAN PASS, twenty chains, on top-eco-6d's database (9,290 s in Icarus); not run on top-eco-7 or top-eco-8 (a run on top-eco-8 was cut off by the machine's shutdown), which add no flop and no chain link but buffers on six scan ports | `make scan-top`, scan-eco-6d (99e0786 with run records) |
+| Scan shift of the top, every chain | each chain shifts | not run on the mended RTL (Icarus takes about 2.6 hours at the top). SCAN PASS, twenty chains, on top-eco-6d's database of the earlier RTL (9,290 s in Icarus) | `make scan-top`, scan-eco-6d (99e0786 with run records) |
 | Four-state simulation | no control output unknown after reset | pass on the mended RTL | `make four-state`, four-state-1 on 40246b5 |
 | Ordering models | pass within five minutes each | pass, 74 s and 97 s | `make model`, 51546e2 |
 
