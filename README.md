@@ -26,9 +26,8 @@ grid and corners among others (top-eco-12-signoff, a run without drc, bench, cov
 rtl; those RTL checks pass on the same RTL in top-rtl-1). Its worst setup and hold paths run through
 response relays 1 and 5, which global placement split (top-place-31). Flat timing of the hierarchy
 reads hold -46.8 ps at FF and clock skew of 191.7 ps at SS (hier-eco12). The slice's production
-revision now passes electrical, with a buffer at the pin of each slow output port
-(slice-prod-6-el: setup +16.2 ps, hold +6.2 ps); its whole sign-off after the grid mend is
-slice-prod-7. The top's production revision, the views and release 1.0 are still to be made on the
+revision signs off, with a buffer at the pin of each slow output port (slice-prod-7: SIGNOFF PASS,
+30 checks, setup +16.2 ps, hold +6.2 ps). The top's production revision, the views and release 1.0 are still to be made on the
 mended RTL. The top's own logic, 74,303 cells, is over its ceiling of 34,050 (a miss, listed in
 `signoff/pending`).
 
@@ -58,10 +57,10 @@ Base revision. Figures name the run (see `runs/README.rst`) and the commit it ra
 | Slice die area | at most 8,500 um2 | 8,324 um2 (93.42 x 89.10 um) | slice-signoff-3 |
 | Top cells (own logic) | about 17,000, at most 34,050 | missed: 74,303 with the relays and the per-lane `INORDER` (45,936 before the relays, 74,469 before the reset and counter mends) | flow synthesis, synth-top-r1 on 40246b5; top-place-28, 0307bd9 |
 | Top die area | at most 137,000 um2 | 131,000 um2 (170 x 772 um) | top-place-21, 63b135b |
-| Top clock, skew across the hierarchy | within 100 ps (aim 60) | missed: flat, from extracted parasitics after the second ECO round on the mended RTL, 191.7 ps at SS and 111.7 ps at FF over 48,222 sinks (earliest the slices' table registers, latest the relays' registers). On the earlier RTL: 135.4 ps at SS and 107.0 ps at FF after the first ECO round (top-eco-7); 77.7 ps at placement parasitics after the tree (top-cts-16) | `make hier-checks`, hier-eco12 on top-eco-12 (0bfcd9a); hier-checks on top-eco-7, f1e2bf3; top-cts-16, 49ee435 |
+| Top clock, skew across the hierarchy | within 100 ps (aim 60) | missed: flat, from extracted parasitics after the second ECO round on the mended RTL, 191.7 ps at SS and 111.7 ps at FF over 48,222 sinks (earliest the slices' table registers, latest the relays' registers). On the earlier RTL: 135.4 ps at SS and 107.0 ps at FF after the first ECO round (top-eco-7); 77.7 ps at placement parasitics after the tree (top-cts-16) | `make hier-checks`, hier-eco12 on top-eco-12 (a6a5faf); hier-checks on top-eco-7, f1e2bf3; top-cts-16, 49ee435 |
 | Top clock pin slew at TT, port register skew | at most 60 ps; sign-off's limit | 99.8 ps after the ECO, 7 of 16,243 pins over 60 ps (109.2 ps and 9 pins in top-eco-6d, 115.3 ps and 26 pins before the clock-slew step); port register skew passes | top-eco-7; top-eco-6d; top-route-8c |
 | `clk` against `clk_cfg` at the crossing registers | within 30 ps | -9.6 ps between the two clocks at the crossings after the tree (top-cts-16); flat, the crossing registers of both clocks lie within 76.4 ps at SS and 84.6 ps at FF after the ECO (top-eco-7) | top-cts-16, 49ee435; `make hier-checks` on top-eco-7 |
-| Top setup | 0 ps | missed on the mended RTL: -66.5 ps at SS in sign-off after the second ECO round (108 of 41,979 endpoints, 1.16 ns; from `g_resp_relay[1]` into `g_resp_relay[5]`), the same in the flow's report (TNS -1.25 ns) and in flat timing (TNS -3.02 ns); -92.0 ps after the first round (667 endpoints, 17.15 ns); -138.8 ps before the rounds (743 endpoints); -123.2 ps at global route. On the earlier RTL the flow read -55.8 ps after the second round (top-eco-8) and sign-off -162.8 ps after the first (top-eco-7) | top-eco-12-signoff, top-eco-12, hier-eco12 (0bfcd9a); top-eco-11-signoff; top-route-9-signoff, top-grt-15 on 31b38a6; top-eco-8, 7dda31a; top-eco-7, f1e2bf3 |
+| Top setup | 0 ps | missed on the mended RTL: -66.5 ps at SS in sign-off after the second ECO round (108 of 41,979 endpoints, 1.16 ns; from `g_resp_relay[1]` into `g_resp_relay[5]`), the same in the flow's report (TNS -1.25 ns) and in flat timing (TNS -3.02 ns); -92.0 ps after the first round (667 endpoints, 17.15 ns); -138.8 ps before the rounds (743 endpoints); -123.2 ps at global route. On the earlier RTL the flow read -55.8 ps after the second round (top-eco-8) and sign-off -162.8 ps after the first (top-eco-7) | top-eco-12-signoff, hier-eco12 (a6a5faf); top-eco-12, top-eco-11-signoff (0bfcd9a); top-route-9-signoff, top-grt-15 on 31b38a6; top-eco-8, 7dda31a; top-eco-7, f1e2bf3 |
 | Top slew and capacitance | 150 ps on data nets | missed on the mended RTL: 38 pins over at SS in sign-off after the second ECO round (worst `_065_/A` at 262.4 ps), 71 after the first (worst 293.9 ps behind the `rst_n` delay cells), 3,994 before the rounds; no capacitance pin after the rounds; every port has a buffer. On the earlier RTL: 152 pins over after the first round (top-eco-7) | top-eco-12-signoff; top-eco-11-signoff; top-route-9-signoff; top-eco-7 |
 | Removal of the reset inputs in shift mode | 0 ps | passes after the ECO rounds' four delay cells on each input (top-eco-11-signoff, top-eco-12-signoff); -97.1 ps at SS on `rst_cfg_n` before them (top-route-9-signoff) | top-eco-12-signoff; top-route-9-signoff |
 | Hold buffers, base revision | under 10% of cell area in production | top 9,769 hold and delay cells after the second ECO round on the mended RTL, 5.63% of its cell area (6,463 and 3.92% before the rounds); moved instances 0.34%; sign-off hold -15.5 ps at FF on 3 endpoints of response relay 5, flat -46.8 ps at FF (TNS -2.38 ns, hier-eco12); slice 1,778, 3.39% | `scripts/eco_hold_share.py` and `scripts/eco_moved_share.py` on top-eco-12 against top-route-9 (top-shares-12); top-eco-12-signoff; slice-eco-2 |
@@ -78,11 +77,11 @@ Production revision.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Production targets in the configurations (DR-13) | 10 ps hold uncertainty, 100 ps data transition | pass on both production configurations; fails on the base ones | `make prod-targets-check`, 51546e2 |
-| Slice sign-off, production | SIGNOFF PASS | missed on the mended RTL: SIGNOFF FAIL, 29 checks pass and electrical fails on 4 output ports over the 100 ps slew limit (row after next), OPEN once listed (slice-prod-5-pending); PASS on the earlier RTL, 30 checks, also with `--release` | slice-prod-5 on slice-prod-3, 0bb62f4; slice-prod-4, a7e3d31; release-slice-prod-1, f722843 |
-| Slice setup at SS | 0 ps | +16.0 ps on the mended RTL (+7.0 ps before) | slice-prod-5; slice-prod-4 |
-| Slice hold at FF, 10 ps uncertainty | 0 ps | +6.4 ps on the mended RTL (+6.3 ps before) | slice-prod-5; slice-prod-4 |
-| Slice data slew | at most 100 ps | missed on the mended RTL: 4 output ports over, worst `tgt_araddr[29]` at 112.2 ps, whose drivers sit about 40 um of wire from their pins (`mir_slice.prod:electrical`); worst 94.3 ps before | slice-prod-5; slice-prod-2, 828c756 |
-| Slice moved instances, hold buffers, SLVT | at most 2%, under 10% of area, at most 35% | 0.41% and 3.55% on the mended RTL (SLVT not read there); 0.35%, 3.41%, 3.2% | `make prod-shares-slice` on slice-prod-3; `make prod-shares-slice` on slice-prod-2, 828c756 |
+| Slice sign-off, production | SIGNOFF PASS | PASS on the mended RTL, 30 checks, with a buffer at the pin of each output port over 80 ps (49 ports); its earlier run failed electrical on 4 output ports over the 100 ps slew limit (slice-prod-5); PASS on the earlier RTL, 30 checks, also with `--release` | slice-prod-7 on 4f9a358; slice-prod-5, 0bb62f4; slice-prod-4, a7e3d31; release-slice-prod-1, f722843 |
+| Slice setup at SS | 0 ps | +16.2 ps on the mended RTL (+7.0 ps before) | slice-prod-7; slice-prod-4 |
+| Slice hold at FF, 10 ps uncertainty | 0 ps | +6.2 ps on the mended RTL (+6.3 ps before) | slice-prod-7; slice-prod-4 |
+| Slice data slew | at most 100 ps | passes on the mended RTL; 4 output ports over (worst `tgt_araddr[29]` at 112.2 ps) before the port step, whose drivers sit about 40 um of wire from their pins; worst 94.3 ps on the earlier RTL | slice-prod-7; slice-prod-5; slice-prod-2, 828c756 |
+| Slice moved instances, hold buffers, SLVT | at most 2%, under 10% of area, at most 35% | hold buffers 3.55% on the mended RTL (1,913 cells, 139.5 of 3,930.9 um2), moved instances 0.41%; SLVT 2.9% of the logic cells by the round's count; 0.35%, 3.41%, 3.2% on the earlier RTL | `make prod-shares-slice` on slice-prod-7 (prod-shares-slice-7); `make prod-shares-slice` on slice-prod-2, 828c756 |
 | Top production revision | SIGNOFF PASS | not built: its repair session on top-eco-7 (top-prod-4) estimates setup -41.8 ps at SS and hold +10.0 ps at FF with 11,430 buffers for the 100 ps data transition, and leaf clock buffer inputs at up to 231 ps that the frozen clock tree keeps; not routed | top-prod-4, 80cc6a9 |
 
 ## Closed and open
@@ -93,7 +92,9 @@ the RTL of both levels at full size with the relays and the mends of 40246b5 (ex
 the configuration handshake's resets), the testbench with its reference model, latency figures per
 slice position and a case for each mended fault, constraints for both modes and levels with what
 each reset pin reaches, the slice on the mended RTL through routing, its ECO, GDS and a passing
-sign-off report (slice-signoff-3), the top's designed clock trunk with cloned clock gates and its
+sign-off report (slice-signoff-3), and its production revision (slice-prod-7: SIGNOFF PASS), the top
+on the mended RTL routed and repaired by two post-route ECO rounds with no router violations
+(top-eco-12), the top's designed clock trunk with cloned clock gates and its
 balance step, the east column's fence, the test nets' buffer trees and the grid's via stacks. On the
 earlier RTL: the relay top routed to GDS and its post-route ECO rounds routed with the routed guides
 kept for unchanged nets (0 router violations, top-eco-7 and top-eco-8), hold at every corner in
@@ -102,19 +103,15 @@ slice's production revision (SIGNOFF PASS, views), the production revision's con
 scripts, share checks and targets check, and the hand-off views target.
 
 Open, each listed in `signoff/pending` or in the runs record:
-- the top on the mended RTL: its post-route ECO rounds (`make eco2-top`; the first round's repair
-  estimates -13.2 ps at SS and its route was stopped unjudged, top-eco-10) on top-route-9, whose
-  sign-off before them reads setup -138.8 ps at SS, hold -23.5 ps at FF, removal -97.1 ps in shift
-  mode on `rst_cfg_n`, 3,994 slew pins and 11 clock pins over 60 ps at TT; then its whole sign-off,
-  hier-checks, the hold and moved shares and the scan shift.
-  Global placement split `g_resp_relay[1]` between the middle band and the south end and left
-  `g_resp_relay[5]` beside its slice, which cost -391.6 ps at placement (top-place-31); repair after
-  the tree recovered to -44.7 ps (top-cts-19) and global route reads -123.2 ps (top-grt-15). Why the
-  placement differs from top-place-29's was not found;
+- the top on the mended RTL after both ECO rounds (top-eco-12-signoff): setup -66.5 ps at SS (108
+  endpoints) from response relay 1 into response relay 5, hold -15.5 ps at FF on 3 endpoints of
+  relay 5, 38 slew pins over 150 ps; flat hold -46.8 ps at FF and clock skew 191.7 ps at SS across
+  the hierarchy (hier-eco12). Global placement split `g_resp_relay[1]` between the middle band and
+  the south end and left `g_resp_relay[5]` beside its slice (top-place-31); why the placement
+  differs from top-place-29's was not found, and the remaining misses sit on those relays. drc,
+  bench, coverage, mutants and rtl were left out of that run (the RTL checks pass in top-rtl-1),
+  and the scan shift was not run on the mended RTL;
 - the top's size: 74,303 cells of its own logic against a ceiling of 34,050 (`mir_top:size`);
-- the slice's production revision on the mended RTL: 4 output ports over the 100 ps slew limit,
-  worst `tgt_araddr[29]` at 112.2 ps, whose drivers sit about 40 um of wire from their pins; the
-  production rounds move and resize no port driver (slice-prod-5, `mir_slice.prod:electrical`);
 - the top's production revision, the views of both revisions, release 1.0 and `signoff run
   --release` on the mended RTL;
 - on the earlier RTL the top's last figures were setup -55.8 ps at SS after the second ECO round
