@@ -21,9 +21,11 @@ On the mended RTL the slice is laid out again and signs off (slice-signoff-3: SI
 +5.9 ps, hold +8.7 ps, after its timing ECO, slice-eco-3). The top is routed on it (top-route-9) and
 repaired by two post-route ECO rounds, both routed with no router violations (top-eco-11,
 top-eco-12). Sign-off of the second round's top reads setup -66.5 ps at SS (108 endpoints, 1.16 ns),
-hold -15.5 ps at FF on 3 endpoints, 38 slew pins over 150 ps, and passes crossings, equiv, gatesim,
-grid and corners among others (top-eco-12-signoff, a run without drc, bench, coverage, mutants and
-rtl; those RTL checks pass on the same RTL in top-rtl-1). Its worst setup and hold paths run through
+hold -15.5 ps at FF on 3 endpoints, 38 slew pins over 150 ps and 3 clock pins over 60 ps at TT, and
+passes crossings, equiv, gatesim, lvs, grid, power, ir, sdc and constrained among others
+(top-eco-12-signoff, a run without drc and without the RTL checks bench, coverage, mutants and rtl,
+which pass on the same RTL in top-rtl-1; it was stopped before routing, levels, goals and faults
+reported). Its worst setup and hold paths run through
 response relays 1 and 5, which global placement split (top-place-31). Flat timing of the hierarchy
 reads hold -46.8 ps at FF and clock skew of 191.7 ps at SS (hier-eco12). The slice's production
 revision signs off, with a buffer at the pin of each slow output port (slice-prod-7: SIGNOFF PASS,
@@ -58,7 +60,7 @@ Base revision. Figures name the run (see `runs/README.rst`) and the commit it ra
 | Top cells (own logic) | about 17,000, at most 34,050 | missed: 74,303 with the relays and the per-lane `INORDER` (45,936 before the relays, 74,469 before the reset and counter mends) | flow synthesis, synth-top-r1 on 40246b5; top-place-28, 0307bd9 |
 | Top die area | at most 137,000 um2 | 131,000 um2 (170 x 772 um) | top-place-21, 63b135b |
 | Top clock, skew across the hierarchy | within 100 ps (aim 60) | missed: flat, from extracted parasitics after the second ECO round on the mended RTL, 191.7 ps at SS and 111.7 ps at FF over 48,222 sinks (earliest the slices' table registers, latest the relays' registers). On the earlier RTL: 135.4 ps at SS and 107.0 ps at FF after the first ECO round (top-eco-7); 77.7 ps at placement parasitics after the tree (top-cts-16) | `make hier-checks`, hier-eco12 on top-eco-12 (a6a5faf); hier-checks on top-eco-7, f1e2bf3; top-cts-16, 49ee435 |
-| Top clock pin slew at TT, port register skew | at most 60 ps; sign-off's limit | 99.8 ps after the ECO, 7 of 16,243 pins over 60 ps (109.2 ps and 9 pins in top-eco-6d, 115.3 ps and 26 pins before the clock-slew step); port register skew passes | top-eco-7; top-eco-6d; top-route-8c |
+| Top clock pin slew at TT, port register skew | at most 60 ps; sign-off's limit | missed on the mended RTL after both ECO rounds: 96.2 ps, 3 of 16,265 pins over 60 ps, worst the clock pin of a register of response relay 5 (110.8 ps and 2 pins after the first round, 86.4 ps and 11 pins before the rounds); port register skew passes. On the earlier RTL: 99.8 ps, 7 pins over, after the first round (top-eco-7) | top-eco-12-signoff; top-eco-11-signoff; top-route-9-signoff; top-eco-7 |
 | `clk` against `clk_cfg` at the crossing registers | within 30 ps | -9.6 ps between the two clocks at the crossings after the tree (top-cts-16); flat, the crossing registers of both clocks lie within 76.4 ps at SS and 84.6 ps at FF after the ECO (top-eco-7) | top-cts-16, 49ee435; `make hier-checks` on top-eco-7 |
 | Top setup | 0 ps | missed on the mended RTL: -66.5 ps at SS in sign-off after the second ECO round (108 of 41,979 endpoints, 1.16 ns; from `g_resp_relay[1]` into `g_resp_relay[5]`), the same in the flow's report (TNS -1.25 ns) and in flat timing (TNS -3.02 ns); -92.0 ps after the first round (667 endpoints, 17.15 ns); -138.8 ps before the rounds (743 endpoints); -123.2 ps at global route. On the earlier RTL the flow read -55.8 ps after the second round (top-eco-8) and sign-off -162.8 ps after the first (top-eco-7) | top-eco-12-signoff, hier-eco12 (a6a5faf); top-eco-12, top-eco-11-signoff (0bfcd9a); top-route-9-signoff, top-grt-15 on 31b38a6; top-eco-8, 7dda31a; top-eco-7, f1e2bf3 |
 | Top slew and capacitance | 150 ps on data nets | missed on the mended RTL: 38 pins over at SS in sign-off after the second ECO round (worst `_065_/A` at 262.4 ps), 71 after the first (worst 293.9 ps behind the `rst_n` delay cells), 3,994 before the rounds; no capacitance pin after the rounds; every port has a buffer. On the earlier RTL: 152 pins over after the first round (top-eco-7) | top-eco-12-signoff; top-eco-11-signoff; top-route-9-signoff; top-eco-7 |
@@ -67,7 +69,7 @@ Base revision. Figures name the run (see `runs/README.rst`) and the commit it ra
 | Top global route | no overflow | 0 overflow on the mended RTL: before the rounds (top-grt-15), in the first round (top-eco-10, kept in top-eco-11) and the second (top-eco-12, 22 extra iterations). On the earlier RTL: 357 after 30 congestion iterations in the second ECO round (top-eco-8), 284 in the first (top-eco-7) | top-grt-15; top-eco-10; top-eco-12; top-eco-8; top-eco-7 |
 | Top detailed route | no violations | 0 on the mended RTL: 84 minutes at 6 threads, 44.7 GB peak (top-route-9); the first ECO round's route 83.6 minutes, 44.2 GB (top-eco-11); the second's 95.4 minutes, 46.5 GB (top-eco-12). On the earlier RTL: 0 in top-eco-8 (82.4 minutes, 47.07 GB) and top-eco-7 (89.9 minutes, 47.07 GB); the ECO's incremental route was killed for memory at 49 GB (top-eco-4, top-eco-5) | top-route-9; top-eco-11; top-eco-12 (0bfcd9a); top-eco-8, 7dda31a; top-eco-7, f1e2bf3 |
 | Top DRC, grid | no class of error beyond a stock block's | drc: nothing to judge in the 266 of 1,326 windows drawn (91,723 markers in 19 rules that stock blocks break too); grid: 94 supply pins of the 47 port buffers on no net in top-eco-7 (global_connect skips dont_touch cells), connected since by `flow/top/eco_connect.tcl`, see the next row | top-eco-7 |
-| Top sign-off, routed | SIGNOFF PASS | no verdict on top-eco-8: the run was cut off by a machine shutdown after 15 passing checks (lock to macros), before slack, clocks and electrical. SIGNOFF FAIL on top-eco-7's route: grid and ir failed on the unconnected port buffers; slack (setup only), clocks and electrical open; lvs, gatesim, equiv, rtl, drc, power, crossings, placement, routing, levels, goals among the passes. Grid and ir on the connected database: both pass (IR drop 1.83% on VDD and 1.64% on VSS, at most 2%), SIGNOFF PARTIAL as an `--only` run | top-eco-8-signoff, 65b3fb2; top-eco-7 (`--record`, f1e2bf3); top-eco-7-connect |
+| Top sign-off, routed | SIGNOFF PASS | no verdict on the mended RTL: after both ECO rounds slack, electrical and clocks are open (rows above), size open as listed; lock, design, equiv, structure, placement, gatesim, grid, parasitics, corners, crossings, lvs, exceptions, constrained, sdc, macros, power and ir pass; routing, levels, goals and faults did not report before the run was stopped; drc not run. On the earlier RTL: SIGNOFF FAIL on top-eco-7 (grid and ir on unconnected port buffers, since mended) | top-eco-12-signoff (a6a5faf); top-rtl-1; top-eco-7 (`--record`, f1e2bf3); top-eco-7-connect |
 | Scan shift of the top, every chain | each chain shifts | not run on the mended RTL (Icarus takes about 2.6 hours at the top). SCAN PASS, twenty chains, on top-eco-6d's database of the earlier RTL (9,290 s in Icarus) | `make scan-top`, scan-eco-6d (99e0786 with run records) |
 | Four-state simulation | no control output unknown after reset | pass on the mended RTL | `make four-state`, four-state-1 on 40246b5 |
 | Ordering models | pass within five minutes each | pass, 74 s and 97 s | `make model`, 51546e2 |
@@ -110,7 +112,8 @@ Open, each listed in `signoff/pending` or in the runs record:
   the south end and left `g_resp_relay[5]` beside its slice (top-place-31); why the placement
   differs from top-place-29's was not found, and the remaining misses sit on those relays. drc,
   bench, coverage, mutants and rtl were left out of that run (the RTL checks pass in top-rtl-1),
-  and the scan shift was not run on the mended RTL;
+  routing, levels, goals and faults did not report before it was stopped, drc was not run on the
+  mended top, and the scan shift was not run on the mended RTL;
 - the top's size: 74,303 cells of its own logic against a ceiling of 34,050 (`mir_top:size`);
 - the top's production revision, the views of both revisions, release 1.0 and `signoff run
   --release` on the mended RTL;
