@@ -94,6 +94,11 @@ utl::report "Case values lifted for repair_design: $held"
 # on them legalizes each change at the legalizer's default reach, which stopped on three buffers
 # in top-eco-6b (DPL-0036).
 est::set_parasitics_src placement
+# Nets that cross the slice column into the east column get their buffer at the far end first
+# (see east_repeaters.tcl); the limit is the constraints' 150 ps less repair_design's margin.
+source $::env(MIR_ROOT)/flow/top/east_repeaters.tcl
+set east_repeaters [mir_east_repeaters [expr {150 * (100 - $::env(SLEW_MARGIN)) / 100.0}] BUFx12f_ASAP7_75t_L]
+utl::report "East repeaters: $east_repeaters buffers"
 mir_base_port_buffers_touchable 1
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
 mir_base_port_buffers_touchable 0
@@ -124,6 +129,14 @@ if {[info exists ::env(MIR_ECO_CLOCK_INPUT_SLEW)] && $::env(MIR_ECO_CLOCK_INPUT_
 # Setup, then hold at every loaded corner
 # Hold repair may use the kit's delay cells HB1xp67 to HB4xp67, as after the tree (top-cts-18: 6,868
 # cells, 4.0% of cell area, against 13,443 BUFx2 at 5.5%); they stay barred for every other repair.
+# Setup is repaired in the functional mode that sign-off judges. The flow's constraints leave
+# scan_en free (MIR_FLOW_SCAN_FREE), so that repair_design and hold repair see the shift paths, and
+# setup repair then timed the shift enable against the functional clock: in the second round
+# (top-eco-12) it ended at -49.8 ps on u_slice7/scan_en after 1,692 passes, with -8.0 and -9.8 ps
+# left on the response relays' paths that sign-off then read at -66.5 ps. Sign-off holds scan_en at
+# 0 in functional mode and times shift at the tester's period, so setup repair and the late
+# captures run with it held at 0, and hold repair with it free again.
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $::env(MIR_ECO_SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -verbose
 # Registers still short of setup capture later by a clock buffer where their outputs allow it (see
 # clock_slew.tcl), and setup repair runs once more on what is left.
@@ -131,6 +144,7 @@ set late_buffers [mir_delay_late_captures 25 $::env(MIR_ECO_SETUP_MARGIN) BUFx12
 if {$late_buffers > 0} {
   repair_timing -setup -setup_margin $::env(MIR_ECO_SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -verbose
 }
+unset_case_analysis [get_ports scan_en]
 set mir_delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 if {[llength $mir_delay_cells] < 4} {
   utl::error FLW 953 "the kit's LVT delay cells HB1xp67 to HB4xp67 were not found"
@@ -216,6 +230,15 @@ report_checks -path_delay max -corner $slow_corner -fields {slew cap fanout} -di
 
 # Legalize only what changed
 # Cells that kept their master and place are locked, so that only new and resized cells move.
+# Where the repair put each new and resized cell, for the moves reported below
+set mir_repaired {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[[$inst getMaster] isFiller]} continue
+  if {![dict exists $routed $name] || [lindex [dict get $routed $name] 0] ne [[$inst getMaster] getName]} {
+    dict set mir_repaired $name [$inst getLocation]
+  }
+}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -235,6 +258,74 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+
+# Repair on the legalized places
+# The repair above times each new cell where it puts it, and the legalizer then moves cells that
+# land on a slice or in a fence to the nearest free row: in the second round (top-eco-12) it moved
+# one cell by 74.8 um, and the buffer wire88626, which drives the reset into four gates of the east
+# column from 111 um west of them across the slice column, read 262.4 ps of slew in sign-off, the
+# worst of its 38 slew pins. The moves are reported, slew, setup and hold are repaired once more
+# on the legalized places (the moved cells' nets are estimated again), and only this pass's new and
+# resized cells move in a second legalization.
+set moves {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $mir_repaired $name]} continue
+  lassign [dict get $mir_repaired $name] x y
+  lassign [$inst getLocation] lx ly
+  set distance [expr {(abs($lx - $x) + abs($ly - $y)) / double([$block getDbUnitsPerMicron])}]
+  if {$distance > 10} { lappend moves [list $name $distance] }
+}
+set moves [lsort -real -decreasing -index 1 $moves]
+utl::report "Legalization: [llength $moves] new or resized cells moved by more than 10 um"
+foreach move [lrange $moves 0 9] {
+  utl::report [format "  %s moved by %.1f um" {*}$move]
+}
+set legal {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isFiller]} continue
+  dict set legal [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+foreach {name value} $held {
+  unset_case_analysis [get_ports $name]
+}
+# This round's own port buffers are dont_touch too by now.
+set mir_base_port_buffers {}
+foreach inst [$block getInsts] {
+  if {[string match "mir_eco_port_*" [$inst getName]]} { lappend mir_base_port_buffers $inst }
+}
+# As in the first pass, the port buffers are free for slew and hold repair only.
+mir_base_port_buffers_touchable 1
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+mir_base_port_buffers_touchable 0
+foreach {name value} $held {
+  set_case_analysis $value [get_ports $name]
+}
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin $::env(MIR_ECO_SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -verbose
+unset_case_analysis [get_ports scan_en]
+unset_dont_use $mir_delay_cells
+mir_base_port_buffers_touchable 1
+repair_timing -hold -hold_margin $::env(MIR_ECO_HOLD_MARGIN) -verbose
+mir_base_port_buffers_touchable 0
+set_dont_use $mir_delay_cells
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $legal $name] && [dict get $legal $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+mir_east_absorb
+detailed_placement -max_displacement {500 300}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+eco_report "after legalization and"
+report_checks -path_delay max -corner $slow_corner -group_path_count 10 -endpoint_path_count 1 -format end
 
 # Cell counts against the routed database
 set added 0
