@@ -35,6 +35,19 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_routed.spef
 }
 
+# Hold out of the slices
+# A slice's timing view has one delay for each arc, the late one. At FF the view gives u_slice5's
+# clock-to-output into sp_r_data[8] as 183.1 ps where flat timing of the hierarchy reads 151.2 ps
+# (top-eco-12-signoff against hier-eco12), so hold from a slice's outputs reads better here than
+# flat: after the second round flat hold missed by 46.8 ps on that path, where this session had
+# repaired it to +15 ps and sign-off read -15.5 ps. The slices' early delays are derated to 0.8
+# (151.2 / 183.1 is 0.83) for this session, so that hold repair sees the flat figure or worse.
+set mir_slices [get_cells -filter "ref_name == mir_slice" *]
+if {[llength $mir_slices] != 8} {
+  utl::error FLW 974 "[llength $mir_slices] slices found, 8 expected"
+}
+set_timing_derate -early -cell_delay 0.8 $mir_slices
+
 proc eco_report {stage} {
   utl::report "Timing $stage the ECO"
   foreach corner $::env(CORNERS) {
