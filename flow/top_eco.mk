@@ -17,7 +17,7 @@ TOP_ECO_CORNERS = WC TC BC
 TOP_ECO_TC_LIBS = $$(TC_NLDM_LIB_FILES) $(TOP_SLICE_VIEWS)/mir_slice_tt.lib
 
 TOP_ECO_IN = $(addprefix $(TOP_RESULTS)/,6_final.odb 6_final.sdc route.guide) $(TOP_SDC) $(TOP_SETTINGS) \
-	$(TOP_SLICE_VIEWS)/mir_slice_tt.lib $(TOP_FLOW_DIR)/eco.tcl $(TOP_FLOW_DIR)/eco_grt.tcl $(TOP_FLOW_DIR)/eco_route.tcl $(TOP_FLOW_DIR)/clock_slew.tcl $(TOP_FLOW_DIR)/hold_branch.tcl $(TOP_FLOW_DIR)/east_column.tcl $(TOP_FLOW_DIR)/east_repeaters.tcl $(TOP_FLOW_DIR)/layer_rc.tcl \
+	$(TOP_SLICE_VIEWS)/mir_slice_tt.lib $(TOP_FLOW_DIR)/eco.tcl $(TOP_FLOW_DIR)/eco_grt.tcl $(TOP_FLOW_DIR)/eco_route.tcl $(TOP_FLOW_DIR)/clock_slew.tcl $(TOP_FLOW_DIR)/hold_branch.tcl $(TOP_FLOW_DIR)/east_column.tcl $(TOP_FLOW_DIR)/layer_rc.tcl \
 	$(TOP_FLOW_DIR)/port_buffers.tcl $(TOP_FLOW_DIR)/eco_connect.tcl $(MIR_ROOT)/scripts/guide_merge.py \
 	$(MIR_ROOT)/flow/common/dont_use.tcl $(SLICE_ECO)/6_final.gds \
 	"=$(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_DRT_ITERATIONS) $(TOP_ECO_CORNERS) $(TOP_ECO_DRT_THREADS)"
@@ -60,7 +60,7 @@ eco-top: finish-top
 # the first round's guides for every net that it leaves as it was.
 TOP_ECO2_RESULTS = $(TOP_WORK)/results/asap7/mir_top/eco2
 TOP_ECO_ROUND_SCRIPTS = $(TOP_SDC) $(TOP_SETTINGS) \
-	$(TOP_SLICE_VIEWS)/mir_slice_tt.lib $(TOP_FLOW_DIR)/eco.tcl $(TOP_FLOW_DIR)/eco_grt.tcl $(TOP_FLOW_DIR)/eco_route.tcl $(TOP_FLOW_DIR)/clock_slew.tcl $(TOP_FLOW_DIR)/hold_branch.tcl $(TOP_FLOW_DIR)/east_column.tcl $(TOP_FLOW_DIR)/east_repeaters.tcl $(TOP_FLOW_DIR)/layer_rc.tcl \
+	$(TOP_SLICE_VIEWS)/mir_slice_tt.lib $(TOP_FLOW_DIR)/eco.tcl $(TOP_FLOW_DIR)/eco_grt.tcl $(TOP_FLOW_DIR)/eco_route.tcl $(TOP_FLOW_DIR)/clock_slew.tcl $(TOP_FLOW_DIR)/hold_branch.tcl $(TOP_FLOW_DIR)/east_column.tcl $(TOP_FLOW_DIR)/layer_rc.tcl \
 	$(TOP_FLOW_DIR)/port_buffers.tcl $(TOP_FLOW_DIR)/eco_connect.tcl $(MIR_ROOT)/scripts/guide_merge.py \
 	$(MIR_ROOT)/flow/common/dont_use.tcl $(SLICE_ECO)/6_final.gds \
 	"=$(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_DRT_ITERATIONS) $(TOP_ECO_CORNERS) $(TOP_ECO_DRT_THREADS)"

@@ -107,11 +107,6 @@ utl::report "Case values lifted for repair_design: $held"
 # on them legalizes each change at the legalizer's default reach, which stopped on three buffers
 # in top-eco-6b (DPL-0036).
 est::set_parasitics_src placement
-# Nets that cross the slice column into the east column get their buffer at the far end first
-# (see east_repeaters.tcl); the limit is the constraints' 150 ps less repair_design's margin.
-source $::env(MIR_ROOT)/flow/top/east_repeaters.tcl
-set east_repeaters [mir_east_repeaters [expr {150 * (100 - $::env(SLEW_MARGIN)) / 100.0}] BUFx12f_ASAP7_75t_L]
-utl::report "East repeaters: $east_repeaters buffers"
 mir_base_port_buffers_touchable 1
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
 mir_base_port_buffers_touchable 0
@@ -217,13 +212,16 @@ foreach port {rst_n rst_cfg_n} {
     utl::error FLW 955 "reset input $port drives no cell"
   }
   # A base from an earlier round has the chain already: the input then drives only its first cell.
+  # insert_buffer names a cell inside the module of its loads, so the chain of rst_cfg_n stands as
+  # u_rst_cfg/mir_eco_rst_cfg_n_delay_*: matched without that prefix, the second round (top-eco-12)
+  # missed it and put a second chain of four in front of the first.
   set chained 0
-  foreach iterm [[$bterm getNet] getITerms] {
-    if {[string match "mir_eco_${port}_delay_0*" [[$iterm getInst] getName]]} { set chained 1 }
+  foreach inst [$block getInsts] {
+    if {[string match "*mir_eco_${port}_delay_*" [$inst getName]]} { set chained 1; break }
   }
   if {$chained} {
     if {[llength $loads] != 1} {
-      utl::error FLW 962 "reset input $port drives its delay chain and [expr {[llength $loads] - 1}] other pins"
+      utl::error FLW 962 "reset input $port drives [llength $loads] pins, where its delay chain stands from an earlier round"
     }
     utl::report "Reset input $port: its delay cells stand from an earlier round"
     continue
