@@ -42,11 +42,17 @@ foreach corner $::env(CORNERS) {
 # flat: after the second round flat hold missed by 46.8 ps on that path, where this session had
 # repaired it to +15 ps and sign-off read -15.5 ps. The slices' early delays are derated to 0.8
 # (151.2 / 183.1 is 0.83) for this session, so that hold repair sees the flat figure or worse.
+# The output ports are left out of hold in this session: with the derate, hold repair put delay
+# cells on the slices' paths to the target ports, which the east column has no room for, and the
+# legalizer moved six of them by 214 to 304 um (top-eco-13b, stopped before its route). Their hold
+# is repaired without the derate in the pass after legalization, as the earlier rounds repaired it,
+# and reported at the end of the session.
 set mir_slices [get_cells -filter "ref_name == mir_slice" *]
 if {[llength $mir_slices] != 8} {
   utl::error FLW 974 "[llength $mir_slices] slices found, 8 expected"
 }
 set_timing_derate -early -cell_delay 0.8 $mir_slices
+set_false_path -hold -to [all_outputs]
 
 proc eco_report {stage} {
   utl::report "Timing $stage the ECO"
@@ -318,6 +324,10 @@ unset_case_analysis [get_ports scan_en]
 unset_dont_use $mir_delay_cells
 mir_base_port_buffers_touchable 1
 repair_timing -hold -hold_margin $::env(MIR_ECO_HOLD_MARGIN) -verbose
+# The output ports' hold, without the derate, as the earlier rounds repaired it
+unset_path_exceptions -hold -to [all_outputs]
+set_timing_derate -early -cell_delay 1.0 $mir_slices
+repair_timing -hold -hold_margin $::env(MIR_ECO_HOLD_MARGIN) -verbose
 mir_base_port_buffers_touchable 0
 set_dont_use $mir_delay_cells
 set locked {}
@@ -335,8 +345,19 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+# The report with the derate and without the output ports' hold, as hold was repaired
+set_timing_derate -early -cell_delay 0.8 $mir_slices
+set_false_path -hold -to [all_outputs]
 eco_report "after legalization and"
 report_checks -path_delay max -corner $slow_corner -group_path_count 10 -endpoint_path_count 1 -format end
+# Hold at the output ports, without the derate
+unset_path_exceptions -hold -to [all_outputs]
+set_timing_derate -early -cell_delay 1.0 $mir_slices
+foreach corner $::env(CORNERS) {
+  set ends [find_timing_paths -path_delay min -corner $corner -to [all_outputs] -group_path_count 1 -endpoint_path_count 1]
+  set worst [expr {[llength $ends] ? [format %.1f [get_property [lindex $ends 0] slack]] : "none"}]
+  utl::report "Hold at the output ports, $corner: worst $worst ps"
+}
 
 # Cell counts against the routed database
 set added 0
