@@ -34,7 +34,7 @@ ci:
 
 # Own checks of the final levels, for what the sign-off command does not measure
 SLICE_FINAL = build/flow/results/asap7/mir_slice/eco
-TOP_FINAL = build/flow_top/results/asap7/mir_top/eco2
+TOP_FINAL = build/flow_top/results/asap7/mir_top/eco3
 
 scan-slice:
 	bash scripts/scan_shift.sh mir_slice $(SLICE_FINAL)/6_final.v $(SLICE_FINAL)/6_final.odb
@@ -56,7 +56,7 @@ hier-checks:
 signoff-slice: eco-slice
 	$(SIGNOFF) run signoff/mir_slice.toml -j $(JOBS) --out build/signoff/mir_slice
 
-signoff-top: eco2-top
+signoff-top: handoff-top
 	$(SIGNOFF) run signoff/mir_top.toml -j $(JOBS) --out build/signoff/mir_top
 
 # The production revision of each level, after its ECO on the base revision's routed database

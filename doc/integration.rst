@@ -226,3 +226,10 @@ netlist        Verilog of ``mir_top`` and ``mir_slice`` after routing
 SPEF           extracted parasitics of each level per corner
 SDC            the block's constraints, one file for functional mode and one for scan shift
 =============  ==============================================================================
+
+Each Liberty arc has one delay table, and for a clock-to-output arc it is longer than the shortest
+path: at FF the slice's view gives its clock-to-output into ``sp_r_data[8]`` as 183.1 ps, where flat
+timing of the same routed slice reads 151.2 ps (runs top-eco-12-signoff and hier-eco12). Hold
+against the views therefore reads better than it is, by about a sixth of the arc. Time hold at the
+chip flat, from the netlists and the SPEF, or derate the views' early cell delays; the top's own
+ECO repairs hold with the slices' early delays derated to 0.8.

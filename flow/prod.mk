@@ -74,7 +74,7 @@ prod-slice: prod-slice-1
 # the base revision's ECO: an incremental route of the top did not fit in the machine's memory, and
 # each full route takes about 80 minutes and 46 GB, so the top gets one round where the slice gets
 # two. Its slew margin is the slice's second round's.
-TOP_PROD_BASE ?= $(TOP_ECO2_RESULTS)
+TOP_PROD_BASE ?= $(TOP_HANDOFF_RESULTS)
 TOP_PROD_RESULTS = $(TOP_WORK)/results/asap7/mir_top/prod
 TOP_PROD_SDC = $(MIR_ROOT)/constraints/mir_top.prod.func.sdc
 TOP_PROD_SLICE_VIEWS = $(MIR_ROOT)/build/views/mir_slice/prod
@@ -96,7 +96,7 @@ TOP_PROD_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(MIR_ROOT)/flow/top/confi
 	NUM_CORES=$(PROD_THREADS) DONT_USE_CELLS="$(TOP_DONT_USE)" SDC_FILE=$(TOP_PROD_SDC) \
 	MIR_SLICE_VIEWS=$(TOP_PROD_SLICE_VIEWS) MIR_SLICE_GDS=$(SLICE_PROD_RESULTS)/6_final.gds
 
-prod-top: eco2-top views-mir_slice-prod
+prod-top: handoff-top views-mir_slice-prod
 	mkdir -p $(TOP_PROD_RESULTS)
 	$(TOP_STAMP) check $(TOP_PROD_RESULTS)/prod.stamp $(TOP_PROD_OUT) -- $(TOP_PROD_IN)
 	if ! ls $(TOP_PROD_OUT) > /dev/null 2>&1; then \
@@ -162,8 +162,8 @@ views-mir_slice-prod: prod-slice
 	  "$(VIEW_SLICE_MACROS)" $(addprefix $(MIR_ROOT)/constraints/,mir_slice.func.sdc mir_slice.shift.sdc \
 	  mir_slice.prod.func.sdc mir_slice.prod.shift.sdc)
 
-views-mir_top-base: eco2-top views-mir_slice-base
-	$(WRITE_VIEWS) mir_top $(TOP_ECO2_RESULTS) $(VIEWS)/mir_top/base $(TOP_SDC) \
+views-mir_top-base: handoff-top views-mir_slice-base
+	$(WRITE_VIEWS) mir_top $(TOP_HANDOFF_RESULTS) $(VIEWS)/mir_top/base $(TOP_SDC) \
 	  "$(call VIEW_TOP_MACROS,base)" $(addprefix $(MIR_ROOT)/constraints/,mir_top.func.sdc mir_top.shift.sdc)
 
 views-mir_top-prod: prod-top views-mir_slice-prod

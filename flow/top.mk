@@ -150,7 +150,7 @@ picture-top: place-top
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init $(MIR_ROOT)/flow/top/picture.tcl
 
 # Layout picture of the finished top (after its post-route ECO), from its GDS
-picture-top-final: eco2-top
-	BOX="$$(awk '/^DIEAREA/ { print $$3 / 1000, $$4 / 1000, $$7 / 1000, $$8 / 1000; exit }' $(TOP_ECO2_RESULTS)/6_final.def)" \
-	  GDS=$(TOP_ECO2_RESULTS)/6_final.gds PNG=$(TOP_WORK)/mir_top_final.png WIDTH=180 \
+picture-top-final: handoff-top
+	BOX="$$(awk '/^DIEAREA/ { print $$3 / 1000, $$4 / 1000, $$7 / 1000, $$8 / 1000; exit }' $(TOP_HANDOFF_RESULTS)/6_final.def)" \
+	  GDS=$(TOP_HANDOFF_RESULTS)/6_final.gds PNG=$(TOP_WORK)/mir_top_final.png WIDTH=180 \
 	  klayout -zz -r $(MIR_ROOT)/flow/common/gds_picture.py

@@ -108,3 +108,8 @@ TOP_ECO3_IN = $(addprefix $(TOP_ECO2_RESULTS)/,6_final.odb 6_final.sdc 5_4_eco_m
 	"=$(TOP_ECO3_CLOCK_INPUT_SLEW)"
 eco3-top: eco2-top
 	$(call top_eco_round,eco3,$(TOP_ECO3_RESULTS),$(TOP_ECO2_RESULTS),$(TOP_ECO3_IN),MIR_ECO_CLOCK_INPUT_SLEW=$(TOP_ECO3_CLOCK_INPUT_SLEW))
+
+# The top's hand-off database: the third round's
+TOP_HANDOFF_RESULTS = $(TOP_ECO3_RESULTS)
+.PHONY: handoff-top
+handoff-top: eco3-top

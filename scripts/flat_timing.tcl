@@ -8,7 +8,7 @@ proc env_or {name default} {
   expr {[info exists ::env($name)] ? $::env($name) : $default}
 }
 set platform [env_or FLOW_HOME /opt/orfs/flow]/platforms/asap7
-set top_results $root/build/flow_top/results/asap7/mir_top/eco2
+set top_results $root/build/flow_top/results/asap7/mir_top/eco3
 set slice_results $root/build/flow/results/asap7/mir_slice/eco
 set note [env_or FLAT_NOTE ""]
 

@@ -7,8 +7,8 @@ export TMPDIR=/tmp
 
 out=${HIER_OUT:-build/hier}
 mkdir -p $out
-top_netlist=${FLAT_TOP_V:-build/flow_top/results/asap7/mir_top/eco2/6_final.v}
-top_odb=${FIT_TOP_ODB:-build/flow_top/results/asap7/mir_top/eco2/6_final.odb}
+top_netlist=${FLAT_TOP_V:-build/flow_top/results/asap7/mir_top/eco3/6_final.v}
+top_odb=${FIT_TOP_ODB:-build/flow_top/results/asap7/mir_top/eco3/6_final.odb}
 slice_lef=${HIER_SLICE_LEF:-build/flow_top/slice_views/mir_slice.lef}
 misses=0
 

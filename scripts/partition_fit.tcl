@@ -48,7 +48,7 @@ item [expr {abs($utilization - $target) <= $tolerance}] "slice utilization" \
   [format "%.1f%% of %.0f um2 (target %.0f%% +- %.0f)" $utilization [expr {$core_area / $unit / $unit}] $target $tolerance]
 
 # Slice column of the top
-set block [load [env_or FIT_TOP_ODB $root/build/flow_top/results/asap7/mir_top/eco2/6_final.odb]]
+set block [load [env_or FIT_TOP_ODB $root/build/flow_top/results/asap7/mir_top/eco3/6_final.odb]]
 set unit [expr {double([$block getDbUnitsPerMicron])}]
 set core [$block getCoreArea]
 set die [$block getDieArea]

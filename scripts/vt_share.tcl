@@ -24,7 +24,7 @@ proc fail {message} {
 set limit [env_or VT_LIMIT 35]
 set levels [dict create \
   slice [env_or VT_SLICE_ODB $root/build/flow/results/asap7/mir_slice/eco/6_final.odb] \
-  top [env_or VT_TOP_ODB $root/build/flow_top/results/asap7/mir_top/eco2/6_final.odb]]
+  top [env_or VT_TOP_ODB $root/build/flow_top/results/asap7/mir_top/eco3/6_final.odb]]
 
 dict for {level path} $levels {
   if {![file readable $path]} { fail "no database $path" }

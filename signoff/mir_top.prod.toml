@@ -13,7 +13,7 @@ odb = "build/flow_top/results/asap7/mir_top/prod/6_final.odb"
 gds = "build/flow_top/results/asap7/mir_top/prod/6_final.gds"
 
 [frozen]
-start = "build/flow_top/results/asap7/mir_top/eco2/6_final.odb"
+start = "build/flow_top/results/asap7/mir_top/eco3/6_final.odb"
 keep = ["logic", "clock_tree", "ports", "pins", "pin_order", "outline"]
 reason = "the production revision is an ECO on the routed base top, which may only add, resize and swap cells"
 

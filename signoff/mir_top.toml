@@ -6,10 +6,10 @@ patience = 3
 # clk_cfg is clk divided by two outside the block, rising edges aligned
 related_clocks = [["clk", "clk_cfg"]]
 
-# The flow variant judged: eco2, the second post-route ECO round, is the hand-off; -D variant=base
-# judges the routed database before the ECO.
+# The flow variant judged: eco3, the third post-route ECO round, is the hand-off; -D variant=base
+# judges the routed database before the ECO, -D variant=eco2 the second round's.
 [vars]
-variant = "eco2"
+variant = "eco3"
 
 [files]
 synth = "build/flow_top/results/asap7/mir_top/base/1_2_yosys.v"
