@@ -2,8 +2,8 @@
 #
 # The round is the slice's second round (flow/common/eco_prod_timing.tcl: setup, slew and hold on
 # the base revision's routed database with its extracted parasitics, the clock tree frozen), with
-# six of its commands wrapped here (repair_timing in two ways) so that the slice's script stays as its production revision
-# was built:
+# six of its commands wrapped here (repair_timing in three ways) so that the slice's script stays as its
+# production revision was built:
 # - the first repair_timing is preceded by the round's repair_design, with the round's margins: in
 #   top-prod-1 the first setup move (a threshold-voltage swap) crashed the session with signal 11 in
 #   the global router's database callback (grt::GlobalRouter::addDirtyNet, from dbInst::swapMaster),
@@ -12,6 +12,7 @@
 #   odb after each of the session's earlier commands did not crash (top-prod-probe-1). The cause
 #   inside the tool is not known. repair_design runs again later in the round, as the slice's script
 #   has it.
+# - setup repair runs with scan_en held at 0, as sign-off's functional mode holds it;
 # - repair_design, and repair_timing -hold, may buffer in front of the base revision's port buffers
 #   (see mir_port_buffers_touchable below);
 # - est::set_parasitics_src takes Steiner trees where the script asks for global routes: at the top,
@@ -68,7 +69,12 @@ proc repair_timing {args} {
     mir_port_buffers_touchable 0
     return
   }
+  # Setup is repaired with scan_en held at 0, as sign-off holds it in functional mode; the flow's
+  # constraints leave it free (MIR_FLOW_SCAN_FREE) for slew and hold repair. With it free, the base
+  # revision's second ECO round spent its setup passes on u_slice7/scan_en (see flow/top/eco.tcl).
+  set_case_analysis 0 [get_ports scan_en]
   uplevel 1 [list mir_repair_timing {*}$args]
+  unset_case_analysis [get_ports scan_en]
 }
 
 rename est::set_parasitics_src est::mir_set_parasitics_src
