@@ -13,8 +13,8 @@
 #   inside the tool is not known. repair_design runs again later in the round, as the slice's script
 #   has it.
 # - setup repair runs with scan_en held at 0, as sign-off's functional mode holds it;
-# - repair_design, and repair_timing -hold, may buffer in front of the base revision's port buffers
-#   (see mir_port_buffers_touchable below);
+# - repair_design, and repair_timing -hold, may buffer in front of the port buffers of the base
+#   revision and of this round (see mir_port_buffers_touchable below);
 # - est::set_parasitics_src takes Steiner trees where the script asks for global routes: at the top,
 #   setup repair on global routes legalizes each change at the legalizer's default reach, which
 #   stopped on three buffers in the base revision's ECO (DPL-0036 in top-eco-6b);
@@ -33,12 +33,16 @@
 source $::env(MIR_ROOT)/flow/top/hold_branch.tcl
 
 # The base revision's ECO marks its port buffers dont_touch (flow/top/port_buffers.tcl), so that
-# setup repair keeps them. repair_design and hold repair stop on a net whose load is one of them
-# (RSZ-3006 on mir_eco_port_net_4486725 in top-prod-2), so the mark is lifted around those two and
-# set again after them; neither removes a buffer.
+# setup repair keeps them, and this round marks the buffers that it puts at slow output pins
+# (mir_port_slew_*, flow/common/port_slew.tcl) the same way. repair_design and hold repair stop on a
+# net whose load is one of them (RSZ-3006 on mir_eco_port_net_4486725 in top-prod-2, on
+# mir_port_slew_net_200 in top-prod-5), so the mark is lifted around those two and set again after
+# them; neither removes a buffer.
 proc mir_port_buffers_touchable {touchable} {
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match "mir_eco_port_*" [$inst getName]]} { $inst setDoNotTouch [expr {!$touchable}] }
+    if {[string match "mir_eco_port_*" [$inst getName]] || [string match "mir_port_slew_*" [$inst getName]]} {
+      $inst setDoNotTouch [expr {!$touchable}]
+    }
   }
 }
 rename repair_design mir_repair_design
