@@ -44,16 +44,16 @@ mir_top,bench_req_latency_inner_cycles,5
 mir_top,bench_req_latency_outer_cycles,6
 mir_top,bench_resp_latency_cycles,5
 mir_top,bench_resp_per_cycle,1
-mir_top,cell_area_um2,17826.1
+mir_top,cell_area_um2,17742.4
 mir_top,core_area_um2,128897
 mir_top,die_area_um2,130926
-mir_top,excepted_endpoints,95
+mir_top,excepted_endpoints,87
 mir_top,exceptions,10
-mir_top,hold_slack_ns,0.001482
+mir_top,hold_slack_ns,0.01176
 mir_top,max_delays_ns,3.528
 mir_top,period_ns,1.176
-mir_top,power_mw,187.251
-mir_top,setup_slack_ns,-0.16281
-mir_top,synth_cells,74461
-mir_top,timed_endpoints,88029
-mir_top,wire_length_um,1.91292e+06
+mir_top,power_mw,187.022
+mir_top,setup_slack_ns,-0.052871
+mir_top,synth_cells,74295
+mir_top,timed_endpoints,88118
+mir_top,wire_length_um,1.89183e+06

@@ -20,16 +20,14 @@ fault, which fails on the RTL before the mend (t25-1 to t25-4).
 On the mended RTL the slice is laid out again and signs off (slice-signoff-3: SIGNOFF PASS, setup
 +5.9 ps, hold +8.7 ps, after its timing ECO, slice-eco-3). The top is routed on it (top-route-9) and
 repaired by three post-route ECO rounds, each routed with no router violations (top-eco-11 to
-top-eco-13); the third round's database is the hand-off. Its sign-off passes hold at every corner
-(+11.8 ps at FF; -15.5 ps after the second round) and reads setup -52.9 ps at SS (97 endpoints,
-2.08 ns; -66.5 ps and 108 endpoints after the second round) and 56 slew pins over 150 ps (38 after
-the second round); its clock pins and port register skew pass (3 clock pins over 60 ps at TT after
-the second round), and equiv, crossings, lvs and grid pass (top-eco-13-signoff), as do drc, gatesim,
-power, placement, structure, macros, corners and parasitics (top-eco-13-rest, stopped before
-routing, ir, sdc, constrained, exceptions, levels, goals and faults reported). The RTL
-checks bench, coverage, mutants and rtl pass on the same RTL (top-rtl-1). The worst setup path runs
-from response relay 1, which global placement split (top-place-31), into response relay 5; the
-worst slew pins are gates of the east column that a reset net reaches across the slice column.
+top-eco-13); the third round's database is the hand-off. Its whole sign-off run gives SIGNOFF OPEN
+(top-eco-13-full): 26 checks pass, among them hold at every corner (+11.8 ps at FF), the clock
+checks, routing, drc, lvs, ir and the RTL checks, and three stay open on the pending list, setup
+-52.9 ps at SS (97 endpoints, 2.08 ns; -66.5 ps after the second round), 56 slew pins over 150 ps
+(38 after the second round) and the top's size. Most setup misses come from two
+places where global placement put logic far from what it serves (response relay 1's B valid and
+lane 4's split queue) and from a loop through `u_slice7`; the worst slew pins are gates of the
+east column that a reset net reaches across the slice column.
 Flat timing of the hierarchy reads hold -1.4 ps at FF on one input port (-46.8 ps after the second
 round), setup -88.2 ps at SS and clock skew of 194.3 ps at SS (hier-eco13). Every scan chain of the
 hand-off netlist shifts (scan-eco-13). The slice's production
@@ -67,14 +65,14 @@ Base revision. Figures name the run (see `runs/README.rst`) and the commit it ra
 | Top clock, skew across the hierarchy | within 100 ps (aim 60) | missed: flat, from extracted parasitics after the third ECO round on the mended RTL, 194.3 ps at SS and 109.2 ps at FF over 48,222 sinks (earliest the slices' table registers, latest the relays' and a split queue's registers; 191.7 and 111.7 ps after the second round). On the earlier RTL: 135.4 ps at SS and 107.0 ps at FF after the first ECO round (top-eco-7); 77.7 ps at placement parasitics after the tree (top-cts-16) | `make hier-checks`, hier-eco13 on top-eco-13 (0c4444d); hier-eco12 on top-eco-12 (a6a5faf); hier-checks on top-eco-7, f1e2bf3; top-cts-16, 49ee435 |
 | Top clock pin slew at TT, port register skew | at most 60 ps; sign-off's limit | passes after the third ECO round on the mended RTL (all 16 items of sign-off's clocks check); missed after the second round: 96.2 ps, 3 of 16,265 pins over 60 ps, worst the clock pin of a register of response relay 5 (110.8 ps and 2 pins after the first round, 86.4 ps and 11 pins before the rounds); port register skew passes. On the earlier RTL: 99.8 ps, 7 pins over, after the first round (top-eco-7) | top-eco-13-signoff; top-eco-12-signoff; top-eco-11-signoff; top-route-9-signoff; top-eco-7 |
 | `clk` against `clk_cfg` at the crossing registers | within 30 ps | -9.6 ps between the two clocks at the crossings after the tree (top-cts-16); flat, the crossing registers of both clocks lie within 76.4 ps at SS and 84.6 ps at FF after the ECO (top-eco-7) | top-cts-16, 49ee435; `make hier-checks` on top-eco-7 |
-| Top setup | 0 ps | missed on the mended RTL: -52.9 ps at SS in sign-off after the third ECO round (97 of 41,979 endpoints, 2.08 ns; from `g_resp_relay[1]` into `g_resp_relay[5]`), the same in the flow's report (TNS -2.16 ns), -88.2 ps in flat timing (TNS -4.67 ns, from `u_split`'s lane 4 into `u_slice5`); -66.5 ps after the second round (108 endpoints, 1.16 ns; flat the same, TNS -3.02 ns); -92.0 ps after the first round (667 endpoints, 17.15 ns); -138.8 ps before the rounds (743 endpoints); -123.2 ps at global route. On the earlier RTL the flow read -55.8 ps after the second round (top-eco-8) and sign-off -162.8 ps after the first (top-eco-7) | top-eco-13-signoff, hier-eco13 (0c4444d); top-eco-13 (4ee6e81); top-eco-12-signoff, hier-eco12 (a6a5faf); top-eco-12, top-eco-11-signoff (0bfcd9a); top-route-9-signoff, top-grt-15 on 31b38a6; top-eco-8, 7dda31a; top-eco-7, f1e2bf3 |
-| Top slew and capacitance | 150 ps on data nets | missed on the mended RTL: 56 pins over at SS in sign-off after the third ECO round (worst `_080_/A` at 287.6 ps, gates of the east column on reset nets that cross the slice column), 38 after the second (worst `_065_/A` at 262.4 ps), 71 after the first (worst 293.9 ps behind the `rst_n` delay cells), 3,994 before the rounds; no capacitance pin after the rounds; every port has a buffer. On the earlier RTL: 152 pins over after the first round (top-eco-7) | top-eco-13-signoff; top-eco-12-signoff; top-eco-11-signoff; top-route-9-signoff; top-eco-7 |
+| Top setup | 0 ps | missed on the mended RTL: -52.9 ps at SS in sign-off after the third ECO round (97 of 41,979 endpoints, 2.08 ns; from `g_resp_relay[1]` into `g_resp_relay[5]`), the same in the flow's report (TNS -2.16 ns), -88.2 ps in flat timing (TNS -4.67 ns, from `u_split`'s lane 4 into `u_slice5`); -66.5 ps after the second round (108 endpoints, 1.16 ns; flat the same, TNS -3.02 ns); -92.0 ps after the first round (667 endpoints, 17.15 ns); -138.8 ps before the rounds (743 endpoints); -123.2 ps at global route. On the earlier RTL the flow read -55.8 ps after the second round (top-eco-8) and sign-off -162.8 ps after the first (top-eco-7) | top-eco-13-full (24039d4); top-eco-13-signoff, hier-eco13 (0c4444d); top-eco-13 (4ee6e81); top-eco-12-signoff, hier-eco12 (a6a5faf); top-eco-12, top-eco-11-signoff (0bfcd9a); top-route-9-signoff, top-grt-15 on 31b38a6; top-eco-8, 7dda31a; top-eco-7, f1e2bf3 |
+| Top slew and capacitance | 150 ps on data nets | missed on the mended RTL: 56 pins over at SS in sign-off after the third ECO round (top-eco-13-signoff and top-eco-13-full) (worst `_080_/A` at 287.6 ps, gates of the east column on reset nets that cross the slice column), 38 after the second (worst `_065_/A` at 262.4 ps), 71 after the first (worst 293.9 ps behind the `rst_n` delay cells), 3,994 before the rounds; no capacitance pin after the rounds; every port has a buffer. On the earlier RTL: 152 pins over after the first round (top-eco-7) | top-eco-13-signoff; top-eco-12-signoff; top-eco-11-signoff; top-route-9-signoff; top-eco-7 |
 | Removal of the reset inputs in shift mode | 0 ps | passes after the ECO rounds' delay cells (top-eco-11-signoff to top-eco-13-signoff; `rst_cfg_n` has eight, since the second round missed the first round's chain); -97.1 ps at SS on `rst_cfg_n` before them (top-route-9-signoff) | top-eco-13-signoff; top-eco-12-signoff; top-route-9-signoff |
 | Hold buffers, base revision | under 10% of cell area in production | top 10,112 hold and delay cells after the third ECO round on the mended RTL, 5.79% of its cell area (9,769 and 5.63% after the second, 6,463 and 3.92% before the rounds); moved instances 0.36%; sign-off hold passes at every corner (+11.8 ps at FF), flat -1.4 ps at FF on one input port (hier-eco13; -46.8 ps after the second round); slice 1,778, 3.39% | `scripts/eco_hold_share.py` and `scripts/eco_moved_share.py` on top-eco-13 against top-route-9 (top-shares-13); top-eco-13-signoff; slice-eco-2 |
 | Top global route | no overflow | 0 overflow on the mended RTL: before the rounds (top-grt-15), in the first round (top-eco-10, kept in top-eco-11) the second (top-eco-12, 22 extra iterations) and the third (top-eco-13, 30). On the earlier RTL: 357 after 30 congestion iterations in the second ECO round (top-eco-8), 284 in the first (top-eco-7) | top-grt-15; top-eco-10; top-eco-12; top-eco-13; top-eco-8; top-eco-7 |
 | Top detailed route | no violations | 0 on the mended RTL: 84 minutes at 6 threads, 44.7 GB peak (top-route-9); the first ECO round's route 83.6 minutes, 44.2 GB (top-eco-11); the second's 95.4 minutes, 46.5 GB (top-eco-12); the third's 112 minutes, 45.4 GB (top-eco-13). On the earlier RTL: 0 in top-eco-8 (82.4 minutes, 47.07 GB) and top-eco-7 (89.9 minutes, 47.07 GB); the ECO's incremental route was killed for memory at 49 GB (top-eco-4, top-eco-5) | top-route-9; top-eco-11; top-eco-12 (0bfcd9a); top-eco-13 (4ee6e81); top-eco-8, 7dda31a; top-eco-7, f1e2bf3 |
-| Top DRC, grid | no class of error beyond a stock block's | drc and grid pass on the mended RTL after the third ECO round (266 of 1,326 windows drawn, 92,461 markers in 19 rules that stock blocks break too, not judged). On the earlier RTL: drc had nothing to judge in the 266 windows drawn (91,723 markers); grid: 94 supply pins of the 47 port buffers on no net in top-eco-7 (global_connect skips dont_touch cells), connected since by `flow/top/eco_connect.tcl`, see the next row | top-eco-13-rest, top-eco-13-signoff (0c4444d); top-eco-7 |
-| Top sign-off, routed | SIGNOFF PASS | no verdict on the mended RTL: after the third ECO round slack (setup) and electrical are open (rows above), size open as listed; clocks, lock, design, equiv, structure, placement, gatesim, grid, parasitics, corners, crossings, lvs, macros, power and drc pass; routing, ir, sdc, constrained, exceptions, levels, goals and faults did not report before the second run was stopped (they passed on the second round's database except routing, levels, goals and faults, which did not report there either). On the earlier RTL: SIGNOFF FAIL on top-eco-7 (grid and ir on unconnected port buffers, since mended) | top-eco-13-signoff, top-eco-13-rest (0c4444d); top-eco-12-signoff (a6a5faf); top-rtl-1; top-eco-7 (`--record`, f1e2bf3); top-eco-7-connect |
+| Top DRC, grid | no class of error beyond a stock block's | drc and grid pass on the mended RTL after the third ECO round (266 of 1,326 windows drawn, 92,461 markers in 19 rules that stock blocks break too, not judged; the same in top-eco-13-full). On the earlier RTL: drc had nothing to judge in the 266 windows drawn (91,723 markers); grid: 94 supply pins of the 47 port buffers on no net in top-eco-7 (global_connect skips dont_touch cells), connected since by `flow/top/eco_connect.tcl`, see the next row | top-eco-13-rest, top-eco-13-signoff (0c4444d); top-eco-7 |
+| Top sign-off, routed | SIGNOFF PASS | SIGNOFF OPEN on the mended RTL after the third ECO round: 26 checks pass (hold at every corner, clocks, routing, drc, lvs, ir, equiv, crossings, gatesim, the RTL checks and the rest), slack (setup) and electrical are open (rows above) and size is open as listed; the run wrote the top's rows of `runs/signoff.csv`. On the earlier RTL: SIGNOFF FAIL on top-eco-7 (grid and ir on unconnected port buffers, since mended) | top-eco-13-full (`--record`, 24039d4); top-eco-7 (`--record`, f1e2bf3); top-eco-7-connect |
 | Scan shift of the top, every chain | each chain shifts | SCAN PASS on the mended RTL, twenty chains, on the third round's netlist, which is byte for byte the hand-off database's (10,878 s in Icarus), and on the second round's (11,061 s); on the earlier RTL on top-eco-6d's (9,290 s) | `scripts/scan_shift.sh` on top-eco-13's repair database (scan-eco-13, 4ee6e81); `make scan-top` on top-eco-12 (scan-eco-12, d4a80c0); scan-eco-6d (99e0786 with run records) |
 | Four-state simulation | no control output unknown after reset | pass on the mended RTL | `make four-state`, four-state-1 on 40246b5 |
 | Ordering models | pass within five minutes each | pass, 74 s and 97 s | `make model`, 51546e2 |
@@ -111,18 +109,18 @@ slice's production revision (SIGNOFF PASS, views), the production revision's con
 scripts, share checks and targets check, and the hand-off views target.
 
 Open, each listed in `signoff/pending` or in the runs record:
-- the top on the mended RTL after the third ECO round (top-eco-13-signoff): setup -52.9 ps at SS
-  (97 endpoints) from response relay 1 into response relay 5, 56 slew pins over 150 ps;
-  flat setup -88.2 ps at SS (from `u_split`'s lane 4 into `u_slice5`), flat hold -1.4 ps at FF on
-  the input `ini3_arlen[5]` and clock skew 194.3 ps at SS across the hierarchy (hier-eco13). Global
-  placement split `g_resp_relay[1]` between the middle band and the south end (top-place-31): its
-  B unit's path to the response crossbar runs through about 420 um of buffered wire, which no ECO
-  round could shorten; why the placement differs from top-place-29's was not found. The worst
-  slew pins are gates of the east column on reset nets that cross the slice column from the
-  strip: the column has no room for a repeater (top-eco-13a), and repair adds buffers at the strip's
-  edge instead (four on one of these nets before the third round, which added a fifth). routing, ir, sdc, constrained, exceptions, levels, goals and faults
-  did not report on this database (top-eco-13-rest was stopped to end the session's runs), so it
-  has no sign-off verdict;
+- the top on the mended RTL after the third ECO round (top-eco-13-full: SIGNOFF OPEN): setup -52.9
+  ps at SS (97 endpoints) and 56 slew pins over 150 ps; flat setup -88.2 ps at SS (from `u_split`'s
+  lane 4 into `u_slice5`), flat hold -1.4 ps at FF on the input `ini3_arlen[5]` and clock skew
+  194.3 ps at SS across the hierarchy (hier-eco13). The setup misses come in three groups. Global
+  placement put the gates that form response relay 1's B valid at the die's south end, 210 um from
+  the relay's count register and 240 um from the crossbar's B arbiter (45 endpoints, -52.9 ps), and
+  lane 4's split queue beside `u_slice1`, 374 um from `u_slice5`'s pins (4 endpoints, -52.5 ps);
+  why the placement differs from top-place-29's was not found, and an ECO round does not move
+  placed logic. The north relay's initiator 3 AR queue loops through `u_slice7`'s grant arc and
+  back (42 endpoints, -40.0 ps). The worst slew pins are gates of the east column on reset nets
+  that cross the slice column from the strip: the column has no room for a repeater (top-eco-13a),
+  and repair adds buffers at the strip's edge instead;
 - the slices' timing views give each arc one delay, longer than flat timing's shortest path (183.1
   against 151.2 ps on `u_slice5`'s `sp_r_data[8]` at FF): sign-off's hold at the top, which times
   the slices by those views, read -15.5 ps where flat timing read -46.8 ps after the second round.
