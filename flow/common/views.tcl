@@ -30,7 +30,25 @@ write_spef $dir/${name}_$corner.spef
 read_spef $dir/${name}_$corner.spef
 
 set ::clock_tree_built 1
+
+# Clock ports without a driving cell
+# write_timing_model counts a clock port's driving cell into every arc, which makes hold at the
+# level above read better than it is, so the SDC's driving cell skips the clock ports here.
+rename set_driving_cell mir_set_driving_cell
+proc set_driving_cell {args} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+  }
+  set ports {}
+  foreach port [lindex $args end] {
+    if {[get_full_name $port] ni $clock_ports} { lappend ports $port }
+  }
+  if {[llength $ports]} { uplevel 1 [list mir_set_driving_cell {*}[lrange $args 0 end-1] $ports] }
+}
 read_sdc $::env(VIEW_SDC)
+rename set_driving_cell ""
+rename mir_set_driving_cell set_driving_cell
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${name}_$corner $dir/${name}_$corner.lib
 
