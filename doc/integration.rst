@@ -227,6 +227,10 @@ SPEF           extracted parasitics of each level per corner
 SDC            the block's constraints, one file for functional mode and one for scan shift
 =============  ==============================================================================
 
+The Liberty views are written with the clock ports driven ideally, so the chip's own clock
+driver and its wire count once, in the chip's timing. Every other input is driven as in the
+block's constraints.
+
 Each Liberty arc has one delay table, and for a clock-to-output arc it is longer than the shortest
 path: at FF the slice's view gives its clock-to-output into ``sp_r_data[8]`` as 183.1 ps, where flat
 timing of the same routed slice reads 151.2 ps (runs top-eco-12-signoff and hier-eco12). Hold

@@ -32,8 +32,8 @@ Flat timing of the hierarchy reads hold -1.4 ps at FF on one input port (-46.8 p
 round), setup -88.2 ps at SS and clock skew of 194.3 ps at SS (hier-eco13). Every scan chain of the
 hand-off netlist shifts (scan-eco-13). The slice's production
 revision signs off, with a buffer at the pin of each slow output port (slice-prod-7: SIGNOFF PASS,
-30 checks, setup +16.2 ps, hold +6.2 ps). The top's production revision, the views and release 1.0 are still to be made on the
-mended RTL. The top's own logic, 74,303 cells, is over its ceiling of 34,050 (a miss, listed in
+30 checks, setup +16.2 ps, hold +6.2 ps). The top's production revision is repaired but not routed on the mended RTL (top-prod-6), and
+release 1.0 is not made. The top's own logic, 74,303 cells, is over its ceiling of 34,050 (a miss, listed in
 `signoff/pending`).
 
 Rows of the tables below that name an earlier run were measured on the RTL before 40246b5. There
@@ -87,7 +87,7 @@ Production revision.
 | Slice hold at FF, 10 ps uncertainty | 0 ps | +6.2 ps on the mended RTL (+6.3 ps before) | slice-prod-7; slice-prod-4 |
 | Slice data slew | at most 100 ps | passes on the mended RTL; 4 output ports over (worst `tgt_araddr[29]` at 112.2 ps) before the port step, whose drivers sit about 40 um of wire from their pins; worst 94.3 ps on the earlier RTL | slice-prod-7; slice-prod-5; slice-prod-2, 828c756 |
 | Slice moved instances, hold buffers, SLVT | at most 2%, under 10% of area, at most 35% | hold buffers 3.55% on the mended RTL (1,913 cells, 139.5 of 3,930.9 um2), moved instances 0.41%; SLVT 2.9% of the logic cells by the round's count; 0.35%, 3.41%, 3.2% on the earlier RTL | `make prod-shares-slice` on slice-prod-7 (prod-shares-slice-7); `make prod-shares-slice` on slice-prod-2, 828c756 |
-| Top production revision | SIGNOFF PASS | not built: its repair session on top-eco-7 (top-prod-4) estimates setup -41.8 ps at SS and hold +10.0 ps at FF with 11,430 buffers for the 100 ps data transition, and leaf clock buffer inputs at up to 231 ps that the frozen clock tree keeps; not routed | top-prod-4, 80cc6a9 |
+| Top production revision | SIGNOFF PASS | not built on the mended RTL: its ECO on the hand-off top repairs setup to +0.8 ps at SS and hold to +10.0 ps at FF by estimate, with 11,354 buffers for the 100 ps data transition and 202 buffers at slow output pins; global routing left 20 overflow, and detailed routing still had 4,921 violations after six passes when it was stopped (the base round's route had 315 at that point). On the earlier RTL its repair session on top-eco-7 estimated setup -41.8 ps (top-prod-4) | top-prod-6, a097fdd; top-prod-4, 80cc6a9 |
 
 ## Closed and open
 
@@ -99,7 +99,8 @@ slice position and a case for each mended fault, constraints for both modes and 
 each reset pin reaches, the slice on the mended RTL through routing, its ECO, GDS and a passing
 sign-off report (slice-signoff-3), and its production revision (slice-prod-7: SIGNOFF PASS), the top
 on the mended RTL routed and repaired by three post-route ECO rounds with no router violations
-(top-eco-13), hold at every corner in its sign-off, the scan shift of its hand-off netlist through
+(top-eco-13), a complete sign-off report on it (top-eco-13-full: SIGNOFF OPEN, hold at every
+corner), the hand-off views of the base revision (views-base-2), the scan shift of its hand-off netlist through
 all twenty chains (scan-eco-13), the top's designed clock trunk with cloned clock gates and its
 balance step, the east column's fence, the test nets' buffer trees and the grid's via stacks. On the
 earlier RTL: the relay top routed to GDS and its post-route ECO rounds routed with the routed guides
@@ -127,8 +128,9 @@ Open, each listed in `signoff/pending` or in the runs record:
   The third round repairs hold with the slices' early delays derated to 0.8; the views themselves
   are unchanged, and the integration notes say how to time hold against them;
 - the top's size: 74,303 cells of its own logic against a ceiling of 34,050 (`mir_top:size`);
-- the top's production revision, the views of both revisions, release 1.0 and `signoff run
-  --release` on the mended RTL;
+- the top's production revision on the mended RTL: its route converges too slowly to finish in
+  one sitting (top-prod-6), so it has no database, views or sign-off; release 1.0 and `signoff
+  run --release`, which need every level signed off;
 - on the earlier RTL the top's last figures were setup -55.8 ps at SS after the second ECO round
   (top-eco-8, flow report) and -162.8 ps in sign-off after the first (top-eco-7), with 120 to 152
   slew pins, 7 clock pins over 60 ps at TT and skew across the hierarchy of 135.4 ps at SS
