@@ -1745,6 +1745,7 @@ module mir_tb;
     target_defaults();
     initiator_defaults();
     read_rotation();
+    request_rotation();
   endtask
 
   // The R crossbar takes turns among the slices. A 32-beat read from channel 0 is under way when
@@ -1764,6 +1765,75 @@ module mir_tb;
         if (short_reads[n].done_cycle >= long_read.done_cycle) begin
           fail($sformatf("ini%0d: read from channel %0d waited for the whole 32-beat burst of channel 0", i, n + 1));
         end
+      end
+    end
+  endtask
+
+  // A slice's request arbiter takes turns among the initiators: each grant goes to the first
+  // initiator after the one granted last that has a request waiting (round-robin). All four
+  // initiators send four single-beat requests each, with IDs of their own, to one channel at once,
+  // on an inner and an outer channel and for reads and writes. The targets never stall, so the
+  // requests reach the target port one a cycle in the order of their grants. A request counts as
+  // waiting at a grant when it was accepted at its initiator port at least the uncontended request
+  // latency before the grant's request reached the target port, and its initiator's previous
+  // request reached the target port before that. No grant may pass over an initiator with a
+  // request waiting.
+  task automatic request_rotation();
+    int picks[2] = '{2, 7};
+    for (int write_side = 0; write_side < 2; write_side++) begin
+      foreach (picks[k]) begin
+        mir_transaction sent[INITIATORS][$];
+        mir_transaction order[$];
+        int c;
+        int latency;
+        string port_order;
+        c = picks[k];
+        latency = model.outer_channel(c) ? model.outer_request_latency : model.inner_request_latency;
+        for (int n = 0; n < 4; n++) begin
+          for (int i = 0; i < INITIATORS; i++) begin
+            mir_transaction t;
+            if (write_side == 1) begin
+              t = write(i, n, fresh_address(c), 0);
+              t.w_together = 1'b1;
+            end else begin
+              t = read(i, n, fresh_address(c), 0);
+            end
+            sent[i].push_back(t);
+            order.push_back(t);
+          end
+        end
+        wait_idle();
+        foreach (order[n]) expect_clean_answer(order[n], "request from four initiators to one channel");
+        order.sort() with (item.pieces[0].issue_cycle);
+        port_order = "";
+        foreach (order[n]) port_order = {port_order, $sformatf(" %0d@%0d", order[n].initiator, order[n].pieces[0].issue_cycle)};
+        for (int n = 1; n < order.size(); n++) begin
+          int previous;
+          int granted;
+          longint at;
+          previous = order[n - 1].initiator;
+          granted = order[n].initiator;
+          at = order[n].pieces[0].issue_cycle;
+          if (at == order[n - 1].pieces[0].issue_cycle) begin
+            fail($sformatf("tgt%0d: two %s requests in cycle %0d", c, write_side ? "write" : "read", at));
+          end
+          for (int step = 1; step < INITIATORS; step++) begin
+            int j;
+            j = (previous + step) % INITIATORS;
+            if (j == granted) break;
+            foreach (sent[j][m]) begin
+              if (sent[j][m].pieces[0].issue_cycle > at) begin
+                if (sent[j][m].accept_cycle + latency <= at &&
+                    (m == 0 || sent[j][m - 1].pieces[0].issue_cycle < at)) begin
+                  fail($sformatf("tgt%0d %s round-robin: ini%0d granted after ini%0d while ini%0d waited (%s); target port order (initiator@cycle):%s",
+                                 c, write_side ? "AW" : "AR", granted, previous, j, sent[j][m].describe(), port_order));
+                end
+                break;
+              end
+            end
+          end
+        end
+        $display("request rotation tgt%0d %s:%s", c, write_side ? "AW" : "AR", port_order);
       end
     end
   endtask
