@@ -54,8 +54,8 @@ Base revision. Figures name the run (see `runs/README.rst`) and the commit it ra
 | Response rate per initiator port | at least 1.0 a cycle | 1.000 | bench `+test=workload`, 88f61cf |
 | Request latency, inner / outer slices | at most 7 cycles | 5 / 6 without contention; at most 7 with writes alternating between channels (review case DR-19, 0.256 writes a cycle) | bench `+test=workload` and `+test=wdata`, 88f61cf |
 | Response latency | at most 7 cycles | 5 | bench, 88f61cf |
-| Bench runs | all pass, under 40 s | 16 of 16 items pass on the mended RTL with a case for each of its faults; 18.8 s for the twelve runs (220,330 cycles) beside the slice's sign-off (mutant9-2); 34.9 s before those cases beside the slice's detailed route (bench-mutant-1); 44 s in a CI run on a clean clone beside the slice's route and a mutants run (c8f1c60) | mutant9-2, 0176e5c; bench-mutant-1, b2c78e6; CI clone of c8f1c60 |
-| Line and branch coverage, mutants | 90%; 85% / 70% caught | coverage passes; top draw 96.7% (29 of 30) / control 100% on the mended RTL (survivor: 0, slice 7's allocation counter reset to 0x0020, which changes no output: every output hashes the same over all twelve runs, and the walk compares allocation numbers relative to the counter; survivor 9 of fn-5, a bit of channel 0's late count, is caught since 0176e5c); lines 100%, branches 98.79% before the mend | mutant9-2, 0176e5c; fn-5, 30ce19c; bench-q1, 0307bd9 |
+| Bench runs | all pass, under 40 s | 16 of 16 items pass, with the request round-robin case that a mutant of the slice's arbiter fails (arb-mutant-1); 30.3 s for the twelve runs (220,462 cycles) (bench-arb-1); on the mended RTL with a case for each of its faults 18.8 s for the twelve runs (220,330 cycles) beside the slice's sign-off (mutant9-2); 34.9 s before those cases beside the slice's detailed route (bench-mutant-1); 44 s in a CI run on a clean clone beside the slice's route and a mutants run (c8f1c60) | bench-arb-1, arb-mutant-1, 2a4f76d; mutant9-2, 0176e5c; bench-mutant-1, b2c78e6; CI clone of c8f1c60 |
+| Line and branch coverage, mutants | 90%; 85% / 70% caught | coverage passes (lines 100%, branches 98.79%); top draw 96.7% (29 of 30) / control 100% (survivor: 0, slice 7's allocation counter reset to 0x0020, which changes no output: every output hashes the same over all twelve runs, and the walk compares allocation numbers relative to the counter; survivor 9 of fn-5, a bit of channel 0's late count, is caught since 0176e5c); a hand-placed mutant of the arbiter's priority mask, which kept initiator 1 above itself, is caught by the interleave run since 2a4f76d | bench-arb-1, arb-mutant-1, 2a4f76d; mutant9-2, 0176e5c; fn-5, 30ce19c; bench-q1, 0307bd9 |
 | Review cases DR-19 to DR-26 | each tested | DR-19, DR-21, DR-22 pass; DR-26 failed at the top's global route (relays moved since, open) | bench on 88f61cf; top-grt-7; see the review table |
 | Slice sign-off | SIGNOFF PASS | PASS on the mended RTL, 29 checks: setup +5.9 ps, hold +8.7 ps, 165,909 um of wire, 3,789 um2 of cells, the row in `runs/signoff.csv` written again; before the mend PASS with setup +3.9 ps and hold +10.6 ps, also with `--release` | slice-signoff-3 on slice-eco-3 (layout of 40246b5), 0176e5c; slice-record-3; slice-budget-1, d639a3d; release-slice-2, f722843; rebuild-1, e4927f7 |
 | Slice cells, utilization | about 21,000, at most 42,000; 53% within 3 points | 22,586 (22,584 in sign-off); 53% routed | flow synthesis and slice-route-3, 40246b5 |
@@ -95,7 +95,7 @@ Closed: the specification with the relay amendment, the review table (DR-1 to DR
 corrections of the walk timing, back-pressure, initiator and release rules, the ordering models,
 the RTL of both levels at full size with the relays and the mends of 40246b5 (exact CHSTAT counts,
 the configuration handshake's resets), the testbench with its reference model, latency figures per
-slice position and a case for each mended fault, constraints for both modes and levels with what
+slice position, a case for each mended fault and the request arbiters' turn order, constraints for both modes and levels with what
 each reset pin reaches, the slice on the mended RTL through routing, its ECO, GDS and a passing
 sign-off report (slice-signoff-3), and its production revision (slice-prod-7: SIGNOFF PASS), the top
 on the mended RTL routed and repaired by three post-route ECO rounds with no router violations
@@ -143,7 +143,9 @@ Open, each listed in `signoff/pending` or in the runs record:
 - the slice's ECO routes again the nets of every cell within a micron of a changed cell (12,692 of
   the slice's nets in slice-eco-3), since the router stopped on a pin beside a changed cell
   (slice-eco-3a); which cell crowded that pin was not traced;
-- bench gaps: four corrected errors in one cycle are not reached (two a cycle are); the slave
+- bench gaps: four corrected errors in one cycle are not reached (two a cycle are); the request
+  arbiters' turn order is judged only in the interleave run's round-robin case, where the targets
+  never stall; the slave
   entering reset at the third `clk_cfg` edge is shown only on a modified copy of the RTL; the case
   that catches a stuck bit 9 of channel 0's late count relies on the count standing at 275 when it
   starts; the write queues' count is checked only where its compare with two reaches the ports.
