@@ -257,7 +257,8 @@ at each W beat that the target takes. A write does not age while the slice waits
 from the initiator. A read counter pauses while the slice's R response output holds a beat that the
 crossbar has not taken, and a write counter pauses while its B response output does.
 ``flt_quarantine[C]`` rises between (``AGE_LIMIT`` - 1) x (``AGE_PRESCALE`` + 1) + 5 and ``AGE_LIMIT`` x
-(``AGE_PRESCALE`` + 1) + 4 cycles after the entry starts waiting, plus any pauses. A counter that
+(``AGE_PRESCALE`` + 1) + 4 cycles after the entry starts waiting, plus any pauses. For a read whose
+counter has restarted at a beat, it counts from the cycle after that beat's handshake. A counter that
 is already past a newly lowered ``AGE_LIMIT`` is caught only after it wraps at 256. When a counter
 reaches ``AGE_LIMIT``, the channel is quarantined:
 

@@ -312,7 +312,8 @@ for B, are registered before they reach the counters, so a counter moves one cyc
 The compare with the limit is registered in the slice, then as ``cb_quarantine`` and again in the top
 for ``flt_quarantine``. Since the first tick comes at any phase of the prescaler,
 ``flt_quarantine[C]`` rises between (``AGE_LIMIT`` - 1) x (``AGE_PRESCALE`` + 1) + 5 and
-``AGE_LIMIT`` x (``AGE_PRESCALE`` + 1) + 4 cycles after the entry starts waiting, plus any pauses. At
+``AGE_LIMIT`` x (``AGE_PRESCALE`` + 1) + 4 cycles after the entry starts waiting, plus any pauses. For
+a read whose counter has restarted at a beat, it counts from the cycle after that beat's handshake. At
 reset values that is 260,101 to 261,124 cycles, about 307 us. Note that the compare is for equality.
 If ``AGE_LIMIT`` is lowered below a count that is already running, that entry is caught only after its
 counter wraps at 256.
