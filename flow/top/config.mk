@@ -83,6 +83,15 @@ export MAX_ROUTING_LAYER = M7
 # route left 40,496 (run top-place-13).
 export PLACE_DENSITY = 0.35
 export GPL_ROUTABILITY_DRIVEN = 0
+# Timing-driven global placement runs repair_design only to weigh the nets, and keeps none of its
+# buffers. The installed placer keeps them by default ("keep resizer changes at: 1"), from its
+# first timing-driven iteration on, at an overflow of 0.63 while the cells still crowd the middle
+# of the strip. Those buffer trees then tie loads of far-apart units together: the gates of
+# response relay 1's B valid went to y = 56 to 96 um, south of its slice's pins, and relays 5 and 7
+# ended up split (top-gp-probe-1). With none kept, every response relay's B half lies within 16 um and
+# the worst slack that the placer weighs by is -1.15 ns instead of -4.99 ns (top-gp-probe-2); the
+# placement's own repair_design buffers the placed nets.
+export GPL_KEEP_OVERFLOW = 0
 # The target ports' buffers are made ahead of global placement and fenced into the east column,
 # which keeps the strip's logic out of it (flow/top/east_column.tcl).
 export PRE_GLOBAL_PLACE_TCL = $(MIR_TOP_FLOW)/pre_global_place.tcl
