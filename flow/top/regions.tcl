@@ -57,6 +57,38 @@ foreach copy {u_steer_a u_steer_b} {
   set xmin [expr {$xmin + $width + $gap}]
 }
 
+# Write routing of the four initiators, across the strip just south of the steering copies
+# Each initiator's write routing takes its beats from the ingress buffer in the middle band and
+# hands them to the W queues of every slice, both relays' among them, and a relay's registered pop
+# comes back to it and on to the ingress buffer's W clock gates. Left to the placer, three of the
+# four settled beside the south relay (y = 143 to 152 um in top-place-32), and the north relay's
+# pop ran 460 um south to them and 170 um back north to the ingress buffer: after the tree it was
+# the worst path (top-cts-20, -299.3 ps at placement parasitics).
+set steer_ymin $ymin
+set members {}
+set area 0
+foreach inst [$block getInsts] {
+  if {[string match {g_wroute?[0-3]?.u_wroute/*} [string map {\\ ""} [$inst getName]]]} {
+    lappend members $inst
+    set area [expr {$area + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
+  }
+}
+if {![llength $members]} {
+  utl::error FLW 916 "no cells of the write routing (g_wroute) in the netlist"
+}
+set width [expr {(($strip_xmax - $strip_xmin) / $site_width) * $site_width}]
+set height [expr {int(ceil($area / $fill / $width / $row_height)) * $row_height}]
+set region [odb::dbRegion_create $block g_wroute_fence]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region $strip_xmin [expr {$steer_ymin - $height}] [expr {$strip_xmin + $width}] $steer_ymin
+set fence_group [odb::dbGroup_create $region g_wroute_group]
+foreach inst $members {
+  $fence_group addInst $inst
+}
+utl::info FLW 917 [format "g_wroute: %d cells, %.1f um2, fence (%.2f %.2f) to (%.2f %.2f)" [llength $members] \
+  [expr {$area / $dbu / $dbu}] [expr {$strip_xmin / double($dbu)}] [expr {($steer_ymin - $height) / double($dbu)}] \
+  [expr {($strip_xmin + $width) / double($dbu)}] [expr {$steer_ymin / double($dbu)}]]
+
 
 # Request relays beside the channels between u_slice1 and u_slice2 and between u_slice5 and
 # u_slice6
