@@ -27,7 +27,12 @@ checks, routing, drc, lvs, ir and the RTL checks, and three stay open on the pen
 (38 after the second round) and the top's size. Most setup misses come from two
 places where global placement put logic far from what it serves (response relay 1's B valid and
 lane 4's split queue) and from a loop through `u_slice7`; the worst slew pins are gates of the
-east column that a reset net reaches across the slice column.
+east column that a reset net reaches across the slice column. The relays were split by the buffers
+that the global placer's timing-driven repair keeps from an early, crowded iteration; since 5de2ae7
+the top's flow keeps none of them and every relay's B half lies together (top-place-32), and since
+b975a71 the write routing has a fence in the middle band. That layout is not yet routed: after its
+clock tree setup read -280.6 ps (top-cts-20) and -269.1 ps with the fence (top-cts-21), so the
+figures above, from top-eco-13, still stand for the hand-off.
 Flat timing of the hierarchy reads hold -1.4 ps at FF on one input port (-46.8 ps after the second
 round), setup -88.2 ps at SS and clock skew of 194.3 ps at SS (hier-eco13). Every scan chain of the
 hand-off netlist shifts (scan-eco-13). The slice's production
@@ -62,7 +67,7 @@ Base revision. Figures name the run (see `runs/README.rst`) and the commit it ra
 | Slice die area | at most 8,500 um2 | 8,324 um2 (93.42 x 89.10 um) | slice-signoff-3 |
 | Top cells (own logic) | about 17,000, at most 34,050 | missed: 74,303 with the relays and the per-lane `INORDER` (45,936 before the relays, 74,469 before the reset and counter mends) | flow synthesis, synth-top-r1 on 40246b5; top-place-28, 0307bd9 |
 | Top die area | at most 137,000 um2 | 131,000 um2 (170 x 772 um) | top-place-21, 63b135b |
-| Top clock, skew across the hierarchy | within 100 ps (aim 60) | missed: flat, from extracted parasitics after the third ECO round on the mended RTL, 194.3 ps at SS and 109.2 ps at FF over 48,222 sinks (earliest the slices' table registers, latest the relays' and a split queue's registers; 191.7 and 111.7 ps after the second round). On the earlier RTL: 135.4 ps at SS and 107.0 ps at FF after the first ECO round (top-eco-7); 77.7 ps at placement parasitics after the tree (top-cts-16) | `make hier-checks`, hier-eco13 on top-eco-13 (0c4444d); hier-eco12 on top-eco-12 (a6a5faf); hier-checks on top-eco-7, f1e2bf3; top-cts-16, 49ee435 |
+| Top clock, skew across the hierarchy | within 100 ps (aim 60) | missed: flat, from extracted parasitics after the third ECO round on the mended RTL, 194.3 ps at SS and 109.2 ps at FF over 48,222 sinks (earliest the slices' table registers, latest the relays' and a split queue's registers; 191.7 and 111.7 ps after the second round). On the earlier RTL: 135.4 ps at SS and 107.0 ps at FF after the first ECO round (top-eco-7); 77.7 ps at placement parasitics after the tree (top-cts-16). On the new placement of 5de2ae7, not yet routed: 80.3 ps after the tree (top-cts-20), 82.3 ps with the write routing's fence (top-cts-21) | `make hier-checks`, hier-eco13 on top-eco-13 (0c4444d); top-cts-20 (5de2ae7), top-cts-21 (b975a71); hier-eco12 on top-eco-12 (a6a5faf); hier-checks on top-eco-7, f1e2bf3; top-cts-16, 49ee435 |
 | Top clock pin slew at TT, port register skew | at most 60 ps; sign-off's limit | passes after the third ECO round on the mended RTL (all 16 items of sign-off's clocks check); missed after the second round: 96.2 ps, 3 of 16,265 pins over 60 ps, worst the clock pin of a register of response relay 5 (110.8 ps and 2 pins after the first round, 86.4 ps and 11 pins before the rounds); port register skew passes. On the earlier RTL: 99.8 ps, 7 pins over, after the first round (top-eco-7) | top-eco-13-signoff; top-eco-12-signoff; top-eco-11-signoff; top-route-9-signoff; top-eco-7 |
 | `clk` against `clk_cfg` at the crossing registers | within 30 ps | -9.6 ps between the two clocks at the crossings after the tree (top-cts-16); flat, the crossing registers of both clocks lie within 76.4 ps at SS and 84.6 ps at FF after the ECO (top-eco-7) | top-cts-16, 49ee435; `make hier-checks` on top-eco-7 |
 | Top setup | 0 ps | missed on the mended RTL: -52.9 ps at SS in sign-off after the third ECO round (97 of 41,979 endpoints, 2.08 ns; from `g_resp_relay[1]` into `g_resp_relay[5]`), the same in the flow's report (TNS -2.16 ns), -88.2 ps in flat timing (TNS -4.67 ns, from `u_split`'s lane 4 into `u_slice5`); -66.5 ps after the second round (108 endpoints, 1.16 ns; flat the same, TNS -3.02 ns); -92.0 ps after the first round (667 endpoints, 17.15 ns); -138.8 ps before the rounds (743 endpoints); -123.2 ps at global route. On the earlier RTL the flow read -55.8 ps after the second round (top-eco-8) and sign-off -162.8 ps after the first (top-eco-7) | top-eco-13-full (24039d4); top-eco-13-signoff, hier-eco13 (0c4444d); top-eco-13 (4ee6e81); top-eco-12-signoff, hier-eco12 (a6a5faf); top-eco-12, top-eco-11-signoff (0bfcd9a); top-route-9-signoff, top-grt-15 on 31b38a6; top-eco-8, 7dda31a; top-eco-7, f1e2bf3 |
@@ -116,9 +121,16 @@ Open, each listed in `signoff/pending` or in the runs record:
   194.3 ps at SS across the hierarchy (hier-eco13). The setup misses come in three groups. Global
   placement put the gates that form response relay 1's B valid at the die's south end, 210 um from
   the relay's count register and 240 um from the crossbar's B arbiter (45 endpoints, -52.9 ps), and
-  lane 4's split queue beside `u_slice1`, 374 um from `u_slice5`'s pins (4 endpoints, -52.5 ps);
-  why the placement differs from top-place-29's was not found, and an ECO round does not move
-  placed logic. The north relay's initiator 3 AR queue loops through `u_slice7`'s grant arc and
+  lane 4's split queue beside `u_slice1`, 374 um from `u_slice5`'s pins (4 endpoints, -52.5 ps).
+  The cause is the installed global placer's default of keeping the buffers of its timing-driven
+  repair from its first timing-driven iteration on, at an overflow of 0.63, whose trees then pull
+  gates away from their units (top-gp-probe-1); the flow keeps none since 5de2ae7 (top-gp-probe-2,
+  top-place-32: every relay's B half within 16 um). The layout built with that mend has not yet
+  reached routing: its write routing settled beside the south relay and its setup after the tree
+  read -280.6 ps (top-cts-20); with the write routing fenced since b975a71 it read -269.1 ps
+  (top-cts-21), the worst endpoints still the enables of clock gates. The
+  clock skew across the hierarchy therefore still reads the hand-off's 194.3 ps at SS, worse than
+  the earlier layout's 135.4 ps, and an ECO round does not move placed logic. The north relay's initiator 3 AR queue loops through `u_slice7`'s grant arc and
   back (42 endpoints, -40.0 ps). The worst slew pins are gates of the east column on reset nets
   that cross the slice column from the strip: the column has no room for a repeater (top-eco-13a),
   and repair adds buffers at the strip's edge instead;
@@ -177,7 +189,10 @@ unchanged and rebuilt when it changes. The three ECO rounds share `flow/top/eco.
 and top-eco-12 ran it as of 0bfcd9a, and the changes of 05bde2d to 4ee6e81 (setup repair with
 `scan_en` held, the pass on the legalized places, the slices' derate for hold, the reset chains'
 names) came with the third round, so a build from an empty `build/` runs all three rounds with
-them and its figures will differ from those recorded for the first two. The top's detailed route needs about 47 GB (47.07 GB peak in
+them and its figures will differ from those recorded for the first two. The top's placement has changed
+since as well (5de2ae7: global placement keeps no repair buffers; b975a71: the write routing's
+fence), so a build from an empty `build/` makes a new layout of the top, not top-eco-13's, which
+the flow before 5de2ae7 built. The top's detailed route needs about 47 GB (47.07 GB peak in
 top-eco-7, 90 minutes at 6 threads; 46.3 GB in top-eco-6d) and runs alone; on the 47 GB build
 machine a 16 GB swap file takes the rest (751 MB in top-eco-6d). Build results go to
 `build/`, which is not committed.
