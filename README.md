@@ -29,7 +29,7 @@ places where global placement put logic far from what it serves (response relay 
 lane 4's split queue) and from a loop through `u_slice7`; the worst slew pins are gates of the
 east column that a reset net reaches across the slice column. The relays were split by the buffers
 that the global placer's timing-driven repair keeps from an early, crowded iteration; since 5de2ae7
-the top's flow keeps none of them and each relay's B logic lies together (top-place-32), and since
+the top's flow keeps none of them and each relay's B logic lies together (top-place-32; the R halves of relays 5 and 7 still split by bit), and since
 b975a71 the write routing has a fence in the middle band. That layout is not yet routed: after its
 clock tree setup read -280.6 ps (top-cts-20) and -269.1 ps with the fence (top-cts-21), so the
 figures above, from top-eco-13, still stand for the hand-off.
@@ -125,7 +125,8 @@ Open, each listed in `signoff/pending` or in the runs record:
   The cause is the installed global placer's default of keeping the buffers of its timing-driven
   repair from its first timing-driven iteration on, at an overflow of 0.63, whose trees then pull
   gates away from their units (top-gp-probe-1); the flow keeps none since 5de2ae7 (top-gp-probe-2:
-  every relay's B half within 16 um at global placement; top-place-32: no relay logic apart). The layout built with that mend has not yet
+  every relay's B half within 16 um at global placement; top-place-32: only wire buffers
+  lie apart from a B half; the R halves of relays 5 and 7 still split by bit, as the crossbar does). The layout built with that mend has not yet
   reached routing: its write routing settled beside the south relay and its setup after the tree
   read -280.6 ps (top-cts-20); with the write routing fenced since b975a71 it read -269.1 ps
   (top-cts-21), the worst endpoints still the enables of clock gates. The
